@@ -1,0 +1,522 @@
+Torus packet engine specification
+=================================
+
+The torus packet engine (``torus_engine``) is the network switch of one node
+chip in an 8 x 8 x 8 torus. It joins six links (X+, X-, Y+, Y-, Z+, Z-),
+stores every packet once in a shared buffer of 1,024 slots, and queues a
+descriptor of it on each output that it leaves by. Accumulate packets do not
+use the buffer. They are added in the network by accumulation lanes, and the
+sum leaves once the expected number of contributions has arrived.
+
+The engine is built in ASAP7 at 1.0625 GHz (941 ps) as two levels. The
+hardened partition ``buffer_partition`` holds four banks of the buffer, its
+accumulation lanes and its slot bookkeeping, and is placed four times, as
+mirrored pairs beside a vertical spine. The spine is the top level's own logic:
+ingress, egress, bank scheduling, descriptor queues and configuration.
+
+This document is the behaviour that you can rely on at the pins. The port and
+register tables, and the outcome wherever two requests meet on one resource,
+are in the interface document (*Torus packet engine interface*). The
+reference model (``model/``) follows this document and is the testbench's
+oracle.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or reset
+     - use
+   * - ``clk``
+     - core clock, 941 ps
+   * - ``axi_clk``
+     - AXI4-Lite clock, 1,882 ps, rising with every other rising edge of ``clk``
+   * - ``rst_n``
+     - core reset, active low
+   * - ``axi_rst_n``
+     - AXI reset, active low
+
+``axi_clk`` is the synchronous half of ``clk``, so every path between the two
+domains is timed as a synchronous path and no crossing needs a synchronizer.
+Each reset may be asserted at any time. It is synchronized in its own domain by
+two flip-flops and then acts as a synchronous reset on every register of that
+domain. Scan mode (``scan_mode`` high) bypasses both synchronizers.
+
+Each reset must be held low for at least 8 ``clk`` cycles (4 ``axi_clk``
+cycles), with both clocks running. The length is made of 2 cycles of
+synchronizer, 1 cycle for the register that carries the core reset to each
+partition, 1 cycle for every clock gate to open, and 2 cycles so that the other
+domain samples the reset on an ``axi_clk`` edge, with 2 cycles of margin. The
+internal reset ends 2 cycles after the pin rises.
+
+Core reset alone (``rst_n``)
+  Clears every register on ``clk``: the buffer's bookkeeping, all queues, all
+  counters, the configuration and the accumulation lanes. Packet data left in
+  the memories is unreachable after reset, because the slot free lists and the
+  counter rows' live flags are cleared. ``L_rx_ready`` falls on every link and
+  stays low until software sets ``CONTROL.enable`` again. While the core is in
+  reset the AXI4-Lite port holds ``axi_awready``, ``axi_wready`` and
+  ``axi_arready`` low. A transfer in progress when the core reset arrives ends
+  with ``SLVERR``, and a write in it is not performed.
+
+AXI reset alone (``axi_rst_n``)
+  Clears the AXI4-Lite slave and the AXI side of the register bridge. A
+  transfer in progress is abandoned, a write that has not reached the core
+  domain is not performed, and the core side of the bridge discards any request
+  it has not finished. Configuration, counters and traffic are not affected.
+
+Both resets
+  Every register of the engine is cleared. The two may be asserted and released
+  in any order.
+
+A port accepts an access in the first cycle after its reset ends: the AXI4-Lite
+port raises its ready outputs in the first ``axi_clk`` cycle after the internal
+reset falls, and the links can be enabled by the first write that follows.
+
+
+Links
+-----
+
+Each link has an ingress (``L_rx_*``) and an egress (``L_tx_*``), where ``L``
+is one of ``xp``, ``xm``, ``yp``, ``ym``, ``zp``, ``zm``. They are numbered 0 to
+5 in that order wherever a field names a link. A beat is 64 bits with a valid
+and a 2-bit virtual channel (VC). A packet is exactly four beats on consecutive
+cycles, and valid never falls inside a packet. The VC is the same on every beat
+of a packet.
+
+Credits
+~~~~~~~
+
+Flow control is by credits, one credit for one packet, kept for each VC of each
+link. The receiver returns a credit as a one-cycle pulse on ``L_rx_credit[v]``
+for VC ``v`` (VC0 to VC2). The sender must hold a credit for a VC before it
+sends a packet on it. Several VCs may return a credit in the same cycle.
+
+Credits are granted, not preset. The egress starts every link with no credits.
+The ingress grants the initial credits as pulses, at most one per VC per cycle,
+once the following hold together: the core is out of reset, ``CONTROL.enable``
+is set, and ``L_tx_ready`` is high, which says that the far engine is out of
+reset and enabled too. The initial grant is ``CREDIT.vc0`` packets on VC0,
+``CREDIT.vc1`` on VC1 (8 each after reset) and 1 on VC2.
+
+``L_rx_ready`` is high while the core is out of reset and ``CONTROL.enable`` is
+set. It is the far engine's ``L_tx_ready``. The two ends of a link therefore
+each watch the other's ready:
+
+* While ``L_tx_ready`` is low, the egress holds its credit counts at zero,
+  starts no packet, and stops a packet in progress (its remaining beats are not
+  sent and the packet is lost). The ingress of the same link discards any
+  partial packet and cancels the credits that the far engine held, because a far
+  engine that has been reset has lost them.
+* When ``L_tx_ready`` rises again, the ingress grants credits again: the
+  initial grant less the credits still held by packets in the buffer whose
+  credit returns when they leave. Those credits are sent as the packets leave.
+* While ``L_rx_ready`` is low, ``L_rx_valid`` is ignored. Framing starts at the
+  first beat with ``L_rx_valid`` high after ``L_rx_ready`` and ``L_tx_ready``
+  are both high, which is always a header because the far egress holds no
+  credit before the grant.
+
+So a reset of either engine alone, in either order and at power-up, leaves the
+link with exactly the initial grant at the sender, and every packet sent after
+the grant arrives once.
+
+Packet format
+~~~~~~~~~~~~~
+
+Beat 0 is the header. Bits that the table does not name are carried unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``type``
+     - 0 unicast, 1 multicast, 2 accumulate, 3 reserved
+   * - 4:2
+     - ``dest_x``
+     - unicast destination
+   * - 7:5
+     - ``dest_y``
+     -
+   * - 10:8
+     - ``dest_z``
+     -
+   * - 14:11
+     - ``group`` or ``tree``
+     - multicast group, or accumulation tree
+   * - 16:15
+     - ``partition``
+     - accumulate only: the partition of the lane (0 NW, 1 NE, 2 SW, 3 SE)
+   * - 18:17
+     - ``lane``
+     - accumulate only: the lane in that partition
+   * - 25:19
+     - ``counter``
+     - accumulate only: the counter in that lane
+
+Beats 1 to 3 are payload. An accumulate packet carries three 32-bit two's
+complement force components: ``x`` in beat 1 bits 31:0, ``y`` in beat 1 bits
+63:32 and ``z`` in beat 2 bits 31:0. The rest of beats 2 and 3 is ignored.
+
+Virtual channels
+~~~~~~~~~~~~~~~~
+
+VC0 and VC1 carry unicast and multicast packets as a dateline pair. A packet
+moves to VC1 when it leaves by the wrap link of a ring (X+ from x = 7, X- from
+x = 0, and likewise for Y and Z) and back to VC0 when it leaves in a dimension
+other than the one it arrived in. A packet that keeps its dimension keeps VC1
+once it has it. VC2 carries accumulate packets, which the receiving engine
+always consumes. VC3 is not used.
+
+
+Packet handling
+---------------
+
+At the ingress every header is decoded once, in the order the packets arrive.
+
+Unicast
+  The route is dimension order (X, then Y, then Z), the shortest way round each
+  ring of 8, with a distance of exactly 4 going the plus way. The first
+  dimension whose coordinate differs from ``NODE`` gives the output.
+
+Multicast
+  The outputs are ``MCAST[group].mask`` less the arrival link. A packet never
+  leaves by the link it arrived on.
+
+Accumulate
+  The contribution goes to lane ``lane`` of partition ``partition``, counter
+  ``counter``. Its tree's entry ``TREE[tree]`` gives the expected count and
+  where the sum goes.
+
+A packet that nothing would consume is dropped at decode, counted, and its
+credit returned at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counter
+   * - unicast addressed to this node (its endpoint is not part of this block)
+     - ``DROP_SELF``
+   * - multicast whose outputs are empty
+     - ``DROP_MCAST``
+   * - accumulate to a lane at or above ``LANES``
+     - ``DROP_LANE``
+   * - accumulate to a tree whose expected count is 0, or whose sum would go to
+       this node or to an output numbered 6 or 7
+     - ``DROP_TREE``
+   * - reserved type, an accumulate packet on VC0 or VC1, or a unicast or
+       multicast packet on VC2
+     - ``DROP_TYPE``
+
+A packet that is kept is written once into one slot of the buffer, whatever its
+number of outputs, and a descriptor of the slot is queued on the VC queue of
+each output. Order is kept for each pair of input VC and output: two packets
+that arrive on one link and VC and leave by one output leave in the order they
+arrived. Packets from different inputs to one output leave in an order that is
+free.
+
+
+Accumulation
+------------
+
+A lane has 128 counters. A counter row holds ``x``, ``y`` and ``z`` (32 bits
+each, wrapping), a 6-bit count, the tree number, and the flags live, ready and
+queued. A contribution to a row that is not live starts the row from zero.
+Every contribution adds its three components and raises the count by 1.
+Updates to one counter may arrive on consecutive cycles. When the count reaches
+the tree's expected count the row is complete, and its sum is forwarded once.
+
+The tree table entry gives the sum's way out:
+
+* ``TREE.unicast`` clear: an accumulate packet on VC2 to the neighbour on
+  ``TREE.link``, with the same tree, partition, lane and counter, so the next
+  engine adds it to the same counter number of its own lane.
+* ``TREE.unicast`` set: a unicast packet to ``TREE.dest``, routed as any
+  unicast packet and starting on VC0.
+
+The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
+layout, with the count in beat 2 bits 37:32. A forwarded sum leaves when its
+output has a credit on its VC. Until then the row stays complete and keeps its
+sum, so no sum is ever lost for want of queue space. The row is free again once
+the sum has been read out.
+
+A contribution to a counter whose sum has not left yet is dropped, counted in
+``ACCUM_OVERRUN``, and its VC2 credit returned. Software must not reuse a
+counter before its sum has left, and alternates counters between rounds to
+avoid it. The lane never waits for a credit of another link before taking a
+contribution, so VC2 is always consumed and cannot deadlock, within one engine
+or around a ring. A VC2 credit returns once the contribution has been added or
+dropped.
+
+
+Buffer
+------
+
+The buffer has 1,024 slots, 256 in each partition. Slot ``s`` of a partition
+holds beat ``k`` of its packet in that partition's bank ``k`` at address ``s``.
+An access started at cycle ``t`` uses bank ``k`` at ``t + k``, so each partition
+starts at most one access, a read or a write, per cycle.
+
+The spine keeps four prefetched free slots of each partition. A write takes
+one of them, and the partition publishes one more free slot per cycle as long
+as it has any. A read start serves every output whose queue head is the same
+slot and that is ready to send it, and the slot is freed once every output it
+was queued on has read it.
+
+Credit return and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Credits on VC0 and VC1 guard the buffer. Let ``G`` be the number of credits
+that far engines hold on all links, and ``T`` the number of packets in the
+buffer that hold their credit until they leave. Each of those ``G + T`` credits
+keeps one slot free in every partition, and one entry free in every VC queue,
+except the partition and queues where its own packet already sits. When a
+packet is written, its credit returns at once if the partition it is written
+to and each of its VC queues still have room beyond those reservations, with a
+margin of 8 for decisions still in flight. Otherwise the packet keeps its
+credit, and the credit returns when the slot is freed.
+
+It follows that every packet that arrives finds a free slot in every partition
+and an entry in each of its queues, so a write never waits for space, and one
+stalled output holds only its own share. The early return keeps the links at
+full rate while the buffer is not crowded.
+
+Write priority
+~~~~~~~~~~~~~~
+
+Reads win over writes, with rotating priority among the outputs, except that
+a write whose packet has waited at the ingress longer than 2 cycles wins over
+reads. A link's beats arrive at one per cycle and are written at one per cycle,
+so a write that lags never catches up while the link is busy; the priority
+bounds the lag, and the ingress holds at most two packets (8 beats) in its
+staging.
+
+
+Configuration
+-------------
+
+Registers are reached over AXI4-Lite on ``axi_clk`` and live in the core
+domain. The register map is in the interface document. A write takes effect
+for headers decoded from the cycle after it reaches the core domain. A packet
+is decoded against one state of each table, never a mix of old and new.
+
+After a core reset you must write ``NODE``, the ``MCAST`` and ``TREE`` entries
+that are used, and ``CREDIT`` if it differs from its reset value, and then set
+``CONTROL.enable``. The links accept traffic only from then on.
+
+
+Units
+-----
+
+The spine holds six ``link_ingress`` units (capture, decode, route, staging and
+the broadcast), the ``bank_scheduler``, six ``descriptor_queue`` units (one
+1R1W 128 x 64 memory each, split into two 64-word VC queues of six 10-bit
+descriptors a word), six ``link_egress`` units, ``credit_return``,
+``axi_lite_slave`` and ``config_regs``, and the stations on the long buses.
+
+Each partition holds four ``bank_ram`` (256 x 64, 1RW), the write select and
+read lanes around them, ``slot_free_list``, ``reference_counts``, ``LANES``
+accumulation lanes (two ``counter_ram`` of 128 x 64 1R1W each) and the
+``link_feedthrough`` of its own link. ``LANES`` is 2. With it the engine holds
+4 x (4 + 2 x 2) + 6 = 38 memories.
+
+Memories, clock gates and reset synchronizers sit behind the wrappers
+``bank_ram``, ``queue_ram``, ``counter_ram``, ``clock_gate`` and
+``sync_reset``.
+
+
+Pipeline and latency
+--------------------
+
+The uncontended latency from the first beat at an ingress pin to the first beat
+at an egress pin is 13 cycles on every pair of links, against the bound of 16.
+Cycle ``n`` is the edge at which the first beat is captured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - first beat of an X- to X+ packet
+   * - 0
+     - at the X- pins, 375 ps after the edge before
+   * - 1
+     - NW outer-edge rx register
+   * - 2
+     - spine ingress register at the NW row
+   * - 3
+     - header decoded, route and VC registered
+   * - 4
+     - write granted, slot taken from the prefetch queue of SE, descriptor made
+   * - 5
+     - write command at the command station, beat 0 in the X- broadcast
+       register; the descriptor passes through the empty X+ queue and the read
+       is granted
+   * - 6
+     - write command and beat 0 at the midline station; read command at the
+       command station
+   * - 7
+     - SE input register (write command and beat 0); read command at the
+       midline station
+   * - 8
+     - bank 0 written; read command at the SE input register
+   * - 9
+     - bank 0 read
+   * - 10
+     - SE return register
+   * - 11
+     - return station at the midline
+   * - 12
+     - X+ egress register at the NE row
+   * - 13
+     - NE outer-edge tx register, beat 0 at the X+ pins
+
+A grant at edge ``g`` reaches the partition's input register at ``g + 3``, for
+reads and writes alike. The ingress loads beat 0 into its broadcast register at
+``g + 1``, beside the command station, so the beats and the command travel
+together from there.
+
+Links that enter the spine directly (Y+, Y-) have no partition register on
+their way, and a station in its place, so all pairs have the same latency. A
+multicast packet reaches all its outputs with one read start, so its latency is
+the same. A read of bank ``k`` follows the write of bank ``k`` by one cycle, so
+a packet cuts through and its later beats never overtake their writes.
+
+Each output has one read in flight. The next read is asked for in the cycle that
+keeps the beats back to back, which is four cycles after the last read start.
+Two outputs that want the same partition in the same cycle collide, and the
+loser retries in the next cycle.
+
+
+Partition boundary
+------------------
+
+Every signal crosses the partition's spine edge from a register and into a
+register. The spine drives each partition from the midline station, and ORs the
+four partitions' return lanes pairwise into each output. The partition's
+command and broadcast inputs are captured at edge ``E`` (7 in the table above
+for a write, 8 for a read), bank ``k`` is used at ``E + 1 + k``, and beat ``k``
+of a read leaves on the return lane at ``E + 2 + k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``partition_id``
+     - in
+     - 2
+     - this copy's number, tied at the top
+   * - ``core_reset``
+     - in
+     - 1
+     - synchronous reset from the spine, high active
+   * - ``clock_enable``
+     - in
+     - 1
+     - work arrives next cycle; opens the root clock gate
+   * - ``bcast_valid``
+     - in
+     - 6
+     - a beat on the link's broadcast lane
+   * - ``bcast_data``
+     - in
+     - 6 x 64
+     - the beat
+   * - ``bcast_accum``
+     - in
+     - 6
+     - beat 0 of an accumulate packet; the header names partition and lane
+   * - ``bcast_expected``
+     - in
+     - 6 x 6
+     - with ``bcast_accum``: the tree's expected count
+   * - ``bcast_output``
+     - in
+     - 6 x 3
+     - with ``bcast_accum``: the output of the sum
+   * - ``write_valid``, ``write_link``, ``write_slot``, ``write_refs``, ``write_tag``
+     - in
+     - 1, 3, 8, 3, 5
+     - write start: take beats 0 to 3 of ``write_link``'s lane from this cycle
+       on into ``write_slot``; ``write_refs`` outputs will read it;
+       ``write_tag`` is returned when the slot is freed
+   * - ``read_valid``, ``read_slot``, ``read_outputs``
+     - in
+     - 1, 8, 6
+     - read start: put the slot's beats on the return lane of every output in
+       ``read_outputs``, and lower its count by their number
+   * - ``sum_valid``, ``sum_lane``, ``sum_counter``, ``sum_output``
+     - in
+     - 1, 2, 7, 3
+     - sum read: put the row's sum packet on the return lane of ``sum_output``,
+       with the same timing as a read, and free the row
+   * - ``notice_accept``, ``notice_refuse``
+     - in
+     - 1, 1
+     - answer to the pending notice
+   * - ``return_valid``, ``return_data``
+     - out
+     - 6, 6 x 64
+     - return lanes, one for each output
+   * - ``free_valid``, ``free_slot``
+     - out
+     - 1, 8
+     - a free slot published to the spine's prefetch queue; never more than four
+       published and not yet taken by a write start
+   * - ``freed_valid``, ``freed_tag``
+     - out
+     - 1, 5
+     - a slot has been freed, with its write tag
+   * - ``lane_done``
+     - out
+     - 6
+     - the link's contribution has been added or dropped; returns its VC2 credit
+   * - ``notice_valid``, ``notice_lane``, ``notice_counter``, ``notice_output``
+     - out
+     - 1, 2, 7, 3
+     - a complete row offers its sum; held until accepted or refused
+   * - ``overrun``
+     - out
+     - 1
+     - a contribution was dropped for a row whose sum has not left
+
+The write tag holds the credit that the slot keeps until it is freed: bit 4 is
+set when there is one, bits 3:1 the link and bit 0 the VC.
+
+The partition's own link passes through its ``link_feedthrough``: the outer
+edge pins ``link_rx_*``, ``link_tx_credit`` and ``link_tx_ready`` are registered
+at the outer edge and leave at the spine edge as ``ft_rx_*``, ``ft_tx_credit``
+and ``ft_tx_ready``; the spine's ``ft_tx_*``, ``ft_rx_credit`` and
+``ft_rx_ready`` enter at the spine edge and are registered at the outer edge.
+These registers are clocked ahead of the partition's root clock gate.
+
+
+Clock gating and idle power
+---------------------------
+
+Inside a partition the clock splits at its pin. An ungated branch clocks the
+link feedthrough, its credit and ready registers, and the register of the root
+gate's enable. The rest of the partition sits behind a root gate whose enable is
+``clock_enable`` OR a local busy term OR reset OR ``scan_mode``, held one cycle
+past the last return beat. The lanes are gated again by their own work. The
+spine gates each ingress, egress and queue by its activity, with reset and
+``scan_mode`` in every enable. With the links quiet, only the ungated branches,
+the configuration and the clock tree down to the gates toggle.
+
+
+Test
+----
+
+Scan uses mux-D flip-flops without asynchronous reset, so every register is
+reset synchronously. No chain mixes ``clk`` and ``axi_clk``, and no chain holds
+more than about 1,000 flip-flops. ``scan_mode`` opens every clock gate and
+bypasses both reset synchronizers. The partition has 8 chains; the top has 40
+scan inputs, 32 of which pass through the partitions' chains and 8 serve the
+spine (7 on ``clk``, 1 on ``axi_clk``).
