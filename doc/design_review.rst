@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each worked concrete cases
+through it by reading and arithmetic. A second review of the plan later added
+the cases L1 to L6. The table keeps each failing case, its severity, the fix (or
+the reason for none) and the test or run that covers it. Test names are runs of
+the top-level testbench (``+test=NAME``) or of the two-engine testbench
+(``pair:NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All partitions idle and gated: a packet's first beat reaches an outer-edge
+       register that has no clock, and a returned credit is lost; a unit gated
+       in reset never loads its reset values.
+     - serious
+     - The feedthrough, credit, ready and root-enable registers are on an
+       ungated branch; the root enable ORs the spine's enable, local busy, reset
+       and ``scan_mode``.
+     - ``+test=idle_wake``
+   * - R2
+     - Two writes to one partition in consecutive cycles get the same published
+       slot.
+     - serious
+     - Four prefetched free slots per partition in the spine; the partition
+       clears a slot's free bit when it publishes it.
+     - ``+test=partition_crowd``, ``+test=workload``
+   * - R3
+     - A global credit gate lets one stalled output stop every link and can
+       deadlock two neighbours.
+     - serious
+     - Each outstanding credit reserves a slot and an entry in every VC queue;
+       a packet that finds shared room returns its credit at once, otherwise
+       when it leaves.
+     - ``+test=stalled_output``, ``pair:y_queues``
+   * - R4
+     - A core reset of one engine alone doubles or loses link credits, loses
+       packets and breaks framing.
+     - serious
+     - ``L_rx_ready`` and ``L_tx_ready`` per link; credits granted by pulses
+       after reset, counters held at zero while the far end is not ready,
+       framing from the first valid after the grant.
+     - ``+test=resets``, ``pair:core_reset``
+   * - R5
+     - Packets that nothing consumes never return their credit; a mask holding
+       the arrival link bounces a packet for ever.
+     - serious
+     - Such packets are dropped and counted at decode and their credit returns
+       at once; the arrival link is removed from every mask.
+     - ``+test=drops``
+   * - R6
+     - Forwarded sums on VC2 deadlock two neighbours that forward to each other.
+     - serious
+     - A complete row keeps its sum until a VC2 credit allows the egress to read
+       it; a contribution's credit returns once it has been added.
+     - ``pair:cross_sums``, the lane's model
+   * - R7
+     - Two reads in flight for one output drive its return lane together.
+     - serious
+     - One read in flight per output, the next one asked for four cycles after
+       the last start.
+     - ``+test=workload`` with the return-lane assertion
+   * - R8
+     - A multicast to five outputs serialized over five read starts misses the
+       latency bound.
+     - serious
+     - One read start serves every ready output of the slot, and the reference
+       count falls by their number.
+     - ``+test=latency``
+   * - R9
+     - The kit's bank model ORs writes into the old word and starts unknown.
+     - serious
+     - The project's own models of both memories, plain arrays with the kit's
+       pin names.
+     - ``+test=multicast``
+   * - R10
+     - The plan's buses nearly fill a 48 um spine.
+     - minor
+     - The spine starts at about 60 um and is set again from the first global
+       route.
+     - first global route of the top (not yet run)
+   * - R11
+     - Port budgets did not say what they count from, so a partition's link
+       output could not meet them.
+     - minor
+     - Every budget counts from the mean clock arrival at the port registers,
+       at both levels.
+     - flat timing across both levels (not yet run)
+   * - L1
+     - Only the sending engine is reset, or it leaves reset last: the receiver
+       never grants again, so the link hangs; a cut packet shifts the framing.
+     - serious
+     - The ingress watches the far end's ready on the same link (its own
+       ``L_tx_ready``): when it falls, the partial packet is discarded and the
+       far engine's credits are cancelled; when it rises, the initial grant less
+       the credits held by buffered packets is sent again.
+     - ``+test=link_handshake``, ``pair:core_reset``, the link's model
+   * - L2
+     - A write that lags its link never catches up, and with free slots in only
+       one partition the staging overflows.
+     - serious
+     - Reservations keep a free slot in every partition for each credit held
+       outside, and a write that has waited more than 2 cycles wins over reads,
+       which bounds the staging at two packets (asserted).
+     - ``+test=partition_crowd``, ``+test=workload``
+   * - L3
+     - A contribution that waits for an unsent sum on its counter holds its
+       link's VC2 credit, and such waits close a cycle round a ring.
+     - serious
+     - A contribution never waits: one that meets an unsent sum is dropped,
+       counted in ``ACCUM_OVERRUN`` and its credit returned. VC3 is left unused,
+       so no port or lane slot is added.
+     - ``+test=accumulate``, the lane's model
+   * - L4
+     - A forwarded sum cannot carry the header that its next accumulation needs.
+     - serious
+     - A tree table in every engine gives the expected count and the sum's way
+       out; tree, lane and counter stay the same between hops, so the row
+       rebuilds every beat.
+     - ``+test=accumulate``, ``pair:cross_sums``
+   * - L5
+     - The small ready-sum queue overflows and loses completed sums.
+     - serious
+     - The lane keeps a ready flag and output per row until the spine accepts
+       its notice; a refused notice is offered again.
+     - ``+test=accumulate``, the lane's model
+   * - L6
+     - Links open after reset before the counters are cleared and before
+       software has configured the node.
+     - serious
+     - Counter rows carry live flags that reset clears, so memory contents are
+       never used unread; ``L_rx_ready`` also needs ``CONTROL.enable``, which a
+       core reset clears.
+     - ``+test=resets``
