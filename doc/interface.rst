@@ -117,7 +117,8 @@ AXI4-Lite ports, which are synchronous to ``axi_clk``, and the resets.
 
 The link signals are described in the specification (*Links*). Outputs
 are driven from registers. ``L_rx_credit`` and ``L_tx_valid`` are low and
-``L_rx_ready`` is low during the core reset and for 2 cycles after it.
+``L_rx_ready`` is low during the core reset and stays low until
+``CONTROL.enable`` is set, and at least 256 cycles after it falls.
 
 
 AXI4-Lite
@@ -272,10 +273,12 @@ Requests that meet
      - the read returns the value before that cycle's count; a clearing write
        and a count in one cycle leave the count at 1
    * - ``CONTROL.enable`` cleared during traffic
-     - ``L_rx_ready`` falls; each ingress discards a partial packet and ignores
-       beats; packets in the buffer still leave
+     - ``L_rx_ready`` falls and every link closes: each ingress discards a
+       partial packet and ignores beats, each egress stops a packet in progress
+       and sends nothing; packets in the buffer wait until the links open again
    * - ``L_tx_ready`` falls during a packet on the egress
-     - the egress stops the packet; the rest of its beats are not sent
+     - the link closes; the egress stops the packet and the rest of its beats
+       are not sent
    * - core reset during traffic or inside a packet
      - see the specification (*Clocks and resets*); every packet sent after the
        new grant arrives once

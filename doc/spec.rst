@@ -102,21 +102,33 @@ reset and enabled too. The initial grant is ``CREDIT.vc0`` packets on VC0,
 ``CREDIT.vc1`` on VC1 (8 each after reset) and 1 on VC2.
 
 ``L_rx_ready`` is high while the core is out of reset and ``CONTROL.enable`` is
-set. It is the far engine's ``L_tx_ready``. The two ends of a link therefore
-each watch the other's ready:
+set. It is the far engine's ``L_tx_ready``. Once ``L_rx_ready`` falls it stays
+low for at least 256 cycles, even if ``CONTROL.enable`` is set again sooner, so
+that every beat and credit pulse sent before the fall has arrived at either end
+before the link opens again. The hold assumes a round trip through the PCS of
+well under 256 cycles, and that each direction keeps the order of ready,
+credit pulses and beats.
 
-* While ``L_tx_ready`` is low, the egress holds its credit counts at zero,
-  starts no packet, and stops a packet in progress (its remaining beats are not
-  sent and the packet is lost). The ingress of the same link discards any
-  partial packet and cancels the credits that the far engine held, because a far
-  engine that has been reset has lost them.
-* When ``L_tx_ready`` rises again, the ingress grants credits again: the
-  initial grant less the credits still held by packets in the buffer whose
-  credit returns when they leave. Those credits are sent as the packets leave.
-* While ``L_rx_ready`` is low, ``L_rx_valid`` is ignored. Framing starts at the
-  first beat with ``L_rx_valid`` high after ``L_rx_ready`` and ``L_tx_ready``
-  are both high, which is always a header because the far egress holds no
-  credit before the grant.
+A link is open at an engine while its own ``L_rx_ready`` and its
+``L_tx_ready`` are both high. The ingress and the egress of the link use the
+same condition:
+
+* While the link is closed, the egress holds its credit counts at zero, ignores
+  credit pulses, starts no packet, and stops a packet in progress (its
+  remaining beats are not sent and the packet is lost). The ingress ignores
+  ``L_rx_valid``, discards any partial packet, and cancels the credits that the
+  far engine held and those it was still owed, because a far engine that has
+  been reset has lost them. A packet that holds its credit and leaves while the
+  link is closed returns nothing.
+* When the link opens, the ingress owes the initial grant less the credits
+  still held by packets in the buffer, and sends them one pulse per VC per
+  cycle, the first in the cycle after the link opens. The held credits are sent
+  as their packets leave. The egress counts every pulse that arrives while the
+  link is open. A pulse in the cycle that the link closes is dropped at both
+  ends.
+* Framing starts at the first beat with ``L_rx_valid`` high after the link
+  opens, which is always a header because the far egress holds no credit
+  before the grant.
 
 So a reset of either engine alone, in either order and at power-up, leaves the
 link with exactly the initial grant at the sender, and every packet sent after
@@ -192,14 +204,18 @@ Accumulate
   ``counter``. Its tree's entry ``TREE[tree]`` gives the expected count and
   where the sum goes.
 
-A packet that nothing would consume is dropped at decode, counted, and its
-credit returned at once:
+A packet that nothing would consume is dropped at decode, counted once, and
+its credit returned at once. The checks run in the order of the table, so a
+packet that fails several is counted under the first:
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - counter
+   * - reserved type, an accumulate packet on VC0 or VC1, or a unicast or
+       multicast packet on VC2
+     - ``DROP_TYPE``
    * - unicast addressed to this node (its endpoint is not part of this block)
      - ``DROP_SELF``
    * - multicast whose outputs are empty
@@ -209,9 +225,11 @@ credit returned at once:
    * - accumulate to a tree whose expected count is 0, or whose sum would go to
        this node or to an output numbered 6 or 7
      - ``DROP_TREE``
-   * - reserved type, an accumulate packet on VC0 or VC1, or a unicast or
-       multicast packet on VC2
-     - ``DROP_TYPE``
+
+A packet on VC3 cannot arrive, because VC3 is never granted a credit. If one
+does, it is dropped and counted under ``DROP_TYPE``, and no credit is returned.
+A unicast packet whose route leads back out of its arrival link, which only
+inconsistent node coordinates can cause, is sent there.
 
 A packet that is kept is written once into one slot of the buffer, whatever its
 number of outputs, and a descriptor of the slot is queued on the VC queue of
@@ -236,11 +254,16 @@ The tree table entry gives the sum's way out:
 * ``TREE.unicast`` clear: an accumulate packet on VC2 to the neighbour on
   ``TREE.link``, with the same tree, partition, lane and counter, so the next
   engine adds it to the same counter number of its own lane.
-* ``TREE.unicast`` set: a unicast packet to ``TREE.dest``, routed as any
-  unicast packet and starting on VC0.
+* ``TREE.unicast`` set: a unicast packet to ``TREE.dest``, routed as a packet
+  that starts at this node: on VC0, or VC1 when its first link is a wrap link.
 
-The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
-layout, with the count in beat 2 bits 37:32. A forwarded sum leaves when its
+The sum's header has the type (0 or 2) and ``dest_x``, ``dest_y`` and
+``dest_z`` from ``TREE``, and the tree, partition, lane and counter of the row.
+Its other bits are zero.
+
+A row completes when its count reaches the expected count of the tree that the
+completing contribution names. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
+layout, with the count in beat 2 bits 37:32. The rest of beats 2 and 3 is zero. A forwarded sum leaves when its
 output has a credit on its VC. Until then the row stays complete and keeps its
 sum, so no sum is ever lost for want of queue space. The row is free again once
 the sum has been read out.
@@ -271,15 +294,21 @@ was queued on has read it.
 Credit return and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Credits on VC0 and VC1 guard the buffer. Let ``G`` be the number of credits
-that far engines hold on all links, and ``T`` the number of packets in the
-buffer that hold their credit until they leave. Each of those ``G + T`` credits
-keeps one slot free in every partition, and one entry free in every VC queue,
-except the partition and queues where its own packet already sits. When a
-packet is written, its credit returns at once if the partition it is written
-to and each of its VC queues still have room beyond those reservations, with a
-margin of 8 for decisions still in flight. Otherwise the packet keeps its
-credit, and the credit returns when the slot is freed.
+Credits on VC0 and VC1 guard the buffer. Let ``R`` be the sum of the initial
+grants of every link on VC0 and VC1, counted whether the link is open or not
+(96 at most). A packet whose credit is held until it leaves is a held packet;
+``Tp`` is the number of held packets in partition ``p`` and ``Tq`` the number in
+VC queue ``q``. When a packet is written, its credit returns at once only if,
+after the write, its partition has more than 8 free slots beyond ``R - Tp`` and
+each of its VC queues has more than 8 free entries beyond ``R - Tq``. Otherwise
+the packet holds its credit, and the credit returns when its slot is freed. The
+margin of 8 covers decisions still in flight.
+
+Every credit that a far engine holds or is owed, and every credit of a closed
+link, is then matched by a free slot in every partition and a free entry in
+every VC queue, apart from the partition and queues where a held packet
+already sits. The link's model checks this rule, and finds a slot given twice
+when owed credits or closed links are left out of it.
 
 It follows that every packet that arrives finds a free slot in every partition
 and an entry in each of its queues, so a write never waits for space, and one
@@ -295,6 +324,40 @@ reads. A link's beats arrive at one per cycle and are written at one per cycle,
 so a write that lags never catches up while the link is busy; the priority
 bounds the lag, and the ingress holds at most two packets (8 beats) in its
 staging.
+
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The links offer 1.5 packets a cycle. Reads are pinned to the partition of their
+slot, so two outputs that want one partition in one cycle collide, and the
+loser's link idles for that cycle. A cycle model of these scheduling rules
+(``model/rate_estimate.py``, three seeds, 20,000 cycles after warm-up, uniform
+random unicast) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write partition choice
+     - packets a cycle
+     - longest staging (beats)
+   * - in the grant cycle, avoiding partitions that reads ask for
+     - 1.452 to 1.454
+     - 6
+   * - in the grant cycle, urgent writes ignoring reads
+     - 1.420 to 1.439
+     - 6
+   * - registered a cycle ahead from the next cycle's read requests
+     - 1.449 to 1.451
+     - 6
+   * - registered rotating preference per link
+     - 1.308 to 1.312
+     - 9 (overflows)
+
+About half of all writes are urgent under full load, because a link's write
+that has lost a cycle never catches up while the link is busy. An urgent write
+therefore takes a partition that no read asks for wherever one has a free slot.
+The target of 1.35 packets a cycle is measured by the testbench on the RTL.
 
 
 Configuration
