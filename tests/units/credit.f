@@ -1,0 +1,3 @@
+rtl/engine_pkg.sv
+rtl/credit_return.sv
+tests/units/credit_tb.sv

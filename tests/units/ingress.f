@@ -1,0 +1,6 @@
+rtl/engine_pkg.sv
+rtl/clock_gate.sv
+rtl/route_compute.sv
+rtl/link_ingress.sv
+tests/units/ingress_tb.sv
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
