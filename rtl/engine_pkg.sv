@@ -14,6 +14,13 @@ package engine_pkg;
   localparam int SPINE_CHAINS = 8;
   localparam int SCAN_CHAINS = PARTITIONS * PARTITION_CHAINS + SPINE_CHAINS;
 
+  // Descriptor queues and the tree table
+  localparam int DESCRIPTOR_BITS = 2 + SLOT_BITS;
+  localparam int QUEUE_ENTRIES = 384;
+  localparam int QUEUE_FREE_BITS = 9;
+  localparam int TREES = 16;
+  localparam int TREE_BITS = 27;
+
   // Link numbers
   localparam int LINK_XP = 0;
   localparam int LINK_XM = 1;
