@@ -205,8 +205,18 @@ module torus_engine
   logic [TREES*TREE_BITS-1:0] tree;
   logic [LINKS-1:0]           link_open;
 
-  assign rx_ready = {LINKS{link_enable}};
-  assign link_open = {LINKS{link_enable}} & tx_ready;
+  // Open a link only while both ends are ready
+  logic ready;
+
+  ready_hold u_ready_hold (
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .link_enable (link_enable),
+    .ready       (ready)
+  );
+
+  assign rx_ready = {LINKS{ready}};
+  assign link_open = rx_ready & tx_ready;
 
   // Ingresses
   logic [LINKS-1:0]           write_request;
@@ -427,7 +437,7 @@ module torus_engine
       .node              (node),
       .tree              (tree),
       .tx_credit         (tx_credit[o]),
-      .tx_ready          (tx_ready[o]),
+      .tx_ready          (link_open[o]),
       .tx_valid          (tx_valid[o]),
       .tx_vc             (tx_vc[o]),
       .tx_data           (tx_data[o]),

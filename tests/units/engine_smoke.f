@@ -25,6 +25,7 @@ rtl/notice_arbiter.sv
 rtl/read_lanes.sv
 tests/units/lane_standin.sv
 rtl/buffer_partition.sv
+rtl/ready_hold.sv
 rtl/torus_engine.sv
 tests/units/engine_smoke_tb.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -243,7 +243,7 @@ module engine_smoke_tb;
       logic [2:0] pulse;
       pulse = '0;
       for (int v = 0; v < 3; v++) begin
-        if (tx_credit_count[l][v] > 0) begin
+        if (tx_credit_count[l][v] > 0 && rx_ready[l]) begin
           pulse[v] = 1'b1;
           tx_credit_count[l][v] = tx_credit_count[l][v] - 1;
         end
@@ -403,7 +403,7 @@ module engine_smoke_tb;
       tx_credit_count[l][1] = 8;
       tx_credit_count[l][2] = 1;
     end
-    repeat (30) @(negedge clk);
+    repeat (300) @(negedge clk);
 
     for (int l = 0; l < LINKS; l++) begin
       if (rx_ready[l] !== 1'b1) begin
