@@ -321,8 +321,8 @@ Write priority
 Reads win over writes, with rotating priority among the outputs, except that
 a write whose packet has waited at the ingress longer than 2 cycles wins over
 reads. A link's beats arrive at one per cycle and are written at one per cycle,
-so a write that lags never catches up while the link is busy; the priority
-bounds the lag, and the ingress holds at most two packets (8 beats) in its
+so a write that lags never catches up while the link is busy. The priority
+bounds the lag, and the ingress holds at most three packets (12 beats) in its
 staging.
 
 
@@ -397,7 +397,7 @@ Pipeline and latency
 --------------------
 
 The uncontended latency from the first beat at an ingress pin to the first beat
-at an egress pin is 13 cycles on every pair of links, against the bound of 16.
+at an egress pin is 15 cycles on every pair of links, against the bound of 16.
 Cycle ``n`` is the edge at which the first beat is captured:
 
 .. list-table::
@@ -413,35 +413,40 @@ Cycle ``n`` is the edge at which the first beat is captured:
      - spine ingress register at the NW row
    * - 3
      - header decoded, route and VC registered
-   * - 4
-     - write granted, slot taken from the prefetch queue of SE, descriptor made
    * - 5
+     - beat 3 in the ingress register; the write is asked for
+   * - 6
+     - write granted, slot taken from the prefetch queue of SE, descriptor made
+   * - 7
      - write command at the command station, beat 0 in the X- broadcast
        register; the descriptor passes through the empty X+ queue and the read
        is granted
-   * - 6
+   * - 8
      - write command and beat 0 at the midline station; read command at the
        command station
-   * - 7
+   * - 9
      - SE input register (write command and beat 0); read command at the
        midline station
-   * - 8
-     - bank 0 written; read command at the SE input register
-   * - 9
-     - bank 0 read
    * - 10
-     - SE return register
+     - bank 0 written; read command at the SE input register
    * - 11
-     - return station at the midline
+     - bank 0 read
    * - 12
-     - X+ egress register at the NE row
+     - SE return register
    * - 13
+     - return station at the midline
+   * - 14
+     - X+ egress register at the NE row
+   * - 15
      - NE outer-edge tx register, beat 0 at the X+ pins
 
-A grant at edge ``g`` reaches the partition's input register at ``g + 3``, for
-reads and writes alike. The ingress loads beat 0 into its broadcast register at
-``g + 1``, beside the command station, so the beats and the command travel
-together from there.
+The ingress asks for a write only once all four beats of a packet have
+arrived, so that a packet cut short by a closing link is discarded whole and
+never leaves the engine. This costs two cycles against cutting through from
+the header. A grant at edge ``g`` reaches the partition's input register at
+``g + 3``, for reads and writes alike. The ingress loads beat 0 into its
+broadcast register at ``g + 1``, beside the command station, so the beats and
+the command travel together from there.
 
 Links that enter the spine directly (Y+, Y-) have no partition register on
 their way, and a station in its place, so all pairs have the same latency. A
@@ -461,8 +466,8 @@ Partition boundary
 Every signal crosses the partition's spine edge from a register and into a
 register. The spine drives each partition from the midline station, and ORs the
 four partitions' return lanes pairwise into each output. The partition's
-command and broadcast inputs are captured at edge ``E`` (7 in the table above
-for a write, 8 for a read), bank ``k`` is used at ``E + 1 + k``, and beat ``k``
+command and broadcast inputs are captured at edge ``E`` (9 in the table above
+for a write, 10 for a read), bank ``k`` is used at ``E + 1 + k``, and beat ``k``
 of a read leaves on the return lane at ``E + 2 + k``.
 
 .. list-table::

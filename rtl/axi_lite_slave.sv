@@ -79,7 +79,10 @@ module axi_lite_slave (
   logic refuse_read;
   logic abort;
 
-  // The core reset is a clk level sampled here; every transfer it meets ends with SLVERR
+  // The core reset is a clk level sampled here. It rises two clk cycles before
+  // the core's own and falls one cycle before it, so that the readies are low
+  // in every axi_clk cycle that the core spends in reset and high in the first
+  // one after. Every transfer it meets ends with SLVERR.
   assign done = busy & (acknowledge_toggle == request_toggle) & ~core_reset;
   assign abort = busy & core_reset;
   assign response_free = ~busy & ~bvalid & ~rvalid;
@@ -121,6 +124,13 @@ module axi_lite_slave (
     idle_next = ~busy_next & ~bvalid_next & ~rvalid_next & ~core_reset;
   end
 
+  // Core reset at the last edge
+  logic core_reset_seen;
+
+  always_ff @(posedge axi_clk) begin
+    core_reset_seen <= core_reset;
+  end
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       aw_held <= 1'b0;
@@ -153,8 +163,10 @@ module axi_lite_slave (
       cut_write <= (core_reset & (aw_held_next | w_held_next)) | (cut_write & ~refuse_write);
       cut_read <= (core_reset & ar_held_next) | (cut_read & ~refuse_read);
 
-      // Issue to the core domain
-      if (core_reset) begin
+      // Issue to the core domain. Clear the toggle only at the second edge of a
+      // core reset, when the core side is in reset too, because a toggle cleared
+      // earlier would show the core side a request that was never issued.
+      if (core_reset && core_reset_seen) begin
         request_toggle <= 1'b0;
       end else if (issue_write || issue_read) begin
         request_toggle <= ~request_toggle;

@@ -51,19 +51,22 @@ module bank_scheduler
 
   localparam int PREFETCH = 4;
 
-  // Clock the scheduler while any request, slot or command is about. Every
-  // read request comes from a held head or sum, or from a descriptor that
-  // this cycle's write grants pass through, so the late requests themselves
-  // are left out of the enable.
-  logic gated_clk;
-  logic clock_active;
+  // Clock the scheduler while any request, slot, command or sum spacing is
+  // about. Every read request comes from a held head or sum, or from a
+  // descriptor that this cycle's write grants pass through, so the late
+  // requests themselves are left out of the enable.
+  logic                  gated_clk;
+  logic                  clock_active;
+  logic [1:0]            sum_wait [PARTITIONS];
+  logic [PARTITIONS-1:0] sum_blocked;
 
   assign clock_active = core_reset
                       | (|write_request)
                       | (|head_waiting)
                       | (|free_valid)
                       | (|write_grant)
-                      | (|read_grant);
+                      | (|read_grant)
+                      | (|sum_blocked);
 
   clock_gate u_gate (
     .clk         (clk),
@@ -257,9 +260,13 @@ module bank_scheduler
     logic [LINKS-1:0] masked;
     logic [LINKS-1:0] pool;
 
+    // Hold back a sum for 3 cycles after the partition's last sum start,
+    // because a lane sends one sum of 4 beats at a time
+    assign sum_blocked[p] = sum_wait[p] != 2'd0;
+
     always_comb begin
       for (int o = 0; o < LINKS; o++) begin
-        wants[p][o] = read_request[o] & (read_partition[2*o +: 2] == 2'(p)) & ~urgent_taken[p];
+        wants[p][o] = read_request[o] & (read_partition[2*o +: 2] == 2'(p)) & ~urgent_taken[p] & ~(read_sum[o] & sum_blocked[p]);
       end
     end
 
@@ -275,6 +282,20 @@ module bank_scheduler
         priority_mask[p] <= ~(winner[p] | (winner[p] - LINKS'(1)));
       end
     end
+
+    // Count down from a sum start
+    always_ff @(posedge gated_clk) begin
+      if (core_reset) begin
+        sum_wait[p] <= 2'd0;
+      end else if (|(winner[p] & read_sum)) begin
+        sum_wait[p] <= 2'd3;
+      end else if (sum_blocked[p]) begin
+        sum_wait[p] <= sum_wait[p] - 2'd1;
+      end
+    end
+
+    sum_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      command_sum[p] |-> !$past(command_sum[p], 1) && !$past(command_sum[p], 2) && !$past(command_sum[p], 3));
   end
 
   // Serve every other output that asks for the winner's slot

@@ -44,6 +44,7 @@ module link_ingress
 );
 
   localparam int DIMENSION = LINK / 2;
+  localparam int SLOTS = 3;
 
   // Decoded packet as it waits in the staging queue
   typedef struct packed {
@@ -84,17 +85,28 @@ module link_ingress
 
   // Framing
   logic [1:0] frame_count;
+  logic [1:0] frame_count_next;
   logic       beat_taken;
   logic       header_taken;
 
   assign beat_taken = in_valid & link_open;
   assign header_taken = beat_taken & (frame_count == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (core_reset || !link_open) begin
-      frame_count <= 2'd0;
+  always_comb begin
+    if (!link_open) begin
+      frame_count_next = 2'd0;
     end else if (beat_taken) begin
-      frame_count <= frame_count + 2'd1;
+      frame_count_next = frame_count + 2'd1;
+    end else begin
+      frame_count_next = frame_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      frame_count <= 2'd0;
+    end else begin
+      frame_count <= frame_count_next;
     end
   end
 
@@ -213,132 +225,144 @@ module link_ingress
   assign decoded.expected = tree_entry[5:0];
   assign decoded.output_link = tree_entry[12] ? sum_link : tree_entry[10:8];
 
-  // Staging queue state
-  logic   head_valid;
-  logic   next_valid;
-  logic   head_slot;
-  logic   tail_slot;
-  entry_t head_entry;
-  entry_t next_entry;
-  logic   current_slot;
-  logic   current_keep;
-  logic   current_queued;
-  logic   cancel_pending;
+  // Staging queue, position 0 at the head
+  entry_t           queue_entry [SLOTS];
+  entry_t           queue_behind [SLOTS];
+  logic [SLOTS-1:0] queue_complete;
+  logic [1:0]       queue_age [SLOTS];
+  logic [1:0]       count;
+  logic [1:0]       head_slot;
+  logic [1:0]       tail_slot;
+  logic [1:0]       current_slot;
+  logic             arriving;
 
   // Lane state
   logic       send_active;
-  logic       send_slot;
+  logic [1:0] send_slot;
   logic [1:0] send_index;
 
   // Queue moves
-  logic push;
-  logic pop;
-  logic start_write;
-  logic start_accum;
-  logic tail_is_head;
-  logic cancel_request;
-  logic remove;
-  logic head_valid_popped;
-  logic next_valid_popped;
-  logic head_valid_next;
-  logic next_valid_next;
-  logic lane_clear_next;
-  logic request_next;
+  logic       push;
+  logic       last_taken;
+  logic       remove;
+  logic       start_write;
+  logic       start_accum;
+  logic       pop;
+  logic [1:0] count_popped;
+  logic       store_header;
 
   assign push = header_taken & ~header_drop;
-  assign tail_is_head = ~next_valid;
+  assign last_taken = beat_taken & arriving & (frame_count == 2'd3);
 
-  // Cancel a packet cut off by a closed link unless its transfer has begun
-  assign cancel_request = (~link_open & current_queued & (frame_count != 2'd0)) | cancel_pending;
+  // Discard a packet cut off by a closed link at once. It has never been asked
+  // for, so no grant can be on its way.
+  assign remove = arriving & ~link_open;
   assign start_write = write_grant;
-  assign start_accum = head_valid & head_entry.accum & ~send_active & ~(cancel_request & tail_is_head);
+  assign start_accum = queue_complete[0] & queue_entry[0].accum & ~send_active;
   assign pop = start_write | start_accum;
+  assign count_popped = count - 2'(pop) - 2'(remove);
 
-  // Hold back the removal of a requesting head for a cycle, because a grant may already be on its way
-  assign remove = cancel_request & ~(tail_is_head & (pop | write_request));
+  // Store every header while a slot is free; a dropped one is simply overwritten later
+  assign store_header = header_taken & ((count != 2'(SLOTS)) | pop);
 
-  assign head_valid_popped = pop ? next_valid : head_valid;
-  assign next_valid_popped = pop ? 1'b0 : next_valid;
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] older(input logic [1:0] age);
+    return (age == 2'd3) ? age : age + 2'd1;
+  endfunction
+
+  // Count each packet's wait from the cycle its last beat is taken
+  logic [SLOTS:0]   complete_step;
+  logic [1:0]       age_step [SLOTS+1];
+  logic [SLOTS-1:0] complete_next;
+  logic [1:0]       age_next [SLOTS];
 
   always_comb begin
-    head_valid_next = head_valid_popped | push;
-    next_valid_next = next_valid_popped | (push & head_valid_popped);
-    if (remove) begin
-      if (next_valid_popped) begin
-        next_valid_next = 1'b0;
-      end else begin
-        head_valid_next = 1'b0;
-      end
+    for (int p = 0; p < SLOTS; p++) begin
+      complete_step[p] = queue_complete[p] | (last_taken & (count == 2'(p + 1)));
+      age_step[p] = complete_step[p] ? older(queue_age[p]) : 2'd0;
+    end
+    complete_step[SLOTS] = 1'b0;
+    age_step[SLOTS] = 2'd0;
+  end
+
+  // Move the queue up on a pop
+  always_comb begin
+    for (int p = 0; p < SLOTS; p++) begin
+      complete_next[p] = pop ? complete_step[p + 1] : complete_step[p];
+      age_next[p] = pop ? age_step[p + 1] : age_step[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-      head_slot <= 1'b0;
-      tail_slot <= 1'b0;
-      current_queued <= 1'b0;
-      cancel_pending <= 1'b0;
+      queue_complete <= '0;
+      count <= 2'd0;
+      head_slot <= 2'd0;
+      tail_slot <= 2'd0;
+      arriving <= 1'b0;
+      for (int p = 0; p < SLOTS; p++) begin
+        queue_age[p] <= 2'd0;
+      end
     end else begin
-      head_valid <= head_valid_next;
-      next_valid <= next_valid_next;
+      queue_complete <= complete_next;
+      count <= count_popped + 2'(push);
+      arriving <= push | (arriving & ~last_taken & link_open);
+      for (int p = 0; p < SLOTS; p++) begin
+        queue_age[p] <= age_next[p];
+      end
       if (pop) begin
-        head_slot <= ~head_slot;
+        head_slot <= next_slot(head_slot);
       end
-      if (push || remove) begin
-        tail_slot <= ~tail_slot;
+      if (push) begin
+        tail_slot <= next_slot(tail_slot);
+      end else if (remove) begin
+        tail_slot <= current_slot;
       end
-      if (header_taken) begin
-        current_queued <= push;
-      end else if (remove || (pop && tail_is_head)) begin
-        current_queued <= 1'b0;
-      end
-      cancel_pending <= cancel_request & ~remove & ~(pop & tail_is_head);
     end
   end
 
-  // Queue entries, loaded on every header so that a late drop decision stays off the enables
+  // Slot of the packet being received
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      head_entry <= '0;
-    end else if (pop && next_valid) begin
-      head_entry <= next_entry;
-    end else if (header_taken && !head_valid_popped) begin
-      head_entry <= decoded;
-    end
-    if (header_taken && head_valid_popped) begin
-      next_entry <= decoded;
-    end
-  end
-
-  // Current packet
-  always_ff @(posedge clk) begin
-    if (core_reset || !link_open) begin
-      current_keep <= 1'b0;
-    end else if (header_taken) begin
-      current_keep <= ~header_drop;
-    end
     if (header_taken) begin
       current_slot <= tail_slot;
     end
   end
 
-  // Staging, two packets of four beats
-  logic [BEAT_BITS-1:0] stage [2][4];
-  logic [1:0][3:0]      stage_write;
-  logic [1:0][3:0]      stage_clk;
-  logic                 store_header;
+  // Queue entries, loaded on every header so that a late drop decision stays
+  // off the enables. Only the head is cleared on reset, since it drives the
+  // request fields and takes nothing from an empty position.
+  for (genvar p = 0; p < SLOTS - 1; p++) begin : g_behind
+    assign queue_behind[p] = queue_entry[p + 1];
+  end
 
-  // Store every header while a slot is free; a dropped one is simply overwritten later
-  assign store_header = header_taken & (~(head_valid & next_valid) | pop);
+  assign queue_behind[SLOTS-1] = queue_entry[SLOTS-1];
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SLOTS; p++) begin
+      if (core_reset && p == 0) begin
+        queue_entry[p] <= '0;
+      end else if (store_header && count_popped == 2'(p)) begin
+        queue_entry[p] <= decoded;
+      end else if (pop && count > 2'(p + 1)) begin
+        queue_entry[p] <= queue_behind[p];
+      end
+    end
+  end
+
+  // Staging, three packets of four beats
+  logic [BEAT_BITS-1:0]  stage [SLOTS][4];
+  logic [SLOTS-1:0][3:0] stage_write;
+  logic [SLOTS-1:0][3:0] stage_clk;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     for (genvar k = 0; k < 4; k++) begin : g_beat
       if (k == 0) begin : g_header
-        assign stage_write[s][k] = store_header & (tail_slot == 1'(s));
+        assign stage_write[s][k] = store_header & (tail_slot == 2'(s));
       end else begin : g_payload
-        assign stage_write[s][k] = beat_taken & current_keep & (frame_count == 2'(k)) & (current_slot == 1'(s));
+        assign stage_write[s][k] = beat_taken & arriving & (frame_count == 2'(k)) & (current_slot == 2'(s));
       end
 
       logic [BEAT_BITS-1:0] beat;
@@ -361,7 +385,7 @@ module link_ingress
   // Lane sequencing
   logic       start;
   logic       send_load;
-  logic       load_slot;
+  logic [1:0] load_slot;
   logic [1:0] load_index;
   logic       bcast_clk;
 
@@ -373,7 +397,7 @@ module link_ingress
   always_ff @(posedge clk) begin
     if (core_reset) begin
       send_active <= 1'b0;
-      send_slot <= 1'b0;
+      send_slot <= 2'd0;
       send_index <= 2'd0;
       bcast_valid <= 1'b0;
       bcast_accum <= 1'b0;
@@ -405,65 +429,54 @@ module link_ingress
       bcast_expected <= 6'd0;
       bcast_output <= 3'd0;
     end else if (start) begin
-      bcast_expected <= head_entry.expected;
-      bcast_output <= head_entry.output_link;
+      bcast_expected <= queue_entry[0].expected;
+      bcast_output <= queue_entry[0].output_link;
     end
   end
 
-  // Write request, raised once the lane will be free for the broadcast that a grant starts
+  // Write request, raised in the cycle that the head's last beat is taken, so
+  // that a grant comes no earlier than that beat is stored, and only once the
+  // lane will be free for the broadcast that a grant starts
+  logic lane_clear_next;
+  logic last_waiting_next;
+  logic head_accum_next;
+  logic request_next;
+  logic request_held;
+
   assign lane_clear_next = ~start & (~send_active | send_index[1]);
-
-  always_comb begin
-    if (pop) begin
-      request_next = next_valid ? ~next_entry.accum : ~decoded.accum;
-    end else if (head_valid) begin
-      request_next = ~head_entry.accum;
-    end else begin
-      request_next = ~decoded.accum;
-    end
-    request_next = request_next & head_valid_next & lane_clear_next;
-    request_next = request_next & ~(cancel_request & ~remove & tail_is_head & ~pop);
-  end
-
-  // Count each packet's wait from its decode, so that a lag inherited from the packet ahead makes it urgent at once
-  logic [1:0] head_age;
-  logic [1:0] next_age;
-  logic [1:0] head_age_next;
-
-  function automatic logic [1:0] older(input logic [1:0] age);
-    return (age == 2'd3) ? age : age + 2'd1;
-  endfunction
-
-  always_comb begin
-    if (pop) begin
-      head_age_next = next_valid ? older(next_age) : 2'd0;
-    end else if (head_valid) begin
-      head_age_next = older(head_age);
-    end else begin
-      head_age_next = 2'd0;
-    end
-  end
+  assign last_waiting_next = rx_valid & link_open & arriving & (frame_count_next == 2'd3);
+  assign head_accum_next = pop ? queue_entry[1].accum : queue_entry[0].accum;
+  assign request_next = ~head_accum_next & lane_clear_next & (complete_next[0] | (last_waiting_next & (count_popped == 2'd1)));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      write_request <= 1'b0;
+      request_held <= 1'b0;
       write_urgent <= 1'b0;
-      head_age <= 2'd0;
-      next_age <= 2'd0;
     end else begin
-      write_request <= request_next;
-      write_urgent <= request_next & (head_age_next == 2'd3);
-      head_age <= head_age_next;
-      next_age <= (push && head_valid_popped) ? 2'd0 : older(next_age);
+      request_held <= request_next;
+      write_urgent <= request_next & (age_next[0] == 2'd3);
     end
   end
 
-  assign write_outputs = head_entry.outputs;
-  assign write_vcs = head_entry.vcs;
-  assign write_refs = head_entry.refs;
-  assign write_vc = head_entry.vc[0];
+  // Withdraw the request in the cycle that the link closes on the head's last beat
+  assign write_request = request_held & (queue_complete[0] | link_open);
+
+  assign write_outputs = queue_entry[0].outputs;
+  assign write_vcs = queue_entry[0].vcs;
+  assign write_refs = queue_entry[0].refs;
+  assign write_vc = queue_entry[0].vc[0];
 
   // Arrivals, drops and removals
+  logic [1:0] removed_vc;
+
+  always_comb begin
+    case (count)
+      2'd2: removed_vc = queue_entry[1].vc;
+      2'd3: removed_vc = queue_entry[2].vc;
+      default: removed_vc = queue_entry[0].vc;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       arrival_valid <= 1'b0;
@@ -477,38 +490,28 @@ module link_ingress
       if (header_taken) begin
         arrival_vc <= in_vc;
       end else if (remove) begin
-        arrival_vc <= next_valid ? next_entry.vc : head_entry.vc;
+        arrival_vc <= removed_vc;
       end
     end
   end
 
   // Checks
-  logic send_current;
   logic request_before;
 
   always_ff @(posedge clk) begin
     request_before <= write_request & ~core_reset;
-    if (core_reset) begin
-      send_current <= 1'b0;
-    end else if (start) begin
-      send_current <= current_queued & tail_is_head & (frame_count != 2'd0);
-    end else if (header_taken) begin
-      send_current <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(push && head_valid_popped && next_valid_popped))
+      assert (!(push && count_popped == 2'(SLOTS)))
         else $error("ingress %0d: staging overflow", LINK);
       assert (!(write_grant && !request_before))
         else $error("ingress %0d: grant without request", LINK);
       assert (!(write_grant && send_active))
         else $error("ingress %0d: grant while the lane is busy", LINK);
-      assert (!(header_taken && remove))
-        else $error("ingress %0d: removal meets a header", LINK);
-      assert (!(send_load && current_keep && frame_count != 2'd0 && load_index >= frame_count && (start ? current_queued && tail_is_head : send_current)))
-        else $error("ingress %0d: beat %0d sent before it arrived", LINK, load_index);
+      assert (!(pop && !queue_complete[0]))
+        else $error("ingress %0d: packet sent before its last beat was stored", LINK);
     end
   end
 

@@ -107,6 +107,9 @@ module torus_engine
 );
 
   // Resets
+  logic core_reset_sync;
+  logic core_release_stage;
+  logic core_release;
   logic core_reset;
   logic axi_reset;
 
@@ -114,8 +117,21 @@ module torus_engine
     .clk       (clk),
     .reset_n   (rst_n),
     .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .reset     (core_reset_sync)
   );
+
+  // Start the core's reset two cycles after the AXI side sees it and end it
+  // one cycle after. The AXI side samples it only on axi_clk edges, so this
+  // keeps its readies low in every axi_clk cycle that the core spends in
+  // reset and lets it raise them in the first one after. The registers hold
+  // the release, as the synchronizer's do, so that registers that come up
+  // cleared hold the core in reset.
+  always_ff @(posedge clk) begin
+    core_release_stage <= ~core_reset_sync;
+    core_release <= ~core_reset_sync | core_release_stage;
+  end
+
+  assign core_reset = ~core_release;
 
   sync_reset u_axi_reset (
     .clk       (axi_clk),
@@ -504,7 +520,7 @@ module torus_engine
   axi_lite_slave u_axi (
     .axi_clk            (axi_clk),
     .axi_reset          (axi_reset),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_sync),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),

@@ -26,10 +26,15 @@ module config_tb;
     axi_clk = 1'b0;
   end
 
-  // Resets through the synchronizers, as at the top
+  // Resets through the synchronizers, as at the top: the AXI side takes the
+  // core reset from the synchronizer, and the core two clk cycles later at
+  // the start and one at the end
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic scan_mode = 1'b0;
+  logic core_reset_sync;
+  logic core_release_stage;
+  logic core_release;
   logic core_reset;
   logic axi_reset;
 
@@ -37,8 +42,15 @@ module config_tb;
     .clk       (clk),
     .reset_n   (rst_n),
     .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .reset     (core_reset_sync)
   );
+
+  always @(posedge clk) begin
+    core_release_stage <= ~core_reset_sync;
+    core_release <= ~core_reset_sync | core_release_stage;
+  end
+
+  assign core_reset = ~core_release;
 
   sync_reset u_axi_sync (
     .clk       (axi_clk),
@@ -94,7 +106,7 @@ module config_tb;
   axi_lite_slave u_slave (
     .axi_clk            (axi_clk),
     .axi_reset          (axi_reset),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_sync),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
@@ -421,8 +433,14 @@ module config_tb;
     check_outputs("register sweep");
   endtask
 
-  // Monitor: readies low while the core is in reset as sampled on axi_clk, and handshakes counted
-  logic       core_reset_sampled = 1'b0;
+  // Core reset in the last two clk cycles, sampled halfway through each
+  logic [1:0] core_reset_history = 2'b11;
+
+  always @(negedge clk) begin
+    core_reset_history = {core_reset_history[0], core_reset};
+  end
+
+  // Monitor: no ready in an axi_clk cycle that the core spends partly in reset, and handshakes counted
   int         aw_handshakes = 0;
   int         b_handshakes = 0;
   logic [1:0] last_bresp;
@@ -431,7 +449,7 @@ module config_tb;
   bit         aw_after_reset = 1'b0;
 
   always @(posedge axi_clk) begin
-    if (core_reset_sampled && (axi_awready || axi_wready || axi_arready)) begin
+    if ((|core_reset_history) && (axi_awready || axi_wready || axi_arready)) begin
       fail("AXI ready while the core is in reset");
     end
     if (axi_reset && (axi_bvalid || axi_rvalid)) begin
@@ -449,7 +467,29 @@ module config_tb;
     if (core_reset) begin
       reset_seen = 1'b1;
     end
-    core_reset_sampled = core_reset;
+  end
+
+  // Monitor: the core side takes only requests that the AXI side issued, and
+  // none that a reset left behind
+  int outstanding = 0;
+
+  always @(posedge axi_clk) begin
+    if (axi_reset) begin
+      outstanding = 0;
+    end else if (u_slave.issue_write || u_slave.issue_read) begin
+      outstanding = outstanding + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset || axi_reset) begin
+      outstanding = 0;
+    end else if (u_regs.request_pending) begin
+      if (outstanding == 0) begin
+        fail("core side takes a request that was never issued");
+      end
+      outstanding = 0;
+    end
   end
 
   // Step one clk cycle, dropping the write valids once they are taken
@@ -571,6 +611,10 @@ module config_tb;
   logic [31:0] value;
   int          cut_count;
   int          wait_cycles;
+  logic [1:0]  phases_seen;
+  bit          on_axi_edge;
+  bit          first_read;
+  logic [2:0]  ready_halves;
 
   initial begin
     model_reset();
@@ -754,26 +798,74 @@ module config_tb;
     end
     $display("config: %0d of 16 writes cut by the core reset", cut_count);
 
-    // First access right after a core reset
-    $display("config: access in the first cycle after a core reset");
-    for (offset = 0; offset < 4; offset++) begin
-      @(negedge clk);
+    // An access in the first axi_clk cycle after a core reset, for a reset
+    // that ends with a rising edge of axi_clk and for one that ends between two
+    $display("config: access in the first axi_clk cycle after a core reset");
+    phases_seen = 2'b00;
+    for (offset = 0; offset < 8; offset++) begin
+      @(negedge axi_clk);
       rst_n = 1'b0;
-      clk_idle(8 + offset);
+      clk_idle(8 + offset % 2);
       rst_n = 1'b1;
       model_reset();
       release_edge = clk_count;
-      // The internal reset ends two cycles after the pin
+
+      // Find the clk edge that ends the core reset; axi_clk rises on the odd ones
       while (core_reset !== 1'b0) begin
         @(negedge clk);
       end
       ready_edge = clk_count;
-      axi_write(REG_CONTROL, 32'd1, 4'h1, OKAY);
-      if (handshake_count - ready_edge > 4) begin
-        fail($sformatf("first write after the core reset taken %0d cycles after it ended", handshake_count - ready_edge));
+      on_axi_edge = ready_edge % 2 == 1;
+      phases_seen[on_axi_edge] = 1'b1;
+
+      // Step into the first half of the first axi_clk cycle after it
+      if (!on_axi_edge) begin
+        @(negedge clk);
+      end
+      first_read = offset >= 4;
+      if (first_read) begin
+        axi_arvalid = 1'b1;
+        axi_araddr = REG_ID;
+      end else begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = REG_CONTROL;
+        axi_wvalid = 1'b1;
+        axi_wdata = 32'd1;
+        axi_wstrb = 4'h1;
+      end
+      ready_halves = {axi_awready, axi_wready, axi_arready};
+      @(negedge clk);
+      ready_halves = ready_halves & {axi_awready, axi_wready, axi_arready};
+      @(posedge axi_clk);
+      if (ready_halves != 3'b111 || (first_read ? !axi_arready : !(axi_awready && axi_wready))) begin
+        fail($sformatf("core reset ended at clk edge %0d (%0s axi_clk): readies %03b in the first axi_clk cycle after it",
+                       ready_edge - release_edge, on_axi_edge ? "with" : "between edges of", ready_halves));
+      end
+      @(negedge axi_clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+
+      // The access is answered and takes effect
+      if (first_read) begin
+        read_response(0, data, response, answered);
+        if (!answered || response != OKAY || data != ENGINE_ID) begin
+          fail($sformatf("first read after a core reset: answered %0b, response %0d, data %08h", answered, response, data));
+        end
+      end else begin
+        write_response(0, response, answered);
+        if (!answered || response != OKAY) begin
+          fail($sformatf("first write after a core reset: answered %0b, response %0d", answered, response));
+        end
+        model_write(REG_CONTROL, 32'd1, 4'h1);
       end
       check_read(REG_CONTROL);
+      check_outputs("first access after a core reset");
     end
+    if (phases_seen != 2'b11) begin
+      fail($sformatf("core reset ended in phases %02b of axi_clk, not both", phases_seen));
+    end
+    $display("config: first writes and reads taken with the core reset ending on and between axi_clk edges");
 
     // AXI reset alone in each cycle of a write: configuration and counters keep their values
     $display("config: AXI reset alone in each cycle of a write");

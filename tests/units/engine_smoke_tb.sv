@@ -9,7 +9,7 @@ module engine_smoke_tb;
   localparam int HALF_LOW = 470;
   localparam int HALF_HIGH = 471;
   localparam int PERIOD = HALF_LOW + HALF_HIGH;
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 15;
   localparam logic [2:0] NODE_X = 3'd3;
   localparam logic [2:0] NODE_Y = 3'd3;
   localparam logic [2:0] NODE_Z = 3'd3;

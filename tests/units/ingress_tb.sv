@@ -86,6 +86,7 @@ module ingress_tb;
     logic [3:0][BEAT_BITS-1:0] beats = '0;
     int                        sent = 0;
     int                        decoded = 0;
+    int                        complete = 0;
     logic                      partial = 1'b0;
     int                        received = 4;
   endclass
@@ -153,6 +154,7 @@ module ingress_tb;
   int      removals = 0;
   int      partial_starts = 0;
   int      urgent_seen = 0;
+  int      requests_at_completion = 0;
 
   // Reference route, written from the specification
   function automatic int route(input logic [8:0] at, input logic [8:0] dest);
@@ -321,10 +323,9 @@ module ingress_tb;
             end
           end
         end else begin
-          if (p.kind == KIND_WRITE && kept_count[l] == 0 && sending[l] == 0 && !write_request[l]) begin
-            fail($sformatf("link %0d: no write request with the decoded header", l));
-          end
+          // The last beat is taken two cycles after the header's arrival is seen
           p.decoded = cycle;
+          p.complete = p.partial ? -1 : cycle + 2;
           push_kept(l, p);
         end
       end
@@ -360,6 +361,9 @@ module ingress_tb;
           end
           if (current[l].partial) begin
             partial_starts = partial_starts + 1;
+            fail($sformatf("link %0d: contribution cut off by the link starts on the lane", l));
+          end else if (cycle < current[l].complete + 2) begin
+            fail($sformatf("link %0d: contribution on the lane %0d cycles after its last beat", l, cycle - current[l].complete));
           end
           checked_accums = checked_accums + 1;
           sending[l] = 3;
@@ -378,10 +382,19 @@ module ingress_tb;
       fail($sformatf("link %0d: gap in a packet on the lane", l));
     end
 
-    // Urgency, counted from the head packet's decode
+    // Requests only for a whole packet at the head, urgent from 3 cycles after its last beat
     if (write_request[l]) begin
       int age;
-      age = (kept_count[l] == 0) ? 0 : cycle - kept_front(l).decoded;
+      age = 0;
+      if (kept_count[l] == 0 || kept_front(l).kind != KIND_WRITE) begin
+        fail($sformatf("link %0d: write request with no write at the head", l));
+      end else if (kept_front(l).partial) begin
+        fail($sformatf("link %0d: write request for a packet cut off by the link", l));
+      end else if (cycle < kept_front(l).complete) begin
+        fail($sformatf("link %0d: write request %0d cycles before the last beat", l, kept_front(l).complete - cycle));
+      end else begin
+        age = cycle - kept_front(l).complete;
+      end
       if (write_urgent[l] != (age >= 3)) begin
         fail($sformatf("link %0d: urgent %0b at age %0d", l, write_urgent[l], age));
       end
@@ -409,6 +422,7 @@ module ingress_tb;
         end
         if (current[l].partial) begin
           partial_starts = partial_starts + 1;
+          fail($sformatf("link %0d: write granted for a packet cut off by the link", l));
         end
         checked_writes = checked_writes + 1;
         sending[l] = 4;
@@ -416,6 +430,16 @@ module ingress_tb;
       end
     end
     request_before[l] = write_request[l];
+
+    // A whole write at the head asks at once while the lane is idle
+    if (!write_grant[l] && sending[l] == 0 && kept_count[l] != 0 && kept_front(l).kind == KIND_WRITE
+        && !kept_front(l).partial && cycle >= kept_front(l).complete) begin
+      if (!write_request[l]) begin
+        fail($sformatf("link %0d: no write request %0d cycles after the last beat, with the lane idle", l, cycle - kept_front(l).complete));
+      end else if (cycle == kept_front(l).complete) begin
+        requests_at_completion = requests_at_completion + 1;
+      end
+    end
   endtask
 
   // Link driver, on the falling edge so that the design sees registered inputs
@@ -443,6 +467,31 @@ module ingress_tb;
     @(negedge clk);
     rx_valid <= 1'b0;
     rx_data <= random_beat();
+  endtask
+
+  // Close the link in the cycle that beat `taken` of a packet waits in the
+  // ingress register, so that exactly `taken` beats of it are taken
+  task automatic send_closing(input logic [1:0] vc, input logic [3:0][BEAT_BITS-1:0] beats, input int taken);
+    packet_t p;
+    for (int k = 0; k <= taken; k++) begin
+      @(negedge clk);
+      if (k == 0) begin
+        for (int l = 0; l < LINKS; l++) begin
+          p = expect_packet(l, vc, beats);
+          p.partial = 1'b1;
+          p.received = taken;
+          push_decode(l, p);
+        end
+      end
+      rx_valid <= 1'b1;
+      rx_vc <= vc;
+      rx_data <= beats[k];
+    end
+    @(negedge clk);
+    link_open <= 1'b0;
+    rx_data <= random_beat();
+    @(negedge clk);
+    rx_valid <= 1'b0;
   endtask
 
   task automatic idle(input int cycles);
@@ -653,8 +702,9 @@ module ingress_tb;
         idle(3);
         rx_valid <= 1'b0;
         idle(3);
-        if (hold && removals != removals_before + LINKS) begin
-          fail($sformatf("cut after %0d beats with no grant: %0d removals, expected %0d", cut, removals - removals_before, LINKS));
+        if (removals != removals_before + LINKS) begin
+          fail($sformatf("cut after %0d beats, grants %0s: %0d removals, expected %0d",
+                         cut, hold ? "held" : "open", removals - removals_before, LINKS));
         end
         grant_enable = '1;
         link_open <= 1'b1;
@@ -662,6 +712,45 @@ module ingress_tb;
         send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o070, 4'd0, 2'd0)));
         drain();
       end
+    end
+
+    // The link closes while the next beat waits in the ingress register. Every
+    // request is granted at once, so a request for the cut packet would show.
+    $display("ingress: link closed with the next beat in the ingress register");
+    for (int taken = 1; taken < 4; taken++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        removals_before = removals;
+        if (kind == 0) begin
+          send_closing(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o001, 4'd0, 2'd0)), taken);
+        end else begin
+          send_closing(2'd2, packet_beats(make_header(TYPE_ACCUMULATE, 9'd0, 4'd6, 2'd0)), taken);
+        end
+        idle(4);
+        if (removals != removals_before + LINKS) begin
+          fail($sformatf("%0s cut after %0d beats: %0d removals, expected %0d",
+                         kind ? "contribution" : "write", taken, removals - removals_before, LINKS));
+        end
+        link_open <= 1'b1;
+        idle(1);
+        send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o070, 4'd0, 2'd0)));
+        drain();
+      end
+    end
+
+    // The same behind a whole packet that waits for its grant
+    for (int taken = 1; taken < 4; taken++) begin
+      removals_before = removals;
+      grant_enable = '0;
+      send(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o001, 4'd0, 2'd0)));
+      send_closing(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o100, 4'd0, 2'd0)), taken);
+      idle(2);
+      grant_enable = '1;
+      idle(2);
+      if (removals != removals_before + LINKS) begin
+        fail($sformatf("cut after %0d beats behind a waiting packet: %0d removals, expected %0d", taken, removals - removals_before, LINKS));
+      end
+      link_open <= 1'b1;
+      drain();
     end
 
     // A cut-off packet behind a waiting one
@@ -681,7 +770,10 @@ module ingress_tb;
     idle(3);
     link_open <= 1'b1;
     drain();
-    $display("ingress: %0d removals, %0d cut-off packets sent on with stale beats", removals, partial_starts);
+    if (partial_starts != 0) begin
+      fail($sformatf("%0d cut-off packets sent on with stale beats", partial_starts));
+    end
+    $display("ingress: %0d removals, none sent on", removals);
 
     // Reset in mid-traffic, then a packet at once
     $display("ingress: reset in mid-traffic");
@@ -700,8 +792,13 @@ module ingress_tb;
     send(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o003, 4'd0, 2'd0)));
     drain();
 
+    if (requests_at_completion == 0) begin
+      fail("no write request seen in the cycle of the last beat");
+    end
+
     if (errors == 0) begin
-      $display("ingress: PASS (%0d writes, %0d contributions)", checked_writes, checked_accums);
+      $display("ingress: PASS (%0d writes, %0d contributions, %0d requests in the cycle of the last beat)",
+               checked_writes, checked_accums, requests_at_completion);
     end else begin
       $display("ingress: FAIL, %0d errors", errors);
     end

@@ -134,6 +134,12 @@ module scheduler_tb;
   logic [LINKS-1:0]              last_read_sum;
   logic [LINKS-1:0]              last_write_grant;
 
+  // Sum starts of each partition, and the sum grants of each output
+  longint last_sum_start [PARTITIONS];
+  longint sum_grant_cycle [LINKS];
+  bit     inject_sum [LINKS];
+  int     inject_partition [LINKS];
+
   // Free slots published by each partition and not yet taken
   logic [SLOT_BITS-1:0] published [PARTITIONS][$];
   logic [SLOT_BITS-1:0] next_slot [PARTITIONS];
@@ -193,11 +199,20 @@ module scheduler_tb;
       check(command_write[p] || command_outputs[LINKS*p +: LINKS] == '0, $sformatf("cycle %0d: partition %0d names outputs without a write", cycle, p));
     end
 
-    // Reads
+    // Reads; a sum may start only 4 cycles after the partition's last sum
     asked = '0;
     for (int o = 0; o < LINKS; o++) begin
-      if (last_read_request[o]) begin
-        asked[last_read_partition[2*o +: 2]] = 1'b1;
+      int p;
+      p = last_read_partition[2*o +: 2];
+      if (last_read_request[o] && !(last_read_sum[o] && cycle - last_sum_start[p] < 4)) begin
+        asked[p] = 1'b1;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (command_sum[p]) begin
+        check(cycle - last_sum_start[p] >= 4,
+              $sformatf("cycle %0d: partition %0d starts a sum %0d cycles after the last", cycle, p, cycle - last_sum_start[p]));
+        last_sum_start[p] = cycle;
       end
     end
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -224,6 +239,7 @@ module scheduler_tb;
                 && command_sum_lane[2*p +: 2] == read_lane[2*o +: 2]
                 && command_sum_counter[COUNTER_BITS*p +: COUNTER_BITS] == read_counter[COUNTER_BITS*o +: COUNTER_BITS],
                 $sformatf("cycle %0d: sum of output %0d not commanded", cycle, o));
+          sum_grant_cycle[o] = cycle;
           sums_read++;
         end else begin
           check(command_read[p] && command_read_outputs[LINKS*p + o]
@@ -306,15 +322,15 @@ module scheduler_tb;
         read_wait[o]++;
         check(read_wait[o] < STARVE_LIMIT, $sformatf("cycle %0d: output %0d waits %0d cycles for a read", cycle, o, read_wait[o]));
       end
-      if (read_wait[o] == 0 && !read_request[o] && !read_grant[o] && $urandom_range(99) < read_percent) begin
+      if (read_wait[o] == 0 && !read_request[o] && !read_grant[o] && (inject_sum[o] || $urandom_range(99) < read_percent)) begin
         read_request[o] = 1'b1;
-        read_sum[o] = $urandom_range(99) < sum_percent;
-        read_partition[2*o +: 2] = 2'($urandom());
+        read_sum[o] = inject_sum[o] || $urandom_range(99) < sum_percent;
+        read_partition[2*o +: 2] = inject_sum[o] ? 2'(inject_partition[o]) : 2'($urandom());
         read_slot[SLOT_BITS*o +: SLOT_BITS] = SLOT_BITS'($urandom());
         read_lane[2*o +: 2] = 2'($urandom());
         read_counter[COUNTER_BITS*o +: COUNTER_BITS] = COUNTER_BITS'($urandom());
         // Copy another output's request, as the heads of a multicast packet do
-        if ($urandom_range(99) < multicast_percent) begin
+        if (!inject_sum[o] && $urandom_range(99) < multicast_percent) begin
           int other;
           other = $urandom_range(LINKS - 1);
           if (other != o && read_request[other] && !read_sum[other]) begin
@@ -324,6 +340,7 @@ module scheduler_tb;
           end
         end
       end
+      inject_sum[o] = 1'b0;
       // The hint predicts most requests; a wrong one only costs a write a cycle
       if ($urandom_range(99) < hint_percent) begin
         hint_request[o] = read_request[o];
@@ -372,6 +389,43 @@ module scheduler_tb;
              real'(busy_starts - starts_before) / cycles, urgent_writes, served_extra);
   endtask
 
+  // Two outputs ask for sums in one partition in the same cycle: one starts at
+  // once and the other exactly 4 cycles later
+  task automatic sum_pair(input int first, input int second, input int partition);
+    int     waited;
+    longint raised;
+    longint gap;
+    write_percent = 0;
+    read_percent = 0;
+    waited = 0;
+    while ((read_request != '0 || last_read_request != '0) && waited < STARVE_LIMIT) begin
+      step();
+      waited++;
+    end
+    repeat (4) step();
+    sum_grant_cycle[first] = -1;
+    sum_grant_cycle[second] = -1;
+    inject_sum[first] = 1'b1;
+    inject_sum[second] = 1'b1;
+    inject_partition[first] = partition;
+    inject_partition[second] = partition;
+    step();
+    raised = cycle;
+    check(read_request[first] && read_request[second] && read_sum[first] && read_sum[second],
+          $sformatf("cycle %0d: sum requests of outputs %0d and %0d not raised together", cycle, first, second));
+    repeat (12) step();
+    check(sum_grant_cycle[first] == raised + 1 || sum_grant_cycle[second] == raised + 1,
+          $sformatf("sums of outputs %0d and %0d asked at %0d: neither granted in the next cycle", first, second, raised));
+    check(sum_grant_cycle[first] >= 0 && sum_grant_cycle[second] >= 0,
+          $sformatf("sums of outputs %0d and %0d in partition %0d: granted at %0d and %0d", first, second, partition,
+                    sum_grant_cycle[first], sum_grant_cycle[second]));
+    gap = sum_grant_cycle[second] - sum_grant_cycle[first];
+    check(gap == 4 || gap == -4,
+          $sformatf("sums of outputs %0d and %0d in partition %0d granted %0d cycles apart, not 4", first, second, partition, gap));
+    $display("scheduler: sums of outputs %0d and %0d in partition %0d granted at cycles %0d and %0d",
+             first, second, partition, sum_grant_cycle[first], sum_grant_cycle[second]);
+  endtask
+
   initial begin
     core_reset = 1'b1;
     scan_mode = 1'b0;
@@ -413,6 +467,12 @@ module scheduler_tb;
     end
     for (int p = 0; p < PARTITIONS; p++) begin
       next_slot[p] = SLOT_BITS'(p * 64);
+      last_sum_start[p] = -100;
+    end
+    for (int o = 0; o < LINKS; o++) begin
+      sum_grant_cycle[o] = -1;
+      inject_sum[o] = 1'b0;
+      inject_partition[o] = 0;
     end
     write_percent = 0;
     read_percent = 0;
@@ -428,6 +488,12 @@ module scheduler_tb;
     phase("one partition publishing", 3000, 30, 30, 10, 10, 50, 100, 1);
     phase("slow publishing", 3000, 50, 50, 10, 10, 50, 30, 15);
     phase("hints off", 3000, 40, 60, 10, 20, 0, 100, 15);
+    phase("crowded sums", 3000, 30, 70, 60, 0, 50, 100, 15);
+
+    $display("scheduler: two outputs ask for sums in one partition together");
+    sum_pair(1, 4, 2);
+    sum_pair(0, 5, 0);
+    sum_pair(3, 2, 3);
 
     if (errors == 0) begin
       $display("scheduler: PASS");
