@@ -45,11 +45,14 @@ two flip-flops and then acts as a synchronous reset on every register of that
 domain. Scan mode (``scan_mode`` high) bypasses both synchronizers.
 
 Each reset must be held low for at least 8 ``clk`` cycles (4 ``axi_clk``
-cycles), with both clocks running. The length is made of 2 cycles of
-synchronizer, 1 cycle for the register that carries the core reset to each
-partition, 1 cycle for every clock gate to open, and 2 cycles so that the other
-domain samples the reset on an ``axi_clk`` edge, with 2 cycles of margin. The
-internal reset ends 2 cycles after the pin rises.
+cycles), with both clocks running. The AXI side sees the core reset as soon as
+its synchronizer gives it, 2 cycles after the pin falls, and the core's
+registers see it from two registers further on, 4 cycles after the pin falls
+and until 3 cycles after it rises, so that the AXI side is always in the core's
+reset first and leaves it first. A pin held low for 8 cycles so gives the core
+7 cycles of reset: 1 for the register that carries it into each partition, 1
+for every clock gate to open, 2 so that the AXI side samples it on an
+``axi_clk`` edge, and 3 of margin.
 
 Core reset alone (``rst_n``)
   Clears every register on ``clk``: the buffer's bookkeeping, all queues, all
