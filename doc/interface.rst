@@ -264,6 +264,8 @@ Requests that meet
      - dropped, counted in ``ACCUM_OVERRUN``, credit returned
    * - a sum read and a contribution to another counter of the lane
      - the sum read goes first; the contribution waits one cycle
+   * - two outputs ask for sum reads in one partition
+     - the second starts at least four cycles after the first
    * - an AXI write and an AXI read in the same cycle
      - the write is performed first, then the read
    * - a write of ``MCAST``, ``TREE`` or ``NODE`` during traffic
@@ -271,7 +273,8 @@ Requests that meet
        use the new value; earlier ones the old. A header never sees a mix
    * - a read of a counter in the cycle it counts, or a write that clears it
      - the read returns the value before that cycle's count; a clearing write
-       and a count in one cycle leave the count at 1
+       in the cycle of counted events leaves the count at that cycle's number
+       of events
    * - ``CONTROL.enable`` cleared during traffic
      - ``L_rx_ready`` falls and every link closes: each ingress discards a
        partial packet and ignores beats, each egress stops a packet in progress

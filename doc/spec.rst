@@ -42,7 +42,9 @@ Clocks and resets
 domains is timed as a synchronous path and no crossing needs a synchronizer.
 Each reset may be asserted at any time. It is synchronized in its own domain by
 two flip-flops and then acts as a synchronous reset on every register of that
-domain. Scan mode (``scan_mode`` high) bypasses both synchronizers.
+domain. Scan mode (``scan_mode`` high) bypasses both synchronizers, but not the
+registers that carry the core reset on into the spine and the partitions, so
+in scan mode the core reset reaches them two cycles after the pin.
 
 Each reset must be held low for at least 8 ``clk`` cycles (4 ``axi_clk``
 cycles), with both clocks running. The AXI side sees the core reset as soon as
@@ -104,9 +106,10 @@ is set, and ``L_tx_ready`` is high, which says that the far engine is out of
 reset and enabled too. The initial grant is ``CREDIT.vc0`` packets on VC0,
 ``CREDIT.vc1`` on VC1 (8 each after reset) and 1 on VC2.
 
-``L_rx_ready`` is high while the core is out of reset and ``CONTROL.enable`` is
-set. It is the far engine's ``L_tx_ready``. Once ``L_rx_ready`` falls it stays
-low for at least 256 cycles, even if ``CONTROL.enable`` is set again sooner, so
+``L_rx_ready`` rises 256 cycles after ``CONTROL.enable`` is set, with the core
+out of reset, and falls with either. It is the far engine's ``L_tx_ready``.
+Once ``L_rx_ready`` falls it stays low for at least 256 cycles, even if
+``CONTROL.enable`` is set again sooner, so
 that every beat and credit pulse sent before the fall has arrived at either end
 before the link opens again. The hold assumes a round trip through the PCS of
 well under 256 cycles, and that each direction keeps the order of ready,
@@ -124,8 +127,9 @@ same condition:
   been reset has lost them. A packet that holds its credit and leaves while the
   link is closed returns nothing.
 * When the link opens, the ingress owes the initial grant less the credits
-  still held by packets in the buffer, and sends them one pulse per VC per
-  cycle, the first in the cycle after the link opens. The held credits are sent
+  still held by packets in the buffer and by packets still in its staging, and
+  sends them one pulse per VC per cycle, the first in the cycle after the link
+  opens. The held credits are sent
   as their packets leave. The egress counts every pulse that arrives while the
   link is open. A pulse in the cycle that the link closes is dropped at both
   ends.
@@ -265,9 +269,14 @@ The sum's header has the type (0 or 2) and ``dest_x``, ``dest_y`` and
 Its other bits are zero.
 
 A row completes when its count reaches the expected count of the tree that the
-completing contribution names. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
-layout, with the count in beat 2 bits 37:32. The rest of beats 2 and 3 is zero. A forwarded sum leaves when its
-output has a credit on its VC. Until then the row stays complete and keeps its
+completing contribution names. The sum's output is fixed when the completing
+contribution is decoded, and its type and destination are taken from ``TREE``
+when it leaves, so you must not change a tree's entry while its sums are
+pending. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
+layout, with the count in beat 2 bits 37:32. The rest of beats 2 and 3 is zero. A forwarded sum is read out when its
+output holds a credit on VC2 and on the VC0 or VC1 that a unicast sum would
+take, because the notice that offers it does not say which kind it is; the
+credit it does not use is kept. Until then the row stays complete and keeps its
 sum, so no sum is ever lost for want of queue space. The row is free again once
 the sum has been read out.
 
@@ -297,21 +306,24 @@ was queued on has read it.
 Credit return and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Credits on VC0 and VC1 guard the buffer. Let ``R`` be the sum of the initial
-grants of every link on VC0 and VC1, counted whether the link is open or not
-(96 at most). A packet whose credit is held until it leaves is a held packet;
-``Tp`` is the number of held packets in partition ``p`` and ``Tq`` the number in
-VC queue ``q``. When a packet is written, its credit returns at once only if,
-after the write, its partition has more than 8 free slots beyond ``R - Tp`` and
-each of its VC queues has more than 8 free entries beyond ``R - Tq``. Otherwise
-the packet holds its credit, and the credit returns when its slot is freed. The
-margin of 8 covers decisions still in flight.
+Credits on VC0 and VC1 guard the buffer. Each link and VC reserves 8 credits,
+the most that ``CREDIT`` can grant, so the reservation ``R`` is 96 whatever
+``CREDIT`` holds and whether each link is open or not. A packet whose credit is
+held until it leaves is a held packet, and ``Tp`` is the number of held packets
+in partition ``p``. When a packet is written to partition ``p``, its credit
+returns at once only if, before the write, the free slots of ``p`` plus ``Tp``
+are at least 105 (``R``, a margin of 8 for decisions still in flight, and the
+packet's own slot), and each of its VC queues has at least 105 free entries.
+Otherwise the packet holds its credit, and the credit returns when its slot is
+freed. The queue test leaves out held packets, because a freed slot's tag does
+not name the queues that the packet was in. That is safe, and only returns
+credits early a little less often.
 
 Every credit that a far engine holds or is owed, and every credit of a closed
 link, is then matched by a free slot in every partition and a free entry in
-every VC queue, apart from the partition and queues where a held packet
-already sits. The link's model checks this rule, and finds a slot given twice
-when owed credits or closed links are left out of it.
+every VC queue, apart from the partition where a held packet already sits. The
+link's model checks this rule, and finds a slot given twice when owed credits
+or closed links are left out of it.
 
 It follows that every packet that arrives finds a free slot in every partition
 and an entry in each of its queues, so a write never waits for space, and one
@@ -357,7 +369,9 @@ random unicast) gives:
      - 1.308 to 1.312
      - 9 (overflows)
 
-About half of all writes are urgent under full load, because a link's write
+The engine builds the registered choice: each egress names, a cycle ahead, the
+partition it will ask to read, and writes avoid the named partitions. About
+half of all writes are urgent under full load, because a link's write
 that has lost a cycle never catches up while the link is busy. An urgent write
 therefore takes a partition that no read asks for wherever one has a free slot.
 The target of 1.35 packets a cycle is measured by the testbench on the RTL.
@@ -457,8 +471,10 @@ multicast packet reaches all its outputs with one read start, so its latency is
 the same. A read of bank ``k`` follows the write of bank ``k`` by one cycle, so
 a packet cuts through and its later beats never overtake their writes.
 
-Each output has one read in flight. The next read is asked for in the cycle that
-keeps the beats back to back, which is four cycles after the last read start.
+Each output asks for its next read three cycles after a grant, so its read
+starts are at least four cycles apart and its beats leave back to back without
+two reads ever driving its return lane together. Sum reads in one partition
+start at least four cycles apart, because a lane puts out one sum at a time.
 Two outputs that want the same partition in the same cycle collide, and the
 loser retries in the next cycle.
 

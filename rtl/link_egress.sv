@@ -241,8 +241,8 @@ module link_egress
 
   always_comb begin
     beat_data = return_data;
-    if (first_beat && flight_sum[RETURN_DELAY] && sum_unicast) begin
-      beat_data[1:0] = TYPE_UNICAST;
+    if (first_beat && flight_sum[RETURN_DELAY]) begin
+      beat_data[1:0] = sum_unicast ? TYPE_UNICAST : TYPE_ACCUMULATE;
       beat_data[4:2] = tree_entry[18:16];
       beat_data[7:5] = tree_entry[22:20];
       beat_data[10:8] = tree_entry[26:24];

@@ -165,13 +165,14 @@ module egress_tb;
     entry = tree[header[14:11]*TREE_BITS +: TREE_BITS];
     beat = header;
     wrap = node[2:0] == 3'd7;
+    beat[4:2] = entry[18:16];
+    beat[7:5] = entry[22:20];
+    beat[10:8] = entry[26:24];
     if (entry[12]) begin
       beat[1:0] = TYPE_UNICAST;
-      beat[4:2] = entry[18:16];
-      beat[7:5] = entry[22:20];
-      beat[10:8] = entry[26:24];
       vc = {1'b0, wrap};
     end else begin
+      beat[1:0] = TYPE_ACCUMULATE;
       vc = 2'd2;
     end
     return {vc, beat};
