@@ -268,8 +268,10 @@ The sum's header has the type (0 or 2) and ``dest_x``, ``dest_y`` and
 ``dest_z`` from ``TREE``, and the tree, partition, lane and counter of the row.
 Its other bits are zero.
 
-A row completes when its count reaches the expected count of the tree that the
-completing contribution names. The sum's output is fixed when the completing
+A row completes when its count equals the expected count of the tree that the
+completing contribution names. Every contribution to one counter must name
+trees with the same expected count, or the row can miss it and wait until the
+6-bit count wraps. The sum's output is fixed when the completing
 contribution is decoded, and its type and destination are taken from ``TREE``
 when it leaves, so you must not change a tree's entry while its sums are
 pending. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
@@ -477,6 +479,37 @@ two reads ever driving its return lane together. Sum reads in one partition
 start at least four cycles apart, because a lane puts out one sum at a time.
 Two outputs that want the same partition in the same cycle collide, and the
 loser retries in the next cycle.
+
+
+Protocol models
+---------------
+
+Two Murphi models were checked before the RTL of the units they describe
+(``make model``).
+
+The link model has two neighbour engines that send to one receiving engine over
+their own links, sharing a buffer of 3 slots, with one VC of 1 credit per link
+and packets of two beats. Either engine may be reset or disabled at any time.
+It checks that a slot never holds two packets, that every packet sent after a
+grant arrives once and in order, that credits are conserved while both ends are
+up, and that the links can always open again with a credit at the sender. It
+found that a reset shorter than the link's round trip doubles credits, that an
+egress must close with its own ready, and that the reservation must count owed
+credits and closed links. Those rules are part of this specification. It leaves
+out more than one VC, four-beat packets, the hold as a count of cycles, the
+margin of 8, the partitions and queues (one pool of slots), ``CREDIT`` changes
+and VC2.
+
+The lane model follows the accumulation lane cycle by cycle with 3 links, 2
+counters expecting 1 and 3 contributions, and 3-bit sums. It checks every sum
+against the contributions added since the row was last freed, the row flags,
+the overrun rule, and that every contribution is consumed within 8 cycles
+whatever the spine does. Liveness is checked as these bounded invariants,
+because the checker's own liveness pass did not finish. It leaves out the
+header filter, clock gating, mixed expected counts on one counter, and the
+full widths (128 rows, 6 links, 32-bit sums). Deliberate faults in copies of
+the model (13 of them) were each caught within 15 cycles, and each became a
+directed case of the lane's unit testbench.
 
 
 Partition boundary

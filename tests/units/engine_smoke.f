@@ -23,7 +23,9 @@ rtl/slot_free_list.sv
 rtl/reference_counts.sv
 rtl/notice_arbiter.sv
 rtl/read_lanes.sv
-tests/units/lane_standin.sv
+rtl/lane_input_queue.sv
+rtl/lane_notice_picker.sv
+rtl/accumulation_lane.sv
 rtl/buffer_partition.sv
 rtl/ready_hold.sv
 rtl/torus_engine.sv

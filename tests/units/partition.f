@@ -11,6 +11,8 @@ rtl/reference_counts.sv
 rtl/notice_arbiter.sv
 rtl/link_feedthrough.sv
 rtl/buffer_partition.sv
-tests/units/lane_standin.sv
+rtl/lane_input_queue.sv
+rtl/lane_notice_picker.sv
+rtl/accumulation_lane.sv
 tests/units/partition_tb.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
