@@ -3,6 +3,7 @@
 module axi_lite_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_reset_registered,
   input  logic        core_reset,
 
   // AXI4-Lite
@@ -221,10 +222,10 @@ module axi_lite_slave (
   end
 
   // Hold the readies and valids low while the AXI side itself is in reset
-  assign axi_awready = awready & ~axi_reset;
-  assign axi_wready = wready & ~axi_reset;
-  assign axi_arready = arready & ~axi_reset;
-  assign axi_bvalid = bvalid & ~axi_reset;
-  assign axi_rvalid = rvalid & ~axi_reset;
+  assign axi_awready = awready & ~axi_reset_registered;
+  assign axi_wready = wready & ~axi_reset_registered;
+  assign axi_arready = arready & ~axi_reset_registered;
+  assign axi_bvalid = bvalid & ~axi_reset_registered;
+  assign axi_rvalid = rvalid & ~axi_reset_registered;
 
 endmodule

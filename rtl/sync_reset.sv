@@ -4,7 +4,8 @@ module sync_reset (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_registered
 );
 
   logic [1:0] stages;
@@ -17,5 +18,9 @@ module sync_reset (
 
   // Bypass the flops in scan mode so that the tester controls reset directly
   assign reset = scan_mode ? ~reset_n : ~stages[1];
+
+  // Give the synchronizer's own output too, for gates at ports: it has no path
+  // from the reset pin, which the scan bypass would otherwise open
+  assign reset_registered = ~stages[1];
 
 endmodule

@@ -52,11 +52,14 @@ module config_tb;
 
   assign core_reset = ~core_release;
 
+  logic axi_reset_registered;
+
   sync_reset u_axi_sync (
-    .clk       (axi_clk),
-    .reset_n   (axi_rst_n),
-    .scan_mode (scan_mode),
-    .reset     (axi_reset)
+    .clk          (axi_clk),
+    .reset_n      (axi_rst_n),
+    .scan_mode    (scan_mode),
+    .reset        (axi_reset),
+    .reset_registered (axi_reset_registered)
   );
 
   // AXI4-Lite
@@ -106,6 +109,7 @@ module config_tb;
   axi_lite_slave u_slave (
     .axi_clk            (axi_clk),
     .axi_reset          (axi_reset),
+.axi_reset_registered (axi_reset_registered),
     .core_reset         (core_reset_sync),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
