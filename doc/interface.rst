@@ -108,11 +108,11 @@ AXI4-Lite ports, which are synchronous to ``axi_clk``, and the resets.
        low in functional use
    * - ``scan_in``
      - in
-     - 40
+     - 48
      - chain inputs
    * - ``scan_out``
      - out
-     - 40
+     - 48
      - chain outputs, low until the chains are stitched
 
 The link signals are described in the specification (*Links*). Outputs

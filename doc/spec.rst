@@ -637,6 +637,7 @@ Test
 Scan uses mux-D flip-flops without asynchronous reset, so every register is
 reset synchronously. No chain mixes ``clk`` and ``axi_clk``, and no chain holds
 more than about 1,000 flip-flops. ``scan_mode`` opens every clock gate and
-bypasses both reset synchronizers. The partition has 8 chains; the top has 40
-scan inputs, 32 of which pass through the partitions' chains and 8 serve the
-spine (7 on ``clk``, 1 on ``axi_clk``).
+bypasses both reset synchronizers. The partition has 8 chains of about 900
+flip-flops. The top has 48 scan inputs: 32 pass through the partitions'
+chains, 15 serve the spine's registers on ``clk`` (about 800 each) and 1 its
+registers on ``axi_clk``.

@@ -11,7 +11,7 @@ package engine_pkg;
   localparam int BEAT_BITS = 64;
   localparam int TAG_BITS = 5;
   localparam int PARTITION_CHAINS = 8;
-  localparam int SPINE_CHAINS = 8;
+  localparam int SPINE_CHAINS = 16;
   localparam int SCAN_CHAINS = PARTITIONS * PARTITION_CHAINS + SPINE_CHAINS;
 
   // Descriptor queues and the tree table
