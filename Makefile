@@ -1,0 +1,70 @@
+# Torus packet engine build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_BUILD := build/signoff-runs
+
+include flow/flow.mk
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: help test ci lock bench mutants early model model-tests units pair place pictures signoff clean
+
+help:
+	@echo "make test       what CI runs: lock, design, bench, mutants, models' tests, flow to placement, equivalence, early checks"
+	@echo "make units      unit testbenches"
+	@echo "make pair       two-engine testbench"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make place      both levels through placement, with pictures"
+	@echo "make signoff    every level to GDS and the whole sign-off"
+
+# Sign-off groups that need only the sources
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/partition.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/partition-bench
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/engine-bench
+
+mutants:
+	$(SIGNOFF) run signoff/engine.toml --only mutants -j 8 --out $(SIGNOFF_BUILD)/engine-mutants
+
+# Constraints and taps of each level before routing
+early: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/synth/torus_engine.v
+	$(SIGNOFF) run signoff/partition.toml --early $(PARTITION_BUILD)/3_place.def --out $(SIGNOFF_BUILD)/partition-early
+	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_BUILD)/synth/torus_engine.v --out $(SIGNOFF_BUILD)/engine-early
+
+model-tests:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/rate_estimate.py
+
+# Both levels through global placement, with their checks and pictures
+place: flow-place flow-pictures
+
+test: bench model-tests flow-ci early
+
+ci: test
+
+clean:
+	rm -rf build/*
+
+# Protocol models: the link's messages and the accumulation lane's pipeline
+MODEL_BUILD := build/model
+MURPHI_MODELS := link lane
+
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; for name in $(MURPHI_MODELS); do \
+	  echo "model: checking murphi/$$name.m"; \
+	  rumur --threads 4 --output $(MODEL_BUILD)/$$name.c murphi/$$name.m; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
+	  if timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
+	    grep -E "No error found|states," $(MODEL_BUILD)/$$name.log; \
+	  else \
+	    tail -n 20 $(MODEL_BUILD)/$$name.log; \
+	    echo "model: murphi/$$name.m FAILED, log in $(MODEL_BUILD)/$$name.log"; \
+	    exit 1; \
+	  fi; \
+	done

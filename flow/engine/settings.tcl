@@ -1,0 +1,56 @@
+# Top settings by stage
+
+set design torus_engine
+set func_sdc flow/constraints/engine_func.sdc
+set block_master buffer_partition
+
+# Synthesis keeps the synchronized resets as single nets, so that no gate
+# mixes the raw reset of the scan bypass into other logic and case analysis
+# can hold the bypass off.
+set kept_nets {core_reset axi_reset}
+
+# Floorplan, partitions beside a vertical spine, numbered as partition_id
+set spine_width 60.0
+set midline_channel 10.0
+set edge_strip 4.0
+set end_margin 2.0
+set partition_orientations {NW MY NE R0 SW R180 SE MX}
+set block_halo 1.0
+set macro_halo 2.0
+
+# Queue memories, in link order (xp xm yp ym zp zm), each near its egress
+# with its pins facing into the spine
+set queue_offset 24.0
+
+# Floorplan layers
+set min_routing_layer M2
+set max_routing_layer M7
+set side_pin_layers {M4 M6}
+set end_pin_layers {M5 M7}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# Placement
+set placement_density 0.65
+set max_cell_density 0.70
+
+# Scan chains, seven on clk and one on axi_clk, from the south end
+set scan_enable scan_en
+set scan_chains {clk 15 {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} axi_clk 1 {47}}
+set scan_edge bottom
+set async_inputs {rst_n axi_rst_n}
+set max_chain_length 1000

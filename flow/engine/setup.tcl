@@ -1,0 +1,25 @@
+# Top setup
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+source $flow_root/flow/lib/flow.tcl
+source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/engine/settings.tcl
+set build $::env(BUILD)
+set block_views $::env(PARTITION_BUILD)/views
+set block_lef $block_views/$block_master.lef
+set block_lib $block_views/${block_master}_SS.lib
+
+# Read the synthesized netlist, or the database of the stage before
+if {[info exists start_stage]} {
+  read_libraries SS $block_lib
+  read_db $build/$start_stage.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+} else {
+  read_views SS $block_lef $block_lib
+  read_verilog $build/synth/$design.v
+  link_design $design
+}
+
+read_constraints $flow_root/$func_sdc
+source $rc_file
+set_dont_use $dont_use_cells

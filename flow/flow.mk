@@ -1,0 +1,95 @@
+# Layout flow: folders, sources, checks and pictures
+#
+# The rules that run synthesis, the router and the equivalence check are in
+# tools/tools.mk, which uses the names set here.
+
+FLOW_BUILD := build/flow
+PARTITION_BUILD := build/partition-flow
+ENGINE_BUILD := build/engine-flow
+PYTHON ?= python3
+
+# RTL of each level: the design file's list, else every file of rtl/ with the
+# package first. The memory models in rtl/sram are for simulation alone.
+rtl_files = $(filter-out rtl/sram/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null || \
+              echo rtl/engine_pkg.sv $(filter-out rtl/engine_pkg.sv,$(wildcard rtl/*.sv))))
+PARTITION_RTL := $(call rtl_files,designs/partition.json)
+ENGINE_RTL := $(call rtl_files,designs/engine.json)
+
+PARTITION_SDC := flow/constraints/partition_func.sdc
+ENGINE_SDC := flow/constraints/engine_func.sdc
+FLOW_LIB := flow/platform.tcl flow/lib/flow.tcl flow/lib/scan.tcl
+
+# Files that each level's stages read
+PARTITION_SCRIPTS := $(FLOW_LIB) flow/partition/settings.tcl flow/partition/setup.tcl $(PARTITION_SDC)
+ENGINE_SCRIPTS := $(FLOW_LIB) flow/engine/settings.tcl flow/engine/setup.tcl $(ENGINE_SDC)
+
+# Views of the placed partition that the top reads
+PARTITION_LEF := $(PARTITION_BUILD)/views/buffer_partition.lef
+PARTITION_LIB_SS := $(PARTITION_BUILD)/views/buffer_partition_SS.lib
+PARTITION_LIB_FF := $(PARTITION_BUILD)/views/buffer_partition_FF.lib
+PARTITION_LIB_TT := $(PARTITION_BUILD)/views/buffer_partition_TT.lib
+
+.PHONY: partition-synth partition-floorplan partition-place partition-views partition-equiv partition-check \
+        partition-picture engine-synth engine-floorplan engine-place engine-equiv engine-check engine-picture \
+        flow-place flow-pictures flow-ci floorplan-check-test
+
+partition-synth: $(PARTITION_BUILD)/synth/buffer_partition.v
+partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
+partition-place: $(PARTITION_BUILD)/3_place.odb
+partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT)
+partition-equiv: $(PARTITION_BUILD)/equiv/passed
+partition-check: $(PARTITION_BUILD)/3_place.checked
+partition-picture: $(PARTITION_BUILD)/3_place.png
+
+engine-synth: $(ENGINE_BUILD)/synth/torus_engine.v
+engine-floorplan: $(ENGINE_BUILD)/2_floorplan.odb
+engine-place: $(ENGINE_BUILD)/3_place.odb
+engine-equiv: $(ENGINE_BUILD)/equiv/passed
+engine-check: $(ENGINE_BUILD)/3_place.checked
+engine-picture: $(ENGINE_BUILD)/3_place.png
+
+# Both levels through placement, with their checks and pictures
+flow-place: partition-check engine-check
+flow-pictures: partition-picture engine-picture
+
+# CI: the partition through global placement and repair, held to the
+# floorplan targets, and its netlist proved against the RTL
+flow-ci: partition-check partition-equiv floorplan-check-test
+
+# Constraints without the driving cells, for the partition's timing views
+$(PARTITION_BUILD)/views/func_views.sdc: $(PARTITION_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Floorplan and scan targets of the placed design
+$(PARTITION_BUILD)/3_place.checked: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.py signoff/partition.limits.toml
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION_BUILD)/3_place.def \
+	  --floorplan-def $(PARTITION_BUILD)/2_floorplan.def --settings flow/partition/settings.tcl \
+	  --limits signoff/partition.limits.toml --chains $(PARTITION_BUILD)/3_place.chains.rpt
+	touch $@
+
+$(ENGINE_BUILD)/3_place.checked: $(ENGINE_BUILD)/3_place.odb scripts/check_floorplan.py signoff/engine.limits.toml
+	$(PYTHON) scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/3_place.def \
+	  --floorplan-def $(ENGINE_BUILD)/2_floorplan.def --settings flow/engine/settings.tcl \
+	  --limits signoff/engine.limits.toml --chains $(ENGINE_BUILD)/3_place.chains.rpt \
+	  --block-lef $(PARTITION_LEF)
+	touch $@
+
+# The floorplan check must refuse a layout that breaks its targets
+floorplan-check-test: scripts/check_floorplan.py tests/cases/partition_bad_floorplan.def
+	@echo "floorplan check: expecting a failure on tests/cases/partition_bad_floorplan.def"
+	@if $(PYTHON) scripts/check_floorplan.py --level partition --def tests/cases/partition_bad_floorplan.def \
+	      --settings flow/partition/settings.tcl --limits signoff/partition.limits.toml; then \
+	  echo "floorplan check: the bad floorplan passed"; exit 1; \
+	else \
+	  echo "floorplan check: the bad floorplan was refused, as it must be"; \
+	fi
+
+# Pictures, drawn by OpenROAD from the DEF
+$(PARTITION_BUILD)/%.png: $(PARTITION_BUILD)/%.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ BLOCK_LEFS="" \
+	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(@:.png=.picture.log) 2>&1
+
+$(ENGINE_BUILD)/%.png: $(ENGINE_BUILD)/%.def $(PARTITION_LEF) flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ BLOCK_LEFS="$(PARTITION_LEF)" \
+	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(@:.png=.picture.log) 2>&1
