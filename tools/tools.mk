@@ -1,0 +1,75 @@
+# Tool calls of the layout flow: gatesyn, laypnr and eqcheck
+#
+# flow/flow.mk sets the folders, sources and scripts named here.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr -threads 4 -no_init
+EQCHECK ?= eqcheck
+
+# Run one layout script in its own session; show the log's end if it fails
+layout = BUILD=$(1) PARTITION_BUILD=$(PARTITION_BUILD) $(4) $(LAYPNR) -log $(2) -exit $(3) > /dev/null \
+  || (tail -20 $(2); exit 1)
+
+# Views of the slow corner, as synthesis and the equivalence check read them
+SLOW_LIBS := $(shell tclsh tools/libraries.tcl SS)
+
+# Synthesis, at the slow corner
+$(PARTITION_BUILD)/synth/buffer_partition.v: tools/synth.tcl flow/platform.tcl flow/partition/settings.tcl $(PARTITION_SDC) $(PARTITION_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl level=partition top=buffer_partition out=$(@D) sdc=$(PARTITION_SDC) \
+	  $(PARTITION_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+$(ENGINE_BUILD)/synth/torus_engine.v: tools/synth.tcl flow/platform.tcl flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_RTL) \
+    $(PARTITION_LEF) $(PARTITION_LIB_SS)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl level=engine top=torus_engine out=$(@D) sdc=$(ENGINE_SDC) blackbox=buffer_partition \
+	  block_lib=$(PARTITION_LIB_SS) block_lef=$(PARTITION_LEF) \
+	  $(ENGINE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+# Layout stages; each saves a database and a DEF for the next
+$(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_BUILD)/2_floorplan.def &: \
+    $(PARTITION_BUILD)/synth/buffer_partition.v $(PARTITION_SCRIPTS) flow/partition/floorplan.tcl flow/partition/pdn.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/floorplan.log,flow/partition/floorplan.tcl)
+
+$(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)/3_place.v $(PARTITION_BUILD)/3_place.chains.rpt &: \
+    $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_SCRIPTS) flow/partition/place.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/place.log,flow/partition/place.tcl)
+
+$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/views/func_views.sdc flow/partition/views.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/views/SS.log,flow/partition/views.tcl,CORNER=SS)
+
+$(PARTITION_BUILD)/views/buffer_partition_%.lib: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/views/func_views.sdc flow/partition/views.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/views/$*.log,flow/partition/views.tcl,CORNER=$*)
+
+$(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_floorplan.def &: \
+    $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_SCRIPTS) flow/engine/floorplan.tcl flow/engine/pdn.tcl $(PARTITION_LEF)
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/floorplan.log,flow/engine/floorplan.tcl)
+
+$(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.v $(ENGINE_BUILD)/3_place.chains.rpt &: \
+    $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_SCRIPTS) flow/engine/place.tcl
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/place.log,flow/engine/place.tcl)
+
+# Equivalence of the placed netlist with the RTL, scan held off and the scan
+# outputs left out of both sides. eqcheck refuses paths through links, so it
+# runs in the real folder with its inputs one folder below.
+define equivalence
+	rm -rf $(1)/equiv && mkdir -p $(1)/equiv/in
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS) $(3)) $(5) --remove-port scan_out \
+	  --findings $(1)/equiv/in/findings.txt -o $(1)/equiv/in/ref.v $(6) > $(1)/equiv/ref.log 2>&1 \
+	  || (tail -20 $(1)/equiv/ref.log; exit 1)
+	$(PYTHON) tools/equiv_job.py --top $(2) --netlist $(1)/3_place.v --folder $(1)/equiv \
+	  --findings $(1)/equiv/in/findings.txt $(addprefix --lib ,$(SLOW_LIBS) $(3)) \
+	  --remove-port scan_out --hold scan_en=0 $(4)
+	cp -r $(1)/synth/stages $(1)/equiv/in/stages
+	cd $$(readlink -f $(1)/equiv) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log; exit $$status
+	touch $(1)/equiv/passed
+endef
+
+$(PARTITION_BUILD)/equiv/passed: $(PARTITION_BUILD)/3_place.v tools/equiv_job.py
+	$(call equivalence,$(PARTITION_BUILD),buffer_partition,,--clock clk,,$(PARTITION_RTL))
+
+$(ENGINE_BUILD)/equiv/passed: $(ENGINE_BUILD)/3_place.v tools/equiv_job.py
+	$(call equivalence,$(ENGINE_BUILD),torus_engine,$(PARTITION_LIB_SS),--clock clk --clock axi_clk,--blackbox buffer_partition,$(ENGINE_RTL))
