@@ -68,3 +68,11 @@ model:
 	    exit 1; \
 	  fi; \
 	done
+
+# Small pictures of both placed levels for the documents
+doc-images: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.def flow/lib/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_BUILD)/3_place.def PNG=doc/images/partition_place.png PICTURE_WIDTH=360 BLOCK_LEFS="" \
+	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(PARTITION_BUILD)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/3_place.def PNG=doc/images/engine_place.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
+	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(ENGINE_BUILD)/doc_picture.log 2>&1

@@ -26,14 +26,14 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - The feedthrough, credit, ready and root-enable registers are on an
        ungated branch; the root enable ORs the spine's enable, local busy, reset
        and ``scan_mode``.
-     - ``+test=idle_wake``
+     - ``+test=idle``
    * - R2
      - Two writes to one partition in consecutive cycles get the same published
        slot.
      - serious
      - Four prefetched free slots per partition in the spine; the partition
        clears a slot's free bit when it publishes it.
-     - ``+test=partition_crowd``, ``+test=workload``
+     - ``+test=workload`` at full load, and the partition's unit testbench with back-to-back writes; the top-level testbench cannot steer writes to one partition, so no directed run at that level exists
    * - R3
      - A global credit gate lets one stalled output stop every link and can
        deadlock two neighbours.
@@ -41,7 +41,7 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - Each outstanding credit reserves a slot and an entry in every VC queue;
        a packet that finds shared room returns its credit at once, otherwise
        when it leaves.
-     - ``+test=stalled_output``, ``pair:y_queues``
+     - ``+test=stall``, ``pair:pair_stall``
    * - R4
      - A core reset of one engine alone doubles or loses link credits, loses
        packets and breaks framing.
@@ -49,7 +49,7 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - ``L_rx_ready`` and ``L_tx_ready`` per link; credits granted by pulses
        after reset, counters held at zero while the far end is not ready,
        framing from the first valid after the grant.
-     - ``+test=resets``, ``pair:core_reset``
+     - ``+test=reset_core``, ``+test=reset_axi``, ``pair:pair_reset``
    * - R5
      - Packets that nothing consumes never return their credit; a mask holding
        the arrival link bounces a packet for ever.
@@ -62,7 +62,7 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - serious
      - A complete row keeps its sum until a VC2 credit allows the egress to read
        it; a contribution's credit returns once it has been added.
-     - ``pair:cross_sums``, the lane's model
+     - ``pair:pair_sums``, the lane's model
    * - R7
      - Two reads in flight for one output drive its return lane together.
      - serious
@@ -99,19 +99,21 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - Only the sending engine is reset, or it leaves reset last: the receiver
        never grants again, so the link hangs; a cut packet shifts the framing.
      - serious
-     - The ingress watches the far end's ready on the same link (its own
-       ``L_tx_ready``): when it falls, the partial packet is discarded and the
-       far engine's credits are cancelled; when it rises, the initial grant less
-       the credits held by buffered packets is sent again.
-     - ``+test=link_handshake``, ``pair:core_reset``, the link's model
+     - A link is open while both ends are ready. When it closes, the ingress
+       cancels the far engine's credits and discards a partial packet, which
+       is never written because a write is asked for only once all four beats
+       have arrived; when it opens, the initial grant less the credits held by
+       buffered and staged packets is sent again. Ready stays low 256 cycles
+       after it falls.
+     - ``+test=link_reset``, ``pair:pair_reset``, the link's model
    * - L2
      - A write that lags its link never catches up, and with free slots in only
        one partition the staging overflows.
      - serious
      - Reservations keep a free slot in every partition for each credit held
        outside, and a write that has waited more than 2 cycles wins over reads,
-       which bounds the staging at two packets (asserted).
-     - ``+test=partition_crowd``, ``+test=workload``
+       which bounds the staging at three packets (asserted in the ingress).
+     - ``+test=workload`` at full load, and the partition's unit testbench with back-to-back writes; the top-level testbench cannot steer writes to one partition, so no directed run at that level exists
    * - L3
      - A contribution that waits for an unsent sum on its counter holds its
        link's VC2 credit, and such waits close a cycle round a ring.
@@ -126,7 +128,7 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - A tree table in every engine gives the expected count and the sum's way
        out; tree, lane and counter stay the same between hops, so the row
        rebuilds every beat.
-     - ``+test=accumulate``, ``pair:cross_sums``
+     - ``+test=accumulate``, ``pair:pair_sums``
    * - L5
      - The small ready-sum queue overflows and loses completed sums.
      - serious
@@ -140,4 +142,4 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - Counter rows carry live flags that reset clears, so memory contents are
        never used unread; ``L_rx_ready`` also needs ``CONTROL.enable``, which a
        core reset clears.
-     - ``+test=resets``
+     - ``+test=reset_core``

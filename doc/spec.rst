@@ -121,7 +121,9 @@ same condition:
 
 * While the link is closed, the egress holds its credit counts at zero, ignores
   credit pulses, starts no packet, and stops a packet in progress (its
-  remaining beats are not sent and the packet is lost). The ingress ignores
+  remaining beats are not sent and the packet is lost). Packets whose reads
+  had already started when the link closed are lost too, so a close loses at
+  most 3 packets of each output. The ingress ignores
   ``L_rx_valid``, discards any partial packet, and cancels the credits that the
   far engine held and those it was still owed, because a far engine that has
   been reset has lost them. A packet that holds its credit and leaves while the
@@ -376,7 +378,10 @@ partition it will ask to read, and writes avoid the named partitions. About
 half of all writes are urgent under full load, because a link's write
 that has lost a cycle never catches up while the link is busy. An urgent write
 therefore takes a partition that no read asks for wherever one has a free slot.
-The target of 1.35 packets a cycle is measured by the testbench on the RTL.
+The model counts staging for a write asked for at the header. The engine asks
+only once all four beats have arrived, which adds two beats to each figure, so
+its staging holds 12 beats. The target of 1.35 packets a cycle is measured by
+the testbench on the RTL (1.387 in its workload run).
 
 
 Configuration

@@ -21,7 +21,7 @@ sdc = ["flow/constraints/engine_shift.sdc"]
 name = "buffer_partition"
 lef = "build/partition-flow/views/buffer_partition.lef"
 gds = "build/partition-flow/6_final.gds"
-lib = { slow = "build/partition-flow/views/buffer_partition_SS.lib", fast = "build/partition-flow/views/buffer_partition_FF.lib" }
+lib = { slow = "build/partition-flow/views/buffer_partition_SS.lib", typical = "build/partition-flow/views/buffer_partition_TT.lib", fast = "build/partition-flow/views/buffer_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -48,3 +48,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# Clock and reset pin drivers
+[[timing.port]]
+name = ["clk", "axi_clk", "rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan pins in functional mode carry the link budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Links and AXI4-Lite keep their budgets in shift mode
+[[timing.port]]
+name = ["xp_*", "xm_*", "yp_*", "ym_*", "zp_*", "zm_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.035]
+output_ns = [0.0, 1.035]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

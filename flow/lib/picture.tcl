@@ -6,4 +6,8 @@ foreach file [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
   read_lef $file
 }
 read_def $::env(DEF)
-save_image -width 1200 $::env(PNG)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PNG)
