@@ -32,7 +32,7 @@ mutants:
 	$(SIGNOFF) run signoff/engine.toml --only mutants -j 8 --out $(SIGNOFF_BUILD)/engine-mutants
 
 # Constraints and taps of each level before routing
-early: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/synth/torus_engine.v
+early: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/synth/torus_engine.v partition-views
 	$(SIGNOFF) run signoff/partition.toml --early $(PARTITION_BUILD)/3_place.def --out $(SIGNOFF_BUILD)/partition-early
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_BUILD)/synth/torus_engine.v --out $(SIGNOFF_BUILD)/engine-early
 
@@ -43,7 +43,7 @@ model-tests:
 # Both levels through global placement, with their checks and pictures
 place: flow-place flow-pictures
 
-test: bench model-tests flow-ci early
+test: lock bench mutants model-tests units flow-ci early
 
 ci: test
 
