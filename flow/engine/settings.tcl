@@ -48,7 +48,7 @@ set m9_pitch 21.6
 set placement_density 0.65
 set max_cell_density 0.70
 
-# Scan chains, seven on clk and one on axi_clk, from the south end
+# Scan chains, fifteen on clk and one on axi_clk, from the south end
 set scan_enable scan_en
 set scan_chains {clk 15 {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} axi_clk 1 {47}}
 set scan_edge bottom
