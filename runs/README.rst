@@ -52,5 +52,4 @@ reached yet.
 
 Records of the runs that decided something:
 
-* ``engine-reset-port-path.rst``: E1 and E2, the AXI outputs timed from the
-  reset pin.
+* *Engine placement: AXI outputs timed from the reset pin* (E1 and E2).
