@@ -60,6 +60,9 @@ module axi_master
   int write_accept_cycles;
   int read_accept_cycles;
 
+  // Longest random wait before a response is taken, in axi_clk cycles
+  int response_delay;
+
   initial begin
     awvalid = 0;
     awaddr = 0;
@@ -85,6 +88,7 @@ module axi_master
     read_served = 0;
     write_accept_cycles = 0;
     read_accept_cycles = 0;
+    response_delay = 0;
   end
 
   // Drive the engine away from the rising edge, which its gated clocks see a little later
@@ -144,9 +148,11 @@ module axi_master
     bit address_done;
     bit data_done;
     int waited;
+    int hold;
     address_done = 0;
     data_done = 0;
     waited = 0;
+    hold = (response_delay > 0) ? draw_range(70, 0, response_delay) : 0;
     write_result = TIMED_OUT;
     write_accept_cycles = 0;
     awaddr_next = write_address;
@@ -154,7 +160,7 @@ module axi_master
     wstrb_next = write_strobe;
     awvalid_next = (write_order != 2);
     wvalid_next = (write_order != 1);
-    bready_next = 1;
+    bready_next = (hold == 0);
     forever begin
       @(posedge axi_clk);
       waited++;
@@ -188,6 +194,12 @@ module axi_master
         bready_next = 0;
         return;
       end
+
+      // Hold bready low for a while after bvalid rises
+      if (bvalid === 1'b1 && hold > 0) begin
+        hold--;
+        bready_next = (hold == 0);
+      end
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("AXI: write to 0x%03h got no response", write_address));
         awvalid_next = 0;
@@ -202,14 +214,16 @@ module axi_master
   task automatic serve_read();
     bit address_done;
     int waited;
+    int hold;
     address_done = 0;
     waited = 0;
+    hold = (response_delay > 0) ? draw_range(71, 0, response_delay) : 0;
     read_data = 0;
     read_result = TIMED_OUT;
     read_accept_cycles = 0;
     araddr_next = read_address;
     arvalid_next = 1;
-    rready_next = 1;
+    rready_next = (hold == 0);
     forever begin
       @(posedge axi_clk);
       waited++;
@@ -235,6 +249,12 @@ module axi_master
         read_result = int'(rresp);
         rready_next = 0;
         return;
+      end
+
+      // Hold rready low for a while after rvalid rises
+      if (rvalid === 1'b1 && hold > 0) begin
+        hold--;
+        rready_next = (hold == 0);
       end
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("AXI: read of 0x%03h got no response", read_address));

@@ -220,9 +220,20 @@ module engine_tb;
   int axi_low_cycles;
   longint ready_fell[LINKS];
   logic ready_seen[LINKS];
+  logic ready_at_fall[LINKS];
 
   always @(posedge clk) begin
     core_low_cycles = rst_n ? 0 : core_low_cycles + 1;
+
+    // Check that no ready falls before the core sees its reset. The core's registers see it from
+    // the fourth edge after the pin falls and first clear at the fifth, so a ready that was high
+    // at the fall still shows high in the values of the fourth edge.
+    for (int l = 0; l < LINKS; l++) begin
+      if (core_low_cycles == 1)
+        ready_at_fall[l] = rx_ready[l];
+      if (judge && core_low_cycles == 5 && ready_at_fall[l] === 1'b1 && rx_ready[l] !== 1'b1)
+        fail($sformatf("link %0d: ready fell within 4 cycles of the core reset pin", l));
+    end
     if (core_low_cycles >= 8)
       for (int l = 0; l < LINKS; l++)
         if (rx_ready[l] !== 1'b0 || rx_credit[l] !== 3'b000 || tx_valid[l] !== 1'b0)
@@ -248,6 +259,50 @@ module engine_tb;
     if (judge && axi_rst_n && core_low_cycles == 0
         && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
       fail("AXI control output unknown");
+  end
+
+  // One AXI transfer at a time, and one response for each
+  int axi_open;
+  longint axi_aw_count;
+  longint axi_w_count;
+  longint axi_b_count;
+  longint axi_ar_count;
+  longint axi_r_count;
+
+  always @(posedge axi_clk) begin
+    bit aw;
+    bit w;
+    bit b;
+    bit ar;
+    bit r;
+    aw = axi_awvalid && axi_awready === 1'b1;
+    w = axi_wvalid && axi_wready === 1'b1;
+    b = axi_bvalid === 1'b1 && axi_bready;
+    ar = axi_arvalid && axi_arready === 1'b1;
+    r = axi_rvalid === 1'b1 && axi_rready;
+    if (!axi_rst_n || !judge) begin
+      axi_open = 0;
+      axi_aw_count = 0;
+      axi_w_count = 0;
+      axi_b_count = 0;
+      axi_ar_count = 0;
+      axi_r_count = 0;
+    end
+    else begin
+      if ((aw || ar) && axi_open > 0)
+        fail($sformatf("AXI: %s address taken while another transfer waits for its response",
+                       aw ? "write" : "read"));
+      if (b && (axi_b_count >= axi_aw_count || axi_b_count >= axi_w_count))
+        fail("AXI: write response without a write");
+      if (r && axi_r_count >= axi_ar_count)
+        fail("AXI: read response without a read");
+      axi_aw_count += aw;
+      axi_w_count += w;
+      axi_b_count += b;
+      axi_ar_count += ar;
+      axi_r_count += r;
+      axi_open += int'(aw) + int'(ar) - int'(b) - int'(r);
+    end
   end
 
   // Helpers
@@ -687,6 +742,8 @@ module engine_tb;
     tree[E][4] = tree_entry(2, LINK_YM, 0, 0, 0, 0);
     tree[E][5] = tree_entry(4, 0, 1, 3, 3, 6);
     tree[E][7] = tree_entry(1, LINK_ZP, 0, 0, 0, 0);
+    for (int l = 0; l < LINKS; l++)
+      tree[E][8 + l] = tree_entry(1, l, 0, 0, 0, 0);
     configure(3'd3, 3'd3, 3'd3);
     for (int t = 0; t < TREES; t++)
       reg_check(REG_TREE + 12'(4 * t));
@@ -740,7 +797,90 @@ module engine_tb;
     drain(4000);
 
     test_overrun();
+    test_held_sums();
+    test_descending_rows();
     finish_checks();
+  endtask
+
+  // In every lane, sums held for want of credits, contributions to them, and a sum to an open output beside them
+  task automatic test_held_sums();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int base;
+        int link;
+        base = 20 + 8 * (LANES * p + lane);
+        link = p + lane;
+
+        // Complete more rows for Z+ than its sum queue and VC2 credit hold
+        rx_stall[LINK_ZP] = 3'b100;
+        wait_quiet_point();
+        for (int k = 0; k < 6; k++) begin
+          key_busy[E][p][lane][base + k] = 1;
+          send_q[(link + k) % LINKS][2].push(make_contribution(55, 7, p, lane, base + k,
+                                                    force_value(55), force_value(55), force_value(55)));
+        end
+        wait_cycles(80);
+        wait_quiet_point();
+        if (sums[E][LINK_ZP].size() == 0)
+          fail($sformatf("held sums: partition %0d lane %0d: no sum waits for Z+", p, lane));
+
+        // Send a contribution to every row whose sum waits
+        for (int k = 0; k < 6; k++)
+          if (rows[E][p][lane][base + k].complete)
+            send_q[(link + k + 1) % LINKS][2].push(make_contribution(55, 7, p, lane, base + k,
+                                                          force_value(55), force_value(55), force_value(55)));
+
+        // Complete every other row of the lane for the open outputs while Z+ still waits. A sum
+        // leaves once its own output holds the credits, so the refused sums for Z+ must not keep
+        // any of them in the lane.
+        for (int c = 0; c < COUNTERS; c++)
+          if (c < base || c >= base + 6) begin
+            int output_link;
+            output_link = (c % (LINKS - 1) < LINK_ZP) ? c % (LINKS - 1) : LINK_ZM;
+            key_busy[E][p][lane][c] = 1;
+            send_q[c % LINKS][2].push(make_contribution(55, 8 + output_link, p, lane, c,
+                                                        force_value(55), force_value(55), force_value(55)));
+          end
+        for (int waited = 0; waited < 2000 && !open_sums_left(); waited += 10) begin
+          wait_cycles(10);
+          wait_quiet_point();
+        end
+        if (!open_sums_left())
+          fail($sformatf("held sums: partition %0d lane %0d: sums for open outputs wait behind those for Z+",
+                         p, lane));
+        reg_check(REG_ACCUM_OVERRUN);
+
+        // Release Z+ and take every sum once
+        rx_stall[LINK_ZP] = 3'b000;
+        wait_delivered(400);
+        wait_cycles(20);
+        $display("held sums: partition %0d lane %0d done, %0d overruns counted", p, lane, overrun_count[E]);
+      end
+    reg_check(REG_ACCUM_OVERRUN);
+  endtask
+
+  function automatic bit open_sums_left();
+    for (int l = 0; l < LINKS; l++)
+      if (l != LINK_ZP && sums[E][l].size() != 0)
+        return 0;
+    for (int l = 0; l < LINKS; l++)
+      if (send_q[l][2].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Complete one row a lane at a time from the highest counter down, so that each is found by the wrapping search
+  task automatic test_descending_rows();
+    for (int c = COUNTERS - 1; c >= 0; c--) begin
+      wait_quiet_point();
+      for (int k = 0; k < PARTITIONS * LANES; k++) begin
+        key_busy[E][k / LANES][k % LANES][c] = 1;
+        send_q[k % LINKS][2].push(make_contribution(53, 8 + (k + c) % LINKS, k / LANES, k % LANES, c,
+                                                       force_value(53), force_value(53), force_value(53)));
+      end
+      wait_delivered(400);
+    end
+    $display("accumulate: every counter of every lane completed from the top down");
   endtask
 
   // A sum held for want of a VC2 credit, and a contribution to its counter in that time
@@ -842,6 +982,7 @@ module engine_tb;
     mirror_write(E, REG_NODE, 32'h0000_0123, 4'hF);
     if (write_response != 0 || response != 0 || data !== 32'h0000_0123)
       fail($sformatf("write and read together: read %h (%0d), expected 00000123", data, response));
+    axi_overlap();
 
     // Tables for the drops
     for (int g = 0; g < GROUPS; g++)
@@ -902,6 +1043,46 @@ module engine_tb;
       reg_check(REG_DROP_SELF + 12'(4 * r));
     end
     finish_checks();
+  endtask
+
+  // Reads and writes presented together and a cycle or two apart, with responses taken late
+  task automatic axi_overlap();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int response;
+    int write_response;
+    u_axi.response_delay = 3;
+    for (int k = 0; k < 45; k++) begin
+      int offset;
+      int order;
+      offset = k % 5 - 2;
+      order = (k / 5) % 3;
+      old_value = mirror_read(E, REG_NODE);
+      new_value = draw(56) & 32'h0000_0777;
+
+      // Start the read offset axi_clk cycles after the write, or before it when negative
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge axi_clk);
+          u_axi.write(REG_NODE, new_value, 4'hF, order, write_response);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge axi_clk);
+          u_axi.read(REG_NODE, data, response);
+        end
+      join
+      mirror_write(E, REG_NODE, new_value, 4'hF);
+      if (write_response != 0 || response != 0)
+        fail($sformatf("AXI overlap %0d: write answered %0d, read answered %0d", k, write_response, response));
+      else if (data !== old_value && data !== new_value)
+        fail($sformatf("AXI overlap %0d: read %h, neither %h nor %h", k, data, old_value, new_value));
+      else if (offset == 0 && order == 0 && data !== new_value)
+        fail($sformatf("AXI overlap %0d: read in the cycle of the write gave %h, expected %h", k, data, new_value));
+      reg_check(REG_NODE);
+    end
+    u_axi.response_delay = 0;
+    $display("drops: reads and writes together and in adjacent cycles, with late responses, done");
   endtask
 
   // Send one packet that must be dropped, and time the return of its credit
@@ -968,6 +1149,35 @@ module engine_tb;
     rx_stall[LINK_YP] = 3'b000;
     wait_cycles(500);
     finish_checks();
+    stall_wrap_queue();
+  endtask
+
+  // Fill the VC1 queue of X+ as far as the credits allow, then drain it
+  task automatic stall_wrap_queue();
+    int waiting;
+
+    // Move the node to x = 7, so that everything leaving by X+ wraps onto VC1
+    reg_write(REG_NODE, {21'd0, 3'd3, 1'b0, 3'd3, 1'b0, 3'd7});
+    rx_stall[LINK_XP] = 3'b011;
+    set_generators(1, 3'b011, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      gen_outputs[l][0] = 6'd1 << LINK_XP;
+      gen_outputs[l][1] = 6'd1 << LINK_XP;
+    end
+    for (int w = 0; w < 3; w++) begin
+      wait_cycles(500);
+      wait_quiet_point();
+      $display("stall: %0d packets wait for X+ on VC1", outstanding());
+    end
+    waiting = outstanding();
+    if (waiting < 300)
+      fail($sformatf("stall: only %0d packets wait for X+, expected its queue to hold hundreds", waiting));
+
+    // Release X+ and check every packet in order
+    set_generators(0, 3'b011, 0);
+    rx_stall[LINK_XP] = 3'b000;
+    finish_checks();
+    $display("stall: %0d packets drained from the VC1 queue of X+", waiting);
   endtask
 
   // Idle until every clock gate has closed, then a packet and a credit on each link
@@ -988,6 +1198,24 @@ module engine_tb;
     wait_quiet_point();
     check_credits_home();
     $display("idle: a packet on each link after 400 idle cycles delivered");
+
+    // One contribution at a time from every link to every lane, each after the gates have closed
+    for (int l = 0; l < LINKS; l++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int c;
+          c = 64 + 8 * l + 2 * p + lane;
+          wait_cycles(50);
+          wait_quiet_point();
+          key_busy[E][p][lane][c] = 1;
+          send_q[l][2].push(make_contribution(58, (l + 1) % LINKS, p, lane, c, 32'(l), 32'(p), 32'(lane)));
+          wait_delivered(200);
+        end
+      $display("idle: lone contributions from link %0d to every lane delivered", l);
+    end
+    wait_cycles(40);
+    wait_quiet_point();
+    check_credits_home();
 
     // Credits and sums returned long after the engine went idle
     set_receivers(300, 0);
@@ -1363,6 +1591,7 @@ module engine_tb;
       ready_seen[l] = 1'b0;
     end
     axi_low_cycles = 0;
+    axi_open = 0;
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
