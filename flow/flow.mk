@@ -7,6 +7,8 @@ FLOW_BUILD := build/flow
 PARTITION_BUILD := build/partition-flow
 ENGINE_BUILD := build/engine-flow
 PYTHON ?= python3
+# A Python with the klayout module, for the GDS merge
+PYTHON_EXE ?= python3
 
 # RTL of each level: the design file's list, else every file of rtl/ with the
 # package first. The memory models in rtl/sram are for simulation alone.
@@ -29,13 +31,17 @@ PARTITION_LIB_SS := $(PARTITION_BUILD)/views/buffer_partition_SS.lib
 PARTITION_LIB_FF := $(PARTITION_BUILD)/views/buffer_partition_FF.lib
 PARTITION_LIB_TT := $(PARTITION_BUILD)/views/buffer_partition_TT.lib
 
-.PHONY: partition-synth partition-floorplan partition-place partition-views partition-equiv partition-check \
-        partition-picture engine-synth engine-floorplan engine-place engine-equiv engine-check engine-picture \
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-gds \
+        partition-views partition-equiv partition-check partition-picture \
+        engine-synth engine-floorplan engine-place engine-equiv engine-check engine-picture \
         flow-place flow-pictures flow-ci floorplan-check-test
 
 partition-synth: $(PARTITION_BUILD)/synth/buffer_partition.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb
+partition-cts: $(PARTITION_BUILD)/4_cts.odb
+partition-route: $(PARTITION_BUILD)/6_final.def
+partition-gds: $(PARTITION_BUILD)/6_final.gds
 partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT)
 partition-equiv: $(PARTITION_BUILD)/equiv/passed
 partition-check: $(PARTITION_BUILD)/3_place.checked
@@ -84,6 +90,13 @@ floorplan-check-test: scripts/check_floorplan.py tests/cases/partition_bad_floor
 	else \
 	  echo "floorplan check: the bad floorplan was refused, as it must be"; \
 	fi
+
+# GDS of the routed partition. The kit has no layout for its memories, which
+# stay black boxes.
+$(PARTITION_BUILD)/6_final.gds: $(PARTITION_BUILD)/6_final.def flow/lib/gds.py flow/platform.tcl
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --top buffer_partition --out $@ --allow-empty 'fake.*' \
+	  > $(@:.gds=.gds.log) 2>&1 || (tail -20 $(@:.gds=.gds.log); exit 1)
+	tail -1 $(@:.gds=.gds.log)
 
 # Pictures, drawn by OpenROAD from the DEF
 $(PARTITION_BUILD)/%.png: $(PARTITION_BUILD)/%.def flow/lib/picture.tcl

@@ -34,6 +34,11 @@ set cell_lefs {}
 foreach tag {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
+set cell_gds {}
+foreach tag {L R SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
 set rc_file $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 set site asap7sc7p5t

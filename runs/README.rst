@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Figures are at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, as global placement and repair leave them.
-Hold, overflow and DRC need the clock tree and routing, which no run has
-reached yet.
+Each row is one run of the layout flow. Setup figures are at the slow corner
+(SS, 0.63 V, 100 C). Runs that end at global placement are timed with ideal
+clocks, as placement and repair leave them. Routed runs are timed with the
+clock tree on extracted parasitics, and their hold figure is the worse of the
+slow and fast (FF) corners.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,28 @@ reached yet.
      - not run
      - not run
      - 55,686, 8,707
+   * - P2
+     - partition
+     - f8bba77 with the clock tree and routing stages
+     - detailed route and GDS
+     - +20.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 37,629, 5,608
+   * - P3
+     - partition
+     - P2 with port buffers and a clock buffer for each memory
+     - detailed route and GDS
+     - +34.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 37,421, 5,576
 
 Records of the runs that decided something:
 
 * *Engine placement: AXI outputs timed from the reset pin* (E1 and E2).
+* *Partition routing: the counter memories' pin edge* (P2 and P3).

@@ -19,6 +19,17 @@ proc read_libraries {corner {block_libs {}}} {
   }
 }
 
+# Read the timing views of several corners, one scene each
+proc read_corner_libraries {corners} {
+  global lib_files macro_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat $lib_files($corner) $macro_libs] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 # Run a query once for each of its patterns, and stop at one that finds nothing
 proc strict_query {query arguments} {
   set options {}
@@ -177,6 +188,26 @@ proc report_stage {folder name} {
   close $report
   report_checks -path_delay max -group_path_count 5 > $folder/$name.paths.rpt
   set report [open $folder/$name.rpt]
+  puts [string trim [read $report]]
+  close $report
+}
+
+# Record setup and hold slack of each corner, with the clock skew and latency
+proc report_corners {folder name corners} {
+  set report [open $folder/$name.corners.rpt w]
+  foreach corner $corners {
+    puts $report [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $report
+  foreach corner $corners {
+    report_clock_latency -corner $corner >> $folder/$name.corners.rpt
+    report_clock_skew -setup -corner $corner >> $folder/$name.corners.rpt
+    report_clock_skew -hold -corner $corner >> $folder/$name.corners.rpt
+  }
+  report_checks -path_delay min -group_path_count 5 > $folder/$name.hold_paths.rpt
+  set report [open $folder/$name.corners.rpt]
   puts [string trim [read $report]]
   close $report
 }

@@ -42,3 +42,23 @@ set scan_chains {clk 8 {0 1 2 3 4 5 6 7}}
 set scan_edge left
 set async_inputs {}
 set max_chain_length 1000
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_pins {clk wclk rclk}
+set root_gate u_root_gate.u_icg
+
+# The port registers must stay within 5% of the period (47 ps) of the mean
+# arrival, so the tree may not trade more skew than this for slack.
+set clock_max_skew 40
+
+# Keep hold in hand for flat timing across the hierarchy, which can read hold
+# inside the partition a few ps worse than the partition alone
+set hold_margin 10
+
+# Routing
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

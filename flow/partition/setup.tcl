@@ -8,7 +8,11 @@ set build $::env(BUILD)
 
 # Read the synthesized netlist, or the database of the stage before
 if {[info exists start_stage]} {
-  read_libraries SS
+  if {[info exists corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries SS
+  }
   read_db $build/$start_stage.odb
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
 } else {
