@@ -37,6 +37,14 @@ $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)
     $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_SCRIPTS) flow/partition/place.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/place.log,flow/partition/place.tcl)
 
+$(PARTITION_BUILD)/4_cts.odb $(PARTITION_BUILD)/4_cts.def &: \
+    $(PARTITION_BUILD)/3_place.odb $(PARTITION_SCRIPTS) flow/partition/cts.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/cts.log,flow/partition/cts.tcl)
+
+$(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)/6_final.def &: \
+    $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SCRIPTS) flow/partition/route.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/route.log,flow/partition/route.tcl)
+
 $(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/views/func_views.sdc flow/partition/views.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/views/SS.log,flow/partition/views.tcl,CORNER=SS)
 
