@@ -62,7 +62,7 @@ slow and fast (FF) corners.
      - 37,629, 5,608
    * - P3
      - partition
-     - P2 with port buffers and a clock buffer for each memory
+     - 0a77445
      - detailed route and GDS
      - +34.4
      - 0
