@@ -144,3 +144,40 @@ that drive its busy term, and still meets setup.
 Not checked by these runs: the full sign-off (only its slack, clocks,
 electrical and routing checks ran, on P2 and P3), and the shift mode in the
 flow.
+
+Sign-off checks on P3
+---------------------
+
+Four of the sign-off's checks were run on P3 at commit 78f9a01
+(``signoff run signoff/partition.toml --only slack,clocks,electrical,routing``),
+and all passed:
+
+::
+
+   PASS  routing      6 of 6 items passed, 463 s
+   PASS  electrical   13 of 13 items passed, 474 s
+   PASS  slack        36 of 36 items passed, 476 s
+           note: paths that touch fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  clocks       10 of 10 items passed, 1153 s
+   figures: setup_slack_ns=0.058945 hold_slack_ns=0.005177
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func (ns)
+     - 0.059
+     - 0.179
+     - 0.226
+   * - hold slack, func (ns)
+     - 0.022
+     - 0.012
+     - 0.005
+
+Clock latency was 281 ps, skew 30 ps, port skew 21 ps and the worst clock
+slew 33.9 ps. The other checks, a whole sign-off run and the top level's tree
+and routing were not run. Slack through the memories rests on their typical
+views alone, so it is an estimate.
