@@ -1,0 +1,102 @@
+# Flat timing across both levels, in laypnr
+#
+# flow/flow.mk sets the folders of both levels. Until the top is routed,
+# FLAT_TOP_STAGE=4_cts or 3_place times it on wires estimated from
+# placement, the placed top with ideal clocks.
+
+LAYPNR ?= laypnr -threads 4 -no_init
+PYTHON ?= python3
+
+FLAT_BUILD := build/flat
+FLAT_INPUTS := $(FLAT_BUILD)/inputs
+FLAT_TOP_STAGE ?= 6_final
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat_comma := ,
+flat_space := $() $()
+FLAT_SCRIPTS := flow/flat/flat_timing.tcl flow/lib/flow.tcl flow/platform.tcl \
+  flow/constraints/engine_func.sdc flow/constraints/engine_shift.sdc scripts/flat_summary.py
+FLAT_TOP_NETLIST := $(FLAT_INPUTS)/top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF := $(FLAT_INPUTS)/top_$(FLAT_TOP_STAGE).spef
+FLAT_PARTITION_NETLIST := $(FLAT_INPUTS)/partition_6_final.v
+FLAT_PARTITION_SPEF := $(FLAT_INPUTS)/partition_6_final.spef
+FLAT_WIRES := $(if $(filter 6_final,$(FLAT_TOP_STAGE)),extracted,estimated)
+FLAT_CLOCKS := $(if $(filter 2_floorplan 3_place,$(FLAT_TOP_STAGE)),ideal,propagated)
+FLAT_INPUT_FILES := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
+
+.PHONY: flat-timing flat-timing-bad
+
+# Copy each level's netlist and wires together, since either may be rebuilt
+$(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) &: $(PARTITION_BUILD)/6_final.v $(PARTITION_BUILD)/6_final.spef
+	mkdir -p $(FLAT_INPUTS)
+	cp $(PARTITION_BUILD)/6_final.v $(FLAT_PARTITION_NETLIST)
+	cp $(PARTITION_BUILD)/6_final.spef $(FLAT_PARTITION_SPEF)
+
+$(FLAT_INPUTS)/top_6_final.v $(FLAT_INPUTS)/top_6_final.spef &: $(ENGINE_BUILD)/6_final.v $(ENGINE_BUILD)/6_final.spef
+	mkdir -p $(FLAT_INPUTS)
+	cp $(ENGINE_BUILD)/6_final.v $(FLAT_INPUTS)/top_6_final.v
+	cp $(ENGINE_BUILD)/6_final.spef $(FLAT_INPUTS)/top_6_final.spef
+
+# Placed or clock-tree stages of the top, whose wires are estimated
+.PRECIOUS: $(FLAT_INPUTS)/top_%.odb
+$(FLAT_INPUTS)/top_%.odb: $(ENGINE_BUILD)/%.odb
+	mkdir -p $(FLAT_INPUTS)
+	cp $< $@
+
+$(FLAT_INPUTS)/partition_SS.lib: $(PARTITION_LIB_SS)
+	mkdir -p $(FLAT_INPUTS)
+	cp $< $@
+
+$(FLAT_INPUTS)/top_%.v $(FLAT_INPUTS)/top_%.spef &: $(FLAT_INPUTS)/top_%.odb $(FLAT_INPUTS)/partition_SS.lib \
+    flow/flat/top_estimate.tcl flow/constraints/engine_func.sdc
+	TOP_DB=$< PARTITION_LIB=$(FLAT_INPUTS)/partition_SS.lib TOP_CLOCKS=$(FLAT_CLOCKS) \
+	  TOP_NETLIST=$(FLAT_INPUTS)/top_$*.v TOP_SPEF=$(FLAT_INPUTS)/top_$*.spef \
+	  $(LAYPNR) -log $(FLAT_INPUTS)/top_$*.log -exit flow/flat/top_estimate.tcl > /dev/null \
+	  || (tail -20 $(FLAT_INPUTS)/top_$*.log; exit 1)
+
+# One session of flat timing: mode, corner, report, partition wires, extra constraints
+flat_session = echo "flat timing: $(1) mode at $(2)"; \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) REPORT=$(3) TOP_STAGE=$(FLAT_TOP_STAGE) TOP_WIRES=$(FLAT_WIRES) TOP_CLOCKS=$(FLAT_CLOCKS) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(4) EXTRA_SDC=$(5) \
+  $(LAYPNR) -log $(3).log -exit flow/flat/flat_timing.tcl > /dev/null
+
+# Both modes at both corners, then the summary, which fails on any miss
+flat-timing: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS)
+	@set -e; for run in $(FLAT_RUNS); do \
+	  $(call flat_session,$${run%_*},$${run#*_},$(FLAT_BUILD)/$$run,$(FLAT_PARTITION_SPEF),) \
+	    || (tail -20 $(FLAT_BUILD)/$$run.log; exit 1); \
+	done
+	$(PYTHON) scripts/flat_summary.py --folder $(FLAT_BUILD) --runs $(subst $(flat_space),$(flat_comma),$(FLAT_RUNS)) \
+	  --out $(FLAT_BUILD)/summary.rst
+
+# Bad inputs that the check must refuse, each for its own reason
+FLAT_BAD := $(FLAT_BUILD)/bad
+
+define flat_bad_case
+	@rm -f $(FLAT_BAD)/$(1).tsv
+	@$(call flat_session,func,SS,$(FLAT_BAD)/$(1),$(2),$(3)) || echo "flat timing: the session stopped, see $(FLAT_BAD)/$(1).log"
+	@if [ "$(4)" = "session" ]; then \
+	  if [ -f $(FLAT_BAD)/$(1).tsv ] && grep -q '^setup' $(FLAT_BAD)/$(1).tsv; then \
+	    echo "flat timing: $(1) was read, though it must stop the session"; exit 1; \
+	  elif grep -h "ERROR.*$(notdir $(2))" $(FLAT_BAD)/$(1).log; then \
+	    echo "flat timing: $(1) stopped the session, as it must"; \
+	  else \
+	    tail -5 $(FLAT_BAD)/$(1).log; echo "flat timing: $(1) stopped the session for another reason"; exit 1; \
+	  fi; \
+	elif $(PYTHON) scripts/flat_summary.py --folder $(FLAT_BAD) --runs $(1) --out $(FLAT_BAD)/$(1).rst > $(FLAT_BAD)/$(1).out; then \
+	  echo "flat timing: $(1) passed, though it must fail"; exit 1; \
+	elif grep -q -- '$(4)' $(FLAT_BAD)/$(1).rst; then \
+	  grep -h -- '$(4)' $(FLAT_BAD)/$(1).rst; \
+	  echo "flat timing: $(1) failed for its own reason, as it must"; \
+	else \
+	  cat $(FLAT_BAD)/$(1).out; echo "flat timing: $(1) failed, but not with '$(4)'"; exit 1; \
+	fi
+endef
+
+flat-timing-bad: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS) tests/cases/flat_tight_setup.sdc tests/cases/flat_open_output.sdc \
+    tests/cases/flat_clock_only.spef tests/cases/flat_broken.spef
+	@mkdir -p $(FLAT_BAD)
+	$(call flat_bad_case,tight_setup,$(FLAT_PARTITION_SPEF),tests/cases/flat_tight_setup.sdc,setup slack -)
+	$(call flat_bad_case,open_output,$(FLAT_PARTITION_SPEF),tests/cases/flat_open_output.sdc,constraint check found)
+	$(call flat_bad_case,clock_only_spef,tests/cases/flat_clock_only.spef,,loaded nets have no parasitics)
+	$(call flat_bad_case,broken_spef,tests/cases/flat_broken.spef,,session)
