@@ -1,0 +1,409 @@
+# Flat timing across both levels
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+source $flow_root/flow/lib/flow.tcl
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_clocks $::env(TOP_CLOCKS)
+set top_wires $::env(TOP_WIRES)
+set report_base $::env(REPORT)
+set block_master buffer_partition
+
+# Stop at once on an input that is missing or empty
+set inputs [list top_netlist $::env(TOP_NETLIST) top_spef $::env(TOP_SPEF) \
+  partition_netlist $::env(PARTITION_NETLIST) partition_spef $::env(PARTITION_SPEF)]
+set extra_sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}]
+if {$extra_sdc ne ""} {
+  lappend inputs extra_sdc $extra_sdc
+}
+foreach {role file} $inputs {
+  if {![file readable $file] || [file size $file] == 0} {
+    error "$role $file is missing or empty"
+  }
+}
+if {$top_clocks ni {propagated ideal}} {
+  error "TOP_CLOCKS must be propagated or ideal, not $top_clocks"
+}
+if {$top_wires ni {extracted estimated}} {
+  error "TOP_WIRES must be extracted or estimated, not $top_wires"
+}
+
+set figures [open $report_base.tsv w]
+puts $figures [join [list run $mode $corner $::env(TOP_STAGE) $top_wires $top_clocks] \t]
+foreach {role file} $inputs {
+  puts $figures [join [list input $role [file normalize $file] [file size $file] [file mtime $file]] \t]
+}
+
+# Read one corner, then both netlists with the hierarchy kept
+puts "flat: $mode mode at $corner, top wires $top_wires, top clocks $top_clocks"
+read_views $corner
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier torus_engine
+
+# Find the copies, whose modules the link names after them
+set copies {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_hierarchical]} continue
+  set module [get_property $cell ref_name]
+  if {$module eq $block_master || [string match ${block_master}_* $module]} {
+    lappend copies [get_full_name $cell]
+  }
+}
+set copies [lsort $copies]
+if {[llength $copies] != 4} {
+  error "expected four copies of $block_master, found [llength $copies]: $copies"
+}
+puts "flat: partition copies $copies"
+
+# Read the wires of the top, then of each copy
+proc read_wires {copies} {
+  read_spef $::env(TOP_SPEF)
+  foreach copy $copies {
+    read_spef -path $copy $::env(PARTITION_SPEF)
+  }
+}
+read_wires $copies
+
+# Read the mode's constraints. With a built tree they place the port budgets
+# at the mean clock arrival, which needs the wires already read.
+if {$top_clocks eq "propagated"} {
+  set clock_tree_built 1
+}
+read_constraints $flow_root/flow/constraints/engine_$mode.sdc
+if {$extra_sdc ne ""} {
+  puts "flat: extra constraints $extra_sdc"
+  read_constraints $extra_sdc
+}
+if {$top_clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Read the wires again, since the output loads were set after them
+read_wires $copies
+
+# Check the constraints
+with_output_to_variable constraint_text {set constraints_clean [check_setup -verbose]}
+set constraint_lines [llength [lsearch -all -inline -not [split [string trim $constraint_text] \n] {}]]
+puts $figures [join [list constraints $constraints_clean $constraint_lines] \t]
+
+# Take the pin names from the annotation report
+proc driver_pins {text} {
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match Found* $line]} continue
+    lappend pins $line
+  }
+  return $pins
+}
+
+# Count the other pins on the driver's net, hierarchical ones included. The
+# timing graph is no help here, because it stops at tie cells.
+proc wire_loads {pin} {
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $other] ne [get_full_name $pin]} {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
+# Sort the drivers without parasitics into loaded, constant and unloaded
+with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+set tie_masters [dict keys $tie_cells]
+set unannotated {loaded {} constant {} unloaded {}}
+foreach name [driver_pins $annotation_text] {
+  set pin [get_pins -quiet $name]
+  set master port
+  if {$pin ne ""} {
+    set master [get_property [get_property $pin instance] ref_name]
+  } else {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "report_parasitic_annotation names $name, which is neither a pin nor a port"
+  }
+  if {![wire_loads $pin]} {
+    dict lappend unannotated unloaded $name
+  } elseif {$master in $tie_masters} {
+    dict lappend unannotated constant $name
+  } else {
+    dict lappend unannotated loaded $name
+  }
+}
+puts $figures [join [list unannotated [llength [dict get $unannotated loaded]] \
+  [llength [dict get $unannotated constant]] [llength [dict get $unannotated unloaded]]] \t]
+puts "flat: drivers without parasitics, loaded [llength [dict get $unannotated loaded]],\
+  constant [llength [dict get $unannotated constant]], unloaded [llength [dict get $unannotated unloaded]]"
+
+# Record slack, total negative slack and failing endpoints
+foreach {check side} {setup max hold min} {
+  puts $figures [join [list $check [worst_slack -$side] [total_negative_slack -$side] [sta::endpoint_violation_count $side]] \t]
+}
+
+# Worst slack through each bus on the partitions' spine and outer edges
+set buses {
+  bcast      {bcast_*}
+  write      {write_*}
+  read       {read_*}
+  sum        {sum_*}
+  notice_in  {notice_accept notice_refuse}
+  notice_out {notice_valid notice_lane* notice_counter* notice_output*}
+  return     {return_*}
+  free       {free_valid free_slot*}
+  freed      {freed_*}
+  done       {lane_done* overrun}
+  ft_rx      {ft_rx_*}
+  ft_tx      {ft_tx_*}
+  link_rx    {link_rx_*}
+  link_tx    {link_tx_*}
+  control    {core_reset clock_enable}
+  scan       {scan_*}
+}
+
+# Collect the bus's pins on every copy, and stop at a pattern that finds none
+proc bus_pins {copies patterns} {
+  set pins {}
+  foreach copy $copies {
+    foreach pattern $patterns {
+      set found [get_pins -quiet $copy/$pattern]
+      if {![llength $found]} {
+        error "bus pattern $copy/$pattern matches no pin"
+      }
+      lappend pins {*}$found
+    }
+  }
+  return $pins
+}
+
+# Name the copy that holds a pin, or top
+proc pin_copy {name copies} {
+  foreach copy $copies {
+    if {[string match $copy/* $name]} {
+      return $copy
+    }
+  }
+  return top
+}
+
+# Give the worst path through the pins, as slack, copy, start and end
+proc worst_through {pins side copies} {
+  set worst {}
+  foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      set copy [pin_copy $finish $copies]
+      if {$copy eq "top"} {
+        set copy [pin_copy $start $copies]
+      }
+      set worst [list $slack $copy $start $finish]
+    }
+  }
+  if {$worst eq ""} {
+    return [list none - - -]
+  }
+  return $worst
+}
+
+# Time each bus through the pins of all four copies
+set bus_table {}
+foreach {bus patterns} $buses {
+  set pins [bus_pins $copies $patterns]
+  set directions {input 0 output 0}
+  foreach pin $pins {
+    dict incr directions [get_property $pin direction]
+  }
+  set inputs_per_copy [expr {[dict get $directions input] / [llength $copies]}]
+  set outputs_per_copy [expr {[dict get $directions output] / [llength $copies]}]
+  set setup [worst_through $pins max $copies]
+  set hold [worst_through $pins min $copies]
+  puts $figures [join [concat bus $bus $inputs_per_copy $outputs_per_copy $setup $hold] \t]
+  dict set bus_table $bus $pins
+  puts [format "flat: bus %-10s setup %s hold %s" $bus [lindex $setup 0] [lindex $hold 0]]
+}
+
+# Clock arrival at every register, midway between early and late, as the
+# port budgets take it. Memories are left out, as the sign-off leaves them.
+proc register_arrivals {clock} {
+  global macro_names register_clock_pins
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
+    set instance [get_property $pin instance]
+    if {[get_property $instance ref_name] in $macro_names} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
+    dict set register_clock_pins [get_full_name $instance] $name
+  }
+  return $arrivals
+}
+
+# Average a list
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Add the partition pins on the nets that the pins reach, since the walk
+# from a top net stops at a partition's pin
+proc with_boundary_pins {pins} {
+  set found $pins
+  foreach pin [concat [get_fanout -from $pins] [get_fanin -to $pins]] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other is_hierarchical]} {
+          lappend found $other
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Registers that launch into or capture from the given pins
+proc pin_registers {pins arrivals} {
+  global register_clock_pins
+  set found {}
+  set pins [with_boundary_pins $pins]
+  foreach pin [get_fanin -to $pins -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      dict set found $name 1
+    }
+  }
+  foreach pin [get_fanout -from $pins -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set instance [get_full_name [get_property $pin instance]]
+    if {[dict exists $register_clock_pins $instance]} {
+      set clock_pin [dict get $register_clock_pins $instance]
+      if {[dict exists $arrivals $clock_pin]} {
+        dict set found $clock_pin 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Record the worst offset from the clock's mean among the given registers
+proc record_offsets {figures kind group registers arrivals clock mean limit} {
+  set worst_name -
+  set worst_offset 0.0
+  foreach name $registers {
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {abs($offset) > abs($worst_offset) || $worst_name eq "-"} {
+      set worst_offset $offset
+      set worst_name $name
+    }
+  }
+  puts $figures [join [list $kind $group $clock [llength $registers] $worst_offset $worst_name $limit] \t]
+}
+
+if {$top_clocks eq "ideal"} {
+  puts $figures [join [list skew none "clocks are ideal at the top"] \t]
+} else {
+  # Mean arrival of each clock over both levels, and by level
+  set register_clock_pins {}
+  set limits {}
+  foreach clock {clk axi_clk} {
+    set clock_arrivals [register_arrivals $clock]
+    if {![dict size $clock_arrivals]} {
+      error "no register is clocked by $clock"
+    }
+    dict set means $clock [mean [dict values $clock_arrivals]]
+
+    # Record the arrival just behind each copy's clock pin
+    if {$clock eq "clk"} {
+      foreach copy $copies {
+        set first [lindex [get_fanout -from [get_pins $copy/clk] -pin_levels 1] end]
+        set time [expr {([get_property $first arrival_min_rise] + [get_property $first arrival_max_rise]) / 2.0}]
+        puts $figures [join [list arrival $clock "$copy/clk" 1 $time $time $time] \t]
+      }
+    }
+
+    # Hold port registers to 5% of the period or 30 ps, whichever is larger
+    set period [get_property [get_clocks $clock] period]
+    dict set limits $clock [expr {max(0.05 * $period, 30.0)}]
+
+    # Record the mean, least and most arrival of each level
+    foreach level [concat all top $copies] {
+      set values {}
+      dict for {name time} $clock_arrivals {
+        if {$level eq "all" || [pin_copy $name $copies] eq $level} {
+          lappend values $time
+        }
+      }
+      if {[llength $values]} {
+        puts $figures [join [list arrival $clock $level [llength $values] [mean $values] \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] \t]
+      }
+    }
+    dict set clock_registers $clock $clock_arrivals
+  }
+
+  # Port registers of the top, by link and interface
+  set port_groups {xp {xp_*} xm {xm_*} yp {yp_*} ym {ym_*} zp {zp_*} zm {zm_*} axi {axi_*} scan {scan_*}}
+  set skipped_ports {axi_clk axi_rst_n}
+  foreach {group patterns} $port_groups {
+    set ports {}
+    foreach port [get_ports $patterns] {
+      if {[get_full_name $port] ni $skipped_ports} {
+        lappend ports $port
+      }
+    }
+    foreach clock {clk axi_clk} {
+      set registers [pin_registers $ports [dict get $clock_registers $clock]]
+      if {[llength $registers]} {
+        record_offsets $figures portskew $group $registers [dict get $clock_registers $clock] $clock \
+          [dict get $means $clock] [dict get $limits $clock]
+      }
+    }
+  }
+
+  # Registers at both ends of each bus
+  dict for {bus pins} $bus_table {
+    set registers [pin_registers $pins [dict get $clock_registers clk]]
+    if {[llength $registers]} {
+      record_offsets $figures busskew $bus $registers [dict get $clock_registers clk] clk \
+        [dict get $means clk] [dict get $limits clk]
+    }
+  }
+}
+close $figures
+
+# Write the readable report
+set report [open $report_base.rpt w]
+puts $report "Flat timing, $mode mode, $corner corner, top at $::env(TOP_STAGE) with $top_wires wires and $top_clocks clocks"
+puts $report "Top: $::env(TOP_NETLIST), $::env(TOP_SPEF)"
+puts $report "Partition: $::env(PARTITION_NETLIST), $::env(PARTITION_SPEF), read for $copies"
+if {$extra_sdc ne ""} {
+  puts $report "Extra constraints: $extra_sdc"
+}
+puts $report ""
+puts $report "Constraint check:"
+puts $report [expr {$constraints_clean ? "clean" : [string trim $constraint_text]}]
+puts $report ""
+puts $report "Drivers without parasitics (loaded nets must have them):"
+foreach kind {loaded constant unloaded} {
+  set names [dict get $unannotated $kind]
+  puts $report "  $kind: [llength $names]"
+  foreach name [lrange $names 0 49] {
+    puts $report "    $name"
+  }
+}
+close $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report_base.rpt
+report_checks -path_delay min -group_path_count 20 -format end >> $report_base.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report_base.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report_base.rpt
+if {$top_clocks eq "propagated"} {
+  report_clock_latency >> $report_base.rpt
+  report_clock_skew -setup >> $report_base.rpt
+  report_clock_skew -hold >> $report_base.rpt
+}
+puts "flat: $report_base.rpt and $report_base.tsv written"
