@@ -209,15 +209,18 @@ def main():
         for name, run in runs.items():
             for item in run[kind]:
                 key = (item["group"], item["clock"])
-                rows.setdefault(key, {"registers": item["registers"], "limit": item["limit"]})
+                rows.setdefault(key, {"registers": item["registers"], "limits": []})
+                if item["limit"] not in rows[key]["limits"]:
+                    rows[key]["limits"].append(item["limit"])
                 rows[key][name] = f"{item['offset']:+.1f}"
         if not rows:
             continue
         lines.append(f"{label}: worst clock arrival against the clock's mean over both levels, in ps "
-                     "(limit 5% of the period or 30 ps, whichever is larger):")
+                     "(limit 5% of the period or 30 ps, whichever is larger, by mode):")
         lines.append("")
         lines += table(["group", "clock", "registers", "limit"] + list(runs),
-                       [[group, clock, item["registers"], f"{item['limit']:.1f}"] + [item.get(name, "-") for name in runs]
+                       [[group, clock, item["registers"], " or ".join(f"{limit:.1f}" for limit in item["limits"])]
+                        + [item.get(name, "-") for name in runs]
                         for (group, clock), item in rows.items()])
         lines.append("")
 
