@@ -343,9 +343,14 @@ endpoints) at SS and the worst hold slack -15.5 ps (12 endpoints, all
 ``scan_out`` pins of the spine's chains) at FF. All setup misses are on paths
 from a partition into the spine. At SS the clock reaches the spine's
 registers at 396.5 ps on average and the registers of the copies at 469.6 to
-479.6 ps, because the top's tree brings it to each copy's pin at 241 to
-251 ps and the partition adds about 229 ps inside. Every path out of a copy
-therefore loses about 80 ps, and every path into one gains as much. The same
+479.6 ps. The top's last clock buffer before the copies switches at 184 ps
+(one buffer drives the pins of both north copies, another those of both
+south copies), the wire from it to each copy's root buffer takes 57 to
+67 ps, and the copy's own tree about 229 ps. The copy's timing view gives
+only 170 to 209 ps from its clock pin to its registers (early and late, at
+the least input slew), and the top's tree is balanced against that view.
+Every path out of a copy therefore loses about 80 ps, and every path into one
+gains as much. The same
 offset puts the spine's stations, the Y stations and the spine's scan
 registers 59 to 67 ps before the mean over both levels, beyond the 47.1 ps
 limit, while the X and Z outer-edge registers lie within it. The

@@ -317,12 +317,17 @@ if {$top_clocks eq "ideal"} {
     }
     dict set means $clock [mean [dict values $clock_arrivals]]
 
-    # Record the arrival just behind each copy's clock pin
+    # Record the arrival at the top's driver of each copy's clock pin and at
+    # the first cell inside, which a long wire can part
     if {$clock eq "clk"} {
       foreach copy $copies {
-        set first [lindex [get_fanout -from [get_pins $copy/clk] -pin_levels 1] end]
-        set time [expr {([get_property $first arrival_min_rise] + [get_property $first arrival_max_rise]) / 2.0}]
-        puts $figures [join [list arrival $clock "$copy/clk" 1 $time $time $time] \t]
+        set pin [get_pins $copy/clk]
+        set places [list "$copy/clk driver" [lindex [get_fanin -to $pin -pin_levels 1] end] \
+          "$copy/clk first cell" [lindex [get_fanout -from $pin -pin_levels 1] end]]
+        foreach {place point} $places {
+          set time [expr {([get_property $point arrival_min_rise] + [get_property $point arrival_max_rise]) / 2.0}]
+          puts $figures [join [list arrival $clock $place 1 $time $time $time] \t]
+        }
       }
     }
 
