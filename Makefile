@@ -10,10 +10,10 @@ include flow/flow.mk
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: help test ci lock bench mutants early model model-tests units pair place pictures signoff clean
+.PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean
 
 help:
-	@echo "make test       what CI runs: lock, design, bench, mutants, models' tests, flow to placement, equivalence, early checks"
+	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
 	@echo "make pair       two-engine testbench"
 	@echo "make model      protocol models (outside CI)"
@@ -31,6 +31,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/engine.toml --only mutants -j 8 --out $(SIGNOFF_BUILD)/engine-mutants
 
+coverage:
+	$(SIGNOFF) run signoff/partition.toml --only coverage -j 4 --out $(SIGNOFF_BUILD)/partition-coverage
+	$(SIGNOFF) run signoff/engine.toml --only coverage -j 4 --out $(SIGNOFF_BUILD)/engine-coverage
+
 # Constraints and taps of each level before routing
 early: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/synth/torus_engine.v partition-views
 	$(SIGNOFF) run signoff/partition.toml --early $(PARTITION_BUILD)/3_place.def --out $(SIGNOFF_BUILD)/partition-early
@@ -43,7 +47,7 @@ model-tests:
 # Both levels through global placement, with their checks and pictures
 place: flow-place flow-pictures
 
-test: lock bench mutants model-tests units flow-ci early
+test: lock bench mutants coverage model-tests units flow-ci early
 
 ci: test
 

@@ -79,3 +79,14 @@ input_ns = [0.0, 1.035]
 output_ns = [0.0, 1.035]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Code that only scan mode reaches
+[[coverage.exclude]]
+module = "sync_reset"
+text = ["scan_mode ? ~reset_n"]
+reason = "the bypass lets the tester drive reset directly, and scan_mode is held low in functional use"
+
+[[coverage.exclude]]
+module = "config_regs"
+text = ["end else if (table_write) begin"]
+reason = "the table clock runs only while table_write or core_reset is high, so the missing else arm can run only when scan_mode opens the gate"

@@ -327,6 +327,17 @@ module engine_tb;
       mirror_write(E, address, data, 4'hF);
   endtask
 
+  // Write only the bytes that the strobe selects, then read the register back
+  task automatic strobe_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    int response;
+    u_axi.write(address, data, strobe, 0, response);
+    if (response != 0)
+      fail($sformatf("AXI: write of %h to 0x%03h with strobe %b answered %0d", data, address, strobe, response));
+    else
+      mirror_write(E, address, data, strobe);
+    reg_check(address);
+  endtask
+
   task automatic reg_check(logic [11:0] address);
     logic [31:0] data;
     int response;
@@ -961,6 +972,12 @@ module engine_tb;
     u_axi.write(REG_NODE, 32'h0000_0077, 4'b0001, 0, response);
     mirror_write(E, REG_NODE, 32'h0000_0077, 4'b0001);
     reg_check(REG_NODE);
+    for (int b = 0; b < 4; b++)
+      strobe_write(REG_TREE + 12'd20, draw(64), 4'(1 << b));
+    strobe_write(REG_TREE + 12'd24, draw(64), 4'b0101);
+    strobe_write(REG_MCAST + 12'd20, 32'hFFFF_FFFF, 4'b1110);
+    strobe_write(REG_CREDIT, 32'h0000_0033, 4'b1110);
+    strobe_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110);
 
     // Addresses outside the map
     foreach (unmapped[k]) begin
