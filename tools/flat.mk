@@ -69,7 +69,9 @@ flat-timing: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS)
 	$(PYTHON) scripts/flat_summary.py --folder $(FLAT_BUILD) --runs $(subst $(flat_space),$(flat_comma),$(FLAT_RUNS)) \
 	  --out $(FLAT_BUILD)/summary.rst
 
-# Bad inputs that the check must refuse, each for its own reason
+# Bad inputs that the check must refuse, each for its own reason. Each
+# case names the text that proves its reason and the file that must hold it,
+# since an unrouted top fails for other reasons too.
 FLAT_BAD := $(FLAT_BUILD)/bad
 
 define flat_bad_case
@@ -85,8 +87,8 @@ define flat_bad_case
 	  fi; \
 	elif $(PYTHON) scripts/flat_summary.py --folder $(FLAT_BAD) --runs $(1) --out $(FLAT_BAD)/$(1).rst > $(FLAT_BAD)/$(1).out; then \
 	  echo "flat timing: $(1) passed, though it must fail"; exit 1; \
-	elif grep -q -- '$(4)' $(FLAT_BAD)/$(1).rst; then \
-	  grep -h -- '$(4)' $(FLAT_BAD)/$(1).rst; \
+	elif grep -E -q -- '$(4)' $(FLAT_BAD)/$(1).$(5); then \
+	  grep -E -h -- '$(4)' $(FLAT_BAD)/$(1).$(5); \
 	  echo "flat timing: $(1) failed for its own reason, as it must"; \
 	else \
 	  cat $(FLAT_BAD)/$(1).out; echo "flat timing: $(1) failed, but not with '$(4)'"; exit 1; \
@@ -96,7 +98,7 @@ endef
 flat-timing-bad: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS) tests/cases/flat_tight_setup.sdc tests/cases/flat_open_output.sdc \
     tests/cases/flat_clock_only.spef tests/cases/flat_broken.spef
 	@mkdir -p $(FLAT_BAD)
-	$(call flat_bad_case,tight_setup,$(FLAT_PARTITION_SPEF),tests/cases/flat_tight_setup.sdc,setup slack -)
-	$(call flat_bad_case,open_output,$(FLAT_PARTITION_SPEF),tests/cases/flat_open_output.sdc,constraint check found)
-	$(call flat_bad_case,clock_only_spef,tests/cases/flat_clock_only.spef,,loaded nets have no parasitics)
+	$(call flat_bad_case,tight_setup,$(FLAT_PARTITION_SPEF),tests/cases/flat_tight_setup.sdc,setup slack -[0-9][0-9][0-9][0-9],rst)
+	$(call flat_bad_case,open_output,$(FLAT_PARTITION_SPEF),tests/cases/flat_open_output.sdc,^  xp_tx_data\[0\]$$,rpt)
+	$(call flat_bad_case,clock_only_spef,tests/cases/flat_clock_only.spef,,[0-9][0-9][0-9][0-9] loaded nets have no parasitics,rst)
 	$(call flat_bad_case,broken_spef,tests/cases/flat_broken.spef,,session)
