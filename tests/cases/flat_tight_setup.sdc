@@ -1,4 +1,4 @@
 # Flat timing case: setup uncertainty beyond the period
 
 # Every path on clk must then fail setup
-set_clock_uncertainty -setup 1000 [get_clocks clk]
+set_clock_uncertainty -setup 5000 [get_clocks clk]
