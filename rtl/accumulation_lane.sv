@@ -36,6 +36,26 @@ module accumulation_lane
   output logic                         busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ROWS = 1 << COUNTER_BITS;
 
   // Gate the lane clock by its own work
@@ -380,16 +400,16 @@ module accumulation_lane
               | overrun;
 
   // Check the spine's side
-  sum_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  sum_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     sum_valid |-> sum_phase[2:0] == 3'b000);
 
-  sum_of_queued_row: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  sum_of_queued_row: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     sum_valid |-> queued[sum_counter]);
 
-  answer_without_notice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  answer_without_notice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     (notice_accept || notice_refuse) |-> notice_valid);
 
-  answer_both: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  answer_both: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(notice_accept && notice_refuse));
 
 endmodule

@@ -49,6 +49,26 @@ module bank_scheduler
   output logic [PARTITIONS*3-1:0]         command_sum_output
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int PREFETCH = 4;
 
   // Clock the scheduler while any request, slot, command or sum spacing is
@@ -118,7 +138,7 @@ module bank_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (!(free_valid[p] && !write_start[p] && prefetch_count[p] == 3'(PREFETCH)))
           else $error("scheduler: partition %0d publishes a fifth free slot", p);
       end
@@ -294,7 +314,7 @@ module bank_scheduler
       end
     end
 
-    sum_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    sum_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       command_sum[p] |-> !$past(command_sum[p], 1) && !$past(command_sum[p], 2) && !$past(command_sum[p], 3));
   end
 
@@ -464,7 +484,7 @@ module bank_scheduler
 
   // Check the grants
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert ((read_request & ~head_waiting) == '0 || (|write_grant))
         else $error("scheduler: read request without a held head or a passing descriptor");
       for (int p = 0; p < PARTITIONS; p++) begin

@@ -35,6 +35,26 @@ module credit_return
   output logic [PARTITIONS*9-1:0]       slots_free
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Reservations
   //
   // A link and VC never has more than 8 credits outside its held packets, so
@@ -204,7 +224,7 @@ module credit_return
 
     // Checks
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (!(arrived_vc2 && held_vc2))
           else $error("credit link %0d: VC2 packet without a credit", l);
         assert (!(returned_vc2 && !held_vc2 && !arrived_vc2))
@@ -226,7 +246,7 @@ module credit_return
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         assert (int'(room_count[p]) == int'(free_count[p]) + int'(held_count[p]))
           else $error("credit: partition %0d room count lost", p);

@@ -35,6 +35,26 @@ module descriptor_queue
   output logic [2*QUEUE_FREE_BITS-1:0]   queue_free
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int WORD_ENTRIES = 6;
   localparam int WORD_BITS = WORD_ENTRIES * DESCRIPTOR_BITS;
   localparam int SUM_ENTRIES = 4;
@@ -339,7 +359,7 @@ module descriptor_queue
 
     // Check the queue bounds
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (behind_empty == ((read_word == write_word) && (read_index == tail_count)))
           else $error("descriptor queue VC%0d loses its place", v);
         assert (QUEUE_FREE_BITS'(arrived) <= free_entries)
@@ -422,7 +442,7 @@ module descriptor_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(pending_valid && (&complete)))
         else $error("descriptor queue parks two words");
     end
@@ -457,7 +477,7 @@ module descriptor_queue
   assign {sum_partition, sum_lane, sum_counter} = sums[sum_read_pointer];
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!sum_push || sum_count != 3'(SUM_ENTRIES))
         else $error("ready-sum queue overflows");
       assert (!sum_pop || sum_valid)

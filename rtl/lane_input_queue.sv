@@ -36,6 +36,26 @@ module lane_input_queue
   output logic                        busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Slot phases
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] WAIT_XY = 2'd1;
@@ -102,7 +122,7 @@ module lane_input_queue
     assign waiting[l] = phase[l] == FULL && !released;
 
     // VC2 has one credit per link, so a header never finds its slot occupied
-    slot_overwritten: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    slot_overwritten: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       arrival[l] |-> phase[l] == EMPTY);
   end
 

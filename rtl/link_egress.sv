@@ -50,6 +50,26 @@ module link_egress
   output logic                         packet_sent
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Reads start at the grant edge and their first beat reaches the return
   // station six cycles later
   localparam int RETURN_DELAY = 6;
@@ -323,7 +343,7 @@ module link_egress
 
   // Check the return lane against the reads in flight
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (return_valid == (first_beat | sending))
         else $error("egress %0d: return lane beat does not match a read", LINK);
       assert (!read_grant || (|choice))

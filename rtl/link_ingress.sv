@@ -43,6 +43,26 @@ module link_ingress
   output logic [4:0]               drop_reason
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DIMENSION = LINK / 2;
   localparam int SLOTS = 3;
 
@@ -503,7 +523,7 @@ module link_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(push && count_popped == 2'(SLOTS)))
         else $error("ingress %0d: staging overflow", LINK);
       assert (!(write_grant && !request_before))

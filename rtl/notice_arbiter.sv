@@ -20,6 +20,26 @@ module notice_arbiter
   output logic [2:0]                          notice_output
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Route the answer to the lane that offered the notice
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -78,10 +98,10 @@ module notice_arbiter
   end
 
   // Check the answers
-  answer_without_notice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  answer_without_notice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     (notice_accept || notice_refuse) |-> notice_valid);
 
-  answer_both: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  answer_both: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(notice_accept && notice_refuse));
 
 endmodule

@@ -21,6 +21,26 @@ module read_lanes
   output logic                                  busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SOURCES = BANKS + LANES;
 
   // Follow each read from bank to bank
@@ -96,14 +116,14 @@ module read_lanes
 
     assign sum_start = sum_valid && sum_lane == 2'(lane);
 
-    sum_overlap: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    sum_overlap: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       sum_start |-> !$past(sum_start, 1) && !$past(sum_start, 2) && !$past(sum_start, 3));
   end
 
   // Check that no two sources drive one return lane
   for (genvar a = 0; a < SOURCES; a++) begin : g_first
     for (genvar b = a + 1; b < SOURCES; b++) begin : g_second
-      return_lane_shared: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      return_lane_shared: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
         (source_outputs[a] & source_outputs[b]) == '0);
     end
   end

@@ -21,6 +21,26 @@ module reference_counts
   output logic                 busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 1 << SLOT_BITS;
 
   logic [2:0]          count [SLOTS];
@@ -103,7 +123,7 @@ module reference_counts
   assign busy = read_valid | lookup_valid | ending_valid | release_valid | freed_valid;
 
   // Check the counts
-  count_underflow: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  count_underflow: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     lookup_valid |-> lookup_count >= lookup_served);
 
 endmodule

@@ -16,6 +16,26 @@ module slot_free_list
   output logic                 busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 1 << SLOT_BITS;
   localparam int PUBLISHED_MAX = 4;
 
@@ -121,10 +141,10 @@ module slot_free_list
   assign busy = (published != 3'(PUBLISHED_MAX) && any_free_before) | take_valid | free_valid;
 
   // Check the slot protocol
-  slot_released_twice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  slot_released_twice: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     release_valid |-> !free_map[release_slot]);
 
-  slot_taken_unpublished: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  slot_taken_unpublished: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     take_valid |-> (published != 3'd0) && !free_map[take_slot]);
 
 endmodule

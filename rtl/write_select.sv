@@ -20,6 +20,26 @@ module write_select
   output logic                                  busy
 );
 
+  // Arm the checks once reset has been held for five cycles. Before that the
+  // state is unknown, and the four registers between the reset pin and here
+  // can hold a pulse of up to four cycles from their power-up state.
+  bit [3:0] reset_cycles = 4'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd5) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Access stages, one per bank
   logic [BANKS-1:0]                access_valid;
   logic [BANKS-1:0]                access_write;
@@ -74,7 +94,7 @@ module write_select
   assign busy = |access_valid;
 
   // Check that each cycle starts at most one access
-  one_access_start: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  one_access_start: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(write_valid && read_valid));
 
 endmodule
