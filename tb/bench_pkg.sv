@@ -691,14 +691,20 @@ package bench_pkg;
         records[id] = r;
       end
       model_packet(e, link, vc, beats, '1, id);
-      if (id > 0 && records[id].pending == 0)
-        records.delete(id);
+      // Read the record only for a marked packet. Some simulators evaluate
+      // both sides of the && and add an entry for id 0 on the read.
+      if (id > 0) begin
+        if (records[id].pending == 0)
+          records.delete(id);
+      end
     endfunction
 
     // A neighbour has received a whole packet from engine e on output o
     static function void packet_received(int e, int o, int vc, beats_t beats, longint header_cycle);
       logic [63:0] header;
       int id;
+      bit known;
+      bit expected;
       header = beats[0];
       if (trace)
         $display("cycle %0d: engine %0d output %0d took VC%0d header %h (header at cycle %0d)",
@@ -707,14 +713,19 @@ package bench_pkg;
       delivered[e][o]++;
       delivered_total++;
       id = int'(header[55:32]);
-      if (vc != 2 && header[1:0] != TYPE_ACCUMULATE && header[63:56] == MARK_PACKET && records.exists(id)
-          && records[id].dest[e][o]) begin
+      known = header[63:56] == MARK_PACKET && records.exists(id);
+      // Read the record only once it is known to exist, since some
+      // simulators add an entry on a read behind a false &&
+      expected = 0;
+      if (known)
+        expected = records[id].dest[e][o];
+      if (vc != 2 && header[1:0] != TYPE_ACCUMULATE && expected) begin
         take_record(e, o, vc, beats, header_cycle, id);
         return;
       end
       if (take_sum(e, o, vc, beats))
         return;
-      if (header[63:56] == MARK_PACKET && records.exists(id))
+      if (known)
         fail($sformatf("engine %0d output %0d: packet %0d (header %h) arrived on an output it does not go to",
                        e, o, id, header));
       else
@@ -811,9 +822,11 @@ package bench_pkg;
     static function void output_cut(int e, int o, logic [63:0] header);
       int id;
       id = int'(header[55:32]);
-      if (header[63:56] == MARK_PACKET && records.exists(id) && records[id].dest[e][o]) begin
-        loss_allowance[e][o]++;
-        lose_destination(id, e, o);
+      if (header[63:56] == MARK_PACKET && records.exists(id)) begin
+        if (records[id].dest[e][o]) begin
+          loss_allowance[e][o]++;
+          lose_destination(id, e, o);
+        end
       end
     endfunction
 
