@@ -38,7 +38,7 @@ coverage:
 # Constraints and taps of each level before routing
 early: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/synth/torus_engine.v partition-views
 	$(SIGNOFF) run signoff/partition.toml --early $(PARTITION_BUILD)/3_place.def --out $(SIGNOFF_BUILD)/partition-early
-	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_BUILD)/synth/torus_engine.v --out $(SIGNOFF_BUILD)/engine-early
+	$(SIGNOFF) run signoff/engine.toml -D views=$(PARTITION_VIEW_STAGE) --early $(ENGINE_BUILD)/synth/torus_engine.v --out $(SIGNOFF_BUILD)/engine-early
 
 model-tests:
 	$(PYTHON) model/test_model.py
@@ -47,7 +47,10 @@ model-tests:
 # Both levels through global placement, with their checks and pictures
 place: flow-place flow-pictures
 
-test: lock bench mutants coverage model-tests units flow-ci early
+# CI's steps; the top's early check reads views of the placed partition
+test:
+	$(MAKE) lock bench mutants coverage model-tests units flow-ci
+	$(MAKE) early PARTITION_VIEW_STAGE=3_place
 
 ci: test
 

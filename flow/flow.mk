@@ -5,7 +5,6 @@
 
 FLOW_BUILD := build/flow
 PARTITION_BUILD := build/partition-flow
-ENGINE_BUILD := build/engine-flow
 PYTHON ?= python3
 # A Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
@@ -25,15 +24,21 @@ FLOW_LIB := flow/platform.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 PARTITION_SCRIPTS := $(FLOW_LIB) flow/partition/settings.tcl flow/partition/setup.tcl $(PARTITION_SDC)
 ENGINE_SCRIPTS := $(FLOW_LIB) flow/engine/settings.tcl flow/engine/setup.tcl $(ENGINE_SDC)
 
-# Views of the placed partition that the top reads
-PARTITION_LEF := $(PARTITION_BUILD)/views/buffer_partition.lef
-PARTITION_LIB_SS := $(PARTITION_BUILD)/views/buffer_partition_SS.lib
-PARTITION_LIB_FF := $(PARTITION_BUILD)/views/buffer_partition_FF.lib
-PARTITION_LIB_TT := $(PARTITION_BUILD)/views/buffer_partition_TT.lib
+# Views of the partition that the top reads: from the routed partition, or,
+# in CI, from the placed one (PARTITION_VIEW_STAGE=3_place)
+PARTITION_VIEW_STAGE ?= 6_final
+PARTITION_VIEWS := $(PARTITION_BUILD)/views/$(PARTITION_VIEW_STAGE)
+PARTITION_LEF := $(PARTITION_VIEWS)/buffer_partition.lef
+PARTITION_LIB_SS := $(PARTITION_VIEWS)/buffer_partition_SS.lib
+PARTITION_LIB_FF := $(PARTITION_VIEWS)/buffer_partition_FF.lib
+PARTITION_LIB_TT := $(PARTITION_VIEWS)/buffer_partition_TT.lib
+
+# The top built on another stage's views has a folder of its own
+ENGINE_BUILD := build/engine-flow$(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),,-$(PARTITION_VIEW_STAGE))
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-gds \
         partition-views partition-equiv partition-check partition-picture \
-        engine-synth engine-floorplan engine-place engine-equiv engine-check engine-picture \
+        engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-equiv engine-check engine-picture \
         flow-place flow-pictures flow-ci floorplan-check-test
 
 partition-synth: $(PARTITION_BUILD)/synth/buffer_partition.v
@@ -50,6 +55,9 @@ partition-picture: $(PARTITION_BUILD)/3_place.png
 engine-synth: $(ENGINE_BUILD)/synth/torus_engine.v
 engine-floorplan: $(ENGINE_BUILD)/2_floorplan.odb
 engine-place: $(ENGINE_BUILD)/3_place.odb
+engine-cts: $(ENGINE_BUILD)/4_cts.odb
+engine-route: $(ENGINE_BUILD)/6_final.def
+engine-gds: $(ENGINE_BUILD)/6_final.gds
 engine-equiv: $(ENGINE_BUILD)/equiv/passed
 engine-check: $(ENGINE_BUILD)/3_place.checked
 engine-picture: $(ENGINE_BUILD)/3_place.png
@@ -63,7 +71,7 @@ flow-pictures: partition-picture engine-picture
 flow-ci: partition-check partition-equiv floorplan-check-test
 
 # Constraints without the driving cells, for the partition's timing views
-$(PARTITION_BUILD)/views/func_views.sdc: $(PARTITION_SDC)
+$(PARTITION_VIEWS)/func_views.sdc: $(PARTITION_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -95,6 +103,13 @@ floorplan-check-test: scripts/check_floorplan.py tests/cases/partition_bad_floor
 # stay black boxes.
 $(PARTITION_BUILD)/6_final.gds: $(PARTITION_BUILD)/6_final.def flow/lib/gds.py flow/platform.tcl
 	$(PYTHON_EXE) flow/lib/gds.py --def $< --top buffer_partition --out $@ --allow-empty 'fake.*' \
+	  > $(@:.gds=.gds.log) 2>&1 || (tail -20 $(@:.gds=.gds.log); exit 1)
+	tail -1 $(@:.gds=.gds.log)
+
+# GDS of the routed top, with the partitions' GDS merged in
+$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/6_final.def $(PARTITION_BUILD)/6_final.gds $(PARTITION_LEF) flow/lib/gds.py flow/platform.tcl
+	$(PYTHON_EXE) flow/lib/gds.py --def $< --top torus_engine --out $@ --allow-empty 'fake.*' \
+	  --lef $(PARTITION_LEF) --gds $(PARTITION_BUILD)/6_final.gds \
 	  > $(@:.gds=.gds.log) 2>&1 || (tail -20 $(@:.gds=.gds.log); exit 1)
 	tail -1 $(@:.gds=.gds.log)
 

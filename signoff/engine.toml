@@ -4,6 +4,10 @@ design = "designs/engine.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
+# Partition views from the routed partition; CI reads those of the placed one
+[vars]
+views = "6_final"
+
 [files]
 synth = "build/engine-flow/synth/torus_engine.v"
 def = "build/engine-flow/6_final.def"
@@ -19,9 +23,9 @@ sdc = ["flow/constraints/engine_shift.sdc"]
 
 [[macro]]
 name = "buffer_partition"
-lef = "build/partition-flow/views/buffer_partition.lef"
+lef = "build/partition-flow/views/$views/buffer_partition.lef"
 gds = "build/partition-flow/6_final.gds"
-lib = { slow = "build/partition-flow/views/buffer_partition_SS.lib", typical = "build/partition-flow/views/buffer_partition_TT.lib", fast = "build/partition-flow/views/buffer_partition_FF.lib" }
+lib = { slow = "build/partition-flow/views/$views/buffer_partition_SS.lib", typical = "build/partition-flow/views/$views/buffer_partition_TT.lib", fast = "build/partition-flow/views/$views/buffer_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

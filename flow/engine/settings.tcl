@@ -54,3 +54,26 @@ set scan_chains {clk 15 {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} axi_clk 1
 set scan_edge bottom
 set async_inputs {rst_n axi_rst_n}
 set max_chain_length 1000
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_masters {fakeregfile_128x64}
+set memory_clock_pins {clk wclk rclk}
+
+# Balance of axi_clk against clk, one buffer at a time
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 15
+set max_clock_delays 30
+
+# The port registers must stay within 30 ps of the mean arrival
+set clock_max_skew 30
+
+# Keep hold in hand for flat timing across the hierarchy
+set hold_margin 10
+
+# Routing: M7 alone crosses the partitions, whose abstract blocks M1 to M6
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

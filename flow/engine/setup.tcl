@@ -5,12 +5,21 @@ source $flow_root/flow/lib/flow.tcl
 source $flow_root/flow/lib/scan.tcl
 source $flow_root/flow/engine/settings.tcl
 set build $::env(BUILD)
-set block_views $::env(PARTITION_BUILD)/views
+set block_views $::env(PARTITION_VIEWS)
 set block_lef $block_views/$block_master.lef
 set block_lib $block_views/${block_master}_SS.lib
 
 # Read the synthesized netlist, or the database of the stage before
-if {[info exists start_stage]} {
+if {[info exists start_stage] && [info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat $lib_files($corner) $macro_libs $block_views/${block_master}_$corner.lib] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $build/$start_stage.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+} elseif {[info exists start_stage]} {
   read_libraries SS $block_lib
   read_db $build/$start_stage.odb
   set_routing_layers -signal $min_routing_layer-$max_routing_layer

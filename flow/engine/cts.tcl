@@ -1,0 +1,56 @@
+# Top clock tree
+
+set start_stage 3_place
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/clock.tcl
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, which has 19 ohm/um against the platform's 51
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build both trees from the south end. The partitions' clock pins are sinks
+# whose insertion delay, from their timing view, the tree balances against
+# the spine's registers, and axi_clk waits for clk where they share paths.
+set held [hold_memories_off_tree $memory_masters $memory_clock_pins]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -no_gate_clones
+hang_memories_on_tree $held
+detailed_placement
+
+# Time with the trees, from port budgets against their mean arrivals
+set clock_tree_built 1
+read_constraints $flow_root/$func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay axi_clk at its root until its registers see the edge with the core's.
+# Most core registers sit behind the scheduler's gates, about 300 ps later
+# than the small AXI tree, and each cycle of the AXI side meets the core.
+set axi_root [[[$block findBTerm axi_clk] getNet] getName]
+set delays 0
+while {[mean_clock_arrival clk SS] - [mean_clock_arrival axi_clk SS] > $clock_balance_step} {
+  if {$delays >= $max_clock_delays} {
+    error "axi_clk still leads clk by [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival axi_clk SS]}] ps after $delays buffers"
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -net $axi_root -buffer_name axi_clk_delay -net_name axi_clk_delayed
+  detailed_placement
+  estimate_parasitics -placement
+  incr delays
+}
+foreach corner $corners {
+  puts [format "clock tree: %d buffers delay axi_clk; at %s the mean arrivals are clk %.1f ps, axi_clk %.1f ps" \
+    $delays $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
+report_corners $build 4_cts_tree $corners
+
+# Repair setup, then hold with margin at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners $build 4_cts $corners
+report_stage $build 4_cts
+save_stage $build 4_cts
