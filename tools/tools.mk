@@ -7,26 +7,42 @@ LAYPNR ?= laypnr -threads 4 -no_init
 EQCHECK ?= eqcheck
 
 # Run one layout script in its own session; show the log's end if it fails
-layout = BUILD=$(1) PARTITION_BUILD=$(PARTITION_BUILD) $(4) $(LAYPNR) -log $(2) -exit $(3) > /dev/null \
+layout = BUILD=$(1) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(4) $(LAYPNR) -log $(2) -exit $(3) > /dev/null \
   || (tail -20 $(2); exit 1)
 
 # Views of the slow corner, as synthesis and the equivalence check read them
 SLOW_LIBS := $(shell tclsh tools/libraries.tcl SS)
 
 # Synthesis, at the slow corner
-$(PARTITION_BUILD)/synth/buffer_partition.v: tools/synth.tcl flow/platform.tcl flow/partition/settings.tcl $(PARTITION_SDC) $(PARTITION_RTL)
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl level=partition top=buffer_partition out=$(@D) sdc=$(PARTITION_SDC) \
-	  $(PARTITION_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -h 'FLOW-040' $(@D)/synth.log
+# Synthesis runs in a folder of its own, and the netlist and its stages are
+# taken only when the netlist's content changes, so that an edit that leaves
+# the netlist as it was (a comment, a check) does not rerun the layout.
+take_netlist = if cmp -s $(1)/new/$(2).v $(1)/$(2).v; then \
+    echo "synthesis: $(1)/$(2).v unchanged"; \
+  else \
+    rm -rf $(1)/stages && cp -r $(1)/new/stages $(1)/stages && cp $(1)/new/$(2).v $(1)/$(2).v; \
+    echo "synthesis: $(1)/$(2).v changed"; \
+  fi; touch $(1)/$(2).stamp
 
-$(ENGINE_BUILD)/synth/torus_engine.v: tools/synth.tcl flow/platform.tcl flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_RTL) \
+$(PARTITION_BUILD)/synth/buffer_partition.v: $(PARTITION_BUILD)/synth/buffer_partition.stamp ;
+
+$(PARTITION_BUILD)/synth/buffer_partition.stamp: tools/synth.tcl flow/platform.tcl flow/partition/settings.tcl $(PARTITION_SDC) $(PARTITION_RTL)
+	rm -rf $(@D)/new && mkdir -p $(@D)/new
+	$(GATESYN) tools/synth.tcl level=partition top=buffer_partition out=$(@D)/new sdc=$(PARTITION_SDC) \
+	  $(PARTITION_RTL) > $(@D)/new/synth.log 2>&1 || (tail -20 $(@D)/new/synth.log; exit 1)
+	grep -h 'FLOW-040' $(@D)/new/synth.log
+	$(call take_netlist,$(@D),buffer_partition)
+
+$(ENGINE_BUILD)/synth/torus_engine.v: $(ENGINE_BUILD)/synth/torus_engine.stamp ;
+
+$(ENGINE_BUILD)/synth/torus_engine.stamp: tools/synth.tcl flow/platform.tcl flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_RTL) \
     $(PARTITION_LEF) $(PARTITION_LIB_SS)
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl level=engine top=torus_engine out=$(@D) sdc=$(ENGINE_SDC) blackbox=buffer_partition \
+	rm -rf $(@D)/new && mkdir -p $(@D)/new
+	$(GATESYN) tools/synth.tcl level=engine top=torus_engine out=$(@D)/new sdc=$(ENGINE_SDC) blackbox=buffer_partition \
 	  block_lib=$(PARTITION_LIB_SS) block_lef=$(PARTITION_LEF) \
-	  $(ENGINE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -h 'FLOW-040' $(@D)/synth.log
+	  $(ENGINE_RTL) > $(@D)/new/synth.log 2>&1 || (tail -20 $(@D)/new/synth.log; exit 1)
+	grep -h 'FLOW-040' $(@D)/new/synth.log
+	$(call take_netlist,$(@D),torus_engine)
 
 # Layout stages; each saves a database and a DEF for the next
 $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_BUILD)/2_floorplan.def &: \
@@ -41,15 +57,16 @@ $(PARTITION_BUILD)/4_cts.odb $(PARTITION_BUILD)/4_cts.def &: \
     $(PARTITION_BUILD)/3_place.odb $(PARTITION_SCRIPTS) flow/partition/cts.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/cts.log,flow/partition/cts.tcl)
 
-$(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)/6_final.def &: \
+$(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.def $(PARTITION_BUILD)/6_final.v &: \
     $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SCRIPTS) flow/partition/route.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/route.log,flow/partition/route.tcl)
 
-$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/views/func_views.sdc flow/partition/views.tcl
-	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/views/SS.log,flow/partition/views.tcl,CORNER=SS)
+# Partition views, one corner a session
+$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/SS.log,flow/partition/views.tcl,CORNER=SS VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 
-$(PARTITION_BUILD)/views/buffer_partition_%.lib: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/views/func_views.sdc flow/partition/views.tcl
-	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/views/$*.log,flow/partition/views.tcl,CORNER=$*)
+$(PARTITION_VIEWS)/buffer_partition_%.lib: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/$*.log,flow/partition/views.tcl,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 
 $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_floorplan.def &: \
     $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_SCRIPTS) flow/engine/floorplan.tcl flow/engine/pdn.tcl $(PARTITION_LEF)
@@ -58,6 +75,14 @@ $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_floorplan.def &: \
 $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.v $(ENGINE_BUILD)/3_place.chains.rpt &: \
     $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_SCRIPTS) flow/engine/place.tcl
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/place.log,flow/engine/place.tcl)
+
+$(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def &: \
+    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/cts.log,flow/engine/cts.tcl)
+
+$(ENGINE_BUILD)/5_route.odb $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v &: \
+    $(ENGINE_BUILD)/4_cts.odb $(ENGINE_SCRIPTS) flow/engine/route.tcl
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/route.log,flow/engine/route.tcl)
 
 # Equivalence of the placed netlist with the RTL, scan held off and the scan
 # outputs left out of both sides. eqcheck refuses paths through links, so it
@@ -81,3 +106,10 @@ $(PARTITION_BUILD)/equiv/passed: $(PARTITION_BUILD)/3_place.v tools/equiv_job.py
 
 $(ENGINE_BUILD)/equiv/passed: $(ENGINE_BUILD)/3_place.v tools/equiv_job.py
 	$(call equivalence,$(ENGINE_BUILD),torus_engine,$(PARTITION_LIB_SS),--clock clk --clock axi_clk,--blackbox buffer_partition,$(ENGINE_RTL))
+
+# Hand-off views of each routed level: SPEF, netlist and constraints
+$(PARTITION_BUILD)/6_final.spef $(PARTITION_BUILD)/6_final.sdc &: $(PARTITION_BUILD)/6_final.odb flow/lib/handoff.tcl $(PARTITION_SDC)
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=partition)
+
+$(ENGINE_BUILD)/6_final.spef $(ENGINE_BUILD)/6_final.sdc &: $(ENGINE_BUILD)/6_final.odb flow/lib/handoff.tcl $(ENGINE_SDC) $(PARTITION_LIB_SS)
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=engine)
