@@ -9,6 +9,7 @@ SIGNOFF_BUILD := build/signoff-runs
 include flow/flow.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/flat.mk
 
 .PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean
 
@@ -18,7 +19,10 @@ help:
 	@echo "make pair       two-engine testbench"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      both levels through placement, with pictures"
-	@echo "make signoff    every level to GDS and the whole sign-off"
+	@echo "make signoff    every level to GDS, the whole sign-off of each, and the own checks"
+	@echo "make scan-shift scan shift through every chain of both levels (SCAN_STAGE=final|placed)"
+	@echo "make four-state four-state reset run of the RTL from X (four-state-netlist: on the netlists)"
+	@echo "make flat-timing both levels timed flat in both modes at SS and FF"
 
 # Sign-off groups that need only the sources
 lock:
@@ -83,3 +87,17 @@ doc-images: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.def flow/lib/
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(PARTITION_BUILD)/doc_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/3_place.def PNG=doc/images/engine_place.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(ENGINE_BUILD)/doc_picture.log 2>&1
+
+# Every level to GDS with its hand-off views, the whole sign-off of each level
+# in turn, and the checks of the project's own. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS := \
+  "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
+  "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
+  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing"
+
+signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/6_final.spef
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  eval "$$step" || { echo "signoff: FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; echo "signoff: $$failed steps failed"; [ $$failed -eq 0 ]

@@ -84,6 +84,68 @@ Results
      - 17 of 20 (70% needed)
      - sign-off mutation check, a051ba0
 
+Random start states
+-------------------
+
+The sign-off's gate-level check runs every run from three random start states
+and from all ones. Two faults showed there and are fixed. The RTL's
+assertions fired in the first cycles, before the reset had reached the
+registers, so each module now arms its checks only once its core reset has
+been held for five cycles (the reset pipeline is four registers long, so a
+pulse from its power-up state is at most four cycles). The testbench's
+scoreboard read its record of packet 0 behind a false ``&&``, which the
+gate-level simulator evaluates anyway and which there adds a record with
+random contents, so four runs reported a packet that was never sent. With
+both fixed, all eleven runs pass on the RTL from seeds 1 to 3 and from all
+ones.
+
+Coverage
+--------
+
+The sign-off's coverage check runs every run of the testbench on the RTL
+(``make coverage``, also in CI). The partition is measured where it stands in
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``buffer_partition``
+     - 100% (477 of 477)
+     - 100% (167 of 167)
+   * - ``torus_engine``
+     - 99.9% (1,456 of 1,457)
+     - 99.6% (543 of 545)
+
+The ``drops`` run writes single bytes of the table registers, so every byte
+strobe is covered. Two places are excluded because only scan mode reaches
+them: the scan bypass of the reset synchronizer, and the arm of the
+configuration tables' register process that runs only when ``scan_mode``
+holds their clock gate open. Two branches stay uncovered. The event counters
+saturate only after about 2^32 events, and a link closing on an ingress that
+holds three packets needs a write held back about four cycles beyond the
+minimum, which no run reaches (the longest wait seen is four cycles, once).
+
+Scan shift and four-state runs
+------------------------------
+
+``make scan-shift`` traces every chain of both levels' netlists and shifts a
+pseudo-random pattern longer than the longest chain through all 8 partition
+chains and all 48 top chains, bit by bit, against the length and polarity
+taken from the netlist. On the routed partition and the placed top every
+chain passed, with every register on exactly one chain (7,215 in the
+partition, 12,167 in the top). ``make four-state`` resets the RTL from X for
+the minimum 8 ``clk`` cycles and checks that no link or AXI control output is
+unknown from the release onward, through 400 quiet cycles and a short burst
+of traffic. Data outputs are checked only while their valid is high.
+``make four-state-netlist`` repeats this on the netlists, where unknowns
+spread more pessimistically, and all outputs are known from cycle 6.
+``scan-shift-bad`` (one partition chain broken) and ``four-state-bad`` (AXI
+reset held off) show that each check fails. Capture, timing on the chains
+and each reset alone from X are not covered by these runs.
+
 Surviving mutants
 -----------------
 
