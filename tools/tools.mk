@@ -7,7 +7,7 @@ LAYPNR ?= laypnr -threads 4 -no_init
 EQCHECK ?= eqcheck
 
 # Run one layout script in its own session; show the log's end if it fails
-layout = BUILD=$(1) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(4) $(LAYPNR) -log $(2) -exit $(3) > /dev/null \
+layout = BUILD=$(1) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) LAYOUT_HOOK=tools/layout_hook.tcl $(4) $(LAYPNR) -log $(2) -exit $(3) > /dev/null \
   || (tail -20 $(2); exit 1)
 
 # Views of the slow corner, as synthesis and the equivalence check read them
@@ -69,7 +69,7 @@ $(PARTITION_VIEWS)/buffer_partition_%.lib: $(PARTITION_BUILD)/$(PARTITION_VIEW_S
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/$*.log,flow/partition/views.tcl,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 
 $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_floorplan.def &: \
-    $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_SCRIPTS) flow/engine/floorplan.tcl flow/engine/pdn.tcl $(PARTITION_LEF)
+    $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/engine/floorplan.tcl flow/engine/pdn.tcl $(PARTITION_LEF)
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/floorplan.log,flow/engine/floorplan.tcl)
 
 $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.v $(ENGINE_BUILD)/3_place.chains.rpt &: \
