@@ -11,7 +11,17 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+# Keep the last M6 pair at least a pitch's fifth below the north edge, where
+# the Y+ pins on M7 need M6 to reach them. With the plain offset of 0.513 the
+# last pair lay under those pins and the router shorted six of them to VDD.
+set die_height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set m6_pair [expr {2 * $m6_width + 0.096}]
+set m6_offset 0.513
+while {fmod($die_height - $m6_offset + $m6_width / 2, $m6_pitch) < $m6_pair + $m6_pitch / 5} {
+  set m6_offset [expr {$m6_offset + 0.54}]
+}
+puts [format "power grid: M6 straps from %.3f um" $m6_offset]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.0

@@ -32,3 +32,8 @@ if {[info exists start_stage] && [info exists corners]} {
 read_constraints $flow_root/$func_sdc
 source $rc_file
 set_dont_use $dont_use_cells
+
+# Settings of the router that stand with the tools
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $flow_root/$::env(LAYOUT_HOOK)
+}
