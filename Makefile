@@ -80,12 +80,12 @@ model:
 	  fi; \
 	done
 
-# Small pictures of both placed levels for the documents
-doc-images: $(PARTITION_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.def flow/lib/picture.tcl
+# Small pictures of both routed levels for the documents
+doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.def flow/lib/picture.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_BUILD)/3_place.def PNG=doc/images/partition_place.png PICTURE_WIDTH=360 BLOCK_LEFS="" \
+	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_BUILD)/6_final.def PNG=doc/images/partition_route.png PICTURE_WIDTH=360 BLOCK_LEFS="" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(PARTITION_BUILD)/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/3_place.def PNG=doc/images/engine_place.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/6_final.def PNG=doc/images/engine_route.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(ENGINE_BUILD)/doc_picture.log 2>&1
 
 # Every level to GDS with its hand-off views, the whole sign-off of each level

@@ -25,6 +25,7 @@ sdc = ["flow/constraints/engine_shift.sdc"]
 name = "buffer_partition"
 lef = "build/partition-flow/views/$views/buffer_partition.lef"
 gds = "build/partition-flow/6_final.gds"
+report = "build/signoff-runs/partition/report.json"
 lib = { slow = "build/partition-flow/views/$views/buffer_partition_SS.lib", typical = "build/partition-flow/views/$views/buffer_partition_TT.lib", fast = "build/partition-flow/views/$views/buffer_partition_FF.lib" }
 
 [[macro]]
