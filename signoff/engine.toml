@@ -95,3 +95,9 @@ reason = "the bypass lets the tester drive reset directly, and scan_mode is held
 module = "config_regs"
 text = ["end else if (table_write) begin"]
 reason = "the table clock runs only while table_write or core_reset is high, so the missing else arm can run only when scan_mode opens the gate"
+
+# AXI4-Lite inputs that the register map never reads
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[11]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[19]", "axi_wdata[23]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "accesses are whole words, so address bits 1 and 0 are ignored, and no register of the map holds a writable bit at data bits 11, 13 to 15, 19, 23 or 27 to 31"
