@@ -81,11 +81,11 @@ model:
 	done
 
 # Small pictures of both routed levels for the documents
-doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.def flow/lib/picture.tcl
+doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/7_eco.def flow/lib/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_BUILD)/6_final.def PNG=doc/images/partition_route.png PICTURE_WIDTH=360 BLOCK_LEFS="" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(PARTITION_BUILD)/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/6_final.def PNG=doc/images/engine_route.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/7_eco.def PNG=doc/images/engine_route.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(ENGINE_BUILD)/doc_picture.log 2>&1
 
 # Every level to GDS with its hand-off views, the whole sign-off of each level
@@ -96,7 +96,7 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
   "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing"
 
-signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/6_final.spef
+signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  eval "$$step" || { echo "signoff: FAILED: $$step"; failed=$$((failed + 1)); }; \

@@ -33,12 +33,16 @@ PARTITION_LIB_SS := $(PARTITION_VIEWS)/buffer_partition_SS.lib
 PARTITION_LIB_FF := $(PARTITION_VIEWS)/buffer_partition_FF.lib
 PARTITION_LIB_TT := $(PARTITION_VIEWS)/buffer_partition_TT.lib
 
+# Last stage of each level: the top's routed database takes an ECO
+PARTITION_FINAL := 6_final
+ENGINE_FINAL := 7_eco
+
 # The top built on another stage's views has a folder of its own
 ENGINE_BUILD := build/engine-flow$(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),,-$(PARTITION_VIEW_STAGE))
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-gds \
         partition-views partition-equiv partition-check partition-picture \
-        engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-equiv engine-check engine-picture \
+        engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-gds engine-equiv engine-check engine-picture \
         flow-place flow-pictures flow-ci floorplan-check-test
 
 partition-synth: $(PARTITION_BUILD)/synth/buffer_partition.v
@@ -57,7 +61,8 @@ engine-floorplan: $(ENGINE_BUILD)/2_floorplan.odb
 engine-place: $(ENGINE_BUILD)/3_place.odb
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
 engine-route: $(ENGINE_BUILD)/6_final.def
-engine-gds: $(ENGINE_BUILD)/6_final.gds
+engine-eco: $(ENGINE_BUILD)/7_eco.def
+engine-gds: $(ENGINE_BUILD)/7_eco.gds
 engine-equiv: $(ENGINE_BUILD)/equiv/passed
 engine-check: $(ENGINE_BUILD)/3_place.checked
 engine-picture: $(ENGINE_BUILD)/3_place.png
@@ -106,8 +111,8 @@ $(PARTITION_BUILD)/6_final.gds: $(PARTITION_BUILD)/6_final.def flow/lib/gds.py f
 	  > $(@:.gds=.gds.log) 2>&1 || (tail -20 $(@:.gds=.gds.log); exit 1)
 	tail -1 $(@:.gds=.gds.log)
 
-# GDS of the routed top, with the partitions' GDS merged in
-$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/6_final.def $(PARTITION_BUILD)/6_final.gds $(PARTITION_LEF) flow/lib/gds.py flow/platform.tcl
+# GDS of the top after its ECO, with the partitions' GDS merged in
+$(ENGINE_BUILD)/7_eco.gds: $(ENGINE_BUILD)/7_eco.def $(PARTITION_BUILD)/6_final.gds $(PARTITION_LEF) flow/lib/gds.py flow/platform.tcl
 	$(PYTHON_EXE) flow/lib/gds.py --def $< --top torus_engine --out $@ --allow-empty 'fake.*' \
 	  --lef $(PARTITION_LEF) --gds $(PARTITION_BUILD)/6_final.gds \
 	  > $(@:.gds=.gds.log) 2>&1 || (tail -20 $(@:.gds=.gds.log); exit 1)

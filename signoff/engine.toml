@@ -10,8 +10,8 @@ views = "6_final"
 
 [files]
 synth = "build/engine-flow/synth/torus_engine.v"
-def = "build/engine-flow/6_final.def"
-gds = "build/engine-flow/6_final.gds"
+def = "build/engine-flow/7_eco.def"
+gds = "build/engine-flow/7_eco.gds"
 
 [[mode]]
 name = "func"
