@@ -31,10 +31,10 @@ $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) &: $(PARTITION_BUILD)/6_final.v
 	cp $(PARTITION_BUILD)/6_final.v $(FLAT_PARTITION_NETLIST)
 	cp $(PARTITION_BUILD)/6_final.spef $(FLAT_PARTITION_SPEF)
 
-$(FLAT_INPUTS)/top_6_final.v $(FLAT_INPUTS)/top_6_final.spef &: $(ENGINE_BUILD)/6_final.v $(ENGINE_BUILD)/6_final.spef
+$(FLAT_INPUTS)/top_6_final.v $(FLAT_INPUTS)/top_6_final.spef &: $(ENGINE_BUILD)/$(ENGINE_FINAL).v $(ENGINE_BUILD)/$(ENGINE_FINAL).spef
 	mkdir -p $(FLAT_INPUTS)
-	cp $(ENGINE_BUILD)/6_final.v $(FLAT_INPUTS)/top_6_final.v
-	cp $(ENGINE_BUILD)/6_final.spef $(FLAT_INPUTS)/top_6_final.spef
+	cp $(ENGINE_BUILD)/$(ENGINE_FINAL).v $(FLAT_INPUTS)/top_6_final.v
+	cp $(ENGINE_BUILD)/$(ENGINE_FINAL).spef $(FLAT_INPUTS)/top_6_final.spef
 
 # Placed or clock-tree stages of the top, whose wires are estimated
 .PRECIOUS: $(FLAT_INPUTS)/top_%.odb

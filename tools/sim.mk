@@ -35,7 +35,7 @@ KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := rtl/sram/fakeram_256x64.v rtl/sram/fakeregfile_128x64.v
 POPPY_RUN := $(POPPY) sim --threads 4 --build-threads 4
 
-scan_netlist = $(if $(filter final,$(1)),6_final.v,$(if $(filter placed,$(1)),3_place.v,$(error scan stage '$(1)' is neither final nor placed)))
+scan_netlist = $(if $(filter final,$(1)),$(2).v,$(if $(filter placed,$(1)),3_place.v,$(error scan stage '$(1)' is neither final nor placed)))
 
 .PHONY: scan-shift scan-shift-partition scan-shift-engine scan-shift-bad four-state four-state-netlist four-state-bad
 
@@ -66,7 +66,7 @@ endef
 scan-shift-partition: $(SCAN_BUILD)/cells.v
 	@echo "scan shift: partition, $(PARTITION_SCAN_STAGE) netlist"
 	@rm -rf $(SCAN_BUILD)/partition && mkdir -p $(SCAN_BUILD)/partition
-	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE)),$(SCAN_BUILD)/partition/buffer_partition.v)
+	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE),$(PARTITION_FINAL)),$(SCAN_BUILD)/partition/buffer_partition.v)
 	$(call copy_input,$(PARTITION_BUILD)/3_place.chains.rpt,$(SCAN_BUILD)/partition/chains.rpt)
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_BUILD)/partition/buffer_partition.v --top buffer_partition \
 	  --chains 8 --models $(SCAN_BUILD)/cells.v $(SRAM_MODELS) --report $(SCAN_BUILD)/partition/chains.rpt \
@@ -76,9 +76,9 @@ scan-shift-partition: $(SCAN_BUILD)/cells.v
 scan-shift-engine: $(SCAN_BUILD)/cells.v
 	@echo "scan shift: engine, $(ENGINE_SCAN_STAGE) netlist, with the partition's $(PARTITION_SCAN_STAGE) netlist"
 	@rm -rf $(SCAN_BUILD)/engine && mkdir -p $(SCAN_BUILD)/engine
-	$(call copy_input,$(ENGINE_BUILD)/$(call scan_netlist,$(ENGINE_SCAN_STAGE)),$(SCAN_BUILD)/engine/torus_engine.v)
+	$(call copy_input,$(ENGINE_BUILD)/$(call scan_netlist,$(ENGINE_SCAN_STAGE),$(ENGINE_FINAL)),$(SCAN_BUILD)/engine/torus_engine.v)
 	$(call copy_input,$(ENGINE_BUILD)/3_place.chains.rpt,$(SCAN_BUILD)/engine/chains.rpt)
-	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE)),$(SCAN_BUILD)/engine/buffer_partition.v)
+	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE),$(PARTITION_FINAL)),$(SCAN_BUILD)/engine/buffer_partition.v)
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_BUILD)/engine/torus_engine.v --top torus_engine \
 	  --chains 48 --models $(SCAN_BUILD)/cells.v $(SRAM_MODELS) \
 	  --block buffer_partition=$(SCAN_BUILD)/engine/buffer_partition.v --block-chains 8 \
@@ -91,7 +91,7 @@ scan-shift-engine: $(SCAN_BUILD)/cells.v
 scan-shift-bad: $(SCAN_BUILD)/cells.v
 	@echo "scan shift bad: partition chain 3 broken, $(PARTITION_SCAN_STAGE) netlist"
 	@rm -rf $(SCAN_BUILD)/bad && mkdir -p $(SCAN_BUILD)/bad
-	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE)),$(SCAN_BUILD)/bad/real.v)
+	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE),$(PARTITION_FINAL)),$(SCAN_BUILD)/bad/real.v)
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_BUILD)/bad/real.v --top buffer_partition --chains 8 \
 	  --models $(SCAN_BUILD)/cells.v $(SRAM_MODELS) --table $(SCAN_BUILD)/bad/chains.hex > $(SCAN_BUILD)/bad/real_trace.log \
 	  || { cat $(SCAN_BUILD)/bad/real_trace.log; echo "scan shift bad: FAIL, the real netlist did not trace"; exit 1; }
@@ -133,8 +133,8 @@ four-state:
 four-state-netlist: $(SCAN_BUILD)/cells.v
 	@echo "four-state: engine $(ENGINE_SCAN_STAGE) netlist with the partition's $(PARTITION_SCAN_STAGE) netlist"
 	@rm -rf $(FOUR_STATE_BUILD)/netlist && mkdir -p $(FOUR_STATE_BUILD)/netlist
-	$(call copy_input,$(ENGINE_BUILD)/$(call scan_netlist,$(ENGINE_SCAN_STAGE)),$(FOUR_STATE_BUILD)/netlist/torus_engine.v)
-	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE)),$(FOUR_STATE_BUILD)/netlist/buffer_partition.v)
+	$(call copy_input,$(ENGINE_BUILD)/$(call scan_netlist,$(ENGINE_SCAN_STAGE),$(ENGINE_FINAL)),$(FOUR_STATE_BUILD)/netlist/torus_engine.v)
+	$(call copy_input,$(PARTITION_BUILD)/$(call scan_netlist,$(PARTITION_SCAN_STAGE),$(PARTITION_FINAL)),$(FOUR_STATE_BUILD)/netlist/buffer_partition.v)
 	$(call four_state_run,four-state netlist,-v $(SCAN_BUILD)/cells.v $(SRAM_MODELS) -nospecify \
 	  $(FOUR_STATE_BUILD)/netlist/buffer_partition.v $(FOUR_STATE_BUILD)/netlist/torus_engine.v,$(FOUR_STATE_BUILD)/netlist/sim.log)
 

@@ -84,6 +84,10 @@ $(ENGINE_BUILD)/5_route.odb $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/6_final.
     $(ENGINE_BUILD)/4_cts.odb $(ENGINE_SCRIPTS) flow/engine/route.tcl
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/route.log,flow/engine/route.tcl)
 
+$(ENGINE_BUILD)/7_eco.odb $(ENGINE_BUILD)/7_eco.def $(ENGINE_BUILD)/7_eco.v &: \
+    $(ENGINE_BUILD)/6_final.odb $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/engine/eco.tcl
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/eco.log,flow/engine/eco.tcl)
+
 # Equivalence of the placed netlist with the RTL, scan held off and the scan
 # outputs left out of both sides. eqcheck refuses paths through links, so it
 # runs in the real folder with its inputs one folder below.
@@ -109,7 +113,7 @@ $(ENGINE_BUILD)/equiv/passed: $(ENGINE_BUILD)/3_place.v tools/equiv_job.py
 
 # Hand-off views of each routed level: SPEF, netlist and constraints
 $(PARTITION_BUILD)/6_final.spef $(PARTITION_BUILD)/6_final.sdc &: $(PARTITION_BUILD)/6_final.odb flow/lib/handoff.tcl $(PARTITION_SDC)
-	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=partition)
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=partition STAGE=6_final)
 
-$(ENGINE_BUILD)/6_final.spef $(ENGINE_BUILD)/6_final.sdc &: $(ENGINE_BUILD)/6_final.odb flow/lib/handoff.tcl $(ENGINE_SDC) $(PARTITION_LIB_SS)
-	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=engine)
+$(ENGINE_BUILD)/7_eco.spef $(ENGINE_BUILD)/7_eco.sdc &: $(ENGINE_BUILD)/7_eco.odb flow/lib/handoff.tcl $(ENGINE_SDC) $(PARTITION_LIB_SS)
+	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/handoff.log,flow/lib/handoff.tcl,LEVEL=engine STAGE=7_eco)
