@@ -19,6 +19,8 @@ FLAT_TOP_NETLIST := $(FLAT_INPUTS)/top_$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF := $(FLAT_INPUTS)/top_$(FLAT_TOP_STAGE).spef
 FLAT_PARTITION_NETLIST := $(FLAT_INPUTS)/partition_6_final.v
 FLAT_PARTITION_SPEF := $(FLAT_INPUTS)/partition_6_final.spef
+# The routed top's last stage names the run, since its ECO may follow routing
+FLAT_STAGE_NAME := $(if $(filter 6_final,$(FLAT_TOP_STAGE)),$(or $(ENGINE_FINAL),6_final),$(FLAT_TOP_STAGE))
 FLAT_WIRES := $(if $(filter 6_final,$(FLAT_TOP_STAGE)),extracted,estimated)
 FLAT_CLOCKS := $(if $(filter 2_floorplan 3_place,$(FLAT_TOP_STAGE)),ideal,propagated)
 FLAT_INPUT_FILES := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
@@ -55,7 +57,7 @@ $(FLAT_INPUTS)/top_%.v $(FLAT_INPUTS)/top_%.spef &: $(FLAT_INPUTS)/top_%.odb $(F
 
 # One session of flat timing: mode, corner, report, partition wires, extra constraints
 flat_session = echo "flat timing: $(1) mode at $(2)"; \
-  FLAT_MODE=$(1) FLAT_CORNER=$(2) REPORT=$(3) TOP_STAGE=$(FLAT_TOP_STAGE) TOP_WIRES=$(FLAT_WIRES) TOP_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) REPORT=$(3) TOP_STAGE=$(FLAT_STAGE_NAME) TOP_WIRES=$(FLAT_WIRES) TOP_CLOCKS=$(FLAT_CLOCKS) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(4) EXTRA_SDC=$(5) \
   $(LAYPNR) -log $(3).log -exit flow/flat/flat_timing.tcl > /dev/null
