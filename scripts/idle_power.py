@@ -22,8 +22,13 @@ def parse_arguments():
     return parser.parse_args()
 
 
+RESULT = {}
+
+
 def fail(message):
     print(f"idle_power: FAIL {message}", flush=True)
+    if "out" in RESULT:
+        pathlib.Path(RESULT["out"]).write_text(f"FAIL idle_power not measured: {message}\n")
     sys.exit(1)
 
 
@@ -51,6 +56,7 @@ def annotated_pins(path):
 
 def main():
     arguments = parse_arguments()
+    RESULT["out"] = arguments.out
     windows = IDLE_WINDOWS + (LOAD_WINDOW,)
     summaries = {}
     for window in windows:

@@ -19,8 +19,13 @@ def parse_arguments():
     return parser.parse_args()
 
 
+RESULT = {}
+
+
 def fail(message):
     print(f"ir_sum: FAIL {message}", flush=True)
+    if "out" in RESULT:
+        pathlib.Path(RESULT["out"]).write_text(f"FAIL ir_sum not measured: {message}\n")
     sys.exit(1)
 
 
@@ -52,6 +57,7 @@ def level_drops(level, path):
 
 def main():
     arguments = parse_arguments()
+    RESULT["out"] = arguments.out
     levels = []
     for level, path in arguments.report:
         name, verdict, drops = level_drops(level, path)

@@ -23,8 +23,13 @@ def parse_arguments():
     return parser.parse_args()
 
 
+RESULT = {}
+
+
 def fail(message):
     print(f"slvt_share: FAIL {message}", flush=True)
+    if "out" in RESULT:
+        pathlib.Path(RESULT["out"]).write_text(f"FAIL slvt_share not measured: {message}\n")
     sys.exit(1)
 
 
@@ -76,6 +81,7 @@ def count_cells(netlist, classes):
 
 def main():
     arguments = parse_arguments()
+    RESULT["out"] = arguments.out
     classes = read_classes(arguments.lef)
     print(f"slvt_share: {len(classes)} cell types read from {len(arguments.lef)} LEF files", flush=True)
 
