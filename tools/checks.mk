@@ -20,36 +20,36 @@ BENCH_FILES := tb/bench.f $(wildcard tb/*.sv) $(ENGINE_RTL) $(SRAM_MODELS)
 
 .PHONY: own-checks own-checks-bad slvt-share idle-power ir-sum
 
+# Each check removes its old result first and makes its steps in a make of
+# its own, so that a failure before the check leaves no result behind
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
 # Run all three, whichever fails
 own-checks:
 	@failed=0; for target in slvt-share idle-power ir-sum; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	  $(SUBMAKE) $$target || failed=$$((failed + 1)); \
 	done; echo "own checks: $$failed of 3 failed"; [ $$failed -eq 0 ]
 
-# Copy each level's routed netlist and views, so that a rebuild under way
-# cannot change them between the steps of one check
-define check_input
-	@mkdir -p $(@D)
-	@test -f $< || { echo "FAIL, $< is missing"; exit 1; }
-	@cp $< $@
-	@echo "copied $<, written $$(date -r $< '+%F %T')"
+# Copy the routed levels' files that a check reads, keeping their dates, so
+# that a rebuild under way cannot change them between its steps. The checks
+# never start the flow: they fail on a file that it has not made.
+PARTITION_INPUTS := $(PARTITION_BUILD)/$(PARTITION_FINAL).v=partition.v $(PARTITION_BUILD)/$(PARTITION_FINAL).spef=partition.spef
+ENGINE_INPUTS := $(ENGINE_BUILD)/$(ENGINE_FINAL).v=engine.v $(ENGINE_BUILD)/$(ENGINE_FINAL).spef=engine.spef \
+  $(PARTITION_LEF)=buffer_partition.lef $(PARTITION_LIB_TT)=buffer_partition_TT.lib
+
+define copy_inputs
+	@mkdir -p $(CHECK_INPUTS)
+	@for pair in $(1); do \
+	  source=$${pair%%=*}; copy=$(CHECK_INPUTS)/$${pair#*=}; \
+	  test -f $$source || { echo "FAIL, $$source is missing"; exit 1; }; \
+	  cp -p $$source $$copy; echo "input $$source, written $$(date -r $$source '+%F %T')"; \
+	done
 endef
 
-$(CHECK_INPUTS)/partition.v: $(PARTITION_BUILD)/$(PARTITION_FINAL).v
-	$(check_input)
-$(CHECK_INPUTS)/partition.spef: $(PARTITION_BUILD)/$(PARTITION_FINAL).spef
-	$(check_input)
-$(CHECK_INPUTS)/engine.v: $(ENGINE_BUILD)/$(ENGINE_FINAL).v
-	$(check_input)
-$(CHECK_INPUTS)/engine.spef: $(ENGINE_BUILD)/$(ENGINE_FINAL).spef
-	$(check_input)
-$(CHECK_INPUTS)/buffer_partition.lef: $(PARTITION_LEF)
-	$(check_input)
-$(CHECK_INPUTS)/buffer_partition_TT.lib: $(PARTITION_LIB_TT)
-	$(check_input)
-
 # SLVT share of the whole engine: the top's cells and four times the partition's
-slvt-share: $(CHECK_INPUTS)/partition.v $(CHECK_INPUTS)/engine.v $(CHECK_INPUTS)/buffer_partition.lef
+slvt-share:
+	@rm -f $(CHECKS_BUILD)/slvt_share.txt
+	$(call copy_inputs,$(filter %.v %.lef,$(PARTITION_INPUTS) $(ENGINE_INPUTS)))
 	@echo "slvt share: counting standard cells of both routed levels"
 	@$(PYTHON) scripts/slvt_share.py --level partition $(CHECK_INPUTS)/partition.v 4 --level top $(CHECK_INPUTS)/engine.v 1 \
 	  --lef $(CELL_LEFS) $(CHECK_INPUTS)/buffer_partition.lef --out $(CHECKS_BUILD)/slvt_share.txt
@@ -109,7 +109,10 @@ $(POWER_BUILD)/top/done: $(ACTIVITY_SUMMARIES) $(CHECK_INPUTS)/engine.v $(CHECK_
 	  $(LAYPNR) -log $(@D)/power.log -exit flow/power/power.tcl > /dev/null || { tail -n 20 $(@D)/power.log; exit 1; }
 	@touch $@
 
-idle-power: $(POWER_BUILD)/partition/done $(POWER_BUILD)/top/done
+idle-power:
+	@rm -f $(CHECKS_BUILD)/idle_power.txt
+	$(call copy_inputs,$(PARTITION_INPUTS) $(ENGINE_INPUTS))
+	@$(SUBMAKE) $(POWER_BUILD)/partition/done $(POWER_BUILD)/top/done
 	@echo "idle power: adding the copies' standard-cell power"
 	@$(PYTHON) scripts/idle_power.py --level partition $(POWER_BUILD)/partition $(shell echo $(PARTITION_COPIES) | tr ' ' ,) \
 	  --level top $(POWER_BUILD)/top top --activity $(ACTIVITY_BUILD) --out $(CHECKS_BUILD)/idle_power.txt
