@@ -4,8 +4,7 @@ Bus plan
 Every long bus of the engine runs between a register in the spine and a
 register in one of the four partition copies, or between a link's pins and
 the register that stands for it at the outer edge of a partition or at an end
-of the spine. No bus has logic on its way other than repeaters and the OR of
-the return lanes. This page gives each bus its width, its stations, the layers
+of the spine. This page gives each bus its width, its stations, the layers
 that it is routed on and its worst slack when both levels are timed flat.
 
 
@@ -189,36 +188,86 @@ edges and on M5 and M7 at the north and south ends, so an X or Z link bus
 crosses the 4 um strip on M4 or M6 and a Y link bus runs along the spine on
 M5 and M7.
 
+The routed top (stage 7_eco) puts each bus on the layers below. The share is
+of the bus's wire length at the top, counted by ``scripts/bus_layers.py``
+from the nets at the bus's partition pins (for a Y link, at its pins and its
+station's data pins), followed through buffers and inverters. Layers under
+10% are left out. No net of these buses is unrouted.
+
 .. list-table::
    :header-rows: 1
 
    * - bus
      - planned layers
      - routed layers
-   * - broadcast, commands, notice answer
+     - wire length at the top, um
+   * - broadcast
      - M3, M5, M7 along the spine, M4 and M6 into the partition pins
-     - not routed yet
-   * - notice, return, free slot, freed tag, lane done
+     - M7 29%, M6 24%, M5 22%, M4 14%
+     - 154,110
+   * - write command
      - the same
-     - not routed yet
+     - M3 36%, M5 36%, M7 11%
+     - 5,640
+   * - read command
+     - the same
+     - M5 39%, M3 31%, M4 11%
+     - 6,219
+   * - sum command
+     - the same
+     - M3 38%, M5 33%, M4 14%
+     - 4,274
+   * - notice answer
+     - the same
+     - M5 37%, M3 34%, M4 18%
+     - 1,118
+   * - notice
+     - the same
+     - M5 43%, M3 22%, M4 16%
+     - 5,600
+   * - return
+     - the same
+     - M5 29%, M3 22%, M6 20%, M4 19%
+     - 122,702
+   * - free slot
+     - the same
+     - M5 38%, M3 27%, M7 14%
+     - 3,825
+   * - freed tag
+     - the same
+     - M5 48%, M3 18%, M7 14%, M4 11%
+     - 4,075
+   * - lane done
+     - the same
+     - M5 40%, M3 22%, M7 16%, M4 12%
+     - 4,140
    * - control
      - the same
-     - not routed yet
-   * - feedthrough rx, tx
-     - M4 and M6 from the spine edge pins to the ingresses and egresses
-     - not routed yet
-   * - link rx, tx (X, Z)
+     - M3 35%, M4 24%, M2 15%, M5 14%
+     - 4,790
+   * - feedthrough rx
+     - M4 and M6 at the pins, M3, M5 and M7 along the spine to the ingress
+     - M5 39%, M3 22%, M4 14%
+     - 7,353
+   * - feedthrough tx
+     - M3, M5 and M7 along the spine from the egress, M4 and M6 at the pins
+     - M5 41%, M3 36%
+     - 24,422
+   * - link rx (X, Z)
      - M4 and M6 across the strip
-     - not routed yet
+     - M3 34%, M2 26%, M4 26%
+     - 2,485
+   * - link tx (X, Z)
+     - M4 and M6 across the strip
+     - M4 41%, M2 30%, M6 16%, M3 12%
+     - 1,438
    * - Y links
      - M5 and M7 along the spine
-     - not routed yet
+     - Y+ M5 44%, M7 31%, M3 20%; Y- M5 46%, M7 24%, M3 23%
+     - 13,650 (Y+), 13,563 (Y-)
 
-Once the top is routed, ``scripts/bus_layers.py --def build/engine-flow/6_final.def``
-gives each bus's wire length on every layer. It takes the nets at the bus's
-partition pins (for a Y link, at its pins and its station's data pins) and
-follows them through buffers and inverters, so that repeaters do not split a
-bus. It fails when a bus has no net or an unrouted one.
+Run ``scripts/bus_layers.py --def DEF`` on the routed top's DEF to count them
+again. It fails when a bus has no net or an unrouted one.
 
 
 Flat timing
@@ -258,13 +307,12 @@ wire file.
 Results
 -------
 
-The top has not been routed yet. The figures below come from the top after
-its clock tree (stage 4_cts) with wires estimated from placement, and the
-routed partition with extracted wires, run on 2026-12-23 at commit 4c4e0cf.
-They are estimates and will be replaced by the routed top's. Slack is the
-worst of the four copies, in ps, setup at SS and hold at FF in functional
-mode. In scan shift every bus but scan keeps at least 8,900 ps of setup and
-scan keeps 5,407 ps, and hold is the same as in functional mode.
+The figures below come from the routed top after its ECO (stage 7_eco) and
+the routed partition (stage 6_final), both with extracted wires, run on
+2026-12-23 at commit 79e303e. Slack is the worst of the four copies, in ps,
+setup at SS and hold at FF in functional mode. In scan shift every bus but
+scan keeps at least 8,984 ps of setup and scan keeps 5,466 ps, and hold is the
+same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -272,97 +320,110 @@ scan keeps 5,407 ps, and hold is the same as in functional mode.
    * - bus
      - setup, SS
      - hold, FF
-     - worst path
+     - worst setup path
    * - broadcast
-     - +156.9
-     - +7.4
-     - ``u_midline_station`` to SW's ``g_bcast[0]`` register
+     - +205.7
+     - +36.4
+     - ``u_midline_station`` to NE's ``g_bcast[4]`` data register
    * - write command
-     - +385.1
-     - +3.0
-     - ``u_midline_station`` to NE's ``in_write_slot[0]`` (hold)
+     - +323.9
+     - +25.7
+     - ``u_midline_station`` to SW's ``in_write_valid``
    * - read command
-     - +424.8
-     - +2.6
-     - ``u_midline_station`` to NW's ``in_read_outputs[1]`` (hold)
+     - +290.6
+     - +32.6
+     - ``u_midline_station`` to SE's ``in_read_slot[1]``
    * - sum command
-     - +437.4
-     - +7.2
-     - ``u_midline_station`` to NW's ``in_sum_output[0]`` (hold)
+     - +331.7
+     - +37.6
+     - ``u_midline_station`` to SW's ``in_sum_counter[5]``
    * - notice answer
-     - +428.7
-     - +38.6
-     -
+     - +306.3
+     - +86.4
+     - ``u_midline_station`` to SW's ``in_notice_refuse``
    * - notice
-     - -43.4
-     - +113.1
-     - SW's ``notice_valid`` to the return station's clock gate enable
+     - -74.5
+     - +119.5
+     - SE's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - -103.9
-     - +96.5
-     - NW's ``return_valid[2]`` to the return station's clock gate enable
+     - -67.7
+     - +74.6
+     - SE's ``return_valid[2]`` to the return station's clock gate enable
    * - free slot
-     - -31.0
-     - +89.8
+     - +3.2
+     - +89.4
      - SW's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +6.4
-     - +141.9
-     - NE's ``freed_valid`` to the return station's clock gate enable
+     - +39.5
+     - +100.2
+     - SW's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - -68.8
-     - +185.9
-     - SW's ``lane_done[4]`` to the return station's clock gate enable
+     - -17.4
+     - +151.3
+     - SE's ``lane_done[1]`` to the return station's clock gate enable
    * - control
-     - +246.9
-     - +55.4
-     -
+     - +263.0
+     - +77.6
+     - ``core_release`` to NE's ``reset`` register
    * - feedthrough rx
-     - +166.5
-     - +9.3
-     - credit return's ``rx_credit[1]`` to NE's ``link_rx_credit[1]`` (hold)
+     - +224.0
+     - +33.3
+     - NE's ``ft_rx_valid`` to the X+ ingress
    * - feedthrough tx
-     - -63.5
-     - +9.6
-     - NE's ``ft_tx_ready`` to the scheduler's ``prefetch_count[1][2]``
+     - -68.6
+     - +38.8
+     - SW's ``ft_tx_ready`` to the scheduler's ``read_grant[3]``
    * - link rx
-     - +176.3
-     - +12.4
-     - ``xm_rx_data[40]`` to NW's ``ft_rx_data[40]`` (hold)
+     - +143.1
+     - +17.9
+     - ``zp_rx_valid`` to SE's receive clock gate enable
    * - link tx
-     - +202.6
-     - +23.1
-     -
+     - +137.4
+     - +32.4
+     - NW's ``link_tx_data[47]`` register to ``xm_tx_data[47]``
    * - scan
-     - -26.8
-     - +14.6
-     - NW's last chain flop to ``scan_out[4]``
+     - +32.0
+     - +9.9
+     - NW's last chain flop to ``scan_out[2]``
 
-The worst setup slack of the whole design is -103.9 ps (158 failing
-endpoints) at SS and the worst hold slack -15.5 ps (12 endpoints, all
-``scan_out`` pins of the spine's chains) at FF. All setup misses are on paths
-from a partition into the spine. At SS the clock reaches the spine's
-registers at 396.5 ps on average and the registers of the copies at 469.6 to
-479.6 ps. The top's last clock buffer before the copies switches at 184 ps
-(one buffer drives the pins of both north copies, another those of both
-south copies), the wire from it to each copy's root buffer takes 57 to
-67 ps, and the copy's own tree about 229 ps. The copy's timing view gives
-only 170 to 209 ps from its clock pin to its registers (early and late, at
-the least input slew), and the top's tree is balanced against that view.
-Every path out of a copy therefore loses about 80 ps, and every path into one
-gains as much. The same
-offset puts the spine's stations, the Y stations and the spine's scan
-registers 59 to 67 ps before the mean over both levels, beyond the 47.1 ps
-limit, while the X and Z outer-edge registers lie within it. The
-return, notice, free slot and lane done buses end at the enable of the return
-station's clock gate, which is the OR of all their valids and is due before
-the gate's clock edge.
+The worst setup slack is -74.5 ps at SS, with 151 failing endpoints and a
+total of -4,903 ps. Every one of them is launched in a copy and captured in
+the spine, on the notice, return, lane done and feedthrough tx buses. The
+worst hold slack is -0.6 ps at FF, at ``scan_out[43]`` of a spine chain. The
+four copies' own paths and every path from the spine into a copy meet.
 
-The constraint check also finds 15 unused AXI4-Lite inputs
-(``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``)
-listed as unconstrained endpoints once the budgets carry a reference pin, and
-431 tie-cell nets of the top have no estimated wires. Both are counted as
-misses.
+Two causes add up on the failing paths. The first is the clock. At SS the
+spine's registers get the clock at 407.3 ps on average and the copies'
+registers at 455.3 to 455.7 ps, 48 ps later. The top's last clock buffer
+before the copies switches at 178 to 180 ps (one buffer drives the pins of
+both north copies, another those of both south copies), the wire from it to
+each copy's root buffer takes 47 to 50 ps, and the copy's own tree about
+228 ps. The copy's timing view gives only 170 to 209 ps from its clock pin
+to its registers (early and late, at the least input slew), and the top's
+tree is balanced against that view. In the setup check of the worst
+feedthrough tx path, the launching register in SW gets the clock at 479 ps
+(late) and the capturing scheduler register, behind its own gate, at 378 ps
+(early). The second cause is the
+logic behind the pins. The return, notice, free slot, freed tag and lane done
+valids of all four copies are ORed into the enable of the return station's
+clock gate, which is due before the gate's own clock edge, and
+``ft_tx_ready`` passes about 680 ps of the spine's logic (``link_open`` and
+the scheduler's read grant) after the pin.
+
+The clock arrival of every port register of the top lies within the limit
+of 47.1 ps at SS (the Y stations at -40.6 and -41.1 ps, the spine's scan
+registers at -39.6 ps, the X and Z outer-edge registers at +18.2 to
++18.7 ps), and so does that of every register at either end of a partition
+bus (at worst -42.4 ps). Note that the mean over both levels lies after the
+spine's own mean (441.3 against 407.3 ps at SS, 255.6 against 231.2 ps at FF),
+so the top's output budgets count from a later edge here than in the top's
+own timing. The hold miss of 0.6 ps at ``scan_out[43]`` is smaller than that
+shift of 24 ps at FF.
+
+The constraint check finds 15 unused AXI4-Lite inputs (``axi_araddr[1:0]``,
+``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) listed as unconstrained
+endpoints in every run. They are counted as misses, so ``make flat-timing``
+fails on them too.
 
 
 Link pins
