@@ -10,6 +10,7 @@ include flow/flow.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/checks.mk
 
 .PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean
 
@@ -22,7 +23,8 @@ help:
 	@echo "make signoff    every level to GDS, the whole sign-off of each, and the own checks"
 	@echo "make scan-shift scan shift through every chain of both levels (SCAN_STAGE=final|placed)"
 	@echo "make four-state four-state reset run of the RTL from X (four-state-netlist: on the netlists)"
-	@echo "make flat-timing both levels timed flat in both modes at SS and FF"
+	@echo "make flat-timing both levels timed flat in both modes at SS and FF (flat-timing-bad: its bad inputs)"
+	@echo "make own-checks  SLVT share, idle power against full load and the summed IR drop (own-checks-bad)"
 
 # Sign-off groups that need only the sources
 lock:
@@ -94,7 +96,7 @@ doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/7_eco.def flow/lib/pi
 SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
   "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
-  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing"
+  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -36,17 +36,15 @@ model = ["rtl/sram/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.v"]
 
+# Scan mode bypasses both synchronizers so that the tester drives reset
+# directly. The sign-off searches no crossings in the shift mode, which only
+# shifts the chains, so that mode has no entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters through its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan mode bypasses both reset synchronizers so that the tester drives reset directly"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
