@@ -78,11 +78,11 @@ Results
      - 1.387 packets a cycle (target 1.35)
      - ``workload``
    * - mutants caught, all modules
-     - 27 of 30 (85% needed)
-     - sign-off mutation check, a051ba0
+     - 28 of 30 at the top, 26 of 30 in the partition (85% needed)
+     - sign-off runs S2 and S1
    * - mutants caught, control logic
-     - 17 of 20 (70% needed)
-     - sign-off mutation check, a051ba0
+     - 18 of 20 at the top, 15 of 20 in the partition (70% needed)
+     - sign-off runs S2 and S1
 
 Random start states
 -------------------
@@ -146,11 +146,47 @@ spread more pessimistically, and all outputs are known from cycle 6.
 reset held off) show that each check fails. Capture, timing on the chains
 and each reset alone from X are not covered by these runs.
 
+Checks of the project's own
+---------------------------
+
+These cover the targets that the sign-off does not judge across both levels.
+Each is seen to fail on a bad input (``make own-checks-bad``,
+``make flat-timing-bad``, ``make scan-shift-bad``, ``make four-state-bad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - result, on E4 after its ECO and P3
+   * - SLVT share of the whole engine (``make slvt-share``)
+     - at most 32%
+     - 2.75% of 214,929 cells
+   * - standard-cell power with the links quiet against full load, TT, from
+       the testbench's activity (``make idle-power``)
+     - at most 15%
+     - 4.70% (3.74 mW against 79.5 mW)
+   * - static IR drop of both levels added (``make ir-sum``)
+     - at most 3% per rail
+     - read from both levels' sign-off reports
+   * - flat timing across both levels, both modes, SS and FF
+       (``make flat-timing``)
+     - no negative slack
+     - not met: setup -74.5 ps at SS (151 endpoints), hold -0.6 ps at FF
+       (1 endpoint); see the bus plan
+
+Memories are left out of the idle ratio and their power in the IR drop is
+the specification's fixed figure, so both rest on typical-only memory models
+and are estimates.
+
 Surviving mutants
 -----------------
 
-Each survivor of the mutation check was read and tried on a copy of the RTL
-with every run of the testbench.
+Each survivor of the top's mutation check below was read and tried on a copy
+of the RTL with every run of the testbench. The partition's own check (S1)
+draws other mutants, and its four survivors (in ``lane_notice_picker``,
+``slot_free_list``, ``buffer_partition`` and ``accumulation_lane``) have not
+been read yet; no test was added for them.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,51 @@ slow and fast (FF) corners.
      - 0
      - 37,421, 5,576
 
+   * - E3
+     - engine
+     - 6616b32
+     - detailed route and GDS
+     - -59.3
+     - -3,715
+     - -74.7
+     - 0
+     - 6
+     - 77,802, 10,615
+   * - E4
+     - engine
+     - 8a2aa70, with the ECO of 17dcbf7
+     - ECO on the routed database, and GDS
+     - +21.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 65,247, 9,357
+
+Whole sign-off runs, each on the named layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, layout
+     - verdict
+     - failing checks
+   * - S1
+     - partition, P3
+     - SIGNOFF PASS
+     - none
+   * - S2
+     - engine, E4 after its ECO
+     - not finished at this writing: 27 checks passed, DRC, levels and
+       record still running
+     - none so far
+
 Records of the runs that decided something:
 
 * *Engine placement: AXI outputs timed from the reset pin* (E1 and E2).
 * *Partition routing: the counter memories' pin edge* (P2 and P3).
+* *Top routing: buffers over the partitions and the north-edge pins* (E3
+  and E4).
+* *Partition sign-off* (S1).
+* *Top sign-off* (S2).
