@@ -111,6 +111,8 @@ Whole sign-off runs, each on the named layout:
        record still running
      - none so far
 
+The RTL is frozen at 46a88a2. Every run from S1 on is built from it.
+
 Records of the runs that decided something:
 
 * *Engine placement: AXI outputs timed from the reset pin* (E1 and E2).
