@@ -107,9 +107,8 @@ Whole sign-off runs, each on the named layout:
      - none
    * - S2
      - engine, E4 after its ECO
-     - not finished at this writing: 27 checks passed, DRC, levels and
-       record still running
-     - none so far
+     - SIGNOFF PASS
+     - none
 
 The RTL is frozen at 46a88a2. Every run from S1 on is built from it.
 

@@ -32,9 +32,9 @@ last one, S2, is the run of record.
        command searches no crossings in a mode that only shifts; removed
    * - S2
      - E4 after the second ECO
-     - none of the 27 that had finished; DRC, levels and record still
-       running at this writing
-     -
+     - none: SIGNOFF PASS, 29 checks passed
+     - setup +30.2 ps at SS, hold +12.5 ps at FF, IR drop 1.42%,
+       power 137.4 mW on the workload, mutants 28 of 30 and 18 of 20
 
 The reset fault: synthesis mapped the core reset synchronizer's scan bypass
 (``scan_mode ? ~rst_n : ~stages[1]``) as an OA222 that keeps the consensus
