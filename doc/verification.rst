@@ -168,7 +168,7 @@ Each is seen to fail on a bad input (``make own-checks-bad``,
      - 4.70% (3.74 mW against 79.5 mW)
    * - static IR drop of both levels added (``make ir-sum``)
      - at most 3% per rail
-     - VDD 1.77%, VSS 1.83% (partition 0.46% and top 1.42%, from S1 and S2)
+     - VDD 1.77% (0.46% partition, 1.31% top), VSS 1.83% (0.41%, 1.42%), from S1 and S2
    * - flat timing across both levels, both modes, SS and FF
        (``make flat-timing``)
      - no negative slack
