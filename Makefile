@@ -96,7 +96,8 @@ doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/7_eco.def flow/lib/pi
 SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
   "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
-  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks"
+  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks" \
+  "$(MAKE) partition-views-bad"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -6,7 +6,7 @@ source $flow_root/flow/partition/settings.tcl
 set build $::env(BUILD)
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
-set views $build/views/$stage
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views/$stage"}]
 
 # Time one corner alone. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
@@ -14,16 +14,48 @@ read_libraries $corner
 read_db $build/$stage.odb
 if {$stage eq "6_final"} {
   set clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
 }
 read_constraints $views/func_views.sdc
 source $rc_file
 
-# Take the wires from extraction once routed, else from placement
+# Take the wires from the routed extraction, else from placement. Read them
+# again after the constraints, since these set the output loads.
 if {$stage eq "6_final"} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $extraction_rules
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
+}
+
+# Refuse a loaded net without wires, since every arc through it would be short
+if {$stage eq "6_final"} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "views: $name is neither a pin nor a port"
+    }
+    set driver_name [get_full_name $driver]
+    foreach net [get_nets -quiet -of_objects $driver] {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $other] ne $driver_name} {
+          lappend bare $name
+          break
+        }
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "views: [llength [lsort -unique $bare]] loaded nets have no wires in $::env(VIEW_SPEF), such as [lindex $bare 0]"
+  }
+  puts "views: every loaded net has wires from $::env(VIEW_SPEF)"
 }
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
