@@ -61,12 +61,28 @@ $(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)
     $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SCRIPTS) flow/partition/route.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/route.log,flow/partition/route.tcl)
 
-# Partition views, one corner a session
-$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
-	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/SS.log,flow/partition/views.tcl,CORNER=SS VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+# Partition views, one corner a session, on the routed partition's extracted wires
+VIEW_SPEF := $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),$(PARTITION_BUILD)/6_final.spef)
+view_inputs := $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(VIEW_SPEF) $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
 
-$(PARTITION_VIEWS)/buffer_partition_%.lib: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
-	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/$*.log,flow/partition/views.tcl,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(view_inputs)
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/SS.log,flow/partition/views.tcl,CORNER=SS VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF))
+
+$(PARTITION_VIEWS)/buffer_partition_%.lib: $(view_inputs)
+	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/$*.log,flow/partition/views.tcl,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF))
+
+# The views must refuse a routed partition whose nets have no wires
+VIEWS_BAD := build/checks/bad/views
+.PHONY: partition-views-bad
+partition-views-bad: $(PARTITION_BUILD)/6_final.odb $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
+	mkdir -p $(VIEWS_BAD)
+	cp $(PARTITION_VIEWS)/func_views.sdc $(VIEWS_BAD)/
+	@echo "partition-views-bad: views from tests/cases/flat_clock_only.spef, expecting a refusal"
+	@if BUILD=$(PARTITION_BUILD) VIEWS=$(VIEWS_BAD) CORNER=SS VIEW_STAGE=6_final VIEW_SPEF=tests/cases/flat_clock_only.spef \
+	    $(LAYPNR) -log $(VIEWS_BAD)/SS.log -exit flow/partition/views.tcl > /dev/null; then \
+	  echo "partition-views-bad: views were written without wires"; exit 1; fi
+	@grep "loaded nets have no wires" $(VIEWS_BAD)/SS.log || (tail -5 $(VIEWS_BAD)/SS.log; exit 1)
+	@echo "partition-views-bad: refused, as it must be"
 
 $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_floorplan.def &: \
     $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/engine/floorplan.tcl flow/engine/pdn.tcl $(PARTITION_LEF)
