@@ -25,6 +25,7 @@ help:
 	@echo "make four-state four-state reset run of the RTL from X (four-state-netlist: on the netlists)"
 	@echo "make flat-timing both levels timed flat in both modes at SS and FF (flat-timing-bad: its bad inputs)"
 	@echo "make own-checks  SLVT share, idle power against full load and the summed IR drop (own-checks-bad)"
+	@echo "make partition-views-bad  the partition's views refuse a SPEF without the routed wires"
 
 # Sign-off groups that need only the sources
 lock:
