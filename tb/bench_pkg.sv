@@ -78,6 +78,14 @@ package bench_pkg;
     bit at_risk;
   } sum_t;
 
+  // Contribution taken by a neighbour, added to its row at the next cycle
+  typedef struct {
+    int engine;
+    int link;
+    beats_t beats;
+    longint stamp;
+  } contribution_t;
+
   typedef struct {
     bit live;
     bit complete;
@@ -123,6 +131,8 @@ package bench_pkg;
   sum_fifo sums[ENGINES][LINKS];
   row_t rows[ENGINES][PARTITIONS][4][COUNTERS];
   bit key_busy[ENGINES][PARTITIONS][4][COUNTERS];
+  int last_pick[ENGINES][PARTITIONS][4];
+  contribution_t arrivals[$];
   int loss_allowance[ENGINES][LINKS];
   longint lost_packets;
   longint delivered[ENGINES][LINKS];
@@ -219,6 +229,7 @@ package bench_pkg;
       delivered_total = 0;
       seed_streams(seed);
       records.delete();
+      arrivals.delete();
       for (int e = 0; e < ENGINES; e++)
         for (int o = 0; o < LINKS; o++) begin
           sums[e][o] = new();
@@ -292,11 +303,14 @@ package bench_pkg;
     static function void model_reset(int e);
       int keys[$];
       for (int p = 0; p < PARTITIONS; p++)
-        for (int l = 0; l < 4; l++)
+        for (int l = 0; l < 4; l++) begin
+          last_pick[e][p][l] = -1;
           for (int c = 0; c < COUNTERS; c++) begin
             rows[e][p][l][c] = '{default: 0};
             key_busy[e][p][l][c] = 0;
           end
+        end
+      drop_arrivals(e);
       for (int r = 0; r < 5; r++) begin
         drop_count[e][r] = 0;
         cut_drops[e][r] = 0;
@@ -336,9 +350,12 @@ package bench_pkg;
               sums[f][o].put(s, s_item);
             end
       for (int p = 0; p < PARTITIONS; p++)
-        for (int l = 0; l < 4; l++)
+        for (int l = 0; l < 4; l++) begin
+          last_pick[e][p][l] = -1;
           for (int c = 0; c < COUNTERS; c++)
             rows[e][p][l][c] = '{default: 0};
+        end
+      drop_arrivals(e);
       for (int r = 0; r < 5; r++) begin
         drop_count[e][r] = 0;
         cut_drops[e][r] = 0;
@@ -540,7 +557,47 @@ package bench_pkg;
             forward(e, o, output_vc(e, in_link, vc, o), beats, mask, id);
       end
       else
-        accumulate(e, beats);
+        arrivals.push_back('{engine: e, link: in_link, beats: beats, stamp: cycle});
+    endfunction
+
+    // Forget the contributions not yet added in a reset engine
+    static function void drop_arrivals(int e);
+      for (int k = arrivals.size() - 1; k >= 0; k--)
+        if (arrivals[k].engine == e)
+          arrivals.delete(k);
+    endfunction
+
+    // Add the contributions taken before this cycle. Those taken in one cycle reach their lane
+    // together, and the lane picks them in link order, starting after the link it picked last.
+    static function void add_arrivals();
+      while (arrivals.size() > 0 && arrivals[0].stamp < cycle) begin
+        longint stamp;
+        int next;
+        int next_rank;
+        stamp = arrivals[0].stamp;
+        next = 0;
+        next_rank = LINKS;
+        for (int k = 0; k < arrivals.size() && arrivals[k].stamp == stamp; k++) begin
+          int e;
+          int p;
+          int lane;
+          int rank;
+          e = arrivals[k].engine;
+          p = arrivals[k].beats[0][16:15];
+          lane = arrivals[k].beats[0][18:17];
+          rank = (arrivals[k].link - last_pick[e][p][lane] + LINKS - 1) % LINKS;
+          if (rank < next_rank) begin
+            next = k;
+            next_rank = rank;
+          end
+        end
+        begin
+          contribution_t taken;
+          taken = arrivals[next];
+          arrivals.delete(next);
+          accumulate(taken.engine, taken.link, taken.beats);
+        end
+      end
     endfunction
 
     // Note a packet cut short at an ingress, whose header may have been counted as a drop
@@ -582,7 +639,7 @@ package bench_pkg;
     endfunction
 
     // Add a contribution to its counter row
-    static function void accumulate(int e, beats_t beats);
+    static function void accumulate(int e, int in_link, beats_t beats);
       logic [63:0] header;
       logic [31:0] entry;
       int t;
@@ -599,6 +656,7 @@ package bench_pkg;
       c = header[25:19];
       entry = tree[e][t];
       to_unicast = entry[12];
+      last_pick[e][p][lane] = in_link;
       row = rows[e][p][lane][c];
       if (row.complete) begin
         overrun_count[e]++;
@@ -706,6 +764,7 @@ package bench_pkg;
       bit known;
       bit expected;
       header = beats[0];
+      add_arrivals();
       if (trace)
         $display("cycle %0d: engine %0d output %0d took VC%0d header %h (header at cycle %0d)",
                  cycle, e, o, vc, header, header_cycle);
@@ -833,7 +892,8 @@ package bench_pkg;
     // Expected deliveries still outstanding, possibly lost ones aside
     static function int outstanding();
       int count;
-      count = 0;
+      add_arrivals();
+      count = arrivals.size();
       foreach (records[id])
         if (!records[id].at_risk)
           count += records[id].pending;
@@ -848,7 +908,8 @@ package bench_pkg;
     // Expected deliveries still outstanding, possibly lost ones included
     static function int outstanding_all();
       int count;
-      count = 0;
+      add_arrivals();
+      count = arrivals.size();
       foreach (records[id])
         count += records[id].pending;
       for (int e = 0; e < ENGINES; e++)
@@ -861,6 +922,7 @@ package bench_pkg;
     static function void settle(string where);
       int keys[$];
       int shown;
+      add_arrivals();
       shown = 0;
       foreach (records[id])
         keys.push_back(id);
@@ -1073,6 +1135,10 @@ package bench_pkg;
 
   function automatic void init_bench(int seed);
     bench_model::init_bench(seed);
+  endfunction
+
+  function automatic void add_arrivals();
+    bench_model::add_arrivals();
   endfunction
 
   function automatic void config_reset(int e);

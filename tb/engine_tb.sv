@@ -810,7 +810,116 @@ module engine_tb;
     test_overrun();
     test_held_sums();
     test_descending_rows();
+    test_pick_order();
+    test_offer_rotation();
     finish_checks();
+  endtask
+
+  // In every lane, two contributions to a row that expects one, from the links on either side of
+  // the link picked last. The lane takes the one above that link first, so the other is an overrun.
+  task automatic test_pick_order();
+    for (int k = 0; k < PARTITIONS * LANES; k++) begin
+      int p;
+      int lane;
+      int c;
+      p = k / LANES;
+      lane = k % LANES;
+      c = 70 + k;
+
+      // Set the lane's last pick to Y+
+      key_busy[E][p][lane][c] = 1;
+      send_q[LINK_YP][2].push(make_contribution(65, 8 + LINK_XP, p, lane, c,
+                                                force_value(65), force_value(65), force_value(65)));
+      wait_delivered(200);
+
+      // Send from X- and Z+ in one cycle after the lane has gone idle
+      wait_cycles(30);
+      wait_quiet_point();
+      key_busy[E][p][lane][c] = 1;
+      send_q[LINK_XM][2].push(make_contribution(65, 8 + LINK_XP, p, lane, c,
+                                                force_value(65), force_value(65), force_value(65)));
+      send_q[LINK_ZP][2].push(make_contribution(65, 8 + LINK_XP, p, lane, c,
+                                                force_value(65), force_value(65), force_value(65)));
+      wait_delivered(200);
+    end
+    reg_check(REG_ACCUM_OVERRUN);
+    $display("accumulate: pick order after an idle lane checked in every lane, %0d overruns counted",
+             overrun_count[E]);
+  endtask
+
+  // In every lane, a sum for an open output completed above two refused sums for Z+, in each group of
+  // eight rows in turn, and then sums of the other lane. Each must leave while Z+ still refuses.
+  task automatic test_offer_rotation();
+    int open_outputs[5];
+    open_outputs = '{LINK_XP, LINK_XM, LINK_YP, LINK_YM, LINK_ZM};
+    for (int k = 0; k < PARTITIONS * LANES; k++) begin
+      int p;
+      int lane;
+      int other;
+      p = k / LANES;
+      lane = k % LANES;
+      other = (lane + 1) % LANES;
+
+      // Fill the sum queue and the VC2 credit of Z+
+      rx_stall[LINK_ZP] = 3'b100;
+      wait_quiet_point();
+      for (int c = 120; c < 125; c++) begin
+        key_busy[E][p][lane][c] = 1;
+        send_q[c % LINKS][2].push(make_contribution(66, 7, p, lane, c,
+                                                    force_value(66), force_value(66), force_value(66)));
+      end
+      wait_cycles(60);
+
+      // Two refused rows, then an open row just above them
+      for (int g = 0; g < 16; g++) begin
+        int row;
+        int output_link;
+        row = 8 * g + 5;
+        output_link = open_outputs[g % 5];
+        wait_quiet_point();
+        for (int j = 0; j < 2; j++) begin
+          key_busy[E][p][lane][row + j] = 1;
+          send_q[(g + j) % LINKS][2].push(make_contribution(66, 7, p, lane, row + j,
+                                                            force_value(66), force_value(66), force_value(66)));
+        end
+        wait_cycles(30);
+        wait_quiet_point();
+        key_busy[E][p][lane][row + 2] = 1;
+        send_q[(g + 2) % LINKS][2].push(make_contribution(66, 8 + output_link, p, lane, row + 2,
+                                                          force_value(66), force_value(66), force_value(66)));
+        wait_sum_left(output_link, 1000, $sformatf("partition %0d lane %0d row %0d", p, lane, row + 2));
+      end
+
+      // Sums of the other lane, each alone
+      for (int j = 0; j < 4; j++) begin
+        int output_link;
+        output_link = open_outputs[j];
+        wait_cycles(7 * j);
+        wait_quiet_point();
+        key_busy[E][p][other][8 + j] = 1;
+        send_q[j][2].push(make_contribution(66, 8 + output_link, p, other, 8 + j,
+                                            force_value(66), force_value(66), force_value(66)));
+        wait_sum_left(output_link, 1000, $sformatf("partition %0d lane %0d row %0d", p, other, 8 + j));
+      end
+
+      // Release Z+ and take every held sum
+      rx_stall[LINK_ZP] = 3'b000;
+      wait_delivered(3000);
+      $display("offer rotation: partition %0d lane %0d done", p, lane);
+    end
+  endtask
+
+  // Wait until no sum is expected on an output, while Z+ holds its own
+  task automatic wait_sum_left(int output_link, int limit, string row);
+    int waited;
+    waited = 0;
+    do begin
+      wait_cycles(5);
+      waited += 5;
+      wait_quiet_point();
+    end while ((sums[E][output_link].size() != 0 || !senders_idle()) && waited < limit);
+    if (waited >= limit)
+      fail($sformatf("offer rotation: %s waits behind the sums that Z+ refuses", row));
   endtask
 
   // In every lane, sums held for want of credits, contributions to them, and a sum to an open output beside them

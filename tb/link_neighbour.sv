@@ -111,6 +111,7 @@ module link_neighbour
   task automatic step();
     int e;
     e = ENGINE;
+    add_arrivals();
 
     // Check the engine's control outputs
     if ($isunknown(rx_ready) || $isunknown(rx_credit) || $isunknown(tx_valid))
