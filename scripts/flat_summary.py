@@ -25,6 +25,10 @@ def read_run(path):
                 run["inputs"].append((fields[1], fields[2], int(fields[3]), int(fields[4])))
             elif kind == "constraints":
                 run["constraints_clean"] = fields[1] == "1"
+            elif kind == "unread_inputs":
+                run["unread_inputs"] = fields[2:2 + int(fields[1])]
+                if len(run["unread_inputs"]) != int(fields[1]):
+                    raise ValueError("short list")
             elif kind == "unannotated":
                 run["unannotated"] = tuple(int(value) for value in fields[1:4])
             elif kind in ("setup", "hold"):
@@ -53,7 +57,7 @@ def read_run(path):
 def judge(run):
     """List every miss of one run."""
     faults = list(run["faults"])
-    for key in ("mode", "setup", "hold", "unannotated", "constraints_clean"):
+    for key in ("mode", "setup", "hold", "unannotated", "constraints_clean", "unread_inputs"):
         if key not in run:
             faults.append(f"the figures lack '{key}'")
     if faults:
@@ -165,6 +169,11 @@ def main():
     lines += table(["mode", "corner", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing",
                     "no RC", "constraints"], rows)
     lines.append("")
+
+    unread = sorted({name for run in runs.values() for name in run.get("unread_inputs", [])})
+    if unread:
+        lines.append(f"Input ports that no cell reads, so nothing times them ({len(unread)}): {', '.join(unread)}.")
+        lines.append("")
 
     buses = []
     for run in runs.values():

@@ -82,10 +82,41 @@ if {$top_clocks eq "propagated"} {
 # Read the wires again, since the output loads were set after them
 read_wires $copies
 
-# Check the constraints
-with_output_to_variable constraint_text {set constraints_clean [check_setup -verbose]}
+# Check the constraints. The hierarchical link makes an input port that no
+# leaf cell reads (an address or data bit that the register map ignores) an
+# untimed endpoint, so such ports are listed apart and every other endpoint
+# counts as a fault.
+with_output_to_variable constraint_text {
+  set constraints_clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+    -no_clock -loops -generated_clocks -clock_gating]
+}
+with_output_to_variable endpoint_text {set endpoints_clean [check_setup -verbose -unconstrained_endpoints]}
+set unread_inputs {}
+set endpoint_faults {}
+foreach line [split $endpoint_text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set port [get_ports -quiet $name]
+  set readers {}
+  if {$port ne ""} {
+    set readers [lsearch -all -inline -not [lmap cell [get_fanout -from $port -only_cells] {get_full_name $cell}] {}]
+  }
+  if {$port ne "" && [get_property $port direction] eq "input" && ![llength $readers]} {
+    lappend unread_inputs $name
+  } else {
+    lappend endpoint_faults $line
+  }
+}
+if {!$endpoints_clean && ![llength $unread_inputs] && ![llength $endpoint_faults]} {
+  lappend endpoint_faults "the endpoint check failed and named no endpoint"
+}
+if {[llength $endpoint_faults]} {
+  set constraints_clean 0
+  append constraint_text "\nUnconstrained endpoints:\n[join $endpoint_faults \n]"
+}
 set constraint_lines [llength [lsearch -all -inline -not [split [string trim $constraint_text] \n] {}]]
 puts $figures [join [list constraints $constraints_clean $constraint_lines] \t]
+puts $figures [join [list unread_inputs [llength $unread_inputs] {*}$unread_inputs] \t]
 
 # Take the pin names from the annotation report
 proc driver_pins {text} {
@@ -392,6 +423,11 @@ if {$extra_sdc ne ""} {
 puts $report ""
 puts $report "Constraint check:"
 puts $report [expr {$constraints_clean ? "clean" : [string trim $constraint_text]}]
+puts $report ""
+puts $report "Input ports that no cell reads: [llength $unread_inputs]"
+foreach name $unread_inputs {
+  puts $report "  $name"
+}
 puts $report ""
 puts $report "Drivers without parasitics (loaded nets must have them):"
 foreach kind {loaded constant unloaded} {
