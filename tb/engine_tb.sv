@@ -1290,14 +1290,21 @@ module engine_tb;
       gen_outputs[l][0] = 6'd1 << LINK_XP;
       gen_outputs[l][1] = 6'd1 << LINK_XP;
     end
+
+    // Send back out of X+ what arrives on it too, so that all 96 credits can feed the one queue
+    for (int v = 0; v < 2; v++)
+      for (int k = 0; k < 80; k++)
+        send_q[LINK_XP][v].push(unicast_to(67, E, LINK_XP));
     for (int w = 0; w < 3; w++) begin
       wait_cycles(500);
       wait_quiet_point();
       $display("stall: %0d packets wait for X+ on VC1", outstanding());
     end
+    // Early credits stop once fewer than 105 entries are free, and every credit is then held
     waiting = outstanding();
-    if (waiting < 300)
-      fail($sformatf("stall: only %0d packets wait for X+, expected its queue to hold hundreds", waiting));
+    if (waiting != QUEUE_ENTRIES - 104 + LINKS * (grant_of(E, 0) + grant_of(E, 1)))
+      fail($sformatf("stall: %0d packets wait for X+, expected %0d", waiting,
+                     QUEUE_ENTRIES - 104 + LINKS * (grant_of(E, 0) + grant_of(E, 1))));
 
     // Release X+ and check every packet in order
     set_generators(0, 3'b011, 0);
