@@ -182,37 +182,142 @@ and are estimates.
 Surviving mutants
 -----------------
 
-Each survivor of the top's mutation check below was read and tried on a copy
-of the RTL with every run of the testbench. The partition's own check (S1)
-draws other mutants, and its four survivors (in ``lane_notice_picker``,
-``slot_free_list``, ``buffer_partition`` and ``accumulation_lane``) have not
-been read yet; no test was added for them.
+The last whole sign-off runs left 13 mutants alive, nine in the partition's
+check (S1) and four in the top's (S2). The partition's check runs the same
+testbench on the whole engine with its mutant in the NE partition only. Each
+survivor was applied by hand to a copy of the RTL, in the one instance that
+the check names, and all eleven runs were made with the simulator, before and
+after the testbench changes below. The original RTL passes every run.
+
+Three survivors now fail the ``accumulate`` run, which gained two steps. In
+the first, the scoreboard adds the contributions that reach a lane in one
+cycle in the lane's rotating link order, so a row that expects fewer
+contributions than arrive together is predicted exactly. In the second, sums
+for open outputs are completed above refused sums for Z+ and must leave while
+Z+ still refuses.
+
+Seven survivors cannot change an output, for the reasons in the table. Most
+rest on a rule of the spine or of the specification that the partition's
+proof cannot see, because it treats the partition's inputs as free. Three
+are left open. Two of them need a partition or a queue fuller than any run
+makes it, and the third only moves packets in time. For every survivor but
+that one, each run gave the same outputs as the original in every cycle (a
+digest of all output pins, compared run by run).
 
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - why no test catches it
-   * - the partition field of a contribution stuck in the SE partition's clock
-       enable (``partition_enable``)
-     - power only: the enable held from a contribution's arrival and the
-       partition's own busy term already open the gate in time; all runs pass
-       with the term removed for every partition
-   * - one bit of the published-slot count stuck in the free list's busy term
-       (``slot_free_list``)
-     - clock gating only: it changes when the partition's clock runs to
-       publish free slots, which at worst moves a write to another partition
-       a cycle later, and nothing at the pins depends on it
-   * - a complete-word condition stuck in a descriptor queue's memory write
-       (``descriptor_queue``)
-     - not reachable under the credit rules: the extra write lands on a tail
-       word that holds unread descriptors only with about 380 entries in one
-       VC queue, while the reservations stop at about 367; the stall run
-       reaches 361
-   * - a row's ``added`` flag stuck at 1 (``accumulation_lane``)
-     - no effect at the outputs: every reader of that register is enabled only
-       in cycles where the flag is really set
-   * - the row match stuck in the notice picker's eligibility
-       (``lane_notice_picker``)
-     - caught by the accumulate run since the last mutation check, on a copy
-       of the RTL; the check has not been run again
+   * - mutant
+     - level
+     - new check, or why no output changes
+     - hand-applied run
+   * - ``lane_notice_picker``: the search above the offered row loses rows
+       96 to 103 (all)
+     - partition
+     - ``accumulate`` completes two refused sums for Z+ and one for an open
+       output just above them, in each group of eight rows of every lane in
+       turn. The open sum must leave within 1,000 cycles. The mutant offers
+       the two refused rows to each other forever.
+     - ``accumulate`` fails (partition 1 lane 0 row 103 waits behind the sums
+       that Z+ refuses), the other ten pass
+   * - ``notice_arbiter``: ``last_lane`` moves while a notice waits (control)
+     - partition
+     - In the same step, four sums of the other lane are completed one at a
+       time while the first lane's refused sums are offered again and again.
+       Each must leave within 1,000 cycles. The mutant hands the turn back to
+       the refusing lane.
+     - ``accumulate`` fails (partition 1 lane 1 row 9 waits), the other ten
+       pass
+   * - ``lane_input_queue``: the priority mask also moves in cycles without a
+       pick (control)
+     - partition
+     - ``accumulate`` sets each lane's last pick to Y+ with a lone
+       contribution, lets the lane idle, and then sends from X- and Z+ in one
+       cycle to a row that expects one. Z+ must be added and X- counted as an
+       overrun. The mutant clears the mask while the lane idles and adds X-.
+     - ``accumulate`` fails (unexpected packet on VC2), the other ten pass
+   * - ``buffer_partition``: bit 5 of the registered contribution flags
+       inverted in the root gate's busy term (all)
+     - partition
+     - No output changes. While the bit is low the term holds the gate open,
+       and extra clock edges load only idle values. While it is high, the
+       spine's enable holds the gate in the first cycle, because the
+       broadcast that set the bit restarted the enable's 6-cycle hold, and
+       the follower of the same flags holds it from the second cycle on.
+     - all pass, outputs identical
+   * - ``read_lanes``: the lane match stuck at 1 in the sum route (all)
+     - partition
+     - No output changes. The spine starts a partition's sums at least 4
+       cycles apart (``sum_spacing``), so a lane's four beats have left before
+       another lane's sum start rewrites its route.
+     - all pass, outputs identical
+   * - ``reference_counts``: ``ending_valid`` loses its reset (control)
+     - partition
+     - No output changes. ``ending_valid`` follows ``lookup_valid``, which the
+       reset clears in its first cycle, and ``release_valid`` is held clear
+       throughout. It differs only after a partition reset of one cycle, and
+       a reset pin held low for the specified 8 cycles gives the partition 7.
+     - all pass, outputs identical
+   * - ``lane_input_queue``: ``arriving`` stuck at 1 (control)
+     - partition
+     - No output changes. The flag only enables the lane's clock gate, and in
+       an idle cycle every lane register and both counter memories are
+       enabled by flags that are low.
+     - all pass, outputs identical
+   * - ``slot_free_list``: bit 3 of the idle value of group 12 in the lowest
+       free slot (all)
+     - partition
+     - Open. Slot 195 of the NE partition is taken from the map at reset and
+       never published, so the partition has 255 slots. The spine counts free
+       slots itself, so the credit decisions do not change. The map runs out
+       only with at least 91 held packets in that one partition, and the
+       writes then go to the other partitions, so at most the timing could
+       change. No run comes close, and the fewest free slots that any
+       partition had in any run was 41.
+     - all pass, outputs identical
+   * - ``slot_free_list``: ``take_valid`` stuck at 0 in ``room`` (control)
+     - partition
+     - Open. A take at four published slots no longer publishes in the same
+       cycle, so the spine holds three prefetched slots of NE for a cycle.
+       The spine then places some writes in other partitions, which moves
+       packets by cycles but changes no rule of the specification. Only a
+       check of exact cycle timing would see it.
+     - all pass, outputs move in time (the sustained rate read 1.412 packets
+       a cycle instead of 1.387)
+   * - ``partition_enable``: the partition field of link 3 stuck in the SE
+       partition's contribution start (all)
+     - top
+     - No output changes. The enable held from the contribution's arrival
+       opens the partition for the broadcast, and the partition's own busy
+       term (the registered flag, its three-cycle follower and then the lane)
+       covers the cycles that the lost 6-cycle hold covered.
+     - all pass, outputs identical
+   * - ``slot_free_list``: bit 2 of the published count stuck at 1 in the
+       busy term (all)
+     - top
+     - No output changes. The term is lost only while no slot is published.
+       That happens in the first cycle after a partition reset, where the
+       spine's enable, set during reset, opens the gate, and after the map ran
+       empty, where the release of the first freed slot holds the gate until
+       it is published. After a publish, ``free_valid`` keeps the gate open.
+     - all pass, outputs identical
+   * - ``descriptor_queue``: the memory written in every clocked cycle
+       (control)
+     - top
+     - Not reached. The extra write puts VC1's partial tail word at the
+       tail's own address, which holds unread descriptors only with 379 or
+       more entries in that queue. ``stall`` now sends every VC0 and VC1
+       credit into one VC1 queue, X+ sending its own packets back out, and
+       checks that exactly 376 wait (280 with early credits and 96 holding
+       theirs). Going further needs three early decisions still in flight
+       at the threshold, which the specification's margin of 8 allows but
+       no run shows.
+     - all pass, outputs identical
+   * - ``accumulation_lane``: ``stage2_xy`` loaded in every cycle of the SE
+       partition's lane 1 (control)
+     - top
+     - No output changes. The register is read by the memory write and the
+       stage-3 copy, both enabled by ``stage2_valid``, and by the add's
+       bypass, which is selected only for the row added in the cycle before.
+       In each of those cycles the mutant loaded the same value.
+     - all pass, outputs identical
