@@ -321,3 +321,11 @@ digest of all output pins, compared run by run).
        bypass, which is selected only for the row added in the cycle before.
        In each of those cycles the mutant loaded the same value.
      - all pass, outputs identical
+
+The mutation check of each level was run again with the new testbench
+(``signoff run signoff/partition.toml --only mutants -j 4``, and the same for
+``signoff/engine.toml``), with the same draws. The partition now catches 27
+of 30 over all modules and 17 of 20 in control logic, against 26 and 15
+before. The top stays at 28 of 30 and 18 of 20, since none of its four
+survivors can be caught at the pins. The survivors of both checks are
+exactly the ones left in the table without a new check.
