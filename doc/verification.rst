@@ -200,9 +200,9 @@ Seven survivors cannot change an output, for the reasons in the table. Most
 rest on a rule of the spine or of the specification that the partition's
 proof cannot see, because it treats the partition's inputs as free. Three
 are left open. Two of them need a partition or a queue fuller than any run
-makes it, and the third only moves packets in time. For every survivor but
-that one, each run gave the same outputs as the original in every cycle (a
-digest of all output pins, compared run by run).
+makes it, and the third only moves packets in time. Apart from that one,
+each of these ten gave the same outputs as the original in every cycle of
+every run (a digest of all output pins, compared run by run).
 
 .. list-table::
    :header-rows: 1
