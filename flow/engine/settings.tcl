@@ -54,6 +54,8 @@ set scan_chains {clk 15 {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} axi_clk 1
 set scan_edge bottom
 set async_inputs {rst_n axi_rst_n}
 set max_chain_length 1000
+# Stretch of a chain, in microns, inside which one clock net's flops go together
+set scan_window 20
 
 # Clock tree
 set clock_wire_layer M5

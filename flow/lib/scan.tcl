@@ -106,10 +106,11 @@ proc order_chains {flops count edge} {
   set placed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
+    set clock [[[$inst findITerm CLK] getNet] getName]
     if {$edge in {left right}} {
-      lappend placed [list $inst $x $y]
+      lappend placed [list $inst $x $y $clock]
     } else {
-      lappend placed [list $inst $y $x]
+      lappend placed [list $inst $y $x $clock]
     }
   }
 
@@ -126,9 +127,49 @@ proc order_chains {flops count edge} {
       set out [lreverse $out]
       set back [lreverse $back]
     }
-    lappend chains [lmap entry [concat $out $back] {lindex $entry 0}]
+    set run [group_by_clock [concat $out $back]]
+    lappend chains [lmap entry $run {lindex $entry 0}]
   }
   return $chains
+}
+
+# Keep the flops of one clock net together inside each short stretch of a
+# chain. A link between two gated branches of the tree needs hold buffers at
+# the fast corner once the branches are skewed, and location alone changes
+# branch at about every second link.
+proc group_by_clock {run} {
+  if {$::scan_window <= 0} {
+    return $run
+  }
+  set window [expr {$::scan_window * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set ordered {}
+  set last ""
+  set index 0
+  while {$index < [llength $run]} {
+
+    # Take one stretch of the run, its length measured along the band
+    set first [lindex $run $index 1]
+    set stretch {}
+    while {$index < [llength $run] && abs([lindex $run $index 1] - $first) < $window} {
+      lappend stretch [lindex $run $index]
+      incr index
+    }
+
+    # List its clock nets, the one that ended the last stretch first
+    set members [dict create]
+    foreach entry $stretch {
+      dict lappend members [lindex $entry 3] $entry
+    }
+    set clocks [dict keys $members]
+    if {$last in $clocks} {
+      set clocks [concat [list $last] [lsearch -all -inline -not -exact $clocks $last]]
+    }
+    foreach clock $clocks {
+      lappend ordered {*}[dict get $members $clock]
+    }
+    set last [lindex $clocks end]
+  }
+  return $ordered
 }
 
 # Connect one chain from a scan input port through its flops to a scan output port

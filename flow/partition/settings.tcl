@@ -42,6 +42,9 @@ set scan_chains {clk 8 {0 1 2 3 4 5 6 7}}
 set scan_edge left
 set async_inputs {}
 set max_chain_length 1000
+# Order the chains by location alone. Few of the partition's links cross
+# gated branches, and grouping by clock net cost hold margin in a trial.
+set scan_window 0
 
 # Clock tree
 set clock_wire_layer M5
