@@ -287,7 +287,8 @@ on any of the following:
 
 * negative setup or hold slack at any endpoint;
 * a loaded net without parasitics, tie-cell nets included;
-* a port or endpoint left untimed, as the constraint check reports it;
+* a port or endpoint left untimed, as the constraint check reports it, other
+  than an input port that no cell reads, which is listed;
 * a bus with no timed path;
 * a port register of the top whose clock arrival lies more than 5% of the
   period or 30 ps, whichever is larger, from the mean over both levels, or a
@@ -307,12 +308,12 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (stage 7_eco) and
-the routed partition (stage 6_final), both with extracted wires, run on
-2026-12-23 at commit 79e303e. Slack is the worst of the four copies, in ps,
-setup at SS and hold at FF in functional mode. In scan shift every bus but
-scan keeps at least 8,984 ps of setup and scan keeps 5,466 ps, and hold is the
-same as in functional mode.
+The figures below come from the routed top after its ECO (run E6, stage
+7_eco) and the routed partition (stage 6_final), both with extracted wires,
+run on 2026-12-23 at commit d1e63c6. Slack is the worst of the four copies,
+in ps, setup at SS and hold at FF in functional mode. In scan shift every bus
+but scan keeps at least 9,082 ps of setup and scan keeps 5,490 ps, and hold
+is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -322,108 +323,97 @@ same as in functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +205.7
-     - +36.4
-     - ``u_midline_station`` to NE's ``g_bcast[4]`` data register
+     - +132.0
+     - +83.1
+     - ``u_midline_station`` to SE's ``g_bcast[1]`` data register
    * - write command
-     - +323.9
-     - +25.7
-     - ``u_midline_station`` to SW's ``in_write_valid``
+     - +258.1
+     - +65.8
+     - ``u_midline_station`` to SW's ``in_write_refs[2]``
    * - read command
-     - +290.6
-     - +32.6
-     - ``u_midline_station`` to SE's ``in_read_slot[1]``
+     - +237.0
+     - +77.1
+     - ``u_midline_station`` to SW's ``in_read_slot[1]``
    * - sum command
-     - +331.7
-     - +37.6
-     - ``u_midline_station`` to SW's ``in_sum_counter[5]``
+     - +271.8
+     - +76.1
+     - ``u_midline_station`` to SW's ``in_sum_counter[4]``
    * - notice answer
-     - +306.3
-     - +86.4
+     - +185.6
+     - +117.0
      - ``u_midline_station`` to SW's ``in_notice_refuse``
    * - notice
-     - -74.5
-     - +119.5
-     - SE's ``notice_valid`` to the return station's clock gate enable
+     - +105.5
+     - +40.0
+     - SW's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - -67.7
-     - +74.6
-     - SE's ``return_valid[2]`` to the return station's clock gate enable
+     - +103.9
+     - +34.4
+     - SW's ``return_valid[4]`` to the return station's clock gate enable
    * - free slot
-     - +3.2
-     - +89.4
+     - +136.1
+     - +29.4
      - SW's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +39.5
-     - +100.2
-     - SW's ``freed_valid`` to the return station's clock gate enable
+     - +112.5
+     - +66.6
+     - NW's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - -17.4
-     - +151.3
-     - SE's ``lane_done[1]`` to the return station's clock gate enable
+     - +98.2
+     - +109.1
+     - SE's ``lane_done[0]`` to the return station's clock gate enable
    * - control
-     - +263.0
-     - +77.6
+     - +186.3
+     - +115.5
      - ``core_release`` to NE's ``reset`` register
    * - feedthrough rx
-     - +224.0
-     - +33.3
+     - +228.7
+     - +27.9
      - NE's ``ft_rx_valid`` to the X+ ingress
    * - feedthrough tx
-     - -68.6
-     - +38.8
-     - SW's ``ft_tx_ready`` to the scheduler's ``read_grant[3]``
+     - +23.5
+     - +71.8
+     - NE's ``ft_tx_ready`` to the scheduler's ``read_grant[4]``
    * - link rx
-     - +143.1
-     - +17.9
-     - ``zp_rx_valid`` to SE's receive clock gate enable
+     - +196.3
+     - +16.1
+     - ``xp_rx_valid`` to NE's receive clock gate enable
    * - link tx
-     - +137.4
-     - +32.4
-     - NW's ``link_tx_data[47]`` register to ``xm_tx_data[47]``
+     - +234.1
+     - +16.5
+     - SW's ``link_tx_data[47]`` register to ``zm_tx_data[47]``
    * - scan
-     - +32.0
-     - +9.9
-     - NW's last chain flop to ``scan_out[2]``
+     - +56.1
+     - +21.6
+     - NW's last chain flop to ``scan_out[4]``
 
-The worst setup slack is -74.5 ps at SS, with 151 failing endpoints and a
-total of -4,903 ps. Every one of them is launched in a copy and captured in
-the spine, on the notice, return, lane done and feedthrough tx buses. The
-worst hold slack is -0.6 ps at FF, at ``scan_out[43]`` of a spine chain. The
-four copies' own paths and every path from the spine into a copy meet.
+Every bus meets in both modes at both corners. The worst setup slack over
+the whole engine is +23.5 ps at SS, on the feedthrough tx bus, where
+``ft_tx_ready`` passes through the spine's logic (``link_open`` and
+the scheduler's read grant) after the pin. The valids of all four copies
+that are ORed into the enable of the return station's clock gate keep about
+100 ps. The worst hold slack is +9.9 ps at FF, on a scan-in pin inside a copy.
 
-Two causes add up on the failing paths. The first is the clock. At SS the
-spine's registers get the clock at 407.3 ps on average and the copies'
-registers at 455.3 to 455.7 ps, 48 ps later. The top's last clock buffer
-before the copies switches at 178 to 180 ps (one buffer drives the pins of
-both north copies, another those of both south copies), the wire from it to
-each copy's root buffer takes 47 to 50 ps, and the copy's own tree about
-228 ps. The copy's timing view gives only 170 to 209 ps from its clock pin
-to its registers (early and late, at the least input slew), and the top's
-tree is balanced against that view. In the setup check of the worst
-feedthrough tx path, the launching register in SW gets the clock at 479 ps
-(late) and the capturing scheduler register, behind its own gate, at 378 ps
-(early). The second cause is the
-logic behind the pins. The return, notice, free slot, freed tag and lane done
-valids of all four copies are ORed into the enable of the return station's
-clock gate, which is due before the gate's own clock edge, and
-``ft_tx_ready`` passes about 680 ps of the spine's logic (``link_open`` and
-the scheduler's read grant) after the pin.
+At SS the spine's registers get the clock at 486.3 ps on average and the
+copies' registers at 465.9 to 467.5 ps. The top's last clock buffer before
+each copy switches at about 201 ps, the copy's root buffer at about 239 ps,
+and the copy's own tree takes the rest. The partition's timing views give
+280 to 322 ps from the clock pin to the registers (late, over the input
+slews), and the top's tree is balanced against them. An earlier run (E4)
+used views written without the partition's wires, whose clock-tree path was
+about 70 ps short. The copies' registers then saw the clock 48 ps after the
+spine's, and the valids into the return station's gate and ``ft_tx_ready``
+missed setup by up to 74.5 ps.
 
-The clock arrival of every port register of the top lies within the limit
-of 47.1 ps at SS (the Y stations at -40.6 and -41.1 ps, the spine's scan
-registers at -39.6 ps, the X and Z outer-edge registers at +18.2 to
-+18.7 ps), and so does that of every register at either end of a partition
-bus (at worst -42.4 ps). Note that the mean over both levels lies after the
-spine's own mean (441.3 against 407.3 ps at SS, 255.6 against 231.2 ps at FF),
-so the top's output budgets count from a later edge here than in the top's
-own timing. The hold miss of 0.6 ps at ``scan_out[43]`` is smaller than that
-shift of 24 ps at FF.
+The clock arrival of every port register of the top lies within the limit of
+47.1 ps at SS (the Y outer-edge registers at +15.4 and +18.3 ps, the spine's
+scan registers at -16.7 ps), and so does that of every register at either
+end of a partition bus (at worst +19.2 ps, on the control bus).
 
-The constraint check finds 15 unused AXI4-Lite inputs (``axi_araddr[1:0]``,
-``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) listed as unconstrained
-endpoints in every run. They are counted as misses, so ``make flat-timing``
-fails on them too.
+The 15 AXI4-Lite inputs that the register map never reads
+(``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have
+no cell behind them. With the hierarchy kept they appear as untimed
+endpoints, so the check lists them apart from the constraint faults.
 
 
 Link pins

@@ -91,6 +91,29 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 65,247, 9,357
+   * - E5
+     - engine
+     - e33f591 (partition views with wires), with its ECO
+     - ECO on the routed database, and GDS
+     - +15.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 67,368, 9,583
+   * - E6
+     - engine
+     - d1e63c6 (scan chains grouped by clock net), with its ECO
+     - ECO on the routed database, and GDS
+     - +22.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 60,151, 9,007
+
+P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
+scan change leaves the partition's chain order as it was.
 
 Whole sign-off runs, each on the named layout:
 
@@ -109,6 +132,16 @@ Whole sign-off runs, each on the named layout:
      - engine, E4 after its ECO
      - SIGNOFF PASS
      - none
+   * - S3
+     - engine, E5 after its ECO
+     - SIGNOFF FAIL
+     - record only: cell area 9,582.5 um2 against the recorded 9,356.3, and
+       1,606 excepted endpoints against 1,610, since the run compared E5
+       with the figures of S2
+   * - S4
+     - partition, P3 rebuilt at d1e63c6, with the testbench of 63419f6
+     - SIGNOFF PASS
+     - none (run with ``--record``, figures unchanged)
 
 The RTL is frozen at 46a88a2. Every run from S1 on is built from it.
 
@@ -120,3 +153,6 @@ Records of the runs that decided something:
   and E4).
 * *Partition sign-off* (S1).
 * *Top sign-off* (S2).
+* *Partition views without wires* (E5): the flat timing miss of E4 and its
+  cause.
+* *Top scan chains grouped by clock net* (E6).
