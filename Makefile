@@ -15,7 +15,7 @@ include tools/checks.mk
 .PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean
 
 help:
-	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, flow to placement, equivalence, early checks"
+	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
 	@echo "make pair       two-engine testbench"
 	@echo "make model      protocol models (outside CI)"
@@ -56,7 +56,7 @@ place: flow-place flow-pictures
 
 # CI's steps; the top's early check reads views of the placed partition
 test:
-	$(MAKE) lock bench mutants coverage model-tests units flow-ci
+	$(MAKE) lock bench mutants coverage model-tests units own-checks-bad flow-ci
 	$(MAKE) early PARTITION_VIEW_STAGE=3_place
 
 ci: test
