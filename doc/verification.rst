@@ -33,14 +33,17 @@ eleven take about 6 s together.
      - contributions from several links, one counter on consecutive cycles,
        sums forwarded as accumulate and unicast packets, every row of every
        lane completed, overruns on every lane with one output's sums held
-       back, and the counter ``ACCUM_OVERRUN``
+       back, and the counter ``ACCUM_OVERRUN``; the lanes' pick order among
+       contributions of one cycle, and sums for open outputs that must pass
+       sums that Z+ refuses
    * - ``drops``
      - every drop reason with its counter and the credit returned at once,
        counters read and cleared, AXI reads and writes in the same and adjacent
        cycles with late responses
    * - ``stall``
      - one output's neighbour returns no credits while the other five flow,
-       and one VC queue filled to 361 entries and drained
+       and one VC queue filled by every credit to exactly 376 entries and
+       drained
    * - ``idle``
      - the engine idles until every clock gate closes, then a packet on each
        link, credits on each, and a contribution to every lane
@@ -78,11 +81,11 @@ Results
      - 1.387 packets a cycle (target 1.35)
      - ``workload``
    * - mutants caught, all modules
-     - 28 of 30 at the top, 26 of 30 in the partition (85% needed)
-     - sign-off runs S2 and S1
+     - 28 of 30 at the top, 27 of 30 in the partition (85% needed)
+     - sign-off runs S5 and S4
    * - mutants caught, control logic
-     - 18 of 20 at the top, 15 of 20 in the partition (70% needed)
-     - sign-off runs S2 and S1
+     - 18 of 20 at the top, 17 of 20 in the partition (70% needed)
+     - sign-off runs S5 and S4
 
 Random start states
 -------------------
@@ -134,8 +137,8 @@ Scan shift and four-state runs
 ``make scan-shift`` traces every chain of both levels' netlists and shifts a
 pseudo-random pattern longer than the longest chain through all 8 partition
 chains and all 48 top chains, bit by bit, against the length and polarity
-taken from the netlist. On the routed partition and the placed top every
-chain passed, with every register on exactly one chain (7,215 in the
+taken from the netlist. On the routed partition and the routed top of E6
+every chain passed, with every register on exactly one chain (7,215 in the
 partition, 12,167 in the top). ``make four-state`` resets the RTL from X for
 the minimum 8 ``clk`` cycles and checks that no link or AXI control output is
 unknown from the release onward, through 400 quiet cycles and a short burst
@@ -150,30 +153,31 @@ Checks of the project's own
 ---------------------------
 
 These cover the targets that the sign-off does not judge across both levels.
-Each is seen to fail on a bad input (``make own-checks-bad``,
-``make flat-timing-bad``, ``make scan-shift-bad``, ``make four-state-bad``).
+Each is seen to fail on a bad input (``make own-checks-bad``, also in CI,
+``make flat-timing-bad``, ``make scan-shift-bad``, ``make four-state-bad``
+and ``make partition-views-bad``, whose cases ``tests/cases/README.rst``
+lists).
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - limit
-     - result, on E4 after its ECO and P3
+     - result, on E6 after its ECO and P3
    * - SLVT share of the whole engine (``make slvt-share``)
      - at most 32%
-     - 2.75% of 214,929 cells
+     - 2.87% of 209,835 cells
    * - standard-cell power with the links quiet against full load, TT, from
        the testbench's activity (``make idle-power``)
      - at most 15%
-     - 4.70% (3.74 mW against 79.5 mW)
+     - 4.98% (3.96 mW against 79.4 mW)
    * - static IR drop of both levels added (``make ir-sum``)
      - at most 3% per rail
-     - VDD 1.77% (0.46% partition, 1.31% top), VSS 1.83% (0.41%, 1.42%), from S1 and S2
+     - VDD 1.78% (0.46% partition, 1.32% top), VSS 1.83% (0.41%, 1.42%), from S4 and S5
    * - flat timing across both levels, both modes, SS and FF
        (``make flat-timing``)
      - no negative slack
-     - not met: setup -74.5 ps at SS (151 endpoints), hold -0.6 ps at FF
-       (1 endpoint); see the bus plan
+     - met: setup +23.5 ps at SS, hold +9.9 ps at FF; see the bus plan
 
 Memories are left out of the idle ratio and their power in the IR drop is
 the specification's fixed figure, so both rest on typical-only memory models

@@ -142,8 +142,13 @@ Whole sign-off runs, each on the named layout:
      - partition, P3 rebuilt at d1e63c6, with the testbench of 63419f6
      - SIGNOFF PASS
      - none (run with ``--record``, figures unchanged)
+   * - S5
+     - engine, E6 after its ECO
+     - SIGNOFF PASS
+     - none (run with ``--record``)
 
-The RTL is frozen at 46a88a2. Every run from S1 on is built from it.
+The RTL is frozen at 46a88a2. Every run from S1 on is built from it. Later
+runs changed only the flow, the testbench and the documents.
 
 Records of the runs that decided something:
 
@@ -155,4 +160,5 @@ Records of the runs that decided something:
 * *Top sign-off* (S2).
 * *Partition views without wires* (E5): the flat timing miss of E4 and its
   cause.
-* *Top scan chains grouped by clock net* (E6).
+* *Top scan chains grouped by clock net* (E6), with its sign-off (S4 and
+  S5).

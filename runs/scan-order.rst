@@ -39,3 +39,33 @@ DRC after the ECO's routing            0               0
 
 The trial figures at 40 um and for the partition are from routed runs in
 scratch folders, before any ECO, and are not kept.
+
+Sign-off of E6
+--------------
+
+The partition was signed off again on its rebuilt layout (S4), and the top
+on E6 (S5), both with ``--record``, so that ``runs/signoff.csv`` holds the
+figures that later runs are compared with. The lines of S5 that matter
+most::
+
+    PASS  slack        36 of 36 items passed, 388 s
+    PASS  clocks       16 of 16 items passed, 1745 s
+    PASS  drc          3 of 3 items passed, 2781 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============
+figure                      S2 (E4)         S5 (E6)
+==========================  ==============  ==============
+setup slack, SS             +30.2 ps        +31.1 ps
+hold slack, FF              +12.5 ps        +12.6 ps
+power                       137.4 mW        137.4 mW
+IR drop, worst rail (top)   1.42%           1.42%
+top cells                   65,247          60,151
+==========================  ==============  ==============
+
+Flat timing on E6 passes in both modes at both corners (setup +23.5 ps at
+SS, hold +9.9 ps at FF), and so do ``make scan-shift`` (48 of 48 chains),
+``make four-state``, ``make four-state-netlist``, the SLVT share (2.87%),
+idle power (4.98% of full load) and the summed IR drop (VDD 1.78%, VSS
+1.83%).

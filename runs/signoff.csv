@@ -5,19 +5,19 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,9356.28
+engine,cell_area_um2,9006.85
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
-engine,excepted_endpoints,1610
+engine,excepted_endpoints,1606
 engine,exceptions,9
-engine,hold_slack_ns,0.012548
+engine,hold_slack_ns,0.012583
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,137.411
-engine,setup_slack_ns,0.030207
-engine,synth_cells,42872
-engine,timed_endpoints,56026
-engine,wire_length_um,745213
+engine,power_mw,137.368
+engine,setup_slack_ns,0.031132
+engine,synth_cells,42737
+engine,timed_endpoints,56024
+engine,wire_length_um,743969
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
