@@ -9,7 +9,36 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, which has 19 ohm/um against the platform's 51
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Build both trees from the south end. The partitions' clock pins are sinks
+# Find the spine's centre and the midline between the partition copies
+set west_edge 0
+set east_edge Inf
+set south_edge 0
+set north_edge Inf
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $block_master} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $die_centre} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+  if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+    set south_edge [expr {max($south_edge, [$box yMax])}]
+  } else {
+    set north_edge [expr {min($north_edge, [$box yMin])}]
+  }
+}
+set spine_centre [expr {($west_edge + $east_edge) / 2.0 / $units}]
+set midline [expr {($south_edge + $north_edge) / 2.0 / $units}]
+
+# Run clk from the south end up the spine's centre to the midline. The tree
+# then branches from there to the spine's registers and to each partition's
+# clock pin at its spine edge.
+set trunk [build_clock_trunk clk $spine_centre $midline $clock_trunk_step $clock_trunk_buffer $clock_trunk_rule]
+
+# Build both trees below their roots. The partitions' clock pins are sinks
 # whose insertion delay, from their timing view, the tree balances against
 # the spine's registers, and axi_clk waits for clk where they share paths.
 set held [hold_memories_off_tree $memory_masters $memory_clock_pins]

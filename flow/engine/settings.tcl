@@ -57,6 +57,11 @@ set max_chain_length 1000
 # Stretch of a chain, in microns, inside which one clock net's flops go together
 set scan_window 20
 
+# Trunk of clk from its port up the spine's centre to the midline
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_step 60
+set clock_trunk_rule clock_trunk
+
 # Clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L

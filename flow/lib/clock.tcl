@@ -69,3 +69,55 @@ proc hang_memories_on_tree {held} {
   }
   global_connect
 }
+
+# Run a clock from its port up a line of buffers to a point, one buffer every
+# step microns, and hand the port's loads to the last buffer. The buffers
+# and the trunk's nets keep a wide rule and are not touched by later steps,
+# so the tree builder starts its own tree at the end of the trunk.
+proc build_clock_trunk {port x_end y_end step cell rule} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x_start [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y_start [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set driver [$bterm getNet]
+  set loads [$driver getITerms]
+  if {![llength $loads]} {
+    error "clock trunk: $port has no loads"
+  }
+
+  # Space the buffers evenly between the port and the end
+  set count [expr {max(1, int(ceil(abs($y_end - $y_start) / $step)))}]
+  create_ndr -name $rule -spacing *2 -width *2
+  assign_ndr -ndr $rule -net [$driver getName]
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set y [expr {$y_start + ($index + 1) * ($y_end - $y_start) / $count}]
+    set buffer [odb::dbInst_create $block $master ${port}_trunk_$index]
+    set net [odb::dbNet_create $block ${port}_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x_end * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set driver $net
+    puts [format "clock trunk: %s at %.1f, %.1f um" [$buffer getName] $x_end $y]
+  }
+
+  # Move the loads to the trunk's end
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver
+  }
+  global_connect
+  detailed_placement
+  foreach buffer $buffers {
+    assign_ndr -ndr $rule -net [[[$buffer findITerm Y] getNet] getName]
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  puts "clock trunk: $port reaches [llength $loads] loads through $count buffers"
+  return $buffers
+}
