@@ -78,27 +78,51 @@ foreach name $queues place $places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
-# Put the X and Z pins beside their partitions, Y+ at the north end, and Y-,
-# AXI, clocks, resets and scan at the south end
-set pin_groups {xp {} xm {} zp {} zm {} yp {} south {}}
+# Put each X and Z pin on the die edge facing the partition pin that it
+# joins, on that pin's layer, so that the link keeps the partition's order
+# and its wires cross the edge strip straight
+set die [$block getDieArea]
+set facing 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
   set name [$bterm getName]
-  set group [string range $name 0 1]
-  if {![dict exists $pin_groups $group]} {
-    set group south
+  if {[string range $name 0 1] ni {xp xm zp zm}} continue
+  set partition_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $block_master} {
+      set partition_pin $iterm
+    }
   }
-  dict lappend pin_groups $group $name
+  if {$partition_pin eq ""} {
+    error "$name joins no partition pin"
+  }
+  set shape [lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0]
+  set box [$partition_pin getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set x [expr {[$box xMin] < ([$die xMin] + [$die xMax]) / 2 ? [$die xMin] : [$die xMax]}]
+  place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+    -location [list [expr {double($x) / $units}] $y] -force_to_die_boundary
+  incr facing
 }
-set north_span [format "%.3f-%.3f" $north_row [expr {$north_row + $part_height}]]
-set south_span [format "%.3f-%.3f" $south_row [expr {$south_row + $part_height}]]
+puts "floorplan: $facing X and Z pins face their partition pins"
+
+# Put Y+ at the north end and Y- at the south end in the same order. Y-
+# takes the east half of the south end alone, and AXI, clocks, resets and
+# scan the west half, so that no other pin lies among the link's.
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ni {SIGNAL CLOCK} || [string range $name 0 1] in {xp xm zp zm yp ym}} continue
+  lappend south_pins $name
+}
 set spine_span [format "%.3f-%.3f" $spine_west $spine_east]
-set_io_pin_constraint -pin_names [dict get $pin_groups xp] -region right:$north_span
-set_io_pin_constraint -pin_names [dict get $pin_groups zp] -region right:$south_span
-set_io_pin_constraint -pin_names [dict get $pin_groups xm] -region left:$north_span
-set_io_pin_constraint -pin_names [dict get $pin_groups zm] -region left:$south_span
-set_io_pin_constraint -pin_names [dict get $pin_groups yp] -region top:$spine_span
-set_io_pin_constraint -pin_names [dict get $pin_groups south] -region bottom:$spine_span
+set north_pins [ordered_pins yp_ $link_pin_order]
+set_io_pin_constraint -pin_names $north_pins -region top:$spine_span
+set_io_pin_constraint -pin_names $north_pins -group -order
+set y_minus_pins [ordered_pins ym_ $link_pin_order]
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+set_io_pin_constraint -pin_names $y_minus_pins -region bottom:[format "%.3f-%.3f" $spine_centre $spine_east]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[format "%.3f-%.3f" $spine_west $spine_centre]
+set_io_pin_constraint -pin_names $y_minus_pins -group -order
 place_pins -hor_layers $side_pin_layers -ver_layers $end_pin_layers
 
 # Taps

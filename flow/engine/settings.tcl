@@ -27,6 +27,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set side_pin_layers {M4 M6}
 set end_pin_layers {M5 M7}
+set link_pin_order {rx_valid rx_vc rx_data rx_credit rx_ready tx_valid tx_vc tx_data tx_credit tx_ready}
 
 # Taps
 set tap_distance 25

@@ -30,6 +30,38 @@ proc read_corner_libraries {corners} {
   }
 }
 
+# List a link's pins in the order of its buses, each bus's bits ascending
+proc ordered_pins {prefix buses} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ${prefix}* [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  set order {}
+  foreach bus $buses {
+    set bits {}
+    foreach name $names {
+      if {$name eq "$prefix$bus"} {
+        lappend bits [list 0 $name]
+      } elseif {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit] && $base eq "$prefix$bus"} {
+        lappend bits [list $bit $name]
+      }
+    }
+    if {![llength $bits]} {
+      error "no pin is called $prefix$bus"
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend order [lindex $bit 1]
+    }
+  }
+  if {[llength $order] != [llength $names]} {
+    error "the pin order names [llength $order] of the [llength $names] pins called $prefix*"
+  }
+  return $order
+}
+
 # Run a query once for each of its patterns, and stop at one that finds nothing
 proc strict_query {query arguments} {
   set options {}

@@ -72,7 +72,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend spine_pins [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $link_pins -region right:*
+
+# Keep the link's pins in one group in the PCS's order, bits ascending from
+# the partition's inner end: the received beat with its credits and ready,
+# then the sent beat with its credits and ready
+set link_order [ordered_pins link_ $link_pin_order]
+set_io_pin_constraint -pin_names $link_order -region right:*
+set_io_pin_constraint -pin_names $link_order -group -order
 set_io_pin_constraint -pin_names $spine_pins -region left:*
 place_pins -hor_layers $pin_layers -ver_layers M5
 

@@ -20,6 +20,7 @@ set lane_channel 10.0
 set min_routing_layer M2
 set max_routing_layer M6
 set pin_layers {M4 M6}
+set link_pin_order {rx_valid rx_vc rx_data rx_credit rx_ready tx_valid tx_vc tx_data tx_credit tx_ready}
 set supply_pin_layer M6
 
 # Taps
