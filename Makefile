@@ -12,7 +12,8 @@ include tools/sim.mk
 include tools/flat.mk
 include tools/checks.mk
 
-.PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean
+.PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean \
+        link-pins link-pins-check
 
 help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
@@ -26,6 +27,7 @@ help:
 	@echo "make flat-timing both levels timed flat in both modes at SS and FF (flat-timing-bad: its bad inputs)"
 	@echo "make own-checks  SLVT share, idle power against full load and the summed IR drop (own-checks-bad)"
 	@echo "make partition-views-bad  the partition's views refuse a SPEF without the routed wires"
+	@echo "make link-pins  the link pin order for the PCS, from the placed top (link-pins-check: held to the committed order)"
 
 # Sign-off groups that need only the sources
 lock:
@@ -91,6 +93,22 @@ doc-images: $(PARTITION_BUILD)/6_final.def $(ENGINE_BUILD)/7_eco.def flow/lib/pi
 	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_BUILD)/7_eco.def PNG=doc/images/engine_route.png PICTURE_WIDTH=480 BLOCK_LEFS="$(PARTITION_LEF)" \
 	  openroad -no_splash -threads 4 -exit flow/lib/picture.tcl > $(ENGINE_BUILD)/doc_picture.log 2>&1
 
+# Link pin order for the PCS, from the placed top
+link-pins: $(ENGINE_BUILD)/7_eco.def scripts/link_pins.py
+	$(PYTHON) scripts/link_pins.py --def $(ENGINE_BUILD)/7_eco.def --out doc/link_pins.rst
+
+# Hold the committed order to the placed top, and refuse the swapped case
+link-pins-check: $(ENGINE_BUILD)/7_eco.def scripts/link_pins.py doc/link_pins.rst tests/cases/link_pins_swapped.rst
+	$(PYTHON) scripts/link_pins.py --def $(ENGINE_BUILD)/7_eco.def --check doc/link_pins.rst
+	@echo "link pins: expecting a failure on tests/cases/link_pins_swapped.rst"
+	@output=$$($(PYTHON) scripts/link_pins.py --def $(ENGINE_BUILD)/7_eco.def \
+	    --check tests/cases/link_pins_swapped.rst 2>&1); status=$$?; echo "$$output"; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL tests/cases/link_pins_swapped.rst line .* differs from the DEF" <<< "$$output"; then \
+	    echo "link pins: the swapped order was refused, as it must be"; \
+	  else \
+	    echo "link pins: the swapped order was not refused for that reason (exit status $$status)"; exit 1; \
+	  fi
+
 # Every level to GDS with its hand-off views, the whole sign-off of each level
 # in turn, and the checks of the project's own. Every step runs, and the
 # target fails if any of them failed.
@@ -98,7 +116,7 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
   "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
   "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks" \
-  "$(MAKE) partition-views-bad"
+  "$(MAKE) partition-views-bad" "$(MAKE) link-pins-check"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
