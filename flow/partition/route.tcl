@@ -34,9 +34,15 @@ estimate_parasitics -global_routing
 report_corners $build 5_global_route $corners
 save_stage $build 5_global_route
 
-# Repair on the global routes, then route the changed nets again
+# Repair on the global routes, then route the changed nets again. Repair
+# slew with the scan controls free, then hold them again. The timer gives a
+# net under case analysis no slew, so repair left the scan_en tree alone, and
+# the sign-off, which times its slew, saw 415 ps there at SS against 320.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+read_constraints $flow_root/$func_sdc
+set_propagated_clock [all_clocks]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
