@@ -303,7 +303,9 @@ starts at most one access, a read or a write, per cycle.
 
 The spine keeps four prefetched free slots of each partition. A write takes
 one of them, and the partition publishes one more free slot per cycle as long
-as it has any. A read start serves every output whose queue head is the same
+as it has any. Whenever an edge leaves fewer than four of its published slots
+untaken, and the partition holds a free slot that it has not published, it
+publishes one at the next edge. A read start serves every output whose queue head is the same
 slot and that is ready to send it, and the slot is freed once every output it
 was queued on has read it.
 

@@ -200,13 +200,27 @@ contributions than arrive together is predicted exactly. In the second, sums
 for open outputs are completed above refused sums for Z+ and must leave while
 Z+ still refuses.
 
+One more fails at the partitions' spine edges. The testbench places a free
+slot monitor (``tb/free_slot_monitor.sv``) on the ports of each partition and
+checks the publishing rule of the specification (*Buffer* and *Partition
+boundary*). A write start counts from the edge that captures it and a
+publish from the edge that drives it. No more than four slots may then be
+published and not taken, and an edge that leaves fewer than four must be
+followed by an edge that publishes, as long as the partition has a free slot
+that it has not published. It also checks that every write start takes a published slot and that no slot is
+published twice. A freed slot is counted as free again only four cycles
+after ``freed_valid``, because the specification does not give the cycle in
+which it can be published again.
+
 Seven survivors cannot change an output, for the reasons in the table. Most
 rest on a rule of the spine or of the specification that the partition's
-proof cannot see, because it treats the partition's inputs as free. Three
-are left open. Two of them need a partition or a queue fuller than any run
-makes it, and the third only moves packets in time. Apart from that one,
-each of these ten gave the same outputs as the original in every cycle of
-every run (a digest of all output pins, compared run by run).
+proof cannot see, because it treats the partition's inputs as free. Two are
+left open, because they need a partition or a queue fuller than the
+design's credit decisions let any run make it. Each of these nine gave the
+same outputs as the original in every cycle of every run (a digest of all
+output pins, compared run by run, with the testbench before the free slot
+monitor and the burst step of ``stall``), and the two open ones pass every
+run of the present testbench.
 
 .. list-table::
    :header-rows: 1
@@ -277,17 +291,19 @@ every run (a digest of all output pins, compared run by run).
        only with at least 91 held packets in that one partition, and the
        writes then go to the other partitions, so at most the timing could
        change. No run comes close, and the fewest free slots that any
-       partition had in any run was 41.
+       partition had in any run was 41. The free slot monitor would report
+       it as a partition that stops publishing with a slot left, but only
+       once NE had published 255 of its slots.
      - all pass, outputs identical
    * - ``slot_free_list``: ``take_valid`` stuck at 0 in ``room`` (control)
      - partition
-     - Open. A take at four published slots no longer publishes in the same
-       cycle, so the spine holds three prefetched slots of NE for a cycle.
-       The spine then places some writes in other partitions, which moves
-       packets by cycles but changes no rule of the specification. Only a
-       check of exact cycle timing would see it.
-     - all pass, outputs move in time (the sustained rate read 1.412 packets
-       a cycle instead of 1.387)
+     - The free slot monitor of NE. With four slots published, the mutant
+       does not count the take of the same cycle, so the edge after the
+       capture leaves three published and not taken and publishes nothing.
+       The replacement comes a cycle late.
+     - nine runs fail (``workload``: partition NE has 3 slots published and
+       not taken, 252 free, and none published, at cycle 2339), ``latency``
+       and ``drops`` pass because NE takes no write in them
    * - ``partition_enable``: the partition field of link 3 stuck in the SE
        partition's contribution start (all)
      - top
@@ -309,13 +325,20 @@ every run (a digest of all output pins, compared run by run).
        (control)
      - top
      - Not reached. The extra write puts VC1's partial tail word at the
-       tail's own address, which holds unread descriptors only with 379 or
-       more entries in that queue. ``stall`` now sends every VC0 and VC1
-       credit into one VC1 queue, X+ sending its own packets back out, and
-       checks that exactly 376 wait (280 with early credits and 96 holding
-       theirs). Going further needs three early decisions still in flight
-       at the threshold, which the specification's margin of 8 allows but
-       no run shows.
+       tail's own address, which holds unread descriptors only once the
+       queue has wrapped onto the word that its head is read from. ``stall``
+       now also brings the VC1 queue of X+ to 279 entries, one below the
+       threshold of early credits, starts a packet on all six links in one
+       cycle and lets every other credit follow. The four writes of the
+       first cycle are decided on the same count, so 379 packets wait (283
+       with early credits and 96 holding theirs, within the 376 to 384 that
+       the margin of 8 allows), and every packet must leave once and in
+       order. The step is repeated with the queue's head at each of the six
+       places in a memory word. 379 is the most that this design reaches,
+       because the writes of the next cycle already see the new count, and
+       the mutant needs more. With the threshold lowered by one in a copy of
+       the RTL, the queue reached 380 at every place and the mutant still
+       delivered every packet correctly.
      - all pass, outputs identical
    * - ``accumulation_lane``: ``stage2_xy`` loaded in every cycle of the SE
        partition's lane 1 (control)
@@ -331,5 +354,7 @@ The mutation check of each level was run again with the new testbench
 ``signoff/engine.toml``), with the same draws. The partition now catches 27
 of 30 over all modules and 17 of 20 in control logic, against 26 and 15
 before. The top stays at 28 of 30 and 18 of 20, since none of its four
-survivors can be caught at the pins. The survivors of both checks are
-exactly the ones left in the table without a new check.
+survivors can be caught at the pins. The survivors of both checks were
+exactly the ones that the table then left without a new check. The free
+slot monitor came after these runs, so the partition's figures do not yet
+count the ``take_valid`` mutant, which it catches when applied by hand.

@@ -12,6 +12,9 @@ module engine_tb;
   // Cycles that a link's ready stays low once it has fallen
   localparam int READY_HOLD = 256;
 
+  // Descriptors in one word of a VC queue's memory
+  localparam int DESCRIPTORS_PER_WORD = 6;
+
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -165,6 +168,51 @@ module engine_tb;
       .tx_ready     (tx_ready[l])
     );
   end
+
+  // Free slot monitors at the partitions' spine edges
+  free_slot_monitor #(.NAME("NW")) u_free_nw (
+    .clk         (clk),
+    .judge       (judge),
+    .core_reset  (dut.u_part_nw.core_reset),
+    .free_valid  (dut.u_part_nw.free_valid),
+    .free_slot   (dut.u_part_nw.free_slot),
+    .write_valid (dut.u_part_nw.write_valid),
+    .write_slot  (dut.u_part_nw.write_slot),
+    .freed_valid (dut.u_part_nw.freed_valid)
+  );
+
+  free_slot_monitor #(.NAME("NE")) u_free_ne (
+    .clk         (clk),
+    .judge       (judge),
+    .core_reset  (dut.u_part_ne.core_reset),
+    .free_valid  (dut.u_part_ne.free_valid),
+    .free_slot   (dut.u_part_ne.free_slot),
+    .write_valid (dut.u_part_ne.write_valid),
+    .write_slot  (dut.u_part_ne.write_slot),
+    .freed_valid (dut.u_part_ne.freed_valid)
+  );
+
+  free_slot_monitor #(.NAME("SW")) u_free_sw (
+    .clk         (clk),
+    .judge       (judge),
+    .core_reset  (dut.u_part_sw.core_reset),
+    .free_valid  (dut.u_part_sw.free_valid),
+    .free_slot   (dut.u_part_sw.free_slot),
+    .write_valid (dut.u_part_sw.write_valid),
+    .write_slot  (dut.u_part_sw.write_slot),
+    .freed_valid (dut.u_part_sw.freed_valid)
+  );
+
+  free_slot_monitor #(.NAME("SE")) u_free_se (
+    .clk         (clk),
+    .judge       (judge),
+    .core_reset  (dut.u_part_se.core_reset),
+    .free_valid  (dut.u_part_se.free_valid),
+    .free_slot   (dut.u_part_se.free_slot),
+    .write_valid (dut.u_part_se.write_valid),
+    .write_slot  (dut.u_part_se.write_slot),
+    .freed_valid (dut.u_part_se.freed_valid)
+  );
 
   axi_master u_axi (
     .clk       (clk),
@@ -1311,6 +1359,80 @@ module engine_tb;
     rx_stall[LINK_XP] = 3'b000;
     finish_checks();
     $display("stall: %0d packets drained from the VC1 queue of X+", waiting);
+    stall_threshold_burst();
+  endtask
+
+  // Bring the VC1 queue of X+ to the last count that returns credits early, then let all six
+  // links write to it in one cycle, so that several decisions are in flight at the threshold.
+  // Repeat it with the queue's head at each of the six places in a memory word. The node stays
+  // at x = 7 from the step before.
+  task automatic stall_threshold_burst();
+    int below;
+    int least;
+    int most;
+    longint base;
+    below = QUEUE_ENTRIES - 105;
+
+    // Allow for up to 8 early decisions still in flight at the threshold
+    least = QUEUE_ENTRIES - 104 + LINKS * (grant_of(E, 0) + grant_of(E, 1));
+    most = least + 8;
+    base = delivered[E][LINK_XP];
+    for (int place = 0; place < DESCRIPTORS_PER_WORD; place++) begin
+      int waiting;
+
+      // Move the head by single packets through the open output
+      while ((delivered[E][LINK_XP] - base) % DESCRIPTORS_PER_WORD != place) begin
+        send_q[LINK_XM][1].push(unicast_to(68, E, LINK_XP));
+        wait_delivered(200);
+      end
+      wait_cycles(20);
+      wait_quiet_point();
+      rx_stall[LINK_XP] = 3'b011;
+
+      // Fill to one entry below the threshold, every credit returned early. The egress still
+      // holds the VC1 credits of X+ and sends that many first.
+      for (int k = 0; k < below + rx_cap[LINK_XP][1]; k++)
+        send_q[k % LINKS][(k / LINKS) % 2].push(unicast_to(68, E, LINK_XP));
+      wait_held(below, 2000);
+      check_credits_home();
+
+      // Start one packet on every link in the same cycle, then offer more than the credits allow
+      for (int l = 0; l < LINKS; l++)
+        send_q[l][0].push(unicast_to(68, E, LINK_XP));
+      wait_cycles(12);
+      wait_quiet_point();
+      for (int l = 0; l < LINKS; l++)
+        for (int k = 0; k < 20; k++)
+          send_q[l][k % 2].push(unicast_to(68, E, LINK_XP));
+      wait_cycles(300);
+      wait_quiet_point();
+      waiting = outstanding();
+      $display("stall: %0d packets wait for X+ on VC1 after a burst at the threshold, head at place %0d",
+               waiting, place);
+      if (waiting < least || waiting > most)
+        fail($sformatf("stall: %0d packets wait for X+ after the burst, expected %0d to %0d", waiting, least, most));
+
+      // Release X+ and check every packet in order
+      rx_stall[LINK_XP] = 3'b000;
+      drain(20000);
+      check_credits_home();
+    end
+    check_counters();
+  endtask
+
+  // Wait until a given number of packets wait in the engine and no sender has work left
+  task automatic wait_held(int count, int limit);
+    int waited;
+    waited = 0;
+    do begin
+      wait_cycles(4);
+      waited += 4;
+      wait_quiet_point();
+    end while ((outstanding() != count || !senders_idle()) && waited < limit);
+    wait_cycles(40);
+    wait_quiet_point();
+    if (outstanding() != count)
+      fail($sformatf("stall: %0d packets wait for X+, expected %0d", outstanding(), count));
   endtask
 
   // Idle until every clock gate has closed, then a packet and a credit on each link
