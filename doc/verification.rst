@@ -200,17 +200,22 @@ contributions than arrive together is predicted exactly. In the second, sums
 for open outputs are completed above refused sums for Z+ and must leave while
 Z+ still refuses.
 
-One more fails at the partitions' spine edges. The testbench places a free
-slot monitor (``tb/free_slot_monitor.sv``) on the ports of each partition and
-checks the publishing rule of the specification (*Buffer* and *Partition
-boundary*). A write start counts from the edge that captures it and a
-publish from the edge that drives it. No more than four slots may then be
-published and not taken, and an edge that leaves fewer than four must be
-followed by an edge that publishes, as long as the partition has a free slot
-that it has not published. It also checks that every write start takes a published slot and that no slot is
-published twice. A freed slot is counted as free again only four cycles
-after ``freed_valid``, because the specification does not give the cycle in
-which it can be published again.
+One more fails at the partition's spine edge, in the partition's unit
+testbench. A free slot monitor (``tests/units/free_slot_monitor.sv``) on the
+partition's ports checks the publishing rule of the specification (*Buffer*
+and *Partition boundary*). A write start counts from the edge that captures
+it and a publish from the edge that drives it. No more than four slots may
+then be published and not taken, and an edge that leaves fewer than four
+must be followed by an edge that publishes, as long as the partition has a
+free slot that it has not published. It also checks that every write start
+takes a published slot and that no slot is published twice. A freed slot is
+counted as free again only four cycles after ``freed_valid``, because the
+specification does not give the cycle in which it can be published again.
+The monitor was first placed on the four partitions inside the top-level
+testbench, where the mutant failed nine of eleven runs, but the sign-off's
+design check refuses a testbench that reaches inside the design, so it
+stands in the unit testbench alone, and the sign-off's mutation check still
+counts this mutant as a survivor.
 
 Seven survivors cannot change an output, for the reasons in the table. Most
 rest on a rule of the spine or of the specification that the partition's
@@ -218,9 +223,9 @@ proof cannot see, because it treats the partition's inputs as free. Two are
 left open, because they need a partition or a queue fuller than the
 design's credit decisions let any run make it. Each of these nine gave the
 same outputs as the original in every cycle of every run (a digest of all
-output pins, compared run by run, with the testbench before the free slot
-monitor and the burst step of ``stall``), and the two open ones pass every
-run of the present testbench.
+output pins, compared run by run, with the testbench before the burst step
+of ``stall``), and the two open ones pass every run of the present
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +296,20 @@ run of the present testbench.
        only with at least 91 held packets in that one partition, and the
        writes then go to the other partitions, so at most the timing could
        change. No run comes close, and the fewest free slots that any
-       partition had in any run was 41. The free slot monitor would report
-       it as a partition that stops publishing with a slot left, but only
-       once NE had published 255 of its slots.
+       partition had in any run was 41. The free slot monitor of the unit
+       testbench would report it as a partition that stops publishing with
+       a slot left, but only after 255 of its slots had been published.
      - all pass, outputs identical
    * - ``slot_free_list``: ``take_valid`` stuck at 0 in ``room`` (control)
      - partition
-     - The free slot monitor of NE. With four slots published, the mutant
-       does not count the take of the same cycle, so the edge after the
-       capture leaves three published and not taken and publishes nothing.
-       The replacement comes a cycle late.
-     - nine runs fail (``workload``: partition NE has 3 slots published and
-       not taken, 252 free, and none published, at cycle 2339), ``latency``
-       and ``drops`` pass because NE takes no write in them
+     - The free slot monitor of the partition's unit testbench. With four
+       slots published, the mutant does not count the take of the same
+       cycle, so the edge after the capture leaves three published and not
+       taken and publishes nothing. The replacement comes a cycle late. The
+       top-level testbench cannot see it, since it may not reach inside the
+       design.
+     - the unit testbench fails (3 slots published and not taken, 252 free,
+       and none published, first at 64.2 ns); the top-level runs pass
    * - ``partition_enable``: the partition field of link 3 stuck in the SE
        partition's contribution start (all)
      - top
@@ -355,6 +361,6 @@ The mutation check of each level was run again with the new testbench
 of 30 over all modules and 17 of 20 in control logic, against 26 and 15
 before. The top stays at 28 of 30 and 18 of 20, since none of its four
 survivors can be caught at the pins. The survivors of both checks were
-exactly the ones that the table then left without a new check. The free
-slot monitor came after these runs, so the partition's figures do not yet
-count the ``take_valid`` mutant, which it catches when applied by hand.
+exactly the ones that the table then left without a new check. The
+``take_valid`` mutant stays among the partition's survivors there, because
+only the unit testbench catches it.

@@ -33,5 +33,4 @@ rtl/write_select.sv
 tb/bench_pkg.sv
 tb/link_neighbour.sv
 tb/axi_master.sv
-tb/free_slot_monitor.sv
 tb/engine_tb.sv

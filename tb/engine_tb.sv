@@ -169,51 +169,6 @@ module engine_tb;
     );
   end
 
-  // Free slot monitors at the partitions' spine edges
-  free_slot_monitor #(.NAME("NW")) u_free_nw (
-    .clk         (clk),
-    .judge       (judge),
-    .core_reset  (dut.u_part_nw.core_reset),
-    .free_valid  (dut.u_part_nw.free_valid),
-    .free_slot   (dut.u_part_nw.free_slot),
-    .write_valid (dut.u_part_nw.write_valid),
-    .write_slot  (dut.u_part_nw.write_slot),
-    .freed_valid (dut.u_part_nw.freed_valid)
-  );
-
-  free_slot_monitor #(.NAME("NE")) u_free_ne (
-    .clk         (clk),
-    .judge       (judge),
-    .core_reset  (dut.u_part_ne.core_reset),
-    .free_valid  (dut.u_part_ne.free_valid),
-    .free_slot   (dut.u_part_ne.free_slot),
-    .write_valid (dut.u_part_ne.write_valid),
-    .write_slot  (dut.u_part_ne.write_slot),
-    .freed_valid (dut.u_part_ne.freed_valid)
-  );
-
-  free_slot_monitor #(.NAME("SW")) u_free_sw (
-    .clk         (clk),
-    .judge       (judge),
-    .core_reset  (dut.u_part_sw.core_reset),
-    .free_valid  (dut.u_part_sw.free_valid),
-    .free_slot   (dut.u_part_sw.free_slot),
-    .write_valid (dut.u_part_sw.write_valid),
-    .write_slot  (dut.u_part_sw.write_slot),
-    .freed_valid (dut.u_part_sw.freed_valid)
-  );
-
-  free_slot_monitor #(.NAME("SE")) u_free_se (
-    .clk         (clk),
-    .judge       (judge),
-    .core_reset  (dut.u_part_se.core_reset),
-    .free_valid  (dut.u_part_se.free_valid),
-    .free_slot   (dut.u_part_se.free_slot),
-    .write_valid (dut.u_part_se.write_valid),
-    .write_slot  (dut.u_part_se.write_slot),
-    .freed_valid (dut.u_part_se.freed_valid)
-  );
-
   axi_master u_axi (
     .clk       (clk),
     .axi_clk   (axi_clk),

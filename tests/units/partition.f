@@ -14,5 +14,6 @@ rtl/buffer_partition.sv
 rtl/lane_input_queue.sv
 rtl/lane_notice_picker.sv
 rtl/accumulation_lane.sv
+tests/units/free_slot_monitor.sv
 tests/units/partition_tb.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -69,6 +69,23 @@ module partition_tb;
   logic                             ft_tx_ready;
   logic [PARTITION_CHAINS-1:0]      scan_out;
 
+  // Free slot publishing at the spine edge. The monitor samples at the
+  // falling edge of its clock, which must come after this testbench drives
+  // the inputs for the next rising edge.
+  logic monitor_clk;
+  assign #0.2 monitor_clk = clk;
+
+  free_slot_monitor #(.NAME("partition")) u_free_slots (
+    .clk         (monitor_clk),
+    .judge       (1'b1),
+    .core_reset  (core_reset),
+    .free_valid  (free_valid),
+    .free_slot   (free_slot),
+    .write_valid (write_valid),
+    .write_slot  (write_slot),
+    .freed_valid (freed_valid)
+  );
+
   buffer_partition dut (
     .clk            (clk),
     .partition_id   (PARTITION),

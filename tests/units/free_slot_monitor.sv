@@ -2,7 +2,6 @@
 
 module free_slot_monitor
   import engine_pkg::*;
-  import bench_pkg::*;
 #(
   parameter string NAME = "NW"
 ) (
@@ -30,6 +29,10 @@ module free_slot_monitor
   longint freed;
   bit freed_history[FREED_LAG];
   bit offered[SLOTS];
+
+  function automatic void fail(string message);
+    $error("%s", message);
+  endfunction
 
   task automatic clear();
     armed = 0;
