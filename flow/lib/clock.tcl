@@ -73,7 +73,9 @@ proc hang_memories_on_tree {held} {
 # Run a clock from its port up a line of buffers to a point, one buffer every
 # step microns, and hand the port's loads to the last buffer. The buffers
 # and the trunk's nets keep a wide rule and are not touched by later steps,
-# so the tree builder starts its own tree at the end of the trunk.
+# so the tree builder starts its own tree at the end of the trunk. A net
+# must not share its buffer's name, or a SPEF reader takes the net's nodes
+# for the buffer's pins and drops the wire.
 proc build_clock_trunk {port x_end y_end step cell rule} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -95,7 +97,7 @@ proc build_clock_trunk {port x_end y_end step cell rule} {
   set buffers {}
   for {set index 0} {$index < $count} {incr index} {
     set y [expr {$y_start + ($index + 1) * ($y_end - $y_start) / $count}]
-    set buffer [odb::dbInst_create $block $master ${port}_trunk_$index]
+    set buffer [odb::dbInst_create $block $master ${port}_trunk_buffer_$index]
     set net [odb::dbNet_create $block ${port}_trunk_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver
