@@ -88,7 +88,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_constraints $flow_root/$func_sdc
 set_propagated_clock [all_clocks]
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -81,6 +81,10 @@ set clock_max_skew 30
 # Keep hold in hand for flat timing across the hierarchy
 set hold_margin 10
 
+# Keep setup in hand at the ECO, since the sign-off's slack of one path can
+# read 10 ps either side of the flow's
+set eco_setup_margin 15
+
 # Routing: M7 alone crosses the partitions, whose abstract blocks M1 to M6
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
