@@ -308,12 +308,12 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E6, stage
-7_eco) and the routed partition (stage 6_final), both with extracted wires,
-run on 2026-12-23 at commit d1e63c6. Slack is the worst of the four copies,
-in ps, setup at SS and hold at FF in functional mode. In scan shift every bus
-but scan keeps at least 9,082 ps of setup and scan keeps 5,490 ps, and hold
-is the same as in functional mode.
+The figures below come from the routed top after its ECO (run E8, stage
+7_eco) and the routed partition (run P5, stage 6_final), both with extracted
+wires, run on 2026-12-23 at commit f314da7. Slack is the worst of the four
+copies, in ps, setup at SS and hold at FF in functional mode. In scan shift
+every bus but scan keeps at least 9,073 ps of setup and scan keeps 5,483 ps,
+and hold is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -323,92 +323,92 @@ is the same as in functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +132.0
-     - +83.1
-     - ``u_midline_station`` to SE's ``g_bcast[1]`` data register
+     - +162.1
+     - +78.6
+     - ``u_midline_station`` to NW's ``g_bcast[3]`` data register
    * - write command
-     - +258.1
-     - +65.8
-     - ``u_midline_station`` to SW's ``in_write_refs[2]``
+     - +216.2
+     - +74.3
+     - ``u_midline_station`` to SW's ``in_write_valid``
    * - read command
-     - +237.0
-     - +77.1
-     - ``u_midline_station`` to SW's ``in_read_slot[1]``
+     - +220.9
+     - +82.9
+     - ``u_midline_station`` to SE's ``in_read_valid``
    * - sum command
-     - +271.8
-     - +76.1
-     - ``u_midline_station`` to SW's ``in_sum_counter[4]``
+     - +216.7
+     - +90.1
+     - ``u_midline_station`` to SW's ``in_sum_valid``
    * - notice answer
-     - +185.6
-     - +117.0
-     - ``u_midline_station`` to SW's ``in_notice_refuse``
+     - +218.7
+     - +149.1
+     - ``u_midline_station`` to SE's ``in_notice_refuse``
    * - notice
-     - +105.5
-     - +40.0
-     - SW's ``notice_valid`` to the return station's clock gate enable
+     - +68.0
+     - +54.2
+     - SE's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +103.9
-     - +34.4
-     - SW's ``return_valid[4]`` to the return station's clock gate enable
+     - +80.5
+     - +47.9
+     - SW's ``return_valid[1]`` to the return station's clock gate enable
    * - free slot
-     - +136.1
-     - +29.4
-     - SW's ``free_valid`` to the return station's clock gate enable
+     - +130.9
+     - +95.0
+     - SE's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +112.5
-     - +66.6
-     - NW's ``freed_valid`` to the return station's clock gate enable
+     - +128.4
+     - +76.2
+     - SE's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +98.2
-     - +109.1
-     - SE's ``lane_done[0]`` to the return station's clock gate enable
+     - +85.3
+     - +100.5
+     - SE's ``lane_done[3]`` to the return station's clock gate enable
    * - control
-     - +186.3
-     - +115.5
+     - +196.1
+     - +140.7
      - ``core_release`` to NE's ``reset`` register
    * - feedthrough rx
-     - +228.7
-     - +27.9
-     - NE's ``ft_rx_valid`` to the X+ ingress
+     - +213.7
+     - +47.8
+     - the credit return's ``rx_credit[3]`` to NW's ``link_rx_credit[0]`` register
    * - feedthrough tx
-     - +23.5
-     - +71.8
-     - NE's ``ft_tx_ready`` to the scheduler's ``read_grant[4]``
+     - +14.1
+     - +85.6
+     - NE's ``ft_tx_ready`` to the scheduler's ``command_vcs[11]``
    * - link rx
-     - +196.3
-     - +16.1
-     - ``xp_rx_valid`` to NE's receive clock gate enable
+     - +135.3
+     - +10.0
+     - NE's ``link_rx_credit[0]`` register to ``xp_rx_credit[0]``
    * - link tx
-     - +234.1
-     - +16.5
-     - SW's ``link_tx_data[47]`` register to ``zm_tx_data[47]``
+     - +116.2
+     - +18.3
+     - NE's ``link_tx_data[6]`` register to ``xp_tx_data[6]``
    * - scan
-     - +56.1
-     - +21.6
-     - NW's last chain flop to ``scan_out[4]``
+     - +49.8
+     - +19.9
+     - NE's last chain flop to ``scan_out[12]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +23.5 ps at SS, on the feedthrough tx bus, where
-``ft_tx_ready`` passes through the spine's logic (``link_open`` and
-the scheduler's read grant) after the pin. The valids of all four copies
-that are ORed into the enable of the return station's clock gate keep about
-100 ps. The worst hold slack is +9.9 ps at FF, on a scan-in pin inside a copy.
+the whole engine is +14.1 ps at SS, on the feedthrough tx bus, where
+``ft_tx_ready`` passes through the spine's logic (``link_open`` and the
+scheduler) after the pin. The valids of all four copies that are ORed into
+the enable of the return station's clock gate keep 68 to 131 ps. The worst
+hold slack is +7.2 ps at FF, inside a copy, as in the partition's own timing.
 
-At SS the spine's registers get the clock at 486.3 ps on average and the
-copies' registers at 465.9 to 467.5 ps. The top's last clock buffer before
-each copy switches at about 201 ps, the copy's root buffer at about 239 ps,
-and the copy's own tree takes the rest. The partition's timing views give
-280 to 322 ps from the clock pin to the registers (late, over the input
-slews), and the top's tree is balanced against them. An earlier run (E4)
-used views written without the partition's wires, whose clock-tree path was
-about 70 ps short. The copies' registers then saw the clock 48 ps after the
-spine's, and the valids into the return station's gate and ``ft_tx_ready``
-missed setup by up to 74.5 ps.
+At SS the spine's registers get the clock at 517.0 ps on average and the
+copies' registers at 490.9 to 500.9 ps. ``clk`` runs up the trunk to the
+midline, and the top's last clock buffer before each copy switches at 225 to
+235 ps, the copy's root buffer at 264 to 274 ps, and the copy's own tree
+takes the rest. The partition's timing views give the path from the clock
+pin to the registers, and the top's tree is balanced against them. An
+earlier run (E4) used views written without the partition's wires, whose
+clock-tree path was about 70 ps short. The copies' registers then saw the
+clock 48 ps after the spine's, and the valids into the return station's gate
+and ``ft_tx_ready`` missed setup by up to 74.5 ps.
 
 The clock arrival of every port register of the top lies within the limit of
-47.1 ps at SS (the Y outer-edge registers at +15.4 and +18.3 ps, the spine's
-scan registers at -16.7 ps), and so does that of every register at either
-end of a partition bus (at worst +19.2 ps, on the control bus).
+47.1 ps at SS (the Y outer-edge registers at +22.4 and +19.5 ps, the spine's
+scan registers at -20.6 ps), and so does that of every register at either
+end of a partition bus (at worst +25.3 ps, on the feedthrough rx bus).
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have
@@ -419,8 +419,8 @@ endpoints, so the check lists them apart from the constraint faults.
 Link pins
 ---------
 
-The X and Z links' pins lie on the east and west edges beside their
-partitions, on M4 and M6, and the Y links' pins at the north and south ends
-of the spine, on M5 and M7. The pin placer orders the pins of each link
-along its edge by the cells that they serve, so the order is not by bit and
-is not yet fixed for the PCS.
+The X and Z links' pins lie on the east and west edges, each facing the
+partition pin that it joins on M4, and the Y links' pins at the north and
+south ends of the spine, on M7. Each link keeps its 142 pins in one group in
+the interface's order, each bus's bits ascending, as the integration notes
+say. The page *Link pin order* gives every pin's place for the PCS.

@@ -29,9 +29,6 @@ Floorplan
      - 38: four 256 x 64 banks and four 128 x 64 counter memories in each
        partition, six 128 x 64 descriptor-queue memories in the spine
 
-The sizes are those of the first placement (runs P1 and E2) and will be set
-again from the first global route.
-
 Pins
 ----
 
@@ -41,9 +38,18 @@ passes through its partition from the outer edge to the spine edge, with a
 register at the outer edge in each direction. Y+ meets the north end of the
 spine and Y- the south end, each through a station register in the spine
 that stands in for the partition's. The AXI4-Lite port, the clocks, the resets
-and the scan ports are at the south end. The order of the link pins along
-each edge is chosen by the pin placer from the placed cells and is not yet
-fixed for the PCS.
+and the scan ports are at the south end.
+
+Each link's 142 pins lie in one group in the order of the interface, the
+received beat (``rx_valid``, ``rx_vc``, ``rx_data``) with ``rx_credit`` and
+``rx_ready``, then the sent beat with ``tx_credit`` and ``tx_ready``, each bus
+with its bits ascending. The partition's floorplan sets that order at its
+outer edge, from its inner end, and each X and Z pin of the top faces the
+partition pin that it joins, on the same layer. The order therefore runs from
+south to north for X+ and X-, and from north to south for Z+ and Z-. Y+ and
+Y- run from west to east, and Y- takes the east half of the south end alone.
+The page *Link pin order* gives every pin's place, and ``make link-pins-check``
+fails if the placed top no longer matches it.
 
 Clocks and resets
 -----------------
@@ -53,6 +59,34 @@ synchronous half of ``clk``, rising with every other rising edge of ``clk``,
 because every path between the two is timed as a synchronous path. Both resets
 are asynchronous inputs with a two-flop synchronizer each, and each must be
 held low for at least 8 ``clk`` cycles with both clocks running.
+
+At the south end a root buffer drives the trunk of ``clk``, three BUFx12
+buffers about 59 um apart up the spine's centre to the midline, on nets of
+double width and spacing. From the trunk's end the tree branches north and
+south to the spine's registers and to each partition's clock pin at its
+spine edge. The tree is balanced against the partition's own insertion,
+which its timing view gives, so that the spine's registers and the
+partitions' registers see the edge together. ``axi_clk`` has a small tree of
+its own, delayed at its root by a chain of buffers until the mean arrival at
+its registers meets that at the core's. The arrivals on the routed top (run
+E8, extracted wires) are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - SS (ps)
+     - FF (ps)
+   * - trunk's end at the midline
+     - 152.0
+     - 92.0
+   * - partition clock pins
+     - 243.8 to 255.1
+     - 151.9 to 157.9
+   * - mean arrival at the registers of ``clk`` and ``axi_clk``, after the
+       tree (placement wires)
+     - 521.1 and 524.2
+     - 309.4 and 306.5
 
 Scan
 ----

@@ -137,8 +137,8 @@ Scan shift and four-state runs
 ``make scan-shift`` traces every chain of both levels' netlists and shifts a
 pseudo-random pattern longer than the longest chain through all 8 partition
 chains and all 48 top chains, bit by bit, against the length and polarity
-taken from the netlist. On the routed partition and the routed top of E6
-every chain passed, with every register on exactly one chain (7,215 in the
+taken from the netlist. On the routed partition of P5 and the routed top of
+E8 every chain passed, with every register on exactly one chain (7,215 in the
 partition, 12,167 in the top). ``make four-state`` resets the RTL from X for
 the minimum 8 ``clk`` cycles and checks that no link or AXI control output is
 unknown from the release onward, through 400 quiet cycles and a short burst
@@ -154,30 +154,30 @@ Checks of the project's own
 
 These cover the targets that the sign-off does not judge across both levels.
 Each is seen to fail on a bad input (``make own-checks-bad``, also in CI,
-``make flat-timing-bad``, ``make scan-shift-bad``, ``make four-state-bad``
-and ``make partition-views-bad``, whose cases ``tests/cases/README.rst``
-lists).
+``make flat-timing-bad``, ``make scan-shift-bad``, ``make four-state-bad``,
+``make partition-views-bad`` and ``make link-pins-check``, whose cases
+``tests/cases/README.rst`` lists).
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - limit
-     - result, on E6 after its ECO and P3
+     - result, on E8 after its ECO and P5
    * - SLVT share of the whole engine (``make slvt-share``)
      - at most 32%
-     - 2.87% of 209,835 cells
+     - 2.75% of 211,907 cells
    * - standard-cell power with the links quiet against full load, TT, from
        the testbench's activity (``make idle-power``)
      - at most 15%
-     - 4.98% (3.96 mW against 79.4 mW)
+     - 4.77% (3.84 mW against 80.3 mW)
    * - static IR drop of both levels added (``make ir-sum``)
      - at most 3% per rail
-     - VDD 1.78% (0.46% partition, 1.32% top), VSS 1.83% (0.41%, 1.42%), from S4 and S5
+     - VDD 1.75% (0.43% partition, 1.32% top), VSS 1.88% (0.46%, 1.42%), from S8 and S9
    * - flat timing across both levels, both modes, SS and FF
        (``make flat-timing``)
      - no negative slack
-     - met: setup +23.5 ps at SS, hold +9.9 ps at FF; see the bus plan
+     - met: setup +14.1 ps at SS, hold +7.2 ps at FF; see the bus plan
 
 Memories are left out of the idle ratio and their power in the IR drop is
 the specification's fixed figure, so both rest on typical-only memory models

@@ -111,6 +111,46 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 60,151, 9,007
+   * - E7
+     - engine
+     - 4fb1399 (clock trunk), on P3, with its ECO
+     - ECO on the routed database, and GDS
+     - +31.3
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 61,120, 9,070
+   * - P4
+     - partition
+     - f2f195c (link pins in the interface's order)
+     - detailed route and GDS
+     - +46.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 37,094, 5,564
+   * - P5
+     - partition
+     - bf93a99 (slew repair with the scan controls free)
+     - detailed route and GDS
+     - +37.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 37,199, 5,576
+   * - E8
+     - engine
+     - f314da7 (trunk, fixed link pins, ECO setup margin), on P5, with its ECO
+     - ECO on the routed database, and GDS
+     - +12.6
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 63,111, 9,241
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -146,6 +186,23 @@ Whole sign-off runs, each on the named layout:
      - engine, E6 after its ECO
      - SIGNOFF PASS
      - none (run with ``--record``)
+   * - S6
+     - partition, P4
+     - SIGNOFF FAIL
+     - electrical: 23 pins of the ``scan_en`` tree at up to 415 ps of slew
+       at SS against 320
+   * - S7
+     - partition, P5, with the free slot monitor in the top-level testbench
+     - SIGNOFF FAIL
+     - design: the testbench reached inside the design in 24 places
+   * - S8
+     - partition, P5, at f314da7
+     - SIGNOFF PASS
+     - none (run with ``--record``)
+   * - S9
+     - engine, E8 after its ECO, at f314da7
+     - SIGNOFF PASS
+     - none (run with ``--record``)
 
 The RTL is frozen at 46a88a2. Every run from S1 on is built from it. Later
 runs changed only the flow, the testbench and the documents.
@@ -162,3 +219,5 @@ Records of the runs that decided something:
   cause.
 * *Top scan chains grouped by clock net* (E6), with its sign-off (S4 and
   S5).
+* *Top clock trunk and fixed link pins* (E7, P4, P5, E8), with the failed
+  partition sign-offs S6 and S7 and the sign-off of P5 and E8 (S8 and S9).

@@ -5,34 +5,34 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,9006.85
+engine,cell_area_um2,9241.18
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
-engine,excepted_endpoints,1606
+engine,excepted_endpoints,1610
 engine,exceptions,9
-engine,hold_slack_ns,0.012583
+engine,hold_slack_ns,0.013734
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,137.368
-engine,setup_slack_ns,0.031132
-engine,synth_cells,42737
-engine,timed_endpoints,56024
-engine,wire_length_um,743969
+engine,power_mw,138.013
+engine,setup_slack_ns,0.017943
+engine,synth_cells,42776
+engine,timed_endpoints,56026
+engine,wire_length_um,757533
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
 partition,bench_load_start_ns,2662.09
 partition,bench_unicast_packets_per_cycle,1.387
 partition,bench_worst_latency_cycles,15
-partition,cell_area_um2,5575.99
+partition,cell_area_um2,5576.37
 partition,core_area_um2,15844.6
 partition,die_area_um2,15844.6
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.005177
+partition,hold_slack_ns,0.007584
 partition,period_ns,0.941
-partition,power_mw,24.5846
-partition,setup_slack_ns,0.058945
+partition,power_mw,24.5592
+partition,setup_slack_ns,0.03887
 partition,synth_cells,30333
 partition,timed_endpoints,31176
-partition,wire_length_um,310567
+partition,wire_length_um,314070
