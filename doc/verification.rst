@@ -13,7 +13,7 @@ Runs
 ----
 
 The sign-off runs each of these in Verilator with ``+period_ns=0.941``. All
-eleven take about 6 s together.
+eleven take about 8 s together.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,10 @@ eleven take about 6 s together.
        cycles with late responses
    * - ``stall``
      - one output's neighbour returns no credits while the other five flow,
-       and one VC queue filled by every credit to exactly 376 entries and
-       drained
+       one VC queue filled by every credit to exactly 376 entries and
+       drained, and the same queue brought to one below the early-credit
+       threshold and hit by all six links in one cycle, at each of the six
+       places in a memory word, with 376 to 384 entries expected
    * - ``idle``
      - the engine idles until every clock gate closes, then a packet on each
        link, credits on each, and a contribution to every lane
