@@ -204,6 +204,15 @@ Whole sign-off runs, each on the named layout:
      - SIGNOFF PASS
      - none (run with ``--record``)
 
+``make signoff`` was then run once from a clean clone at ecb7046, with an
+empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
+P5 and E8 (byte for byte, and the same GDS content), and gave SIGNOFF PASS at
+the partition (28 passed, the record check among them) and at the top (30
+passed), with the figures of S8 and S9. Every step of its own checks passed:
+scan shift (8 of 8 and 48 of 48 chains), the four-state run, flat timing, the
+SLVT share (2.75%), idle power (4.77%), the summed IR drop (VDD 1.752%, VSS
+1.881%), ``make partition-views-bad`` and ``make link-pins-check``.
+
 The RTL is frozen at 46a88a2. Every run from S1 on is built from it. Later
 runs changed only the flow, the testbench and the documents.
 
