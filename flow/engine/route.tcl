@@ -30,11 +30,14 @@ estimate_parasitics -global_routing
 report_corners $build 5_global_route $corners
 save_stage $build 5_global_route
 
-# Repair on the global routes, then route the changed nets again
+# Repair slew and setup on the global routes, then route the changed nets
+# again. Hold waits for the ECO's extracted wires, because the global routes'
+# estimate puts the spine's gated registers about 30 ps later than extraction
+# does, and repair here buffered partition-to-spine paths that met hold by 20
+# to 100 ps once routed.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -55,8 +55,10 @@ set scan_chains {clk 15 {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} axi_clk 1
 set scan_edge bottom
 set async_inputs {rst_n axi_rst_n}
 set max_chain_length 1000
-# Stretch of a chain, in microns, inside which one clock net's flops go together
-set scan_window 20
+# Stretch of a chain, in microns, inside which one clock net's flops go
+# together. It is longer than the die, so each clock net's flops in a chain
+# follow each other.
+set scan_window 1000
 
 # Trunk of clk from its port up the spine's centre to the midline
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
