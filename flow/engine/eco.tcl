@@ -80,6 +80,27 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers output ports buffered"
 
+# Buffer each input port that meets logic. Repair after placement can take a
+# port's own buffer into the gate behind it, as it did at yp_tx_ready, and
+# the sign-off takes a port that meets anything but a buffer or an inverter
+# for an unbuffered one.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set bare 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -buffer_name port_$name -net_name port_$name
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
 # Repair slew with the scan controls free, then hold them again. The timer
 # gives a net under case analysis no slew, so repair left the long scan_mode
 # net to the clock gates' test pins alone, and the sign-off, which does time
