@@ -308,11 +308,11 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E8, stage
+The figures below come from the routed top after its ECO (run E9, stage
 7_eco) and the routed partition (run P5, stage 6_final), both with extracted
-wires, run on 2026-12-23 at commit f314da7. Slack is the worst of the four
+wires, run on 2026-12-24 at commit 57d3a26. Slack is the worst of the four
 copies, in ps, setup at SS and hold at FF in functional mode. In scan shift
-every bus but scan keeps at least 9,073 ps of setup and scan keeps 5,483 ps,
+every bus but scan keeps at least 9,076 ps of setup and scan keeps 5,485 ps,
 and hold is the same as in functional mode.
 
 .. list-table::
@@ -323,81 +323,84 @@ and hold is the same as in functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +162.1
-     - +78.6
-     - ``u_midline_station`` to NW's ``g_bcast[3]`` data register
+     - +142.7
+     - +82.8
+     - ``u_midline_station`` to the enable of SW's ``g_bcast[2]`` clock gate
    * - write command
-     - +216.2
-     - +74.3
-     - ``u_midline_station`` to SW's ``in_write_valid``
+     - +266.8
+     - +71.1
+     - ``u_midline_station`` to SW's ``in_write_tag``
    * - read command
-     - +220.9
-     - +82.9
-     - ``u_midline_station`` to SE's ``in_read_valid``
+     - +229.6
+     - +76.4
+     - ``u_midline_station`` to SW's ``in_read_slot``
    * - sum command
-     - +216.7
-     - +90.1
+     - +203.8
+     - +74.9
      - ``u_midline_station`` to SW's ``in_sum_valid``
    * - notice answer
-     - +218.7
-     - +149.1
-     - ``u_midline_station`` to SE's ``in_notice_refuse``
+     - +206.7
+     - +113.8
+     - ``u_midline_station`` to SE's ``in_notice_accept``
    * - notice
-     - +68.0
-     - +54.2
+     - +72.0
+     - +49.9
      - SE's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +80.5
-     - +47.9
-     - SW's ``return_valid[1]`` to the return station's clock gate enable
+     - +73.6
+     - +26.9
+     - SW's ``return_valid[2]`` to the return station's clock gate enable
    * - free slot
-     - +130.9
-     - +95.0
-     - SE's ``free_valid`` to the return station's clock gate enable
+     - +142.3
+     - +27.9
+     - NE's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +128.4
-     - +76.2
+     - +117.5
+     - +31.5
      - SE's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +85.3
-     - +100.5
-     - SE's ``lane_done[3]`` to the return station's clock gate enable
+     - +98.2
+     - +113.2
+     - SW's ``overrun`` to the return station's clock gate enable
    * - control
-     - +196.1
-     - +140.7
-     - ``core_release`` to NE's ``reset`` register
+     - +184.5
+     - +158.0
+     - ``core_release`` to NW's ``reset`` register
    * - feedthrough rx
-     - +213.7
-     - +47.8
-     - the credit return's ``rx_credit[3]`` to NW's ``link_rx_credit[0]`` register
+     - +210.5
+     - +25.9
+     - the credit return's ``rx_credit[16]`` to SW's ``link_rx_credit[1]`` register
    * - feedthrough tx
-     - +14.1
-     - +85.6
-     - NE's ``ft_tx_ready`` to the scheduler's ``command_vcs[11]``
+     - +17.7
+     - +71.2
+     - NE's ``ft_tx_ready`` to the scheduler's ``command_vcs[0]``
    * - link rx
-     - +135.3
-     - +10.0
-     - NE's ``link_rx_credit[0]`` register to ``xp_rx_credit[0]``
+     - +167.6
+     - +20.6
+     - ``zm_rx_valid`` to the enable of SW's feedthrough rx clock gate
    * - link tx
-     - +116.2
-     - +18.3
-     - NE's ``link_tx_data[6]`` register to ``xp_tx_data[6]``
+     - +223.6
+     - +21.2
+     - SW's ``link_tx_valid`` register to ``zm_tx_valid``
    * - scan
-     - +49.8
-     - +19.9
-     - NE's last chain flop to ``scan_out[12]``
+     - +51.4
+     - +22.9
+     - NE's last chain flop to ``scan_out[13]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +14.1 ps at SS, on the feedthrough tx bus, where
+the whole engine is +17.7 ps at SS, on the feedthrough tx bus, where
 ``ft_tx_ready`` passes through the spine's logic (``link_open`` and the
 scheduler) after the pin. The valids of all four copies that are ORed into
-the enable of the return station's clock gate keep 68 to 131 ps. The worst
+the enable of the return station's clock gate keep 72 to 142 ps. The worst
 hold slack is +7.2 ps at FF, inside a copy, as in the partition's own timing.
+The return, free slot, freed tag and feedthrough rx buses and both link
+buses keep 20 to 32 ps of hold at FF, since the top's hold repair now works on extracted wires alone (see
+the run record of E9).
 
-At SS the spine's registers get the clock at 517.0 ps on average and the
-copies' registers at 490.9 to 500.9 ps. ``clk`` runs up the trunk to the
-midline, and the top's last clock buffer before each copy switches at 225 to
-235 ps, the copy's root buffer at 264 to 274 ps, and the copy's own tree
+At SS the spine's registers get the clock at 506.4 ps on average and the
+copies' registers at 491.0 to 500.6 ps. ``clk`` runs up the trunk to the
+midline, and the top's last clock buffer before each copy switches at 224 to
+237 ps, the copy's root buffer at 264 to 274 ps, and the copy's own tree
 takes the rest. The partition's timing views give the path from the clock
 pin to the registers, and the top's tree is balanced against them. An
 earlier run (E4) used views written without the partition's wires, whose
@@ -406,9 +409,9 @@ clock 48 ps after the spine's, and the valids into the return station's gate
 and ``ft_tx_ready`` missed setup by up to 74.5 ps.
 
 The clock arrival of every port register of the top lies within the limit of
-47.1 ps at SS (the Y outer-edge registers at +22.4 and +19.5 ps, the spine's
-scan registers at -20.6 ps), and so does that of every register at either
-end of a partition bus (at worst +25.3 ps, on the feedthrough rx bus).
+47.1 ps at SS (the Y outer-edge registers at +5.9 and +11.4 ps, the spine's
+scan registers at +22.9 ps), and so does that of every register at either
+end of a partition bus (at worst -21.1 ps, on the return bus).
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have

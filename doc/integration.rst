@@ -68,8 +68,8 @@ spine edge. The tree is balanced against the partition's own insertion,
 which its timing view gives, so that the spine's registers and the
 partitions' registers see the edge together. ``axi_clk`` has a small tree of
 its own, delayed at its root by a chain of buffers until the mean arrival at
-its registers meets that at the core's. The arrivals on the routed top (run
-E8, extracted wires) are these:
+its registers meets that at the core's. The late arrivals on the routed top
+(run E9, extracted wires, with the 5% derate) are these:
 
 .. list-table::
    :header-rows: 1
@@ -78,15 +78,15 @@ E8, extracted wires) are these:
      - SS (ps)
      - FF (ps)
    * - trunk's end at the midline
-     - 152.0
-     - 92.0
+     - 148.6
+     - 88.4
    * - partition clock pins
-     - 243.8 to 255.1
-     - 151.9 to 157.9
+     - 244.3 to 253.3
+     - 148.9 to 153.5
    * - mean arrival at the registers of ``clk`` and ``axi_clk``, after the
        tree (placement wires)
-     - 521.1 and 524.2
-     - 309.4 and 306.5
+     - 506.7 and 497.8
+     - 299.6 and 291.6
 
 Scan
 ----

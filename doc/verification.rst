@@ -140,7 +140,7 @@ Scan shift and four-state runs
 pseudo-random pattern longer than the longest chain through all 8 partition
 chains and all 48 top chains, bit by bit, against the length and polarity
 taken from the netlist. On the routed partition of P5 and the routed top of
-E8 every chain passed, with every register on exactly one chain (7,215 in the
+E9 every chain passed, with every register on exactly one chain (7,215 in the
 partition, 12,167 in the top). ``make four-state`` resets the RTL from X for
 the minimum 8 ``clk`` cycles and checks that no link or AXI control output is
 unknown from the release onward, through 400 quiet cycles and a short burst
@@ -165,21 +165,21 @@ Each is seen to fail on a bad input (``make own-checks-bad``, also in CI,
 
    * - check
      - limit
-     - result, on E8 after its ECO and P5
+     - result, on E9 after its ECO and P5
    * - SLVT share of the whole engine (``make slvt-share``)
      - at most 32%
-     - 2.75% of 211,907 cells
+     - 3.25% of 206,539 cells
    * - standard-cell power with the links quiet against full load, TT, from
        the testbench's activity (``make idle-power``)
      - at most 15%
-     - 4.77% (3.84 mW against 80.3 mW)
+     - 4.91% (3.90 mW against 79.3 mW)
    * - static IR drop of both levels added (``make ir-sum``)
      - at most 3% per rail
-     - VDD 1.75% (0.43% partition, 1.32% top), VSS 1.88% (0.46%, 1.42%), from S8 and S9
+     - VDD 1.76% (0.43% partition, 1.33% top), VSS 1.87% (0.46%, 1.41%), from S8 and S11
    * - flat timing across both levels, both modes, SS and FF
        (``make flat-timing``)
      - no negative slack
-     - met: setup +14.1 ps at SS, hold +7.2 ps at FF; see the bus plan
+     - met: setup +17.7 ps at SS, hold +7.2 ps at FF; see the bus plan
 
 Memories are left out of the idle ratio and their power in the IR drop is
 the specification's fixed figure, so both rest on typical-only memory models

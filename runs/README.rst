@@ -151,6 +151,18 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 63,111, 9,241
+   * - E9
+     - engine
+     - 57d3a26 (hold repaired on extracted wires only, chains grouped by
+       clock net along their whole length, input ports buffered), on P5,
+       with its ECO
+     - ECO on the routed database, and GDS
+     - +16.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 57,743, 8,792
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -203,6 +215,15 @@ Whole sign-off runs, each on the named layout:
      - engine, E8 after its ECO, at f314da7
      - SIGNOFF PASS
      - none (run with ``--record``)
+   * - S10
+     - engine, E9 at cf1cc10, before the ECO buffered input ports
+     - SIGNOFF FAIL
+     - electrical: ``yp_tx_ready`` met logic with no buffer between (run
+       with ``--record``)
+   * - S11
+     - engine, E9 after its ECO, at 57d3a26
+     - SIGNOFF PASS
+     - none (run with ``--record``)
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
@@ -230,3 +251,5 @@ Records of the runs that decided something:
   S5).
 * *Top clock trunk and fixed link pins* (E7, P4, P5, E8), with the failed
   partition sign-offs S6 and S7 and the sign-off of P5 and E8 (S8 and S9).
+* *Top hold repair on extracted wires* (E9), with its sign-offs (S10 and
+  S11).

@@ -5,19 +5,19 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,9241.18
+engine,cell_area_um2,8791.93
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
-engine,excepted_endpoints,1610
+engine,excepted_endpoints,1606
 engine,exceptions,9
-engine,hold_slack_ns,0.013734
+engine,hold_slack_ns,0.013004
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,138.013
-engine,setup_slack_ns,0.017943
+engine,power_mw,137.141
+engine,setup_slack_ns,0.021646
 engine,synth_cells,42776
-engine,timed_endpoints,56026
-engine,wire_length_um,757533
+engine,timed_endpoints,56024
+engine,wire_length_um,764115
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
