@@ -234,6 +234,17 @@ scan shift (8 of 8 and 48 of 48 chains), the four-state run, flat timing, the
 SLVT share (2.75%), idle power (4.77%), the summed IR drop (VDD 1.752%, VSS
 1.881%), ``make partition-views-bad`` and ``make link-pins-check``.
 
+``make signoff`` was run again from a clean clone at 0299ae1, with an empty
+build folder, on 2026-12-24. It rebuilt P5 and E9 to the same DEFs as the
+runs of record, and gave SIGNOFF PASS at the partition (28 passed) and at
+the top (30 passed, the record check among them), with the figures of S8
+and S11. Every step of its own checks passed: scan shift (8 of 8 and 48 of
+48 chains), the four-state run, flat timing, the SLVT share (3.25%), idle
+power (4.91%), the summed IR drop (VDD 1.757%, VSS 1.874%), ``make
+partition-views-bad`` and ``make link-pins-check``. ``bash .ci/run`` passed
+in a clean clone of the same commit with an empty home folder (9 passed,
+0 failed).
+
 The RTL is frozen at 46a88a2. Every run from S1 on is built from it. Later
 runs changed only the flow, the testbench and the documents.
 

@@ -44,8 +44,9 @@ that stay on one branch. The chains were grouped by clock net only inside
 data pins and missed setup, but that was with the repair on the global
 routes in place. Counted on the placed top, a whole chain as the stretch
 cuts the changes of clock net from 2,437 to 696 and lengthens the scan
-wires from 40 mm to 82 mm. With both changes (E9) the routed top has 454
-links between two branches, with 383 buffers on them.
+wires, measured flop to flop, from 40 mm to 82 mm. With both changes (E9)
+the routed top has 454 links between two branches, with 383 buffers on
+them.
 
 =====================================  ==========  ==========  ==========
 top, after its ECO                     E8          trial       E9
@@ -56,10 +57,10 @@ hold buffers                           10,191      6,560       4,963
 of which at the tree stage             2,925       2,925       2,634
 of which on paths to scan-in only      3,017       2,779       662
 of which on X and Z output ports       837         6           0
-cells                                  63,111      59,481      57,741
+cells                                  63,111      59,481      57,743
 cell area (um2)                        9,241       8,904       8,792
 setup WNS at SS (ps)                   +12.6       +15.2       +16.7
-hold WNS at FF (ps)                    +14.4       +14.3       +11.1
+hold WNS at FF (ps)                    +14.4       +14.3       +9.7
 global route wire length (mm)          747.6       747.6       761.5
 DRC after the ECO's routing            0           0           0
 flat setup at SS (ps)                  +14.1       +16.3       +17.7
@@ -74,9 +75,9 @@ second session that repaired hold again on the extracted wires added 350
 buffers for +12.8 ps. Neither was taken, because the partition's new views
 would have changed the top's synthesis and needed both sign-offs again.
 
-The trials are routed runs in scratch folders and are not kept. E9 was built
-by make at cf1cc10 and gave the same DEF as the scratch run of the same
-scripts. The partition is still P5, since only the top's scripts changed.
+The trials are routed runs in scratch folders and are not kept. E9 is the
+layout of 57d3a26, with the input port buffers of the next section, and
+make gave the same DEF as the scratch runs of the same scripts. The partition is still P5, since only the top's scripts changed.
 The worst flat hold slack lies inside a partition copy, as before.
 
 Sign-off of E9
@@ -119,3 +120,6 @@ timing in both modes at SS and FF, ``make scan-shift`` (48 of 48 chains),
 ``make four-state-netlist``, the SLVT share (3.25%), idle power (4.91% of
 full load), the summed IR drop (VDD 1.757%, VSS 1.874%) and ``make
 link-pins-check``. The same 4 mutants survive at the top as in S9.
+
+A ``make signoff`` from a clean clone at 0299ae1 rebuilt E9 to the same DEF
+and passed both levels' sign-off and every own check (see the runs table).
