@@ -74,3 +74,10 @@ max = 16
 [[goal]]
 figure = "bench_unicast_packets_per_cycle"
 min = 1.35
+
+# Die outline, frozen with the RTL: two partitions of 93.744 x 169.02 um
+# (53% starting utilization, 1:1.8) beside the 60 um spine, with the 10 um
+# midline channel and the edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 90000

@@ -32,3 +32,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Die outline, frozen with the RTL: 93.744 x 169.02 um, sized at 53%
+# starting utilization with aspect 1:1.8
+[[goal]]
+figure = "die_area_um2"
+max = 15850
