@@ -25,7 +25,7 @@ FLAT_WIRES := $(if $(filter 6_final,$(FLAT_TOP_STAGE)),extracted,estimated)
 FLAT_CLOCKS := $(if $(filter 2_floorplan 3_place,$(FLAT_TOP_STAGE)),ideal,propagated)
 FLAT_INPUT_FILES := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad budgets budgets-bad
 
 # Copy each level's netlist and wires together, since either may be rebuilt
 $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) &: $(PARTITION_BUILD)/6_final.v $(PARTITION_BUILD)/6_final.spef
@@ -77,7 +77,7 @@ flat-timing: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS)
 FLAT_BAD := $(FLAT_BUILD)/bad
 
 define flat_bad_case
-	@rm -f $(FLAT_BAD)/$(1).tsv
+	@rm -f $(FLAT_BAD)/$(1).tsv $(FLAT_BAD)/$(1).ports.tsv
 	@$(call flat_session,func,SS,$(FLAT_BAD)/$(1),$(2),$(3)) || echo "flat timing: the session stopped, see $(FLAT_BAD)/$(1).log"
 	@if [ "$(4)" = "session" ]; then \
 	  if [ -f $(FLAT_BAD)/$(1).tsv ] && grep -q '^setup' $(FLAT_BAD)/$(1).tsv; then \
@@ -104,3 +104,24 @@ flat-timing-bad: $(FLAT_INPUT_FILES) $(FLAT_SCRIPTS) tests/cases/flat_tight_setu
 	$(call flat_bad_case,open_output,$(FLAT_PARTITION_SPEF),tests/cases/flat_open_output.sdc,^  xp_tx_data\[0\]$$,rpt)
 	$(call flat_bad_case,clock_only_spef,tests/cases/flat_clock_only.spef,,[0-9][0-9][0-9][0-9] loaded nets have no parasitics,rst)
 	$(call flat_bad_case,broken_spef,tests/cases/flat_broken.spef,,session)
+
+# Partition port budgets against the flat figures of both modes. The figures
+# don't carry the run's name, so give it, as in BUDGETS_RUN="E9 and P5".
+BUDGETS_SDC := func=flow/constraints/partition_func.sdc,shift=flow/constraints/partition_shift.sdc
+
+budgets: scripts/budgets.py flow/constraints/partition_func.sdc flow/constraints/partition_shift.sdc
+	@if [ -z "$(BUDGETS_RUN)" ]; then echo "budgets: name the flat run with BUDGETS_RUN"; exit 1; fi
+	$(PYTHON) scripts/budgets.py --folder $(FLAT_BUILD) --sdc $(BUDGETS_SDC) --run "$(BUDGETS_RUN)" --doc doc/budgets.rst
+
+# Figures with one missing, which must stop the script before it writes
+budgets-bad: scripts/budgets.py $(wildcard tests/cases/budgets_missing_figure/*.ports.tsv)
+	@mkdir -p $(FLAT_BAD)
+	@rm -f $(FLAT_BAD)/budgets.rst
+	@if $(PYTHON) scripts/budgets.py --folder tests/cases/budgets_missing_figure --sdc $(BUDGETS_SDC) \
+	    --run "the missing-figure case" --doc doc/budgets.rst --out $(FLAT_BAD)/budgets.rst > $(FLAT_BAD)/budgets.out; then \
+	  echo "budgets: the missing figure passed, though it must fail"; exit 1; \
+	elif grep -q 'FAIL .* has no figure' $(FLAT_BAD)/budgets.out && [ ! -e $(FLAT_BAD)/budgets.rst ]; then \
+	  grep -h 'FAIL' $(FLAT_BAD)/budgets.out; echo "budgets: the missing figure failed for its own reason, as it must"; \
+	else \
+	  cat $(FLAT_BAD)/budgets.out; echo "budgets: the missing figure failed, but not with 'has no figure'"; exit 1; \
+	fi

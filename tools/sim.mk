@@ -4,15 +4,52 @@ POPPY ?= poppy
 SIM_BUILD := build/sim
 UNIT_BENCHES := partition lane ingress credit config scheduler queue egress engine_smoke
 
+UNIT_MONITORS := $(filter-out %_tb.sv,$(wildcard tests/units/*.sv))
+
+.PHONY: units-bad
+
 units: $(addprefix $(SIM_BUILD)/units/,$(addsuffix .passed,$(UNIT_BENCHES)))
 
-$(SIM_BUILD)/units/%.passed: tests/units/%.f tests/units/%_tb.sv $(wildcard rtl/*.sv rtl/sram/*.v)
+$(SIM_BUILD)/units/%.passed: tests/units/%.f tests/units/%_tb.sv $(UNIT_MONITORS) $(wildcard rtl/*.sv rtl/sram/*.v)
 	@mkdir -p $(@D)
 	@echo "units: $*"
-	@FLOW_HOME=$(FLOW_HOME) $(POPPY) sim -f tests/units/$*.f --top $*_tb --timescale 1ns/1ps > $(SIM_BUILD)/units/$*.log 2>&1 \
-	  || (tail -n 20 $(SIM_BUILD)/units/$*.log; echo "units: $* FAILED"; exit 1)
-	@tail -n 1 $(SIM_BUILD)/units/$*.log
+	@start=$$(date +%s); \
+	  FLOW_HOME=$(FLOW_HOME) $(POPPY) sim -f tests/units/$*.f --top $*_tb --timescale 1ns/1ps > $(SIM_BUILD)/units/$*.log 2>&1 \
+	  || { tail -n 20 $(SIM_BUILD)/units/$*.log; echo "units: $* FAILED"; exit 1; }; \
+	  tail -n 1 $(SIM_BUILD)/units/$*.log; \
+	  echo "units: $* took $$(( $$(date +%s) - start )) s"
 	@touch $@
+
+# Unit benches on a copy of the RTL with one fault from tests/cases applied.
+# Each run must fail, and with the message given for its case.
+UNITS_BAD_BUILD := $(SIM_BUILD)/units_bad
+UNIT_BAD_CASES := slot_lost publish_late queue_stray_write counter_wraps removal_vc
+
+unit_slot_lost_bench := partition
+unit_slot_lost_message := never published: 195$$
+unit_publish_late_bench := partition
+unit_publish_late_message := 3 slots published and not taken, 252 free, and none published
+unit_queue_stray_write_bench := queue
+unit_queue_stray_write_message := VC1 filled at place 0: [0-9]* mismatches
+unit_counter_wraps_bench := config
+unit_counter_wraps_message := read of 100 gave [0-9a-f]* response 0, expected ffffffff
+unit_removal_vc_bench := ingress
+unit_removal_vc_message := removal VC 0, expected 1
+
+units-bad: $(addprefix units-bad-,$(UNIT_BAD_CASES))
+
+units-bad-%: tests/cases/unit_%.patch
+	@echo "units bad: $*, $(unit_$*_bench) bench"
+	@rm -rf $(UNITS_BAD_BUILD)/$* && mkdir -p $(UNITS_BAD_BUILD)/$*
+	@cp -r rtl $(UNITS_BAD_BUILD)/$*/rtl
+	@patch -s -p1 -d $(UNITS_BAD_BUILD)/$* < tests/cases/unit_$*.patch
+	@sed 's|^rtl/|$(UNITS_BAD_BUILD)/$*/rtl/|' tests/units/$(unit_$*_bench).f > $(UNITS_BAD_BUILD)/$*/bench.f
+	@FLOW_HOME=$(FLOW_HOME) $(POPPY) sim -f $(UNITS_BAD_BUILD)/$*/bench.f --top $(unit_$*_bench)_tb --timescale 1ns/1ps \
+	  > $(UNITS_BAD_BUILD)/$*/sim.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "units bad: $* FAIL, the bench passed"; exit 1; fi; \
+	  grep -m 1 -e '$(unit_$*_message)' $(UNITS_BAD_BUILD)/$*/sim.log \
+	  || { tail -n 20 $(UNITS_BAD_BUILD)/$*/sim.log; echo "units bad: $* FAIL, the bench failed for another reason"; exit 1; }
+	@echo "units bad: $* PASS, the bench refused it"
 
 pair: $(SIM_BUILD)/pair.passed
 
