@@ -65,7 +65,11 @@ The two-engine testbench (``tb/pair_tb.sv``, ``make pair``) joins two engines
 on one link. It resets each engine alone four times at the minimum length,
 crosses about 165 sums each way in 5,000 cycles, and stalls both Y outputs
 while the joined link keeps flowing. The unit testbenches in ``tests/units``
-(``make units``) cover each unit on its own.
+(``make units``) cover each unit on its own, each in under 2 s (``make
+units`` at the frozen RTL, 46a88a2, about 6 s for all nine with their
+compiles). ``make units-bad`` runs them on copies of the RTL with the faults
+kept in ``tests/cases``, and each run must fail with its expected message
+(see *Surviving mutants*).
 
 Results
 -------
@@ -128,10 +132,35 @@ The ``drops`` run writes single bytes of the table registers, so every byte
 strobe is covered. Two places are excluded because only scan mode reaches
 them: the scan bypass of the reset synchronizer, and the arm of the
 configuration tables' register process that runs only when ``scan_mode``
-holds their clock gate open. Two branches stay uncovered. The event counters
+holds their clock gate open. Two branches stay uncovered by the top-level
+testbench, which is all that the coverage check runs. The event counters
 saturate only after about 2^32 events, and a link closing on an ingress that
 holds three packets needs a write held back about four cycles beyond the
 minimum, which no run reaches (the longest wait seen is four cycles, once).
+Both are taken and checked in unit testbenches instead.
+
+The configuration testbench loads all eight counters to between 2 and 9 below
+all ones and then sends random events for 50 cycles. A write only clears a
+counter, so no register access can load one. The testbench therefore sets
+each counter register with the simulator's ``force`` and releases it in the
+same time step, so that the register keeps the value until its next count.
+This is the only place where a testbench forces a register of the design.
+Every counter must read all ones after 40 and after 50 cycles, and a clearing
+write must bring it back to zero. A monitor counts the edges at which each
+counter takes the saturating branch, and the run fails if any counter has
+none (10 to 48 edges per counter in ``make units`` at 46a88a2).
+
+The ingress testbench holds back every grant, sends two whole packets, and
+closes the link while a third arrives, after 1, 2 and 3 of its beats. The cut
+packet is on VC1 behind two on VC0, on VC2 behind VC1 and VC0, and on VC0
+behind two on VC1, so a removal that reports the wrong entry's VC shows. The
+cut packet must be removed with its own VC and never asked for, and the two
+whole packets must be written with their outputs and VCs once the grants
+resume. A monitor counts the removals made with three packets in the
+staging, and the run fails unless every case makes one on each of the six
+ingresses (54 in ``make units`` at 46a88a2). In a Verilator build of the
+same testbench with line coverage, the arm of ``removed_vc`` for three
+packets ran 18 times, and never with the testbench before this step.
 
 Scan shift and four-state runs
 ------------------------------
@@ -221,13 +250,14 @@ counts this mutant as a survivor.
 
 Seven survivors cannot change an output, for the reasons in the table. Most
 rest on a rule of the spine or of the specification that the partition's
-proof cannot see, because it treats the partition's inputs as free. Two are
-left open, because they need a partition or a queue fuller than the
-design's credit decisions let any run make it. Each of these nine gave the
-same outputs as the original in every cycle of every run (a digest of all
-output pins, compared run by run, with the testbench before the burst step
-of ``stall``), and the two open ones pass every run of the present
-testbench.
+proof cannot see, because it treats the partition's inputs as free. Two more,
+a lost slot and a stray write of a descriptor queue, are now caught in unit
+testbenches, and cannot change an output of the engine, because the credit
+reservation keeps every partition and every queue short of the state that
+they need. Each of these nine gave the same outputs as the original in every
+cycle of every run (a digest of all output pins, compared run by run, with
+the testbench before the burst step of ``stall``), and the two caught in
+unit testbenches pass every run of the present top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -292,16 +322,22 @@ testbench.
    * - ``slot_free_list``: bit 3 of the idle value of group 12 in the lowest
        free slot (all)
      - partition
-     - Open. Slot 195 of the NE partition is taken from the map at reset and
-       never published, so the partition has 255 slots. The spine counts free
-       slots itself, so the credit decisions do not change. The map runs out
-       only with at least 91 held packets in that one partition, and the
-       writes then go to the other partitions, so at most the timing could
-       change. No run comes close, and the fewest free slots that any
-       partition had in any run was 41. The free slot monitor of the unit
-       testbench would report it as a partition that stops publishing with
-       a slot left, but only after 255 of its slots had been published.
-     - all pass, outputs identical
+     - Caught by the partition's unit testbench. Slot 195 is taken from the
+       map at reset and never published, so the partition has 255 slots. The
+       testbench's fill step writes 256 packets with no reads, so every slot
+       must be published and taken, and it checks that the writes went to 256
+       distinct slots. The step already stalled on this mutant before (the
+       free slot monitor reported a slot left and none published, and the run
+       ended at its time-out), and now names the missing slot. At the top no
+       output changes. The spine counts free slots itself, and its room count
+       (free plus held slots of a partition) must be at least 105 for an early
+       credit. One write starts in a partition per cycle, so the room count
+       never falls below 104. At most 96 packets hold credits, so every
+       partition keeps at least 8 free slots by the spine's count, 7 with the
+       mutant, of which at most 4 are published. The map never runs empty,
+       and no write waits for slot 195.
+     - the unit testbench fails (slot 195 never published); the top-level runs
+       pass, outputs identical
    * - ``slot_free_list``: ``take_valid`` stuck at 0 in ``room`` (control)
      - partition
      - The free slot monitor of the partition's unit testbench. With four
@@ -311,7 +347,8 @@ testbench.
        top-level testbench cannot see it, since it may not reach inside the
        design.
      - the unit testbench fails (3 slots published and not taken, 252 free,
-       and none published, first at 64.2 ns); the top-level runs pass
+       and none published, first at 64.2 ns, again in ``make units-bad`` at
+       46a88a2); the top-level runs pass
    * - ``partition_enable``: the partition field of link 3 stuck in the SE
        partition's contribution start (all)
      - top
@@ -332,22 +369,34 @@ testbench.
    * - ``descriptor_queue``: the memory written in every clocked cycle
        (control)
      - top
-     - Not reached. The extra write puts VC1's partial tail word at the
-       tail's own address, which holds unread descriptors only once the
-       queue has wrapped onto the word that its head is read from. ``stall``
-       now also brings the VC1 queue of X+ to 279 entries, one below the
-       threshold of early credits, starts a packet on all six links in one
-       cycle and lets every other credit follow. The four writes of the
-       first cycle are decided on the same count, so 379 packets wait (283
-       with early credits and 96 holding theirs, within the 376 to 384 that
-       the margin of 8 allows), and every packet must leave once and in
-       order. The step is repeated with the queue's head at each of the six
-       places in a memory word. 379 is the most that this design reaches,
-       because the writes of the next cycle already see the new count, and
-       the mutant needs more. With the threshold lowered by one in a copy of
-       the RTL, the queue reached 380 at every place and the mutant still
-       delivered every packet correctly.
-     - all pass, outputs identical
+     - Caught by the queue's unit testbench, not reached at the top. The
+       extra write puts VC1's partial tail word at the tail's own address,
+       which holds unread descriptors only once the queue has wrapped onto
+       the word that its head is read from, with at least 380 entries. The
+       unit testbench has no credit rule in front of the queue. It fills VC1
+       to all 384 entries with the head at each of the six places in a
+       memory word, keeps the queue clocked by VC0 traffic while VC1 is full,
+       and then drains it with every head checked. With the head at places 0
+       to 4 the mutant overwrites unread descriptors with zeros. At place 5 a
+       full queue ends one word short of a wrap, so the mutant changes
+       nothing there. A copy of that testbench that stops the fill at a given
+       depth passed with the mutant at 376 and 379 entries at every place,
+       and failed at 380 with the head at place 4. At the top an early credit
+       needs 105 free entries in the queue, so an early write finds at most
+       279, the four write starts of one cycle are decided on one count
+       (283), and at most 96 packets hold credits, so a queue holds at most
+       379. ``stall`` brings the VC1 queue of X+ to 279 entries, starts a
+       packet on all six links in one cycle and lets every other credit
+       follow, so 379 packets wait (283 with early credits and 96 holding
+       theirs), and every packet must leave once and in order. The step is
+       repeated with the head at each of the six places in a memory word.
+       With the threshold lowered by one in a copy of the RTL, the queue
+       reached 380 at every place and the mutant still delivered every
+       packet correctly. The unit copy shows that 380 is enough once the
+       queue is clocked while it holds 380 with the head at place 4, so the
+       top stays one entry short of the mutant.
+     - the unit testbench fails (VC1 filled at places 0 to 4); the top-level
+       runs pass, outputs identical
    * - ``accumulation_lane``: ``stage2_xy`` loaded in every cycle of the SE
        partition's lane 1 (control)
      - top
@@ -357,12 +406,55 @@ testbench.
        In each of those cycles the mutant loaded the same value.
      - all pass, outputs identical
 
+Every change that only a unit testbench catches is kept as a patch in
+``tests/cases``. ``make units-bad`` copies the RTL into the build folder,
+applies one patch to the copy, runs the unit testbench on it and fails unless
+the run fails with the message below. The two directed steps of *Coverage*
+have a case each, although neither branch was a drawn mutant. The figures
+are from ``make units-bad`` at 46a88a2. The RTL itself passes every unit
+testbench (``make units`` at 46a88a2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - unit testbench
+     - first failure
+   * - ``unit_slot_lost.patch``
+     - ``slot_free_list``: bit 3 of the idle value of group 12 in the lowest
+       free slot
+     - partition
+     - fill stopped after 255 writes into 255 distinct slots, never published:
+       195 (edge 1147)
+   * - ``unit_publish_late.patch``
+     - ``slot_free_list``: ``take_valid`` stuck at 0 in ``room``
+     - partition
+     - 3 slots published and not taken, 252 free, and none published (64.2 ns)
+   * - ``unit_queue_stray_write.patch``
+     - ``descriptor_queue``: the memory written in every clocked cycle
+     - queue
+     - VC1 filled at place 0: 9 mismatches (places 1 to 4: 7, 6, 4 and 2,
+       place 5: none)
+   * - ``unit_counter_wraps.patch``
+     - ``config_regs``: a counter wraps past all ones
+     - config
+     - read of ``DROP_SELF`` gave 0x10, expected 0xFFFFFFFF
+   * - ``unit_removal_vc.patch``
+     - ``link_ingress``: a removal with three packets held reports the head's
+       VC
+     - ingress
+     - link 0: removal VC 0, expected 1
+
 The mutation check of each level was run again with the new testbench
 (``signoff run signoff/partition.toml --only mutants -j 4``, and the same for
 ``signoff/engine.toml``), with the same draws. The partition now catches 27
 of 30 over all modules and 17 of 20 in control logic, against 26 and 15
 before. The top stays at 28 of 30 and 18 of 20, since none of its four
 survivors can be caught at the pins. The survivors of both checks were
-exactly the ones that the table then left without a new check. The
-``take_valid`` mutant stays among the partition's survivors there, because
-only the unit testbench catches it.
+exactly the ones that the table then left without a new check. Three
+survivors are caught only by unit testbenches: the lost slot and the
+``take_valid`` mutant in the partition's check, and the stray queue write in
+the top's. The sign-off's mutation check runs the top-level testbench alone,
+so it still counts all three as survivors, and its figures above stand. It
+was not run again for the unit testbench changes.

@@ -568,6 +568,27 @@ module config_tb;
     clk_idle(4);
   endtask
 
+  // Load the counters near the top. A write only clears a counter, so the
+  // simulator's force sets each register, and the release at once leaves the
+  // value in the register until its next count.
+  logic [31:0] preload [8];
+  event        preload_now;
+  int          saturated_edges [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_preload
+    always @(preload_now) begin
+      force u_regs.counter[c] = preload[c];
+      release u_regs.counter[c];
+    end
+
+    // Count the edges that take the saturating branch
+    always @(posedge u_regs.counter_clk) begin
+      if (!core_reset && !u_regs.g_counter[c].clear && u_regs.g_counter[c].sum[32]) begin
+        saturated_edges[c]++;
+      end
+    end
+  end
+
   // Resets
   task automatic both_resets();
     @(negedge clk);
@@ -721,14 +742,31 @@ module config_tb;
       check_read(REG_PACKETS_IN);
     end
 
-    // Saturation, from a count loaded near the top
+    // Saturation of every counter, from counts loaded near the top
+    $display("config: counters stop at all ones");
     @(negedge clk);
-    u_regs.counter[7] = 32'hFFFF_FFFD;
-    model_counter[7] = 64'hFFFF_FFFD;
+    for (int c = 0; c < 8; c++) begin
+      preload[c] = 32'hFFFF_FFFF - 32'(c + 2);
+      model_counter[c] = 64'(preload[c]);
+      saturated_edges[c] = 0;
+    end
+    -> preload_now;
     random_events(40);
-    check_read(REG_PACKETS_OUT);
-    axi_write(REG_PACKETS_OUT, 32'd0, 4'h0, OKAY);
-    check_read(REG_PACKETS_OUT);
+    check_all_registers();
+    random_events(10);
+    check_all_registers();
+    for (int c = 0; c < 8; c++) begin
+      if (saturated_edges[c] == 0) begin
+        fail($sformatf("counter %0d never carried out of bit 31", c));
+      end
+    end
+    $display("config: edges that held a counter at all ones: %0d %0d %0d %0d %0d %0d %0d %0d",
+             saturated_edges[0], saturated_edges[1], saturated_edges[2], saturated_edges[3],
+             saturated_edges[4], saturated_edges[5], saturated_edges[6], saturated_edges[7]);
+    for (int c = 0; c < 8; c++) begin
+      axi_write(REG_DROP_SELF + 12'(4 * c), 32'd0, 4'h0, OKAY);
+    end
+    check_all_registers();
 
     // Write and read in the same cycle: the write goes first
     $display("config: write and read together");

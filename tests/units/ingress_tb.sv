@@ -261,6 +261,18 @@ module ingress_tb;
     return header;
   endfunction
 
+  // Count removals with three packets in the staging
+  int full_removals = 0;
+  int full_removals_before;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_full_removal
+    always @(posedge clk) begin
+      if (!core_reset && g_dut[n].dut.remove && g_dut[n].dut.count == 2'd3) begin
+        full_removals++;
+      end
+    end
+  end
+
   // Scheduler stand-in: grants after a random delay, at once when urgent
   logic [LINKS-1:0] grant_enable = '1;
   int               grant_delay_limit = 0;
@@ -752,6 +764,46 @@ module ingress_tb;
       link_open <= 1'b1;
       drain();
     end
+
+    // The link closes on a packet behind two whole packets that wait for
+    // their grants, so that the staging holds three. Each order gives the cut
+    // packet a VC that differs from the one at the head.
+    $display("ingress: link closed with three packets in the staging");
+    tree[27*9 +: 27] = tree_entry(6'd2, 3'd4, 1'b0, 9'd0);
+    for (int taken = 1; taken < 4; taken++) begin
+      for (int order = 0; order < 3; order++) begin
+        removals_before = removals;
+        full_removals_before = full_removals;
+        grant_enable = '0;
+        case (order)
+          0: begin
+            send(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o001, 4'd0, 2'd0)));
+            send(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o010, 4'd0, 2'd0)));
+            send_closing(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o100, 4'd0, 2'd0)), taken);
+          end
+          1: begin
+            send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o007, 4'd0, 2'd0)));
+            send(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o070, 4'd0, 2'd0)));
+            send_closing(2'd2, packet_beats(make_header(TYPE_ACCUMULATE, 9'd0, 4'd9, 2'd1)), taken);
+          end
+          default: begin
+            send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o100, 4'd0, 2'd0)));
+            send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o700, 4'd0, 2'd0)));
+            send_closing(2'd0, packet_beats(make_header(TYPE_UNICAST, 9'o002, 4'd0, 2'd0)), taken);
+          end
+        endcase
+        idle(2);
+        grant_enable = '1;
+        idle(2);
+        if (removals != removals_before + LINKS || full_removals != full_removals_before + LINKS) begin
+          fail($sformatf("cut after %0d beats behind two waiting packets: %0d removals, %0d from three held, expected %0d",
+                         taken, removals - removals_before, full_removals - full_removals_before, LINKS));
+        end
+        link_open <= 1'b1;
+        drain();
+      end
+    end
+    $display("ingress: %0d removals with three packets held", full_removals);
 
     // A cut-off packet behind a waiting one
     grant_enable = '0;

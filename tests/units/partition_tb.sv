@@ -617,6 +617,10 @@ module partition_tb;
     int output_link;
     int e;
     int edges_before;
+    int quiet_edges;
+    int distinct;
+    string missing;
+    bit filled [SLOTS];
     int done_before [LINKS];
 
     clear_from(0);
@@ -721,11 +725,17 @@ module partition_tb;
 
     $display("partition_tb: fill every slot, then drain");
     other = 0;
-    while (other < SLOTS) begin
+    quiet_edges = 0;
+
+    // Stop the fill once no slot has been published for 16 edges
+    while (other < SLOTS && quiet_edges < 16) begin
       e = cycle + 3;
       if (prefetch.size() > 0) begin
         plan_write(e, other % LINKS, 6'(1 << ((other + 1) % LINKS)), slot);
         other++;
+        quiet_edges = 0;
+      end else begin
+        quiet_edges++;
       end
       wait_edges(1);
     end
@@ -733,6 +743,27 @@ module partition_tb;
     if (prefetch.size() != 0 || allocated_count != SLOTS) begin
       fail($sformatf("full partition: %0d published, %0d allocated", prefetch.size(), allocated_count));
     end
+
+    // Check that the fill was given every one of the 256 slots
+    for (int s = 0; s < SLOTS; s++) begin
+      filled[s] = 1'b0;
+    end
+    foreach (written[i]) begin
+      filled[written[i]] = 1'b1;
+    end
+    distinct = 0;
+    missing = "";
+    for (int s = 0; s < SLOTS; s++) begin
+      if (filled[s]) begin
+        distinct++;
+      end else begin
+        missing = {missing, $sformatf(" %0d", s)};
+      end
+    end
+    if (other != SLOTS || distinct != SLOTS) begin
+      fail($sformatf("fill stopped after %0d writes into %0d distinct slots; never published:%s", other, distinct, missing));
+    end
+    $display("partition_tb: %0d writes into %0d distinct slots", other, distinct);
     while (written.size() > 0) begin
       e = cycle + 3;
       slot = written[0];

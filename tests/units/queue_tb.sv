@@ -205,6 +205,53 @@ module queue_tb;
     directed = 1'b0;
   endtask
 
+  // Fill VC1 to its full depth with its head at one place of a memory word,
+  // and keep the queue clocked by VC0 traffic while VC1 is full. Unless the
+  // head is the last entry of its word, a full queue has wrapped onto the word
+  // that the head is read from, so a stray write to the tail's word would
+  // overwrite descriptors that are still unread.
+  task automatic fill_vc1_at(input int place);
+    int guard;
+    int errors_before;
+    errors_before = errors;
+    $display("queue: VC1 filled to %0d with its head at place %0d of a word", QUEUE_ENTRIES, place);
+    arrive_percent = 0;
+    pop_percent = 0;
+    sum_percent = 0;
+    limit = QUEUE_ENTRIES;
+
+    // Move the position to the place, one descriptor at a time
+    guard = 0;
+    while ((enqueued[1] % 6 != place || model[1].size() != 0) && guard < 40) begin
+      directed_step((enqueued[1] % 6 != place) ? 4'b0001 : 4'b0000, 4'b0001, 2'b10);
+      guard++;
+    end
+    check(model[1].size() == 0 && enqueued[1] % 6 == place, $sformatf("VC1 not brought to place %0d", place));
+
+    // Fill with four a cycle
+    guard = 0;
+    while (model[1].size() < QUEUE_ENTRIES && guard < 200) begin
+      directed_step(4'b1111, 4'b1111, 2'b00);
+      guard++;
+    end
+    check(model[1].size() == QUEUE_ENTRIES, $sformatf("VC1 holds %0d, not %0d", model[1].size(), QUEUE_ENTRIES));
+
+    // Clock the full queue with VC0 traffic, then leave it idle
+    repeat (14) directed_step(4'b0010, 4'b0000, 2'b01);
+    repeat (4) directed_step(4'b0000, 4'b0000, 2'b00);
+
+    // Drain VC1 beside VC0 traffic, every head checked in order
+    guard = 0;
+    while ((model[0].size() != 0 || model[1].size() != 0) && guard < 1200) begin
+      directed_step((guard % 3 == 0) ? 4'b0100 : 4'b0000, 4'b0000, 2'b11);
+      guard++;
+    end
+    check(model[0].size() == 0 && model[1].size() == 0, $sformatf("VC1 not drained after a fill at place %0d", place));
+    repeat (4) directed_step(4'b0000, 4'b0000, 2'b00);
+    check(errors == errors_before, $sformatf("VC1 filled at place %0d: %0d mismatches", place, errors - errors_before));
+    $display("queue:   VC1 %0d in %0d out", enqueued[1], dequeued[1]);
+  endtask
+
   task automatic phase(input string name, input int cycles, input int arrive, input int vc1, input int pop, input int sum, input int room);
     $display("queue: %s, %0d cycles", name, cycles);
     arrive_percent = arrive;
@@ -269,6 +316,11 @@ module queue_tb;
     phase("short queues with bursts", 4000, 100, 50, 100, 30, 10);
     phase("mixed traffic", 6000, 25, 40, 60, 30, 200);
     phase("drain both", 1500, 0, 50, 100, 50, QUEUE_ENTRIES);
+
+    // A full VC1 queue at each place of the head in a word
+    for (int place = 0; place < 6; place++) begin
+      fill_vc1_at(place);
+    end
 
     check(model[0].size() == 0 && model[1].size() == 0, "queues not drained");
     check(head_valid == 2'b00, "head valid after the drain");
