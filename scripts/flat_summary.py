@@ -14,7 +14,7 @@ def number(text):
 
 def read_run(path):
     """Read one session's figures; an unknown or short line is a fault."""
-    run = {"inputs": [], "buses": {}, "arrivals": [], "portskew": [], "busskew": [], "faults": []}
+    run = {"inputs": [], "buses": {}, "arrivals": [], "portskew": [], "busskew": [], "crossings": [], "faults": []}
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         kind = fields[0]
@@ -47,6 +47,9 @@ def read_run(path):
                                   "offset": float(fields[4]), "register": fields[5], "limit": float(fields[6])})
             elif kind == "skew":
                 run["skew_missing"] = fields[2]
+            elif kind == "crossing":
+                run["crossings"].append({"launch": fields[1], "capture": fields[2], "check": fields[3],
+                                         "slack": number(fields[4]), "start": fields[5], "end": fields[6]})
             else:
                 raise ValueError("unknown kind")
         except (ValueError, IndexError):
@@ -78,6 +81,8 @@ def judge(run):
             faults.append(f"{check} slack {worst:.1f} ps, TNS {total:.1f} ps, {failing} failing endpoints")
     if not run["buses"]:
         faults.append("no bus was timed")
+    if not run["crossings"]:
+        faults.append("the figures lack the paths between clk and axi_clk")
     for bus, figures in run["buses"].items():
         for check in ("setup", "hold"):
             if figures[check] is None:
@@ -244,6 +249,31 @@ def main():
         lines.append("")
     else:
         lines.append("Clock arrival was not measured, because the clocks are ideal at the top.")
+        lines.append("")
+
+    crossing_rows = []
+    for name, run in runs.items():
+        for item in run["crossings"]:
+            crossing_rows.append([name, f"{item['launch']} to {item['capture']}", item["check"], slack(item["slack"]),
+                                  item["start"], item["end"]])
+    if crossing_rows:
+        lines.append("Worst paths between clk and axi_clk, register to register, slack in ps:")
+        lines.append("")
+        lines += table(["run", "clocks", "check", "slack", "from", "to"], crossing_rows)
+        lines.append("")
+
+    offset_rows = []
+    for name, run in runs.items():
+        means = {(clock, level): (mean, low, high) for clock, level, _, mean, low, high in run["arrivals"]}
+        if ("clk", "all") in means and ("axi_clk", "all") in means:
+            core = means[("clk", "all")][0]
+            mean, low, high = means[("axi_clk", "all")]
+            offset_rows.append([name, f"{core:.1f}", f"{mean:.1f}", f"{mean - core:+.1f}", f"{low - core:+.1f}",
+                                f"{high - core:+.1f}"])
+    if offset_rows:
+        lines.append("Clock arrival at the axi_clk registers against the mean of clk over both levels, in ps:")
+        lines.append("")
+        lines += table(["run", "clk mean", "axi_clk mean", "mean offset", "least offset", "most offset"], offset_rows)
         lines.append("")
 
     lines.append("Misses:")

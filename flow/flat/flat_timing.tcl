@@ -410,7 +410,208 @@ if {$top_clocks eq "ideal"} {
     }
   }
 }
+
+# Worst paths between clk and axi_clk, register to register, each way
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  set starts [all_registers -clock $launch -clock_pins]
+  set ends [all_registers -clock $capture -data_pins]
+  foreach {check side} {setup max hold min} {
+    set worst [lindex [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count 1] 0]
+    if {$worst eq ""} {
+      puts $figures [join [list crossing $launch $capture $check none - -] \t]
+      continue
+    }
+    puts $figures [join [list crossing $launch $capture $check [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]] \t]
+    puts [format "flat: %s to %s %s %.1f ps" $launch $capture $check [get_property $worst slack]]
+  }
+}
 close $figures
+
+# Port figures of each copy, for the partition's budgets
+set ports [open $report_base.ports.tsv w]
+puts $ports [join [list run $mode $corner $::env(TOP_STAGE) $top_wires $top_clocks] \t]
+foreach {role file} $inputs {
+  puts $ports [join [list input $role [file normalize $file] [file size $file] [file mtime $file]] \t]
+}
+puts $ports [join [list clock clk [get_property [get_clocks clk] period]] \t]
+
+# Tell a timer's infinity from a time
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Latest and earliest time over both edges, or - where neither edge has one
+proc edge_extremes {pin late_properties early_properties} {
+  set late -
+  set early -
+  foreach property $late_properties {
+    set value [get_property $pin $property]
+    if {[finite $value] && ($late eq "-" || $value > $late)} {
+      set late $value
+    }
+  }
+  foreach property $early_properties {
+    set value [get_property $pin $property]
+    if {[finite $value] && ($early eq "-" || $value < $early)} {
+      set early $value
+    }
+  }
+  return [list $late $early]
+}
+
+# Leaf drivers and loads of the net through a partition pin
+proc net_ends {pin} {
+  set drivers {}
+  set loads {}
+  foreach other [concat [get_fanin -to $pin -pin_levels 1] [get_fanout -from $pin -pin_levels 1]] {
+    if {[get_property $other is_hierarchical]} continue
+    set direction [get_property $other direction]
+    if {[get_property $other is_port]} {
+      set direction [expr {$direction eq "input" ? "output" : "input"}]
+    }
+    if {$direction eq "output"} {
+      lappend drivers $other
+    } elseif {$direction eq "input"} {
+      lappend loads $other
+    }
+  }
+  return [list [lsort -unique $drivers] [lsort -unique $loads]]
+}
+
+# Stop where a partition pin's arrival does not lie between its driver's and
+# its loads'. The timer gives a hierarchical pin the arrival at its node on
+# the two levels' joined wires, and a value outside would mean it did not.
+proc check_on_wire {pin drivers loads} {
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set at [get_property $pin arrival_${side}_$edge]
+      if {![finite $at]} continue
+      set before [lmap driver $drivers {get_property $driver arrival_${side}_$edge}]
+      set after [lmap load $loads {get_property $load arrival_${side}_$edge}]
+      set before [lsearch -all -inline -not [lmap value $before {expr {[finite $value] ? $value : ""}}] {}]
+      set after [lsearch -all -inline -not [lmap value $after {expr {[finite $value] ? $value : ""}}] {}]
+      if {![llength $before] || ![llength $after] || $at < [tcl::mathfunc::min {*}$before] - 0.01 \
+          || $at > [tcl::mathfunc::max {*}$after] + 0.01} {
+        error "[get_full_name $pin] arrives at $at ps ($side, $edge), outside its drivers ($before) and loads ($after)"
+      }
+    }
+  }
+}
+
+# Name a driver's constant value, or X
+proc driver_value {drivers} {
+  set values [lsort -unique [lmap driver $drivers {sta::pin_sim_logic_value $driver}]]
+  expr {[llength $values] == 1 && $values in {0 1} ? $values : "X"}
+}
+
+if {$top_clocks eq "ideal"} {
+  puts $ports [join [list reference none "clocks are ideal at the top"] \t]
+} else {
+  # Count from the mean clock arrival at each copy's registers, the reference
+  # of the partition's own budgets
+  set copy_means {}
+  foreach copy $copies {
+    set values {}
+    dict for {name time} [dict get $clock_registers clk] {
+      if {[pin_copy $name $copies] eq $copy} {
+        lappend values $time
+      }
+    }
+    dict set copy_means $copy [mean $values]
+    puts $ports [join [list reference $copy clk [llength $values] [format %.3f [mean $values]]] \t]
+  }
+
+  # Give every pin but the clock exactly one group. partition_id is no bus,
+  # but it takes a spine-edge budget too.
+  set port_groups [concat $buses {id {partition_id*}}]
+  foreach copy $copies {
+    set pin_group {}
+    foreach {group patterns} $port_groups {
+      foreach pin [bus_pins [list $copy] $patterns] {
+        set name [get_full_name $pin]
+        if {[dict exists $pin_group $name]} {
+          error "$name is in both groups [dict get $pin_group $name] and $group"
+        }
+        dict set pin_group $name $group
+      }
+    }
+    foreach pin [get_pins $copy/*] {
+      set name [get_full_name $pin]
+      if {$name ne "$copy/clk" && ![dict exists $pin_group $name]} {
+        error "$name is in no pin group"
+      }
+    }
+
+    # Inputs give their arrival, outputs the time that the top requires
+    set mean [dict get $copy_means $copy]
+    set group_figures {}
+    dict for {name group} $pin_group {
+      set pin [get_pins $name]
+      set direction [get_property $pin direction]
+      lassign [net_ends $pin] drivers loads
+      check_on_wire $pin $drivers $loads
+      lassign [edge_extremes $pin {arrival_max_rise arrival_max_fall} {arrival_min_rise arrival_min_fall}] late early
+      set state timed
+      if {$late eq "-"} {
+        set state [expr {[driver_value $drivers] eq "X" ? "no_arrival" : "constant"}]
+      }
+      if {$direction eq "output" && $state eq "timed"} {
+        set late -
+        set early -
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_max_$edge]
+          set slack [get_property $pin slack_max_$edge]
+          if {[finite $arrival] && [finite $slack] && ($late eq "-" || $arrival + $slack < $late)} {
+            set late [expr {$arrival + $slack}]
+          }
+          set arrival [get_property $pin arrival_min_$edge]
+          set slack [get_property $pin slack_min_$edge]
+          if {[finite $arrival] && [finite $slack] && ($early eq "-" || $arrival - $slack > $early)} {
+            set early [expr {$arrival - $slack}]
+          }
+        }
+        if {$late eq "-" && $early eq "-"} {
+          set state no_capture
+        }
+      }
+      set figures [lmap time [list $late $early] {expr {$time eq "-" ? "-" : [format %.3f [expr {$time - $mean}]]}}]
+      puts $ports [join [concat [list pin $copy [string range $name [string length $copy/] end] $direction $group $state] $figures] \t]
+
+      # Keep the worst of each group, the way the budget binds
+      set key [list $group $direction]
+      dict update group_figures $key entry {
+        if {![info exists entry]} {
+          set entry [dict create pins 0 timed 0 constant 0 late - late_pin - early - early_pin -]
+        }
+        dict incr entry pins
+        if {$state eq "constant"} {
+          dict incr entry constant
+        } elseif {$state eq "timed"} {
+          dict incr entry timed
+        }
+        set short [string range $name [string length $copy/] end]
+        lassign $figures late early
+        set later [expr {$direction eq "input" ? ">" : "<"}]
+        if {$late ne "-" && ([dict get $entry late] eq "-" || [expr "$late $later [dict get $entry late]"])} {
+          dict set entry late $late
+          dict set entry late_pin $short
+        }
+        set earlier [expr {$direction eq "input" ? "<" : ">"}]
+        if {$early ne "-" && ([dict get $entry early] eq "-" || [expr "$early $earlier [dict get $entry early]"])} {
+          dict set entry early $early
+          dict set entry early_pin $short
+        }
+      }
+    }
+    dict for {key entry} $group_figures {
+      puts $ports [join [concat group $copy $key [lmap field {pins timed constant late late_pin early early_pin} {
+        dict get $entry $field
+      }]] \t]
+    }
+  }
+}
+close $ports
 
 # Write the readable report
 set report [open $report_base.rpt w]
@@ -447,4 +648,4 @@ if {$top_clocks eq "propagated"} {
   report_clock_skew -setup >> $report_base.rpt
   report_clock_skew -hold >> $report_base.rpt
 }
-puts "flat: $report_base.rpt and $report_base.tsv written"
+puts "flat: $report_base.rpt, $report_base.tsv and $report_base.ports.tsv written"
