@@ -151,7 +151,7 @@ scan-shift-bad: $(SCAN_BUILD)/cells.v
 
 # Four-state reset run from X, of the RTL and of both levels' netlists
 FOUR_STATE_BUILD := $(SIM_BUILD)/four_state
-FOUR_STATE_RTL := $(SRAM_MODELS) $(ENGINE_RTL) -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOUR_STATE_RTL := $(SRAM_MODELS) $(ENGINE_RTL) -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # Run the testbench and judge its log: name, sources and options, log
 define four_state_run

@@ -50,8 +50,10 @@ foreach module [dict get $settings blackbox] {
 read_rtl -top $top {*}$blackboxes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-# Keep the clock gates of the RTL, some of which are always enabled
+# Keep the clock gates of the RTL, some of which are always enabled, and the
+# reset synchronizers' bypass cells
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AOI22*" *]
 
 # Keep the nets that the settings name, so that no logic is merged across them
 if {[llength $kept_nets]} {

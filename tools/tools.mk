@@ -46,7 +46,7 @@ $(ENGINE_BUILD)/synth/torus_engine.stamp: tools/synth.tcl flow/platform.tcl flow
 
 # Layout stages; each saves a database and a DEF for the next
 $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_BUILD)/2_floorplan.def &: \
-    $(PARTITION_BUILD)/synth/buffer_partition.v $(PARTITION_SCRIPTS) flow/partition/floorplan.tcl flow/partition/pdn.tcl
+    $(PARTITION_BUILD)/synth/buffer_partition.v $(PARTITION_SCRIPTS) flow/partition/floorplan.tcl flow/partition/pins.tcl flow/partition/pdn.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/floorplan.log,flow/partition/floorplan.tcl)
 
 $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)/3_place.v $(PARTITION_BUILD)/3_place.chains.rpt &: \
