@@ -19,48 +19,6 @@ remove_fillers
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 global_route -start_incremental
 
-# Take the redundant term out of the core reset's scan bypass. Synthesis
-# mapped the mux as (~s | a) & (s | b) & (a | b), whose last term keeps an
-# arc from rst_n around the synchronizer while scan_mode is held low, so the
-# timer and the crossing check see the raw reset reach the AXI side. The
-# same function without that term is an OA22.
-set replaced {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^OA222x2_ASAP7_75t_(.*)$} $master -> flavour]} continue
-  set nets [dict create]
-  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set inverter ""
-  foreach iterm [[dict get $nets A1] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inverter [$iterm getInst]
-    }
-  }
-  if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} continue
-  if {[[$inverter findITerm A] getNet] ne [dict get $nets B1]} continue
-  if {[signal_source [dict get $nets C1]] ne [signal_source [dict get $nets A2]]} continue
-  if {[signal_source [dict get $nets C2]] ne [signal_source [dict get $nets B2]]} continue
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-    [$inst findITerm $pin] disconnect
-  }
-  odb::dbInst_destroy $inst
-  set mux [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_$flavour] $name]
-  foreach pin {A1 A2 B1 B2 Y} {
-    [$mux findITerm $pin] connect [dict get $nets $pin]
-  }
-  $mux setLocation $x $y
-  $mux setOrient $orient
-  $mux setPlacementStatus PLACED
-  lappend replaced [dict get $nets C1] [dict get $nets C2]
-  puts "eco: $name ($master) becomes OA22x2_ASAP7_75t_$flavour"
-}
-global_connect
-
 # Buffer each output port that a register drives straight. Scan stitching
 # joins the last flop of a chain to its port after the ports are buffered.
 set port_buffers 0
@@ -125,9 +83,6 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach net $replaced {
-  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

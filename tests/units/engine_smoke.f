@@ -31,3 +31,4 @@ rtl/ready_hold.sv
 rtl/torus_engine.sv
 tests/units/engine_smoke_tb.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
