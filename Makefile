@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/checks.mk
+include tools/hold.mk
 
 .PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean \
         link-pins link-pins-check
@@ -18,6 +19,9 @@ include tools/checks.mk
 help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
+	@echo "make units-bad  unit testbenches on RTL copies with the faults of tests/cases"
+	@echo "make hold-census hold buffers of both routed levels by cause and margin (hold-census-bad: its bad inputs)"
+	@echo "make budgets BUDGETS_RUN=NAME  the partition's port budgets against flat timing, into doc/budgets.rst (budgets-bad: its bad input)"
 	@echo "make pair       two-engine testbench"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      both levels through placement, with pictures"
@@ -58,7 +62,7 @@ place: flow-place flow-pictures
 
 # CI's steps; the top's early check reads views of the placed partition
 test:
-	$(MAKE) lock bench mutants coverage model-tests units own-checks-bad flow-ci
+	$(MAKE) lock bench mutants coverage model-tests units units-bad own-checks-bad flow-ci
 	$(MAKE) early PARTITION_VIEW_STAGE=3_place
 
 ci: test
