@@ -83,26 +83,29 @@ $(PARTITION_VIEWS)/func_views.sdc: $(PARTITION_SDC)
 # Floorplan and scan targets of the placed design
 $(PARTITION_BUILD)/3_place.checked: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.py signoff/partition.limits.toml
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION_BUILD)/3_place.def \
-	  --floorplan-def $(PARTITION_BUILD)/2_floorplan.def --settings flow/partition/settings.tcl \
+	  --netlist $(PARTITION_BUILD)/synth/buffer_partition.v --settings flow/partition/settings.tcl \
 	  --limits signoff/partition.limits.toml --chains $(PARTITION_BUILD)/3_place.chains.rpt
 	touch $@
 
 $(ENGINE_BUILD)/3_place.checked: $(ENGINE_BUILD)/3_place.odb scripts/check_floorplan.py signoff/engine.limits.toml
 	$(PYTHON) scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/3_place.def \
-	  --floorplan-def $(ENGINE_BUILD)/2_floorplan.def --settings flow/engine/settings.tcl \
+	  --settings flow/engine/settings.tcl \
 	  --limits signoff/engine.limits.toml --chains $(ENGINE_BUILD)/3_place.chains.rpt \
 	  --block-lef $(PARTITION_LEF)
 	touch $@
 
 # The floorplan check must refuse a layout that breaks its targets
-floorplan-check-test: scripts/check_floorplan.py tests/cases/partition_bad_floorplan.def
+floorplan-check-test: scripts/check_floorplan.py tests/cases/partition_bad_floorplan.def tests/cases/partition_bad_netlist.v
 	@echo "floorplan check: expecting a failure on tests/cases/partition_bad_floorplan.def"
-	@if $(PYTHON) scripts/check_floorplan.py --level partition --def tests/cases/partition_bad_floorplan.def \
-	      --settings flow/partition/settings.tcl --limits signoff/partition.limits.toml; then \
-	  echo "floorplan check: the bad floorplan passed"; exit 1; \
-	else \
-	  echo "floorplan check: the bad floorplan was refused, as it must be"; \
-	fi
+	@$(PYTHON) scripts/check_floorplan.py --level partition --def tests/cases/partition_bad_floorplan.def \
+	    --netlist tests/cases/partition_bad_netlist.v --settings flow/partition/settings.tcl \
+	    --limits signoff/partition.limits.toml > build/floorplan-check-test.log 2>&1; \
+	  status=$$?; cat build/floorplan-check-test.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan check: the bad floorplan passed"; exit 1; fi; \
+	  for reason in "FAIL  outline" "FAIL  starting utilization" "FAIL  pin group" "FAIL  link pins"; do \
+	    grep -q "$$reason" build/floorplan-check-test.log || { echo "floorplan check: no '$$reason' line"; exit 1; }; \
+	  done
+	@echo "floorplan check: the bad floorplan was refused, as it must be"
 
 # GDS of the routed partition. The kit has no layout for its memories, which
 # stay black boxes.

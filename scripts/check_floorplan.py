@@ -14,6 +14,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MYR90", "FE": "MXR90"}
 LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
 
+# Aspect of the partition, height to width, from the specification's floorplan
+ASPECT = 1.8
+
 
 def tcl_values(script):
     """Run a Tcl file in tclsh and return its scalar variables."""
@@ -21,7 +24,7 @@ def tcl_values(script):
 source {{{script}}}
 foreach name [lsort [info vars]] {{
   if {{[array exists $name] || $name in {{argv argv0 argc tcl_interactive env auto_path tcl_library tcl_patchLevel tcl_version tcl_platform errorInfo errorCode}}}} continue
-  puts "$name\\t[set $name]"
+  puts "$name\\t[string map {{"\\n" " "}} [set $name]]"
 }}
 """
     output = subprocess.run(["tclsh"], input=program, capture_output=True, text=True, check=True, cwd=ROOT).stdout
@@ -145,6 +148,19 @@ def utilization(design, sizes, with_taps):
         if size and (with_taps or not is_tap(component["master"], sizes)):
             area += size["width"] * size["height"]
     return area / ((die[2] - die[0]) * (die[3] - die[1]))
+
+
+def netlist_area(path, sizes):
+    """Area of the cells and memories that a netlist instantiates."""
+    area, cells = 0.0, 0
+    for match in re.finditer(r"^\s*(\w+)\s+\\?\S+\s*\(", path.read_text(), flags=re.M):
+        size = sizes.get(match.group(1))
+        if size:
+            area += size["width"] * size["height"]
+            cells += 1
+    if not cells:
+        raise SystemExit(f"floorplan check: FAIL, {path} instantiates no cell of the libraries")
+    return area
 
 
 def cell_density(design, sizes, halo):
@@ -303,7 +319,9 @@ def check_partition(checker, design, sizes, settings):
     components = design["components"]
     banks = sorted((c for c in components.values() if c["master"] == "fakeram_256x64"), key=lambda c: (c["y"], c["x"]))
     counters = [c for c in components.values() if c["master"] == "fakeregfile_128x64"]
-    checker.expect(abs(height / width - float(settings["aspect"])) < 0.03, f"aspect {height / width:.2f} is {settings['aspect']}")
+    checker.expect(abs(width - float(settings["die_width"])) < 1e-3 and abs(height - float(settings["die_height"])) < 1e-3,
+                   f"outline {width:.3f} x {height:.3f} um is the frozen {settings['die_width']} x {settings['die_height']}")
+    checker.expect(abs(height / width - ASPECT) < 0.03, f"aspect {height / width:.2f} is {ASPECT}")
     checker.expect(len(banks) == 4, f"four banks ({len(banks)} found)")
 
     # Bank group: 2 x 2 at the spine edge and the inner end, facing the channel
@@ -335,12 +353,50 @@ def check_partition(checker, design, sizes, settings):
             wrong.append(name)
     checker.expect(not wrong, "link pins on the outer edge, others on the spine edge, on " + " and ".join(sorted(layers))
                    + (f" ({len(wrong)} are not, such as {wrong[0]})" if wrong else ""))
+    check_pin_plan(checker, design, settings)
     supply = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
     checker.expect(supply == {settings["supply_pin_layer"]}, f"supply pins on {settings['supply_pin_layer']} (found {sorted(supply)})")
 
 
+def bus_pins(design, bus):
+    """A bus's pins in bit order, or a single pin of that name."""
+    bits = []
+    for name in design["pins"]:
+        match = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)
+        if name == bus:
+            bits.append((0, name))
+        elif match:
+            bits.append((int(match.group(1)), name))
+    return [name for _, name in sorted(bits)]
+
+
+def check_pin_plan(checker, design, settings):
+    """Each spine-edge group of the plan in its place, bits ascending from the inner end."""
+    groups = tcl_list(settings["spine_pin_groups"])
+    previous_end, previous_group = -1.0, None
+    for group, start, buses in zip(groups[0::3], groups[1::3], groups[2::3]):
+        names = [name for bus in tcl_list(buses) for name in bus_pins(design, bus)]
+        if not names:
+            checker.expect(False, f"pin group {group} has pins")
+            continue
+        ys = [design["pins"][name]["y"] for name in names]
+        ascending = all(b > a for a, b in zip(ys, ys[1:]))
+        checker.expect(ascending, f"pin group {group}: {len(names)} pins in plan order from the inner end")
+        checker.expect(min(ys) > previous_end, f"pin group {group} starts beyond group {previous_group}")
+        if start != "next":
+            checker.expect(abs(min(ys) - float(start)) < 0.1, f"pin group {group} starts at {min(ys):.3f} um, planned {start}")
+        previous_end, previous_group = max(ys), group
+    link = [name for bus in tcl_list(settings["link_pin_order"]) for name in bus_pins(design, "link_" + bus)]
+    ys = [design["pins"][name]["y"] for name in link]
+    checker.expect(bool(link) and all(b > a for a, b in zip(ys, ys[1:])) and abs(min(ys) - float(settings["link_pin_start"])) < 0.1,
+                   f"link pins in the PCS's order from {settings['link_pin_start']} um")
+
+
 def check_engine(checker, design, sizes, settings):
     die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    checker.expect(abs(width - float(settings["die_width"])) < 1e-3 and abs(height - float(settings["die_height"])) < 1e-3,
+                   f"outline {width:.3f} x {height:.3f} um is the frozen {settings['die_width']} x {settings['die_height']}")
     components = design["components"]
     orientations = dict(zip(*[iter(tcl_list(settings["partition_orientations"]))] * 2))
     parts = [c for c in components.values() if c["master"] == settings["block_master"]]
@@ -384,7 +440,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["partition", "engine"], required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--floorplan-def", help="the same level at the end of the floorplan, for its starting utilization")
+    parser.add_argument("--netlist", help="the level's synthesized netlist, whose cells and memories give the starting utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--chains", help="the chain report of the flow, which must agree with the layout")
@@ -411,9 +467,11 @@ def main():
 
     # Utilization: the start of the floorplan and the placed design
     target = float(settings.get("utilization", 0))
-    if args.floorplan_def and target:
-        start = utilization(read_def(args.floorplan_def), sizes, with_taps=False)
-        checker.expect(target - 0.01 <= start <= target + 0.06, f"starting utilization {start:.3f} for a target of {target} (scan flops add a little)")
+    if args.netlist and target:
+        start = netlist_area(pathlib.Path(args.netlist), sizes) / ((design["die"][2] - design["die"][0]) * (design["die"][3] - design["die"][1]))
+        tolerance = float(settings["utilization_tolerance"])
+        checker.expect(abs(start - target) <= tolerance,
+                       f"starting utilization {start:.3f} against {target} (at most {tolerance} either side)")
     density = cell_density(design, sizes, float(settings["macro_halo"]))
     limit = float(settings["max_cell_density"])
     checker.expect(density <= limit, f"placed cells fill {density:.3f} of the room beside the macros, at most {limit}")

@@ -35,10 +35,14 @@ set link_outputs [get_ports -filter "direction == output" link_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Spine edge, from and to station registers beside the partition
+# Spine edge, from and to station registers beside the partition. A register
+# in the spine launches every spine input, and its clock-to-output and the run
+# along the spine put the earliest of them 24 ps after the mean arrival at FF
+# in every copy (flat timing of the routed levels), so the min budget is 20 ps.
 set spine_share 0.4
+set spine_min_input 20
 set_input_delay {*}$outside -max [expr {$spine_share * $period}] $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $spine_min_input $spine_inputs
 set_output_delay {*}$outside -max [expr {(1 - $spine_share) * $period}] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

@@ -44,7 +44,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Other pins keep their functional budgets
 set_input_delay {*}$outside -max 376 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min 20 $spine_inputs
 set_output_delay {*}$outside -max 565 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 set_input_delay {*}$outside -max 405 $link_inputs

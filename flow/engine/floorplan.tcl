@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Size the die from the partition's abstract: edge strips, two partition
+# Take the frozen outline, which must hold the edge strips, two partition
 # columns with the spine between them, and the midline channel
 set block_cell [[ord::get_db] findMaster $block_master]
 set part_width [expr {double([$block_cell getWidth]) / $units}]
@@ -13,7 +13,12 @@ set site_width 0.054
 set row_pair 0.54
 set width [expr {$site_width * ceil((2 * $edge_strip + 2 * $part_width + $spine_width) / $site_width)}]
 set height [expr {$row_pair * ceil((2 * $end_margin + 2 * $part_height + $midline_channel) / $row_pair)}]
-puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" $width $height $part_width $part_height]
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $part_width $part_height]
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+  error [format "the partitions, strips and spine need %.3f x %.3f um, not the frozen %.3f x %.3f um" $width $height $die_width $die_height]
+}
+set width $die_width
+set height $die_height
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $flow_root/flow/lib/tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -9,7 +9,10 @@ set block_master buffer_partition
 # can hold the bypass off.
 set kept_nets {core_reset axi_reset}
 
-# Floorplan, partitions beside a vertical spine, numbered as partition_id
+# Floorplan, partitions beside a vertical spine, numbered as partition_id.
+# The outline was frozen with the RTL.
+set die_width 255.528
+set die_height 352.08
 set spine_width 60.0
 set midline_channel 10.0
 set edge_strip 4.0
@@ -80,7 +83,9 @@ set max_clock_delays 30
 # The port registers must stay within 30 ps of the mean arrival
 set clock_max_skew 30
 
-# Keep hold in hand for flat timing across the hierarchy
+# Keep hold in hand at the ECO for flat timing, which counts the link ports'
+# budgets from the mean arrival over both levels. With 5 ps, a Y- input read
+# -4.3 ps flat against +5.6 ps at the top alone.
 set hold_margin 10
 
 # Keep setup in hand at the ECO, since the sign-off's slack of one path can

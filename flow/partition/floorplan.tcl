@@ -2,18 +2,22 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Size the core from the netlist at the starting utilization
+# Take the frozen outline, and hold the netlist's starting utilization to the plan
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set netlist_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set row_pair 0.54
-set site_width 0.054
-set width [expr {$site_width * ceil(sqrt($netlist_area / $utilization / $aspect) / $site_width)}]
-set height [expr {$row_pair * ceil($aspect * $width / $row_pair)}]
-puts [format "floorplan: %.1f um2 of cells and memories in %.3f x %.3f um" $netlist_area $width $height]
+set width $die_width
+set height $die_height
+set starting [expr {$netlist_area / ($width * $height)}]
+puts [format "floorplan: %.1f um2 of cells and memories in %.3f x %.3f um, %.1f%% starting utilization against %.0f%%" \
+  $netlist_area $width $height [expr {100 * $starting}] [expr {100 * $utilization}]]
+if {abs($starting - $utilization) > $utilization_tolerance} {
+  error [format "starting utilization %.1f%% lies more than %.0f points from %.0f%%" \
+    [expr {100 * $starting}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+}
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $flow_root/flow/lib/tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -61,26 +65,8 @@ if {$counter_y - 2 * $macro_halo > $height} {
   error "the counter memories do not fit the height"
 }
 
-# Put the own link's pins at the outer edge and all spine traffic at the spine edge
-set link_pins {}
-set spine_pins {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
-  if {[string match link_* [$bterm getName]]} {
-    lappend link_pins [$bterm getName]
-  } else {
-    lappend spine_pins [$bterm getName]
-  }
-}
-
-# Keep the link's pins in one group in the PCS's order, bits ascending from
-# the partition's inner end: the received beat with its credits and ready,
-# then the sent beat with its credits and ready
-set link_order [ordered_pins link_ $link_pin_order]
-set_io_pin_constraint -pin_names $link_order -region right:*
-set_io_pin_constraint -pin_names $link_order -group -order
-set_io_pin_constraint -pin_names $spine_pins -region left:*
-place_pins -hor_layers $pin_layers -ver_layers M5
+# Pins from the plan
+source $flow_root/flow/partition/pins.tcl
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
