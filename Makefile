@@ -20,6 +20,7 @@ help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
 	@echo "make units-bad  unit testbenches on RTL copies with the faults of tests/cases"
+	@echo "make size-table  cells per unit at synthesis, placed and routed (size-table-bad: its bad inputs)"
 	@echo "make hold-census hold buffers of both routed levels by cause and margin (hold-census-bad: its bad inputs)"
 	@echo "make budgets BUDGETS_RUN=NAME  the partition's port budgets against flat timing, into doc/budgets.rst (budgets-bad: its bad input)"
 	@echo "make pair       two-engine testbench"
@@ -127,3 +128,24 @@ signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spe
 	  echo "signoff: $$step"; \
 	  eval "$$step" || { echo "signoff: FAILED: $$step"; failed=$$((failed + 1)); }; \
 	done; echo "signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+
+# Cells per unit at synthesis, placed and routed, for the specification's size table
+.PHONY: size-table size-table-bad
+SIZE_BUILD := build/size
+SIZE_LEVELS := --level partition $(SIZE_PARTITION_RUN) 4 $(PARTITION_BUILD)/synth/buffer_partition.v $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)/$(PARTITION_FINAL).def \
+  --level top $(SIZE_ENGINE_RUN) 1 $(ENGINE_BUILD)/synth/torus_engine.v $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/$(ENGINE_FINAL).def
+SIZE_PARTITION_RUN ?= P5
+SIZE_ENGINE_RUN ?= E9
+
+size-table:
+	@mkdir -p $(SIZE_BUILD)
+	$(PYTHON) scripts/size_table.py --lef $(CELL_LEFS) $(PARTITION_LEF) $(SIZE_LEVELS) --plan partition 23000 --plan top 17000 \
+	  --out $(SIZE_BUILD)/size_table.rst --detail $(SIZE_BUILD)/size_detail.txt
+
+size-table-bad:
+	@mkdir -p $(SIZE_BUILD)
+	@! $(PYTHON) scripts/size_table.py --lef $(CELL_LEFS) --level partition case 4 tests/cases/size_unknown_unit.v $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)/$(PARTITION_FINAL).def > $(SIZE_BUILD)/bad_unit.log
+	@grep -q "FAIL .*belongs to no unit" $(SIZE_BUILD)/bad_unit.log
+	@! $(PYTHON) scripts/size_table.py --lef $(CELL_LEFS) --level partition case 4 $(PARTITION_BUILD)/synth/buffer_partition.v tests/cases/size_cut_component.def $(PARTITION_BUILD)/$(PARTITION_FINAL).def > $(SIZE_BUILD)/bad_cut.log
+	@grep -q "FAIL .*component cannot be read" $(SIZE_BUILD)/bad_cut.log
+	@echo "size-table-bad: both cases refused"
