@@ -30,11 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
-# Spine edge, the same in all four placements: inputs arrive by 40% of the
-# period from a station register, outputs leave a register and are due by 40%
+# Spine edge, the same in all four placements: inputs arrive from a spine
+# register no earlier than 20 ps and by 40% of the period, outputs leave a
+# register and are due by 40%
 [[timing.port]]
 name = ["partition_id", "core_reset", "clock_enable", "bcast_*", "write_*", "read_*", "sum_*", "notice_*", "return_*", "free_*", "freed_*", "lane_done*", "overrun", "ft_*"]
-input_ns = [0.0, 0.376]
+input_ns = [0.02, 0.376]
 output_ns = [0.0, 0.564]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
