@@ -85,7 +85,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E9 and P5 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit 2ad6a29 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E11 and P6 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit 7732336 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -106,213 +106,213 @@ Functional mode
    * - broadcast
      - in
      - 376.4
-     - 566.0
-     - NE ``bcast_data[279]``
-     - -189.6
-     - 0.0
-     - 44.4
-     - SW ``bcast_data[251]``
-     - +44.4
+     - 599.8
+     - NE ``bcast_data[367]``
+     - -223.4
+     - 20.0
+     - 49.5
+     - SW ``bcast_data[331]``
+     - +29.5
    * - write command
      - in
      - 376.4
-     - 453.6
-     - SW ``write_tag[1]``
-     - -77.2
-     - 0.0
-     - 37.8
-     - SW ``write_link[1]``
-     - +37.8
+     - 372.2
+     - SW ``write_valid``
+     - +4.2
+     - 20.0
+     - 43.4
+     - SE ``write_slot[2]``
+     - +23.4
    * - read command
      - in
      - 376.4
-     - 491.6
-     - SE ``read_slot[2]``
-     - -115.2
-     - 0.0
-     - 33.0
-     - SW ``read_outputs[5]``
-     - +33.0
+     - 314.2
+     - SW ``read_valid``
+     - +62.2
+     - 20.0
+     - 47.0
+     - SW ``read_slot[6]``
+     - +27.0
    * - sum command
      - in
      - 376.4
-     - 488.1
-     - SW ``sum_valid``
-     - -111.7
-     - 0.0
-     - 31.8
-     - SW ``sum_output[1]``
-     - +31.8
+     - 313.6
+     - SE ``sum_valid``
+     - +62.8
+     - 20.0
+     - 44.2
+     - SE ``sum_lane[0]``
+     - +24.2
    * - notice answer
      - in
      - 376.4
-     - 486.1
-     - SE ``notice_accept``
-     - -109.7
-     - 0.0
-     - 55.2
-     - NW ``notice_refuse``
-     - +55.2
+     - 334.4
+     - SW ``notice_refuse``
+     - +42.0
+     - 20.0
+     - 63.7
+     - SW ``notice_accept``
+     - +43.7
    * - notice
      - out
      - 564.6
-     - 558.6
-     - SE ``notice_valid``
-     - +6.0
+     - 547.6
+     - SW ``notice_valid``
+     - +17.0
      - 0.0
-     - -17.7
-     - NW ``notice_counter[4]``
-     - -17.7
+     - -28.8
+     - NW ``notice_output[1]``
+     - -28.8
    * - return
      - out
      - 564.6
-     - 567.9
-     - SW ``return_valid[2]``
-     - -3.3
+     - 537.6
+     - NW ``return_valid[2]``
+     - +27.0
      - 0.0
-     - 3.4
-     - NW ``return_data[116]``
-     - +3.4
+     - -11.8
+     - NE ``return_data[33]``
+     - -11.8
    * - free slot
      - out
      - 564.6
-     - 537.6
-     - NE ``free_valid``
-     - +27.0
+     - 394.5
+     - SW ``free_valid``
+     - +170.1
      - 0.0
-     - -14.0
-     - NE ``free_slot[7]``
-     - -14.0
+     - -28.8
+     - NW ``free_slot[7]``
+     - -28.8
    * - freed tag
      - out
      - 564.6
-     - 603.6
-     - NE ``freed_valid``
-     - -39.0
+     - 488.9
+     - SW ``freed_valid``
+     - +75.7
      - 0.0
-     - -8.9
-     - NE ``freed_tag[2]``
-     - -8.9
+     - -21.4
+     - NW ``freed_tag[0]``
+     - -21.4
    * - lane done
      - out
      - 564.6
-     - 583.1
-     - SW ``overrun``
-     - -18.5
+     - 592.0
+     - SW ``lane_done[1]``
+     - -27.4
      - 0.0
-     - 51.0
-     - NW ``overrun``
-     - +51.0
+     - 4.6
+     - SE ``overrun``
+     - +4.6
    * - feedthrough rx
      - in
      - 376.4
-     - 482.4
-     - SW ``ft_rx_credit[1]``
-     - -106.0
-     - 0.0
-     - 65.2
+     - 461.0
+     - SE ``ft_rx_ready``
+     - -84.6
+     - 20.0
+     - 59.0
      - SW ``ft_rx_credit[2]``
-     - +65.2
+     - +39.0
    * - feedthrough rx
      - out
      - 564.6
-     - 435.1
+     - 438.7
      - SW ``ft_rx_valid``
-     - +129.5
+     - +125.9
      - 0.0
-     - -22.2
-     - NW ``ft_rx_data[7]``
-     - -22.2
+     - -26.8
+     - NW ``ft_rx_data[27]``
+     - -26.8
    * - feedthrough tx
      - out
      - 564.6
-     - 688.3
-     - NE ``ft_tx_ready``
-     - -123.7
+     - 671.8
+     - NW ``ft_tx_ready``
+     - -107.2
      - 0.0
-     - 53.9
-     - SE ``ft_tx_ready``
-     - +53.9
+     - 36.7
+     - SW ``ft_tx_credit[0]``
+     - +36.7
    * - feedthrough tx
      - in
      - 376.4
-     - 499.4
+     - 489.6
      - NW ``ft_tx_data[7]``
-     - -123.0
-     - 0.0
-     - 39.4
-     - SW ``ft_tx_data[39]``
-     - +39.4
+     - -113.2
+     - 20.0
+     - 45.4
+     - SE ``ft_tx_data[54]``
+     - +25.4
    * - link rx
      - out
      - 405.0
-     - 433.6
-     - SW ``link_rx_ready``
-     - -28.6
+     - 424.5
+     - SE ``link_rx_ready``
+     - -19.5
      - 0.0
-     - 3.2
-     - NE ``link_rx_credit[0]``
-     - +3.2
+     - 3.0
+     - NE ``link_rx_credit[2]``
+     - +3.0
    * - link rx
      - in
      - 405.0
-     - 498.2
-     - NW ``link_rx_vc[1]``
-     - -93.2
+     - 493.7
+     - NE ``link_rx_data[25]``
+     - -88.7
      - 0.0
-     - -6.2
-     - SW ``link_rx_data[13]``
-     - -6.2
+     - -4.0
+     - SW ``link_rx_data[48]``
+     - -4.0
    * - link tx
      - in
      - 405.0
-     - 473.4
-     - SW ``link_tx_credit[2]``
-     - -68.4
+     - 489.8
+     - SE ``link_tx_credit[0]``
+     - -84.8
      - 0.0
-     - -6.1
-     - SW ``link_tx_ready``
-     - -6.1
+     - -2.1
+     - NW ``link_tx_credit[1]``
+     - -2.1
    * - link tx
      - out
      - 405.0
-     - 433.6
-     - SW ``link_tx_valid``
-     - -28.6
+     - 425.0
+     - SE ``link_tx_data[14]``
+     - -20.0
      - 0.0
-     - 2.7
-     - NE ``link_tx_data[23]``
-     - +2.7
+     - 2.9
+     - NE ``link_tx_data[26]``
+     - +2.9
    * - control
      - in
      - 376.4
-     - 517.1
+     - 540.0
      - NW ``core_reset``
-     - -140.7
-     - 0.0
-     - 82.5
+     - -163.6
+     - 20.0
+     - 76.3
      - SE ``clock_enable``
-     - +82.5
+     - +56.3
    * - scan
      - in
      - 376.4
-     - 591.3
-     - NW ``scan_in[7]``
-     - -214.9
+     - 594.3
+     - NE ``scan_in[7]``
+     - -217.9
      - 0.0
-     - 1.2
+     - 1.4
      - SW ``scan_in[6]``
-     - +1.2
+     - +1.4
    * - scan
      - out
      - 564.6
-     - 666.1
-     - NE ``scan_out[7]``
-     - -101.5
+     - 655.8
+     - NW ``scan_out[6]``
+     - -91.2
      - 0.0
-     - 18.9
-     - SE ``scan_out[6]``
-     - +18.9
+     - 13.8
+     - SE ``scan_out[7]``
+     - +13.8
    * - partition id
      - in
      - constant
@@ -343,213 +343,213 @@ Scan shift mode
    * - broadcast
      - in
      - 376.0
-     - 566.0
-     - NE ``bcast_data[279]``
-     - -190.0
-     - 0.0
-     - 44.4
-     - SW ``bcast_data[251]``
-     - +44.4
+     - 599.8
+     - NE ``bcast_data[367]``
+     - -223.8
+     - 20.0
+     - 49.5
+     - SW ``bcast_data[331]``
+     - +29.5
    * - write command
      - in
      - 376.0
-     - 453.6
-     - SW ``write_tag[1]``
-     - -77.6
-     - 0.0
-     - 37.8
-     - SW ``write_link[1]``
-     - +37.8
+     - 372.2
+     - SW ``write_valid``
+     - +3.8
+     - 20.0
+     - 43.4
+     - SE ``write_slot[2]``
+     - +23.4
    * - read command
      - in
      - 376.0
-     - 491.6
-     - SE ``read_slot[2]``
-     - -115.6
-     - 0.0
-     - 33.0
-     - SW ``read_outputs[5]``
-     - +33.0
+     - 314.2
+     - SW ``read_valid``
+     - +61.8
+     - 20.0
+     - 47.0
+     - SW ``read_slot[6]``
+     - +27.0
    * - sum command
      - in
      - 376.0
-     - 488.1
-     - SW ``sum_valid``
-     - -112.1
-     - 0.0
-     - 31.8
-     - SW ``sum_output[1]``
-     - +31.8
+     - 313.6
+     - SE ``sum_valid``
+     - +62.4
+     - 20.0
+     - 44.2
+     - SE ``sum_lane[0]``
+     - +24.2
    * - notice answer
      - in
      - 376.0
-     - 486.1
-     - SE ``notice_accept``
-     - -110.1
-     - 0.0
-     - 55.2
-     - NW ``notice_refuse``
-     - +55.2
+     - 334.4
+     - SW ``notice_refuse``
+     - +41.6
+     - 20.0
+     - 63.7
+     - SW ``notice_accept``
+     - +43.7
    * - notice
      - out
      - 565.0
-     - 558.6
-     - SE ``notice_valid``
-     - +6.4
+     - 547.6
+     - SW ``notice_valid``
+     - +17.4
      - 0.0
-     - -17.7
-     - NW ``notice_counter[4]``
-     - -17.7
+     - -28.8
+     - NW ``notice_output[1]``
+     - -28.8
    * - return
      - out
      - 565.0
-     - 567.9
-     - SW ``return_valid[2]``
-     - -2.9
+     - 537.6
+     - NW ``return_valid[2]``
+     - +27.4
      - 0.0
-     - 3.4
-     - NW ``return_data[116]``
-     - +3.4
+     - -11.8
+     - NE ``return_data[33]``
+     - -11.8
    * - free slot
      - out
      - 565.0
-     - 537.6
-     - NE ``free_valid``
-     - +27.4
+     - 394.5
+     - SW ``free_valid``
+     - +170.5
      - 0.0
-     - -14.0
-     - NE ``free_slot[7]``
-     - -14.0
+     - -28.8
+     - NW ``free_slot[7]``
+     - -28.8
    * - freed tag
      - out
      - 565.0
-     - 603.6
-     - NE ``freed_valid``
-     - -38.6
+     - 488.9
+     - SW ``freed_valid``
+     - +76.1
      - 0.0
-     - -8.9
-     - NE ``freed_tag[2]``
-     - -8.9
+     - -21.4
+     - NW ``freed_tag[0]``
+     - -21.4
    * - lane done
      - out
      - 565.0
-     - 583.1
-     - SW ``overrun``
-     - -18.1
+     - 592.0
+     - SW ``lane_done[1]``
+     - -27.0
      - 0.0
-     - 51.0
-     - NW ``overrun``
-     - +51.0
+     - 4.6
+     - SE ``overrun``
+     - +4.6
    * - feedthrough rx
      - in
      - 376.0
-     - 482.4
-     - SW ``ft_rx_credit[1]``
-     - -106.4
-     - 0.0
-     - 65.2
+     - 461.0
+     - SE ``ft_rx_ready``
+     - -85.0
+     - 20.0
+     - 59.0
      - SW ``ft_rx_credit[2]``
-     - +65.2
+     - +39.0
    * - feedthrough rx
      - out
      - 565.0
-     - 435.1
+     - 438.7
      - SW ``ft_rx_valid``
-     - +129.9
+     - +126.3
      - 0.0
-     - -22.2
-     - NW ``ft_rx_data[7]``
-     - -22.2
+     - -26.8
+     - NW ``ft_rx_data[27]``
+     - -26.8
    * - feedthrough tx
      - out
      - 565.0
-     - 688.3
-     - NE ``ft_tx_ready``
-     - -123.3
+     - 671.8
+     - NW ``ft_tx_ready``
+     - -106.8
      - 0.0
-     - 53.9
-     - SE ``ft_tx_ready``
-     - +53.9
+     - 36.7
+     - SW ``ft_tx_credit[0]``
+     - +36.7
    * - feedthrough tx
      - in
      - 376.0
-     - 499.4
+     - 489.6
      - NW ``ft_tx_data[7]``
-     - -123.4
-     - 0.0
-     - 39.4
-     - SW ``ft_tx_data[39]``
-     - +39.4
+     - -113.6
+     - 20.0
+     - 45.4
+     - SE ``ft_tx_data[54]``
+     - +25.4
    * - link rx
      - out
      - 405.0
-     - 433.6
-     - SW ``link_rx_ready``
-     - -28.6
+     - 424.5
+     - SE ``link_rx_ready``
+     - -19.5
      - 0.0
-     - 3.2
-     - NE ``link_rx_credit[0]``
-     - +3.2
+     - 3.0
+     - NE ``link_rx_credit[2]``
+     - +3.0
    * - link rx
      - in
      - 405.0
-     - 498.2
-     - NW ``link_rx_vc[1]``
-     - -93.2
+     - 493.7
+     - NE ``link_rx_data[25]``
+     - -88.7
      - 0.0
-     - -6.2
-     - SW ``link_rx_data[13]``
-     - -6.2
+     - -4.0
+     - SW ``link_rx_data[48]``
+     - -4.0
    * - link tx
      - in
      - 405.0
-     - 473.4
-     - SW ``link_tx_credit[2]``
-     - -68.4
+     - 489.8
+     - SE ``link_tx_credit[0]``
+     - -84.8
      - 0.0
-     - -6.1
-     - SW ``link_tx_ready``
-     - -6.1
+     - -2.1
+     - NW ``link_tx_credit[1]``
+     - -2.1
    * - link tx
      - out
      - 405.0
-     - 433.6
-     - SW ``link_tx_valid``
-     - -28.6
+     - 425.0
+     - SE ``link_tx_data[14]``
+     - -20.0
      - 0.0
-     - 2.7
-     - NE ``link_tx_data[23]``
-     - +2.7
+     - 2.9
+     - NE ``link_tx_data[26]``
+     - +2.9
    * - control
      - in
      - 376.0
-     - 517.1
+     - 540.0
      - NW ``core_reset``
-     - -141.1
-     - 0.0
-     - 82.5
+     - -164.0
+     - 20.0
+     - 76.3
      - SE ``clock_enable``
-     - +82.5
+     - +56.3
    * - scan
      - in
      - 4000.0
-     - 4216.3
-     - NW ``scan_in[7]``
-     - -216.3
+     - 4219.3
+     - NE ``scan_in[7]``
+     - -219.3
      - 0.0
-     - 1.2
+     - 1.4
      - SW ``scan_in[6]``
-     - +1.2
+     - +1.4
    * - scan
      - out
      - 4000.0
-     - 4291.1
-     - NE ``scan_out[7]``
-     - -291.1
+     - 4280.8
+     - NW ``scan_out[6]``
+     - -280.8
      - 0.0
-     - 18.9
-     - SE ``scan_out[6]``
-     - +18.9
+     - 13.8
+     - SE ``scan_out[7]``
+     - +13.8
    * - partition id
      - in
      - constant
@@ -563,7 +563,7 @@ Scan shift mode
 
 These pins hold a constant in every copy and have no figure: ``partition_id[0]``, ``partition_id[1]``, ``scan_en``, ``scan_mode``.
 
-48 of the 84 margins are negative.
+38 of the 84 margins are negative.
 
 .. End of the table that scripts/budgets.py writes.
 

@@ -175,6 +175,69 @@ get in their partitions, so every link has the same number of registers
 between its pins and its ingress and egress.
 
 
+Spine-edge pins
+---------------
+
+The partition's pins follow one table in ``flow/partition/settings.tcl``,
+which ``flow/partition/pins.tcl`` places. Distances are from the partition's
+inner end, which faces the midline in every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - from, um
+     - why there
+   * - return
+     - ``return_valid``, ``return_data`` (390)
+     - 1.0
+     - the return station sits at the midline, and each of the 1,560 top
+       nets runs to it
+   * - notices
+     - ``notice_*`` out, ``free_*``, ``freed_*``, ``lane_done``,
+       ``overrun`` (35)
+     - after the return
+     - also into the return station
+   * - commands
+     - ``notice_accept``, ``notice_refuse``, ``write_*``, ``read_*``,
+       ``sum_*`` (50)
+     - next
+     - from the midline station
+   * - control
+     - ``core_reset``, ``clock_enable``, ``scan_en``, ``scan_mode``,
+       ``partition_id`` (6)
+     - next
+     - beside the partition enables at the midline
+   * - broadcast
+     - ``bcast_*`` (450)
+     - next, to 92.2
+     - from the midline station, each net shared by all four copies
+   * - clock
+     - ``clk``
+     - 92.8
+     - near the middle of the edge, for the partition's own tree
+   * - feedthrough
+     - ``ft_rx_*``, ``ft_tx_*`` (142)
+     - 122.124
+     - at the height of the link's pins on the outer edge, in the same order
+   * - scan
+     - ``scan_in``, ``scan_out`` (16)
+     - beside each chain's end
+     - moved there once the chains are stitched
+
+Each group keeps its bits ascending from the inner end and alternates M4 and
+M6 at 0.096 um, so that a pin lies on every fourth M4 track or every third
+M6 track. A pin that would lie beside a pair of M6 straps takes M4, since the
+straps run to the edge. The NW copy is mirrored about the spine (MY), which
+keeps the distances, and the SE copy about the midline (MX), which turns the
+edge end for end so that its inner end again faces the midline. SW is both.
+Every group therefore lies at the same distance from the midline in all four
+copies, and the top's buses, which the placer draws to these pins, follow.
+Against the pins that P5 took from its own loads, the broadcast's wire at
+the top fell from 158,296 to 138,464 um and the return's from 122,812 to
+88,203 um (E9 against E10, both routed).
+
 Layers
 ------
 

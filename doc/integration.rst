@@ -88,6 +88,33 @@ its registers meets that at the core's. The late arrivals on the routed top
      - 506.7 and 497.8
      - 299.6 and 291.6
 
+``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
+registers sit together at the south end, so a tree built to an insertion
+target from the core's mean arrival would also spend almost all of that
+insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
+enter at separate ports, so no part of either path is shared and no
+pessimism is removed either way. The 5% derate then acts on the same
+insertion, chain or tree. Flat timing of E11 and P6 gives what it costs on
+the paths between the clocks, functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup, SS
+     - hold, FF
+   * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
+       read data)
+     - +196.6
+     - +33.5
+   * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
+     - +50.7
+     - +32.2
+   * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
+       both levels
+     - 474.7 against 465.0
+     - 276.7 against 274.7
+
 Scan
 ----
 

@@ -163,6 +163,37 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 57,743, 8,792
+   * - P6
+     - partition
+     - 07da812 (pins from the plan's table, 20 ps min budget at the spine
+       inputs, chains grouped by clock net, 5 ps hold margin)
+     - detailed route and GDS
+     - +44.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 36,938, 5,539
+   * - E10
+     - engine
+     - as P6 with a 5 ps hold margin at the top, on P6, with its ECO
+     - ECO on the routed database, and GDS
+     - +18.7
+     - 0
+     - +5.6 (flat timing -4.3)
+     - 0
+     - 0
+     - 54,711
+   * - E11
+     - engine
+     - 07da812, on P6, with its ECO
+     - ECO on the routed database, and GDS
+     - +15.8
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 55,627
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -245,8 +276,12 @@ partition-views-bad`` and ``make link-pins-check``. ``bash .ci/run`` passed
 in a clean clone of the same commit with an empty home folder (9 passed,
 0 failed).
 
-The RTL is frozen at 46a88a2. Every run from S1 on is built from it. Later
-runs changed only the flow, the testbench and the documents.
+The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
+it. P6 and later runs also hold one RTL change (1dfccf3): the reset
+synchronizers' scan bypass became one library cell, because synthesis had
+mapped it into a gate whose redundant term kept an arc from ``rst_n``
+around the synchronizer, which only the top's ECO removed (see *Planned
+spine-edge pins and hold at its cause*).
 
 Records of the runs that decided something:
 
@@ -264,3 +299,5 @@ Records of the runs that decided something:
   partition sign-offs S6 and S7 and the sign-off of P5 and E8 (S8 and S9).
 * *Top hold repair on extracted wires* (E9), with its sign-offs (S10 and
   S11).
+* *Planned spine-edge pins and hold at its cause* (P6, E10, E11), with the
+  hold buffer census of P5 and E9.
