@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff-runs
 
 include flow/flow.mk
+include flow/pictures.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
@@ -20,6 +21,7 @@ help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
 	@echo "make units-bad  unit testbenches on RTL copies with the faults of tests/cases"
+	@echo "make floorplan-images  floorplan pictures of both placed levels (doc/images)"
 	@echo "make size-table  cells per unit at synthesis, placed and routed (size-table-bad: its bad inputs)"
 	@echo "make hold-census hold buffers of both routed levels by cause and margin (hold-census-bad: its bad inputs)"
 	@echo "make budgets BUDGETS_RUN=NAME  the partition's port budgets against flat timing, into doc/budgets.rst (budgets-bad: its bad input)"

@@ -414,6 +414,16 @@ accumulation lanes (two ``counter_ram`` of 128 x 64 1R1W each) and the
 ``link_feedthrough`` of its own link. ``LANES`` is 2. With it the engine holds
 4 x (4 + 2 x 2) + 6 = 38 memories.
 
+.. figure:: images/partition_floorplan.png
+   :width: 360
+
+   The placed partition of run P6, drawn by ``make floorplan-images``, with
+   the spine-edge pins on the west edge and the link pins on the east edge.
+   The banks and the lanes' counter memories are labelled, and the registers
+   of each accumulation lane and of the link feedthrough are coloured. The
+   lanes' logic keeps no unit name after synthesis and stays grey with the
+   other cells.
+
 Memories, clock gates and reset synchronizers sit behind the wrappers
 ``bank_ram``, ``queue_ram``, ``counter_ram``, ``clock_gate`` and
 ``sync_reset``.
