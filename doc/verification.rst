@@ -129,10 +129,10 @@ the top-level testbench.
      - 99.6% (543 of 545)
 
 The ``drops`` run writes single bytes of the table registers, so every byte
-strobe is covered. Two places are excluded because only scan mode reaches
-them: the scan bypass of the reset synchronizer, and the arm of the
-configuration tables' register process that runs only when ``scan_mode``
-holds their clock gate open. Two branches stay uncovered by the top-level
+strobe is covered. One place is excluded because only scan mode reaches it:
+the arm of the configuration tables' register process that runs only when
+``scan_mode`` holds their clock gate open. The scan bypass of the reset
+synchronizer is a library cell since 1dfccf3 and has no line to cover. Two branches stay uncovered by the top-level
 testbench, which is all that the coverage check runs. The event counters
 saturate only after about 2^32 events, and a link closing on an ingress that
 holds three packets needs a write held back about four cycles beyond the

@@ -84,10 +84,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Code that only scan mode reaches
-[[coverage.exclude]]
-module = "sync_reset"
-text = ["scan_mode ? ~reset_n"]
-reason = "the bypass lets the tester drive reset directly, and scan_mode is held low in functional use"
 
 [[coverage.exclude]]
 module = "config_regs"
