@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/flat.mk
 include tools/checks.mk
 include tools/hold.mk
+include tools/handoff.mk
 
 .PHONY: help test ci lock bench mutants coverage early model model-tests units pair place pictures signoff clean \
         link-pins link-pins-check
@@ -21,6 +22,8 @@ help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, coverage, models' tests, own checks' bad inputs, flow to placement, equivalence, early checks"
 	@echo "make units      unit testbenches"
 	@echo "make units-bad  unit testbenches on RTL copies with the faults of tests/cases"
+	@echo "make handoff    hand-off folder build/handoff: both levels' databases, GDS, netlists, SPEF, SDC by mode, LEF and Liberty at SS, TT, FF, read back, with MANIFEST.rst"
+	@echo "make handoff-bad  the read-back refuses the cuts of tests/cases/handoff_cuts.tsv"
 	@echo "make floorplan-images  floorplan pictures of both placed levels (doc/images)"
 	@echo "make size-table  cells per unit at synthesis, placed and routed (size-table-bad: its bad inputs)"
 	@echo "make hold-census hold buffers of both routed levels by cause and margin (hold-census-bad: its bad inputs)"
@@ -123,7 +126,7 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
   "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
   "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks" \
-  "$(MAKE) partition-views-bad" "$(MAKE) link-pins-check"
+  "$(MAKE) partition-views-bad" "$(MAKE) link-pins-check" "$(MAKE) handoff" "$(MAKE) handoff-bad"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

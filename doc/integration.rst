@@ -115,6 +115,55 @@ the paths between the clocks, functional mode, in ps:
      - 474.7 against 465.0
      - 276.7 against 274.7
 
+Hand-off views
+--------------
+
+``make handoff`` collects both levels into ``build/handoff``. It copies what
+the flow has made and writes what is new, then reads every view back in
+OpenROAD and lists the files in ``MANIFEST.rst``, with their rule, stage,
+size and checksum. It never starts the flow, and it fails on a file that is
+missing. ``make handoff-bad`` shows that the read-back refuses a hand-off
+with a file removed, a partition model without its cell, a net taken out of
+the SPEF and an unknown master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``buffer_partition.odb``, ``torus_engine.odb``
+     - routed databases (6_final and 7_eco), in the router's own format
+   * - ``buffer_partition.gds``, ``torus_engine.gds``
+     - layouts, with the memories as empty cells
+   * - ``buffer_partition.v``, ``torus_engine.v``
+     - routed netlists, without supply connections
+   * - ``buffer_partition.spef``, ``torus_engine.spef``
+     - parasitics extracted from the routed wires, with coupling capacitors
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written as timed with the clock tree
+   * - ``buffer_partition.lef``, ``torus_engine.lef``
+     - abstracts, with every routing layer blocked over the block
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models, one corner a file
+
+The timing models hold only the arcs at the ports: setup and hold checks,
+clock-to-output arcs and the clock insertion delay. Paths between
+registers inside a level are left out, and so are power, noise and
+crosstalk, because the SPEF's coupling capacitors were taken to ground.
+The models cover functional mode alone, so ``scan_en`` and ``scan_mode``
+have no arc, and neither do the 15 AXI address and data inputs that the
+register map ignores. Every corner uses the one extraction, because the kit
+has no RC rules by corner. The arcs already carry the 5% on-chip variation
+derate (10% on the memories), so do not derate the instances again. The
+memories have a typical model only, which is used at SS and FF as it is,
+so figures through them are estimates. The top's models time each
+partition through the partition's model of the same corner.
+
+Load one corner's models in a session. With several corners read into one
+session of a single corner, a check of the top read hold 145 ps worse than
+it is. The hand-off was built and read back once from P5 and E9; it has not
+been built from P6 and E11.
+
 Scan
 ----
 

@@ -6,6 +6,12 @@ source $flow_root/flow/$::env(LEVEL)/settings.tcl
 set build $::env(BUILD)
 set stage $::env(STAGE)
 
+# A session given SDC_OUT writes that one mode's constraints and nothing else
+set sdc_only [info exists ::env(SDC_OUT)]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set mode_sdc [expr {$mode eq "func" ? $func_sdc : "flow/constraints/$::env(LEVEL)_$mode.sdc"}]
+set sdc_out [expr {$sdc_only ? $::env(SDC_OUT) : "$build/$stage.sdc"}]
+
 # Read the routed database, with the partition's views at the top
 if {$::env(LEVEL) eq "engine"} {
   read_libraries SS $::env(PARTITION_VIEWS)/${block_master}_SS.lib
@@ -15,13 +21,19 @@ if {$::env(LEVEL) eq "engine"} {
 read_db $build/$stage.odb
 
 # Extract the wires; the kit has one set of rules for every corner
-source $rc_file
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/$stage.spef
+if {!$sdc_only} {
+  source $rc_file
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/$stage.spef
+}
 
-# Write the functional constraints as timed with the tree
+# Write the mode's constraints as timed with the tree
 set clock_tree_built 1
-read_constraints $flow_root/$func_sdc
+read_constraints $flow_root/$mode_sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $build/$stage.sdc
-puts "hand-off: $build/$stage.spef and $stage.sdc written"
+write_sdc -no_timestamp $sdc_out
+if {$sdc_only} {
+  puts "hand-off: $sdc_out written ($mode mode)"
+} else {
+  puts "hand-off: $build/$stage.spef and $stage.sdc written"
+}
