@@ -255,6 +255,19 @@ Whole sign-off runs, each on the named layout:
      - engine, E9 after its ECO, at 57d3a26
      - SIGNOFF PASS
      - none (run with ``--record``)
+   * - S12
+     - partition, P6, with the flow of 07da812
+     - stopped at the sdc check's failure
+     - sdc: the spine inputs' new 20 ps min input delay against the port
+       entry of ``signoff/partition.toml``, which still asked for at most 0
+       (the entry now gives 0.02 ns, 7732336)
+   * - S14
+     - engine, E11 after its ECO, groups crossings, electrical and slack
+       only
+     - SIGNOFF PARTIAL
+     - none in the groups run: setup +16.6 ps, hold +12.7 ps; the crossing
+       check passes on the layout with the bypass cell. The other groups of
+       the top were not run on E11.
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
