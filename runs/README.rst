@@ -261,6 +261,11 @@ Whole sign-off runs, each on the named layout:
      - sdc: the spine inputs' new 20 ps min input delay against the port
        entry of ``signoff/partition.toml``, which still asked for at most 0
        (the entry now gives 0.02 ns, 7732336)
+   * - S13
+     - partition, P6, at 7732336
+     - SIGNOFF PASS
+     - none (run with ``--record``): setup +46.2 ps, hold +5.2 ps at FF, die
+       area 15,845 um2 against the goal of at most 15,850
    * - S14
      - engine, E11 after its ECO, groups crossings, electrical and slack
        only

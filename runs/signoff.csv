@@ -24,15 +24,15 @@ partition,bench_load_end_ns,6426.09
 partition,bench_load_start_ns,2662.09
 partition,bench_unicast_packets_per_cycle,1.387
 partition,bench_worst_latency_cycles,15
-partition,cell_area_um2,5576.37
+partition,cell_area_um2,5538.8
 partition,core_area_um2,15844.6
 partition,die_area_um2,15844.6
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.007584
+partition,hold_slack_ns,0.005189
 partition,period_ns,0.941
-partition,power_mw,24.5592
-partition,setup_slack_ns,0.03887
+partition,power_mw,24.9663
+partition,setup_slack_ns,0.046155
 partition,synth_cells,30333
 partition,timed_endpoints,31176
-partition,wire_length_um,314070
+partition,wire_length_um,318982
