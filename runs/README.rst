@@ -294,6 +294,10 @@ partition-views-bad`` and ``make link-pins-check``. ``bash .ci/run`` passed
 in a clean clone of the same commit with an empty home folder (9 passed,
 0 failed).
 
+``bash .ci/run`` passed in a clean clone at 7600822 with an empty home
+folder (11 passed, 0 failed). No ``make signoff`` or ``make handoff`` from a
+clean clone has been run on P6 and E11.
+
 The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
 it. P6 and later runs also hold one RTL change (1dfccf3): the reset
 synchronizers' scan bypass became one library cell, because synthesis had
