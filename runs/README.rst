@@ -294,6 +294,13 @@ partition-views-bad`` and ``make link-pins-check``. ``bash .ci/run`` passed
 in a clean clone of the same commit with an empty home folder (9 passed,
 0 failed).
 
+S15, a whole sign-off of the top on E11 (at 7732336 with the coverage
+exclusion of f16837c removed), was started after S13. When this table was
+last written, 26 of its groups had passed, among them equiv, crossings,
+slack (setup +16.6 ps, hold +12.7 ps), electrical, routing, lvs, bench,
+coverage, gatesim, ir and mutants, and its drc check had not finished, so
+it has no verdict here.
+
 ``bash .ci/run`` passed in a clean clone at 7600822 with an empty home
 folder (11 passed, 0 failed). No ``make signoff`` or ``make handoff`` from a
 clean clone has been run on P6 and E11.
