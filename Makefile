@@ -5,6 +5,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_BUILD := build/signoff-runs
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include flow/pictures.mk
@@ -120,12 +122,14 @@ link-pins-check: $(ENGINE_BUILD)/7_eco.def scripts/link_pins.py doc/link_pins.rs
 	  fi
 
 # Every level to GDS with its hand-off views, the whole sign-off of each level
-# in turn, and the checks of the project's own. Every step runs, and the
-# target fails if any of them failed.
+# in turn, and the checks of the project's own. SIGNOFF_ARGS passes options
+# to both sign-off runs, such as --release or --record, and SIGNOFF_JOBS
+# gives them their cores. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_STEPS := \
-  "$(SIGNOFF) run signoff/partition.toml -j 8 --out $(SIGNOFF_BUILD)/partition" \
-  "$(SIGNOFF) run signoff/engine.toml -j 8 --out $(SIGNOFF_BUILD)/engine" \
-  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) own-checks" \
+  "$(SIGNOFF) run signoff/partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/partition" \
+  "$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/engine" \
+  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) budget-windows-bad" "$(MAKE) own-checks" \
   "$(MAKE) partition-views-bad" "$(MAKE) link-pins-check" "$(MAKE) handoff" "$(MAKE) handoff-bad"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef

@@ -30,38 +30,145 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
-# Spine edge, the same in all four placements: inputs arrive from a spine
-# register no earlier than 20 ps and by 40% of the period, outputs leave a
-# register and are due by 40%
+# Port budgets, one set for all four placements, a group each as the
+# partition's SDC of each mode sets them (see its table): an input's
+# earliest and latest arrival, an output's hold past the clock (negative)
+# and the time the top needs after the pin
+
+# Broadcast
 [[timing.port]]
-name = ["partition_id", "core_reset", "clock_enable", "bcast_*", "write_*", "read_*", "sum_*", "notice_*", "return_*", "free_*", "freed_*", "lane_done*", "overrun", "ft_*"]
-input_ns = [0.02, 0.376]
-output_ns = [0.0, 0.564]
+name = ["bcast_*"]
+input_ns = [0.02, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Outer edge: the link budget of 375 ps plus the top's port buffer and strip
+# Commands and notice answers
 [[timing.port]]
-name = ["link_*"]
-input_ns = [0.0, 0.405]
-output_ns = [0.0, 0.405]
+name = ["write_*", "read_*", "sum_*", "notice_accept", "notice_refuse"]
+input_ns = [0.02, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan pins: the spine edge's budget in functional mode, the tester's 4 ns in shift
+# Control and partition number
+[[timing.port]]
+name = ["core_reset", "clock_enable", "partition_id"]
+input_ns = [0.02, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Feedthrough, receive side, inputs
+[[timing.port]]
+name = ["ft_rx_ready", "ft_rx_credit*"]
+input_ns = [0.02, 0.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Feedthrough, transmit side, inputs
+[[timing.port]]
+name = ["ft_tx_valid", "ft_tx_vc*", "ft_tx_data*"]
+input_ns = [0.02, 0.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Link receive inputs
+[[timing.port]]
+name = ["link_rx_valid", "link_rx_vc*", "link_rx_data*"]
+input_ns = [-0.015, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Link transmit inputs
+[[timing.port]]
+name = ["link_tx_ready", "link_tx_credit*"]
+input_ns = [-0.02, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Notices
+[[timing.port]]
+name = ["notice_valid", "notice_output*", "notice_lane*", "notice_counter*"]
+output_ns = [-0.045, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Return
+[[timing.port]]
+name = ["return_*"]
+output_ns = [-0.03, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Free slots
+[[timing.port]]
+name = ["free_valid", "free_slot*"]
+output_ns = [-0.05, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Freed tags
+[[timing.port]]
+name = ["freed_*"]
+output_ns = [-0.04, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Lane done and overrun
+[[timing.port]]
+name = ["lane_done*", "overrun"]
+output_ns = [-0.02, 0.645]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Feedthrough, receive side, outputs
+[[timing.port]]
+name = ["ft_rx_valid", "ft_rx_vc*", "ft_rx_data*"]
+output_ns = [-0.045, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Feedthrough, transmit side: the ready, which the top takes through logic
+[[timing.port]]
+name = ["ft_tx_ready"]
+output_ns = [0.0, 0.772]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Feedthrough, transmit side: the credits
+[[timing.port]]
+name = ["ft_tx_credit*"]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Link receive outputs
+[[timing.port]]
+name = ["link_rx_ready", "link_rx_credit*"]
+output_ns = [-0.015, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Link transmit outputs
+[[timing.port]]
+name = ["link_tx_valid", "link_tx_vc*", "link_tx_data*"]
+output_ns = [-0.015, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan pins in functional mode
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.564]
+input_ns = [-0.01, 0.62]
+output_ns = [-0.02, 0.675]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan pins in shift mode: the tester's 4 ns and the top's share
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.01, 4.3]
+output_ns = [-0.02, 4.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -25,29 +25,63 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port groups
-set spine_inputs [get_ports -filter "direction == input" {partition_id core_reset clock_enable bcast_* write_* read_* sum_* notice_* ft_*}]
-set spine_outputs [get_ports -filter "direction == output" {return_* free_* freed_* lane_done* notice_* overrun ft_*}]
-set link_inputs [get_ports -filter "direction == input" link_*]
-set link_outputs [get_ports -filter "direction == output" link_*]
-
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains, from and to the tester
-set scan_budget 4000
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# One set of budgets for all four copies, a row for each pin group: its
+# ports, the most of the cycle that the top may use outside (max) and the
+# earliest the top may deliver an input or take an output (min), in ps.
+# An input's max is its latest arrival and its min its earliest. An
+# output's max is the time that the top needs after the pin and its min
+# the time after the clock for which the top needs the old value held, as
+# a negative delay. Each max lies between the worst of the four copies in
+# flat timing of the routed levels, with a margin, and what the
+# partition's own paths behind the pin leave; the min budgets likewise.
+# The page "Partition port budgets" gives the figures and the margins.
+#
+# A register in the spine launches every spine input, and its
+# clock-to-output and the run along the spine put the earliest of them
+# well after the mean arrival at FF in every copy, so their min budget is
+# 20 ps. The spine registers see the clock later than the copies' own, so
+# the spine's outputs are held past the clock. The link pins take the top's
+# link budget of 375 ps, its port buffer and the strip to the partition.
+set input_budgets {
+  bcast_*                                       640  20
+  {write_* read_* sum_* notice_accept notice_refuse}  500  20
+  {core_reset clock_enable partition_id}        640  20
+  {ft_rx_ready ft_rx_credit*}                   580  20
+  {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  20
+  {link_rx_valid link_rx_vc* link_rx_data*}     560 -15
+  {link_tx_ready link_tx_credit*}               560 -20
+  {scan_en scan_mode scan_in*}                  620 -10
+}
+set output_budgets {
+  {notice_valid notice_output* notice_lane* notice_counter*}  590 -45
+  {return_*}                                    590 -30
+  {free_valid free_slot*}                       565 -50
+  {freed_*}                                     620 -40
+  {lane_done* overrun}                          645 -20
+  {ft_rx_valid ft_rx_vc* ft_rx_data*}           565 -45
+  ft_tx_ready                                   772   0
+  ft_tx_credit*                                 640   0
+  {link_rx_ready link_rx_credit*}               560 -15
+  {link_tx_valid link_tx_vc* link_tx_data*}     560 -15
+  {scan_out*}                                   675 -20
+}
 
-# Other pins keep their functional budgets
-set_input_delay {*}$outside -max 376 $spine_inputs
-set_input_delay {*}$outside -min 20 $spine_inputs
-set_output_delay {*}$outside -max 565 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
-set_input_delay {*}$outside -max 405 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 405 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+# Every pin keeps its functional budgets
+foreach {group max min} $input_budgets {
+  set_input_delay {*}$outside -max $max [get_ports $group]
+  set_input_delay {*}$outside -min $min [get_ports $group]
+}
+foreach {group max min} $output_budgets {
+  set_output_delay {*}$outside -max $max [get_ports $group]
+  set_output_delay {*}$outside -min $min [get_ports $group]
+}
+
+# but the scan chains, which run from and to the tester: its 4,000 ps and the
+# top's share of the cycle between its scan ports and the partition's,
+# about 300 ps. These replace the functional max budgets.
+set_input_delay {*}$outside -max 4300 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max 4350 [get_ports scan_out*]
