@@ -125,3 +125,34 @@ budgets-bad: scripts/budgets.py $(wildcard tests/cases/budgets_missing_figure/*.
 	else \
 	  cat $(FLAT_BAD)/budgets.out; echo "budgets: the missing figure failed, but not with 'has no figure'"; exit 1; \
 	fi
+
+# The partition's own worst slack behind each port, a session for each mode
+# and corner, and the room that each budget leaves on both sides
+PORT_SLACK := $(FLAT_BUILD)/port_slack
+PORT_SLACK_RUNS := func_SS func_FF shift_SS shift_FF
+
+$(PORT_SLACK)/%.tsv: $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.spef flow/lib/port_slack.tcl \
+    flow/constraints/partition_func.sdc flow/constraints/partition_shift.sdc
+	@mkdir -p $(@D)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) PARTITION_BUILD=$(PARTITION_BUILD) PORT_SLACK=$@ \
+	  $(LAYPNR) -log $(PORT_SLACK)/$*.log -exit flow/lib/port_slack.tcl > /dev/null || (tail -20 $(PORT_SLACK)/$*.log; exit 1)
+
+.PHONY: budget-windows budget-windows-bad
+budget-windows: $(addprefix $(PORT_SLACK)/,$(addsuffix .tsv,$(PORT_SLACK_RUNS))) scripts/budget_windows.py scripts/budgets.py
+	@if [ -z "$(BUDGETS_RUN)" ]; then echo "budget windows: name the runs with BUDGETS_RUN"; exit 1; fi
+	$(PYTHON) scripts/budget_windows.py --folder $(FLAT_BUILD) --slack $(PORT_SLACK) --sdc $(BUDGETS_SDC) \
+	  --run "$(BUDGETS_RUN)" --doc doc/budgets.rst
+
+# A slack file cut short must stop the script before it writes the page
+budget-windows-bad: $(addprefix $(PORT_SLACK)/,$(addsuffix .tsv,$(PORT_SLACK_RUNS))) scripts/budget_windows.py
+	@rm -rf $(FLAT_BAD)/windows && mkdir -p $(FLAT_BAD)/windows
+	@cp $(PORT_SLACK)/*.tsv $(FLAT_BAD)/windows/ && cp doc/budgets.rst $(FLAT_BAD)/windows/budgets.rst
+	@sed -i '$$d' $(FLAT_BAD)/windows/func_FF.tsv
+	@if $(PYTHON) scripts/budget_windows.py --folder $(FLAT_BUILD) --slack $(FLAT_BAD)/windows --sdc $(BUDGETS_SDC) \
+	    --run "the cut-short case" --doc $(FLAT_BAD)/windows/budgets.rst > $(FLAT_BAD)/windows/out.txt 2>&1; then \
+	  echo "budget windows: the cut-short file passed, though it must fail"; exit 1; \
+	elif grep -q 'FAIL .*func_FF.tsv is cut short' $(FLAT_BAD)/windows/out.txt && cmp -s doc/budgets.rst $(FLAT_BAD)/windows/budgets.rst; then \
+	  grep -h FAIL $(FLAT_BAD)/windows/out.txt; echo "budget windows: the cut-short file failed for its own reason, as it must"; \
+	else \
+	  cat $(FLAT_BAD)/windows/out.txt; echo "budget windows: the cut-short file failed, but not for its reason"; exit 1; \
+	fi
