@@ -432,13 +432,13 @@ Memories, clock gates and reset synchronizers sit behind the wrappers
 Size
 ----
 
-As routed, the engine holds 206,539 standard cells and 38 memories: four
-partitions of 37,199 cells (run P5, stage 6_final) and a top level of 57,743
-(run E9, stage 7_eco). That is 1.89 times the plan's estimate of 109,000, which
+As routed, the engine holds 204,897 standard cells and 38 memories: four
+partitions of 37,558 cells (run P10, stage 6_final) and a top level of 54,665
+(run E15, stage 7_eco). That is 1.88 times the plan's estimate of 109,000, which
 gave each partition about 23,000 cells and the spine about 17,000. Every cell
 that is placed is counted, and nothing is padded or cut for the count. The
-registers are the same at every stage (7,215 in the partition in P5 and 12,167
-in the top in E9), and the only cells left out are taps, fill cells, the
+registers are the same at every stage (7,215 in the partition in P10 and 12,167
+in the top in E15), and the only cells left out are taps, fill cells, the
 memories and, at the top, the four partitions, which are counted in their own
 table.
 
@@ -460,8 +460,8 @@ assigned" and in every total, and are never spread over the units. They are
 mostly the trees of reset, scan enable and clock that reach many units, the
 decoders of input registers that several units share, and at the top the port
 buffers between a partition's link pins and the engine's ports. Their share is
-0.2% of the partition at synthesis and 1.5% at 6_final (P5), and 1.0% of the
-top at synthesis and 3.6% at 7_eco (E9). The kinds of
+0.2% of the partition at synthesis and 1.9% at 6_final (P10), and 1.0% of the
+top at synthesis and 3.5% at 7_eco (E15). The kinds of
 cell are told apart by their library cell (registers and clock gates) and by
 the names that the layout flow gives the cells it adds: repair buffers,
 inverters and remapped gates, port buffers, hold buffers and clock-tree
@@ -481,28 +481,28 @@ over the one below.
      - placed
      - routed
    * - partition
-     - P5 (3_place, 6_final)
+     - P10 (3_place, 6_final)
      - 4
      - 23,000
-     - 30,333 (1.32)
-     - 33,073 (1.44)
-     - 37,199 (1.62)
+     - 30,320 (1.32)
+     - 33,112 (1.44)
+     - 37,558 (1.63)
    * - top level (spine)
-     - E9 (3_place, 7_eco)
+     - E15 (3_place, 7_eco)
      - 1
      - 17,000
-     - 42,776 (2.52)
-     - 51,741 (3.04)
-     - 57,743 (3.40)
+     - 42,746 (2.51)
+     - 50,068 (2.95)
+     - 54,665 (3.22)
    * - engine
-     - P5 and E9
+     - P10 and E15
      -
      - 109,000
-     - 164,108 (1.51)
-     - 184,033 (1.69)
-     - 206,539 (1.89)
+     - 164,026 (1.50)
+     - 182,516 (1.67)
+     - 204,897 (1.88)
 
-.. list-table:: Cells of the partition by unit, run P5
+.. list-table:: Cells of the partition by unit, run P10
    :header-rows: 1
 
    * - unit
@@ -517,55 +517,55 @@ over the one below.
    * - ``g_lane[*].u_lane``
      - accumulation_lane
      - 2
-     - 16,245
+     - 16,160
      - 3,706
-     - 17,656
-     - 18,541
+     - 17,506
+     - 18,353
      - 3,706
      - 4
    * - ``u_reference_counts``
      - reference_counts
      - 1
-     - 8,183
+     - 8,253
      - 2,092
-     - 8,567
-     - 8,662
+     - 8,650
+     - 8,711
      - 2,092
      -
    * - ``u_read_lanes``
      - read_lanes
      - 1
-     - 2,220
+     - 2,218
      - 426
-     - 2,490
-     - 2,912
+     - 2,417
+     - 3,358
      - 426
      -
    * - ``u_free_list``
      - slot_free_list
      - 1
-     - 1,776
+     - 1,766
      - 269
-     - 1,855
-     - 1,843
+     - 1,816
+     - 1,865
      - 269
      -
    * - ``u_write_select``
      - write_select
      - 1
-     - 906
+     - 905
      - 48
-     - 984
-     - 1,361
+     - 998
+     - 1,253
      - 48
      -
    * - ``u_notice_arbiter``
      - notice_arbiter
      - 1
-     - 51
+     - 62
      - 15
-     - 54
-     - 83
+     - 68
+     - 102
      - 15
      -
    * - ``u_feedthrough``
@@ -573,8 +573,8 @@ over the one below.
      - 1
      - 296
      - 142
-     - 297
-     - 791
+     - 311
+     - 1,123
      - 142
      -
    * - ``g_bcast[*]``
@@ -582,17 +582,17 @@ over the one below.
      - 6
      - 444
      - 438
-     - 486
-     - 1,991
+     - 588
+     - 1,745
      - 438
      -
    * - ``u_root_gate``
      - clock_gate
      - 1
-     - 15
+     - 25
      - 0
-     - 18
-     - 18
+     - 31
+     - 29
      - 0
      -
    * - ``g_bank[*].u_bank``
@@ -607,10 +607,10 @@ over the one below.
    * - (own logic)
      - buffer_partition
      -
-     - 133
+     - 127
      - 79
-     - 152
-     - 445
+     - 166
+     - 298
      - 79
      -
    * - (not assigned)
@@ -618,21 +618,21 @@ over the one below.
      -
      - 64
      - 0
-     - 514
-     - 552
+     - 561
+     - 721
      - 0
      -
    * - total
      -
      -
-     - 30,333
+     - 30,320
      - 7,215
-     - 33,073
-     - 37,199
+     - 33,112
+     - 37,558
      - 7,215
      - 8
 
-.. list-table:: Cells of the partition by kind, run P5
+.. list-table:: Cells of the partition by kind, run P10
    :header-rows: 1
 
    * - stage
@@ -646,40 +646,40 @@ over the one below.
      - total
      - not assigned
    * - synthesis
-     - 23,107
+     - 23,094
      - 7,215
      - 11
      - 0
      - 0
      - 0
      - 0
-     - 30,333
+     - 30,320
      - 64
    * - placed (3_place)
-     - 23,188
+     - 22,935
      - 7,215
      - 11
-     - 2,657
+     - 2,937
      - 0
-     - 2
+     - 14
      - 0
-     - 33,073
-     - 514
+     - 33,112
+     - 561
    * - routed (6_final)
-     - 22,931
+     - 22,787
      - 7,215
      - 11
-     - 2,728
-     - 1,227
-     - 2,840
-     - 247
-     - 37,199
-     - 552
+     - 3,311
+     - 1,215
+     - 2,686
+     - 333
+     - 37,558
+     - 721
 
-Of the cells not assigned at 6_final, 536 lie between several units on both sides, and 16 reach no unit at all, only ports.
-Left out of the partition's counts at 6_final are 158,672 fill cells, 4,167 taps and 8 memories (in their own column). Its 308 tie cells count as logic.
+Of the cells not assigned at 6_final, 712 lie between several units on both sides, and 9 reach no unit at all, only ports.
+Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
 
-.. list-table:: Cells of the top level by unit, run E9
+.. list-table:: Cells of the top level by unit, run E15
    :header-rows: 1
 
    * - unit
@@ -694,145 +694,145 @@ Left out of the partition's counts at 6_final are 158,672 fill cells, 4,167 taps
    * - ``g_ingress[*].u_ingress``
      - link_ingress
      - 6
-     - 13,273
+     - 13,224
      - 6,162
-     - 14,289
-     - 15,725
+     - 14,295
+     - 15,103
      - 6,162
      -
    * - ``g_output[*].u_queue``
      - descriptor_queue
      - 6
-     - 12,669
+     - 12,765
      - 2,088
-     - 13,948
-     - 15,607
+     - 13,855
+     - 15,391
      - 2,088
      - 6
    * - ``g_output[*].u_egress``
      - link_egress
      - 6
-     - 3,617
+     - 3,555
      - 714
-     - 4,063
-     - 4,320
+     - 4,082
+     - 4,195
      - 714
      -
    * - ``u_scheduler``
      - bank_scheduler
      - 1
-     - 2,826
+     - 2,790
      - 362
-     - 3,719
-     - 3,822
+     - 3,459
+     - 3,427
      - 362
      -
    * - ``u_credit_return``
      - credit_return
      - 1
-     - 1,656
+     - 1,708
      - 222
-     - 1,793
-     - 1,837
+     - 1,847
+     - 1,862
      - 222
      -
    * - ``u_notice_router``
      - notice_router
      - 1
-     - 516
+     - 475
      - 102
-     - 545
-     - 560
+     - 510
+     - 514
      - 102
      -
    * - ``u_partition_enable``
      - partition_enable
      - 1
-     - 131
+     - 121
      - 22
-     - 144
-     - 147
+     - 132
+     - 130
      - 22
      -
    * - ``u_ready_hold``
      - ready_hold
      - 1
-     - 33
+     - 35
      - 9
-     - 46
-     - 48
+     - 40
+     - 41
      - 9
      -
    * - ``u_command_station``
      - bus_station
      - 1
-     - 584
+     - 593
      - 172
-     - 645
-     - 680
+     - 628
+     - 642
      - 172
      -
    * - ``u_midline_station``
      - bus_station
      - 1
-     - 1,879
+     - 1,881
      - 650
-     - 3,408
-     - 4,651
+     - 3,027
+     - 3,978
      - 650
      -
    * - ``u_return_station``
      - bus_station
      - 1
-     - 957
+     - 962
      - 512
-     - 2,263
-     - 2,311
+     - 1,390
+     - 1,528
      - 512
      -
    * - ``g_y_station[*].u_station``
      - link_feedthrough
      - 2
-     - 465
+     - 480
      - 284
-     - 760
-     - 1,522
+     - 777
+     - 1,428
      - 284
      -
    * - ``u_config``
      - config_regs
      - 1
-     - 3,297
+     - 3,280
      - 732
-     - 3,680
-     - 3,760
+     - 3,715
+     - 3,791
      - 732
      -
    * - ``u_axi``
      - axi_lite_slave
      - 1
-     - 443
+     - 452
      - 130
-     - 568
-     - 653
+     - 576
+     - 673
      - 130
      -
    * - ``u_core_reset``
      - sync_reset
      - 1
-     - 3
+     - 5
      - 2
-     - 3
-     - 3
+     - 7
+     - 7
      - 2
      -
    * - ``u_axi_reset``
      - sync_reset
      - 1
-     - 3
+     - 5
      - 2
-     - 3
-     - 9
+     - 6
+     - 11
      - 2
      -
    * - (own logic)
@@ -841,29 +841,29 @@ Left out of the partition's counts at 6_final are 158,672 fill cells, 4,167 taps
      - 3
      - 2
      - 13
-     - 13
+     - 19
      - 2
      -
    * - (not assigned)
      -
      -
-     - 421
+     - 412
      - 0
-     - 1,851
-     - 2,075
+     - 1,709
+     - 1,925
      - 0
      -
    * - total
      -
      -
-     - 42,776
+     - 42,746
      - 12,167
-     - 51,741
-     - 57,743
+     - 50,068
+     - 54,665
      - 12,167
      - 6
 
-.. list-table:: Cells of the top level by kind, run E9
+.. list-table:: Cells of the top level by kind, run E15
    :header-rows: 1
 
    * - stage
@@ -877,43 +877,43 @@ Left out of the partition's counts at 6_final are 158,672 fill cells, 4,167 taps
      - total
      - not assigned
    * - synthesis
-     - 30,497
+     - 30,467
      - 12,167
      - 112
      - 0
      - 0
      - 0
      - 0
-     - 42,776
-     - 421
+     - 42,746
+     - 412
    * - placed (3_place)
-     - 29,850
+     - 30,291
      - 12,167
      - 112
-     - 8,618
-     - 994
+     - 6,508
+     - 990
      - 0
      - 0
-     - 51,741
-     - 1,851
+     - 50,068
+     - 1,709
    * - routed (7_eco)
-     - 29,383
+     - 30,094
      - 12,167
      - 112
-     - 9,143
-     - 1,008
-     - 4,963
-     - 967
-     - 57,743
-     - 2,075
+     - 6,659
+     - 1,000
+     - 3,672
+     - 961
+     - 54,665
+     - 1,925
 
-Of the cells not assigned at 7_eco, 1,246 lie between several units on both sides, and 829 reach no unit at all, only ports or partitions.
-Left out of the top level's counts at 7_eco are 374,706 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 439 tie cells count as logic.
+Of the cells not assigned at 7_eco, 1,189 lie between several units on both sides, and 736 reach no unit at all, only ports or partitions.
+Left out of the top level's counts at 7_eco are 383,299 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 437 tie cells count as logic.
 
 .. End of the generated tables.
 
-The partition exceeds the plan by 32% at synthesis and by 62% as routed (P5),
-and the spine by 152% at synthesis and 240% as routed (E9). The table gives
+The partition exceeds the plan by 32% at synthesis and by 63% as routed (P10),
+and the spine by 151% at synthesis and 222% as routed (E15). The table gives
 what the largest units hold, from their registers in the synthesized netlists.
 
 .. list-table:: What the largest units hold, at synthesis

@@ -333,13 +333,16 @@ def summary(partition, engine, eco, runs):
         rows.append([group, count, 4 * count, f"{early:.1f}", f"{late:.1f}", buffered, f"{justified:+.1f}", spared])
     reference = partition["reference"]
     lines += ["Partition inputs", "----------------", "",
-              f"The partition's constraints put every input at a minimum delay of 0 from the clock at its port "
-              f"budget reference register, which the partition alone clocks at {reference[1]:.1f} ps (early, FF). "
+              f"The partition's constraints put each input at its group's minimum delay (see the budget page) from "
+              f"the clock at its port budget reference register, which the partition alone clocks at "
+              f"{reference[1]:.1f} ps (early, FF). "
               f"The top, timed with the partition's FF view, shows when data first reaches each group's pins after "
               f"the copy's clock pin, the least over the four copies. That arrival after the late edge, less the "
               f"budget's start, is the minimum input delay that the launching registers justify. The last column "
               f"counts the group's buffers whose endpoint would keep the {margin:g} ps margin under that delay "
-              f"without any hold buffer.", "",
+              f"without any hold buffer. It adds the justified delay to the slack under the constraints as they "
+              f"stand, so where a group's minimum delay is not 0 it counts that delay twice and overstates the "
+              f"buffers spared.", "",
               table(["group", "partition", "engine", "after early edge (ps)", "after late edge (ps)",
                      "top's hold buffers behind", "justified min delay (ps)", "buffers spared"], rows), "",
               "The figures do not take off the delay of the driving cell that the partition's constraints place "

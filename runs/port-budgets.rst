@@ -1,0 +1,69 @@
+Partition port budgets per pin group (P7 to P10, E12 to E15)
+============================================================
+
+Up to P6 the partition's SDC split the cycle at its spine edge by one
+rule (inputs by 40% of the period, outputs with 60% left to the top, the
+links at their 375 ps budget plus 30 ps) and flat timing of E11 and P6
+showed the top using more than that on 38 of the 84 margins of the budget
+page, although flat timing met.
+
+Each pin group now has its own max and min budget, in one table of the
+partition's SDC of each mode and in the same figures in its signoff
+configuration. A session of the timer on the routed partition
+(``flow/lib/port_slack.tcl``) gives the worst slack behind every port, and
+``scripts/budget_windows.py`` sets it against flat timing, so that for
+each group the room between the top's use and the partition's limit shows.
+Every group had room on both sides in each of the runs below.
+
+The runs, each built by make from the committed files of its step (flow
+figures from the level's last stage; flat timing across both levels at
+SS for setup and FF for hold; margins as ``make budgets`` counts them,
+over both modes):
+
+====  ==========================================  =========  ===============  =========  ===============  ============  =========
+run   budgets                                     partition  partition flow   top cells  top flow         flat          negative
+                                                  cells      setup / hold     (ECO)      setup / hold     setup / hold  margins
+====  ==========================================  =========  ===============  =========  ===============  ============  =========
+P7,   first split per group, from the room on     37,651     +19.9 / +6.6     55,503     +34.4 / +13.5    +19.9 / +4.0  12
+E12   E11 and P6
+P8,   each budget near the middle of the room     37,370     +15.0 / +6.8     54,717     +22.4 / +13.5    +15.0 / +5.2  2
+E13   on E12 and P7
+P9,   ``ft_tx_ready`` apart from the credits,     37,545     +18.0 / +7.6     55,673     +16.0 / +12.9    +16.0 / +1.2  2
+E14   752 and 640 ps
+P10,  ``ft_tx_ready`` at 772 ps                   37,558     +17.0 / +5.8     54,665     +33.4 / +12.8    +28.4 / +5.8  3
+E15
+====  ==========================================  =========  ===============  =========  ===============  ============  =========
+
+The negative margins of each step, as ``make budgets`` listed them:
+
+* E12 and P7: the write command and notice answer inputs (439.4 and
+  436.2 ps against 420), the freed tag output (582.5 against 565),
+  ``ft_tx_ready`` (708.4 against 690) and the link outputs (479.5 and
+  479.7 against 460), in both modes.
+* E13 and P8: ``ft_tx_ready`` only (738.8 against 720).
+* E14 and P9: ``ft_tx_ready`` only (758.0 against 752).
+* E15 and P10: ``overrun`` in the lane done group (661.1 against 645), in
+  both modes, and ``scan_out[7]`` in functional mode (676.9 against 675).
+
+Each step moved an output that the top takes through logic before its
+register. The top's flow times the partition through its timing views, not
+through the budgets, so its repair stops once such a path meets against the
+view, and its use grows when the partition gets faster. ``ft_tx_ready``
+feeds the bank scheduler's command outputs through about 770 ps of the
+top's logic (E14 flat timing, SW copy), and its use went from 671.8 ps on
+E11 to 758.0 on E14 as the partition moved its register and output buffer
+to meet the raised budget. The steps stop at P10 and E15 with three
+negative margins, listed in the README's weaknesses. A cure would time the
+partition at the top from its budgets, for example through views written
+from them.
+
+Flat hold at FF fell from +11.2 ps (E11, P6) to +1.2 ps in E14, on a scan
+link into ``g_ingress[4]`` at the top and on the ``ft_rx_data`` registers
+of ``g_y_station[1]``, which take the partition outputs whose min budget became -45 ps;
+it was +5.8 ps on E15. The top's own flow read +12.8 ps there, so its view
+of those pins is the more optimistic by up to 11 ps.
+
+A clean clone at 57fe941 rebuilt P10 and E15 by ``make signoff`` to the same
+DEFs and netlists as the working build (equal checksums of
+``6_final.def``, ``7_eco.def`` and both netlists), and flat timing gave the
+same figures.
