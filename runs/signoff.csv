@@ -5,34 +5,34 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,8791.93
+engine,cell_area_um2,8543.56
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
 engine,excepted_endpoints,1606
 engine,exceptions,9
-engine,hold_slack_ns,0.013004
+engine,hold_slack_ns,0.012656
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,137.141
-engine,setup_slack_ns,0.021646
-engine,synth_cells,42776
+engine,power_mw,138.978
+engine,setup_slack_ns,0.039797
+engine,synth_cells,42746
 engine,timed_endpoints,56024
-engine,wire_length_um,764115
+engine,wire_length_um,684669
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
 partition,bench_load_start_ns,2662.09
 partition,bench_unicast_packets_per_cycle,1.387
 partition,bench_worst_latency_cycles,15
-partition,cell_area_um2,5538.8
+partition,cell_area_um2,5605.57
 partition,core_area_um2,15844.6
 partition,die_area_um2,15844.6
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.005189
+partition,hold_slack_ns,0.005048
 partition,period_ns,0.941
-partition,power_mw,24.9663
-partition,setup_slack_ns,0.046155
-partition,synth_cells,30333
+partition,power_mw,25.2662
+partition,setup_slack_ns,0.032128
+partition,synth_cells,30320
 partition,timed_endpoints,31176
-partition,wire_length_um,318982
+partition,wire_length_um,309428
