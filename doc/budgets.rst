@@ -94,8 +94,8 @@ read:
 .. code-block:: sh
 
    make flat-timing
-   make budgets BUDGETS_RUN="E13 and P8"
-   make budget-windows BUDGETS_RUN="E13 and P8"
+   make budgets BUDGETS_RUN="E15 and P10"
+   make budget-windows BUDGETS_RUN="E15 and P10"
 
 The script rewrites the block between the two comments in the section
 below and fails when a margin is negative. It stops without writing the
@@ -110,7 +110,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E15 and P10 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit a2f9de8 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E15 and P10 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit a8964b1 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -592,903 +592,6 @@ These pins hold a constant in every copy and have no figure: ``partition_id[0]``
 
 .. End of the table that scripts/budgets.py writes.
 
-
-Room on both sides
-------------------
-
-``make budget-windows`` runs ``flow/lib/port_slack.tcl`` on the routed
-partition, a session for each mode and corner under the partition's own
-SDC, and then ``scripts/budget_windows.py``. For each group and side it
-gives the top's worst figure over the four copies, the budget, and the
-furthest the budget could move before the partition's own worst path behind
-the group's pins would miss (the max budget plus that path's setup slack, or
-the min budget less its hold slack). It fails when a room is negative, and
-stops without writing when a file is missing, cut short or holds an
-unparsed line; ``make budget-windows-bad`` cuts one slack file short, which
-it must refuse.
-
-.. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
-
-These tables were written by ``scripts/budget_windows.py`` from E15 and P10, on 2026-12-24 at commit a2f9de8 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the budget's distance to them, negative where the budget lies outside.
-
-Functional mode
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - pins
-     - side
-     - top
-     - where
-     - budget
-     - partition
-     - where
-     - room to top
-     - room to partition
-   * - broadcast
-     - in
-     - max
-     - 603.7
-     - SE ``bcast_data[108]``
-     - 640.0
-     - 695.6
-     - ``bcast_valid[3]``
-     - +36.3
-     - +55.6
-   * - broadcast
-     - in
-     - min
-     - 53.7
-     - SE ``bcast_data[229]``
-     - 20.0
-     - 5.3
-     - ``bcast_data[275]``
-     - +33.7
-     - +14.7
-   * - write command
-     - in
-     - max
-     - 307.2
-     - SE ``write_valid``
-     - 500.0
-     - 718.4
-     - ``write_tag[4]``
-     - +192.8
-     - +218.4
-   * - write command
-     - in
-     - min
-     - 41.9
-     - SE ``write_slot[3]``
-     - 20.0
-     - 4.2
-     - ``write_slot[4]``
-     - +21.9
-     - +15.8
-   * - read command
-     - in
-     - max
-     - 326.4
-     - SE ``read_slot[4]``
-     - 500.0
-     - 734.1
-     - ``read_slot[3]``
-     - +173.6
-     - +234.1
-   * - read command
-     - in
-     - min
-     - 45.1
-     - SW ``read_slot[2]``
-     - 20.0
-     - 4.0
-     - ``read_slot[6]``
-     - +25.1
-     - +16.0
-   * - sum command
-     - in
-     - max
-     - 474.4
-     - SW ``sum_valid``
-     - 500.0
-     - 713.1
-     - ``sum_lane[1]``
-     - +25.6
-     - +213.1
-   * - sum command
-     - in
-     - min
-     - 48.1
-     - NW ``sum_counter[0]``
-     - 20.0
-     - 0.6
-     - ``sum_counter[5]``
-     - +28.1
-     - +19.4
-   * - notice answer
-     - in
-     - max
-     - 324.1
-     - SE ``notice_refuse``
-     - 500.0
-     - 707.6
-     - ``notice_accept``
-     - +175.9
-     - +207.6
-   * - notice answer
-     - in
-     - min
-     - 65.7
-     - NE ``notice_refuse``
-     - 20.0
-     - -13.6
-     - ``notice_refuse``
-     - +45.7
-     - +33.6
-   * - notice
-     - out
-     - max
-     - 442.9
-     - SW ``notice_valid``
-     - 590.0
-     - 652.9
-     - ``notice_counter[6]``
-     - +147.1
-     - +62.9
-   * - notice
-     - out
-     - min
-     - -21.8
-     - NW ``notice_counter[1]``
-     - -45.0
-     - -79.7
-     - ``notice_counter[0]``
-     - +23.2
-     - +34.7
-   * - return
-     - out
-     - max
-     - 552.3
-     - SW ``return_valid[0]``
-     - 590.0
-     - 673.3
-     - ``return_data[166]``
-     - +37.7
-     - +83.3
-   * - return
-     - out
-     - min
-     - -6.1
-     - NE ``return_data[8]``
-     - -30.0
-     - -51.1
-     - ``return_data[85]``
-     - +23.9
-     - +21.1
-   * - free slot
-     - out
-     - max
-     - 377.7
-     - NW ``free_valid``
-     - 565.0
-     - 641.6
-     - ``free_slot[2]``
-     - +187.3
-     - +76.6
-   * - free slot
-     - out
-     - min
-     - -21.6
-     - NW ``free_slot[5]``
-     - -50.0
-     - -85.0
-     - ``free_slot[4]``
-     - +28.4
-     - +35.0
-   * - freed tag
-     - out
-     - max
-     - 525.7
-     - NW ``freed_valid``
-     - 620.0
-     - 663.7
-     - ``freed_tag[2]``
-     - +94.3
-     - +43.7
-   * - freed tag
-     - out
-     - min
-     - -13.9
-     - NW ``freed_tag[4]``
-     - -40.0
-     - -70.6
-     - ``freed_tag[0]``
-     - +26.1
-     - +30.6
-   * - lane done
-     - out
-     - max
-     - 661.1
-     - NW ``overrun``
-     - 645.0
-     - 715.5
-     - ``lane_done[2]``
-     - -16.1
-     - +70.5
-   * - lane done
-     - out
-     - min
-     - 8.8
-     - SE ``overrun``
-     - -20.0
-     - -38.9
-     - ``lane_done[1]``
-     - +28.8
-     - +18.9
-   * - feedthrough rx
-     - in
-     - max
-     - 454.4
-     - SE ``ft_rx_credit[2]``
-     - 580.0
-     - 749.0
-     - ``ft_rx_credit[0]``
-     - +125.6
-     - +169.0
-   * - feedthrough rx
-     - in
-     - min
-     - 82.4
-     - NW ``ft_rx_credit[0]``
-     - 20.0
-     - -5.3
-     - ``ft_rx_credit[1]``
-     - +62.4
-     - +25.3
-   * - feedthrough rx
-     - out
-     - max
-     - 385.3
-     - SW ``ft_rx_valid``
-     - 565.0
-     - 611.8
-     - ``ft_rx_data[50]``
-     - +179.7
-     - +46.8
-   * - feedthrough rx
-     - out
-     - min
-     - -22.8
-     - SE ``ft_rx_data[40]``
-     - -45.0
-     - -77.5
-     - ``ft_rx_data[30]``
-     - +22.2
-     - +32.5
-   * - feedthrough tx
-     - out
-     - max
-     - 756.2
-     - SW ``ft_tx_ready``
-     - 640.0 to 772.0
-     - 703.4
-     - ``ft_tx_credit[0]``
-     - -116.2
-     - -68.6
-   * - feedthrough tx
-     - out
-     - min
-     - 32.6
-     - SE ``ft_tx_ready``
-     - 0.0
-     - -21.4
-     - ``ft_tx_ready``
-     - +32.6
-     - +21.4
-   * - feedthrough tx
-     - in
-     - max
-     - 495.8
-     - SE ``ft_tx_data[13]``
-     - 580.0
-     - 669.6
-     - ``ft_tx_valid``
-     - +84.2
-     - +89.6
-   * - feedthrough tx
-     - in
-     - min
-     - 39.7
-     - SW ``ft_tx_data[46]``
-     - 20.0
-     - 6.4
-     - ``ft_tx_data[6]``
-     - +19.7
-     - +13.6
-   * - link rx
-     - out
-     - max
-     - 428.0
-     - SW ``link_rx_credit[2]``
-     - 560.0
-     - 703.7
-     - ``link_rx_credit[0]``
-     - +132.0
-     - +143.7
-   * - link rx
-     - out
-     - min
-     - 5.8
-     - NE ``link_rx_credit[1]``
-     - -15.0
-     - -42.8
-     - ``link_rx_credit[1]``
-     - +20.8
-     - +27.8
-   * - link rx
-     - in
-     - max
-     - 479.3
-     - NE ``link_rx_data[1]``
-     - 560.0
-     - 647.0
-     - ``link_rx_data[33]``
-     - +80.7
-     - +87.0
-   * - link rx
-     - in
-     - min
-     - -2.5
-     - SW ``link_rx_data[51]``
-     - -15.0
-     - -28.2
-     - ``link_rx_data[63]``
-     - +12.5
-     - +13.2
-   * - link tx
-     - in
-     - max
-     - 449.6
-     - NE ``link_tx_credit[0]``
-     - 560.0
-     - 654.8
-     - ``link_tx_ready``
-     - +110.4
-     - +94.8
-   * - link tx
-     - in
-     - min
-     - -2.6
-     - SW ``link_tx_ready``
-     - -20.0
-     - -33.7
-     - ``link_tx_credit[2]``
-     - +17.4
-     - +13.7
-   * - link tx
-     - out
-     - max
-     - 428.1
-     - SW ``link_tx_data[4]``
-     - 560.0
-     - 678.6
-     - ``link_tx_data[57]``
-     - +131.9
-     - +118.6
-   * - link tx
-     - out
-     - min
-     - 5.4
-     - NE ``link_tx_data[23]``
-     - -15.0
-     - -44.9
-     - ``link_tx_data[24]``
-     - +20.4
-     - +29.9
-   * - control
-     - in
-     - max
-     - 518.1
-     - NW ``core_reset``
-     - 640.0
-     - 754.5
-     - ``clock_enable``
-     - +121.9
-     - +114.5
-   * - control
-     - in
-     - min
-     - 66.2
-     - NW ``clock_enable``
-     - 20.0
-     - -3.2
-     - ``core_reset``
-     - +46.2
-     - +23.2
-   * - scan
-     - in
-     - max
-     - 573.9
-     - NE ``scan_in[7]``
-     - 620.0
-     - 663.3
-     - ``scan_in[0]``
-     - +46.1
-     - +43.3
-   * - scan
-     - in
-     - min
-     - -0.1
-     - SW ``scan_in[7]``
-     - -10.0
-     - -31.0
-     - ``scan_in[7]``
-     - +9.9
-     - +21.0
-   * - scan
-     - out
-     - max
-     - 676.9
-     - NE ``scan_out[7]``
-     - 675.0
-     - 712.6
-     - ``scan_out[6]``
-     - -1.9
-     - +37.6
-   * - scan
-     - out
-     - min
-     - 15.1
-     - SW ``scan_out[7]``
-     - -20.0
-     - -42.7
-     - ``scan_out[5]``
-     - +35.1
-     - +22.7
-
-Scan shift mode
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - pins
-     - side
-     - top
-     - where
-     - budget
-     - partition
-     - where
-     - room to top
-     - room to partition
-   * - broadcast
-     - in
-     - max
-     - 603.7
-     - SE ``bcast_data[108]``
-     - 640.0
-     - 9754.6
-     - ``bcast_valid[3]``
-     - +36.3
-     - +9114.6
-   * - broadcast
-     - in
-     - min
-     - 53.7
-     - SE ``bcast_data[229]``
-     - 20.0
-     - 5.3
-     - ``bcast_data[275]``
-     - +33.7
-     - +14.7
-   * - write command
-     - in
-     - max
-     - 307.2
-     - SE ``write_valid``
-     - 500.0
-     - 9777.4
-     - ``write_tag[4]``
-     - +192.8
-     - +9277.4
-   * - write command
-     - in
-     - min
-     - 41.9
-     - SE ``write_slot[3]``
-     - 20.0
-     - 4.2
-     - ``write_slot[4]``
-     - +21.9
-     - +15.8
-   * - read command
-     - in
-     - max
-     - 326.4
-     - SE ``read_slot[4]``
-     - 500.0
-     - 9793.1
-     - ``read_slot[3]``
-     - +173.6
-     - +9293.1
-   * - read command
-     - in
-     - min
-     - 45.1
-     - SW ``read_slot[2]``
-     - 20.0
-     - 4.0
-     - ``read_slot[6]``
-     - +25.1
-     - +16.0
-   * - sum command
-     - in
-     - max
-     - 474.4
-     - SW ``sum_valid``
-     - 500.0
-     - 9772.1
-     - ``sum_lane[1]``
-     - +25.6
-     - +9272.1
-   * - sum command
-     - in
-     - min
-     - 48.1
-     - NW ``sum_counter[0]``
-     - 20.0
-     - 0.6
-     - ``sum_counter[5]``
-     - +28.1
-     - +19.4
-   * - notice answer
-     - in
-     - max
-     - 324.1
-     - SE ``notice_refuse``
-     - 500.0
-     - 9766.6
-     - ``notice_accept``
-     - +175.9
-     - +9266.6
-   * - notice answer
-     - in
-     - min
-     - 65.7
-     - NE ``notice_refuse``
-     - 20.0
-     - -13.6
-     - ``notice_refuse``
-     - +45.7
-     - +33.6
-   * - notice
-     - out
-     - max
-     - 442.9
-     - SW ``notice_valid``
-     - 590.0
-     - 9711.9
-     - ``notice_counter[6]``
-     - +147.1
-     - +9121.9
-   * - notice
-     - out
-     - min
-     - -21.8
-     - NW ``notice_counter[1]``
-     - -45.0
-     - -79.7
-     - ``notice_counter[0]``
-     - +23.2
-     - +34.7
-   * - return
-     - out
-     - max
-     - 552.3
-     - SW ``return_valid[0]``
-     - 590.0
-     - 9732.3
-     - ``return_data[166]``
-     - +37.7
-     - +9142.3
-   * - return
-     - out
-     - min
-     - -6.1
-     - NE ``return_data[8]``
-     - -30.0
-     - -51.1
-     - ``return_data[85]``
-     - +23.9
-     - +21.1
-   * - free slot
-     - out
-     - max
-     - 377.7
-     - NW ``free_valid``
-     - 565.0
-     - 9700.5
-     - ``free_slot[2]``
-     - +187.3
-     - +9135.5
-   * - free slot
-     - out
-     - min
-     - -21.6
-     - NW ``free_slot[5]``
-     - -50.0
-     - -85.0
-     - ``free_slot[4]``
-     - +28.4
-     - +35.0
-   * - freed tag
-     - out
-     - max
-     - 525.7
-     - NW ``freed_valid``
-     - 620.0
-     - 9722.7
-     - ``freed_tag[2]``
-     - +94.3
-     - +9102.7
-   * - freed tag
-     - out
-     - min
-     - -13.9
-     - NW ``freed_tag[4]``
-     - -40.0
-     - -70.6
-     - ``freed_tag[0]``
-     - +26.1
-     - +30.6
-   * - lane done
-     - out
-     - max
-     - 661.1
-     - NW ``overrun``
-     - 645.0
-     - 9774.4
-     - ``lane_done[2]``
-     - -16.1
-     - +9129.4
-   * - lane done
-     - out
-     - min
-     - 8.8
-     - SE ``overrun``
-     - -20.0
-     - -38.9
-     - ``lane_done[1]``
-     - +28.8
-     - +18.9
-   * - feedthrough rx
-     - in
-     - max
-     - 454.4
-     - SE ``ft_rx_credit[2]``
-     - 580.0
-     - 9808.0
-     - ``ft_rx_credit[0]``
-     - +125.6
-     - +9228.0
-   * - feedthrough rx
-     - in
-     - min
-     - 82.4
-     - NW ``ft_rx_credit[0]``
-     - 20.0
-     - -5.3
-     - ``ft_rx_credit[1]``
-     - +62.4
-     - +25.3
-   * - feedthrough rx
-     - out
-     - max
-     - 385.3
-     - SW ``ft_rx_valid``
-     - 565.0
-     - 9670.8
-     - ``ft_rx_data[50]``
-     - +179.7
-     - +9105.8
-   * - feedthrough rx
-     - out
-     - min
-     - -22.8
-     - SE ``ft_rx_data[40]``
-     - -45.0
-     - -77.5
-     - ``ft_rx_data[30]``
-     - +22.2
-     - +32.5
-   * - feedthrough tx
-     - out
-     - max
-     - 756.2
-     - SW ``ft_tx_ready``
-     - 640.0 to 772.0
-     - 9762.4
-     - ``ft_tx_credit[0]``
-     - -116.2
-     - +8990.4
-   * - feedthrough tx
-     - out
-     - min
-     - 32.6
-     - SE ``ft_tx_ready``
-     - 0.0
-     - -21.4
-     - ``ft_tx_ready``
-     - +32.6
-     - +21.4
-   * - feedthrough tx
-     - in
-     - max
-     - 495.8
-     - SE ``ft_tx_data[13]``
-     - 580.0
-     - 9728.6
-     - ``ft_tx_valid``
-     - +84.2
-     - +9148.6
-   * - feedthrough tx
-     - in
-     - min
-     - 39.7
-     - SW ``ft_tx_data[46]``
-     - 20.0
-     - 6.4
-     - ``ft_tx_data[6]``
-     - +19.7
-     - +13.6
-   * - link rx
-     - out
-     - max
-     - 428.0
-     - SW ``link_rx_credit[2]``
-     - 560.0
-     - 9762.7
-     - ``link_rx_credit[0]``
-     - +132.0
-     - +9202.7
-   * - link rx
-     - out
-     - min
-     - 5.8
-     - NE ``link_rx_credit[1]``
-     - -15.0
-     - -42.8
-     - ``link_rx_credit[1]``
-     - +20.8
-     - +27.8
-   * - link rx
-     - in
-     - max
-     - 479.3
-     - NE ``link_rx_data[1]``
-     - 560.0
-     - 9706.0
-     - ``link_rx_data[33]``
-     - +80.7
-     - +9146.0
-   * - link rx
-     - in
-     - min
-     - -2.5
-     - SW ``link_rx_data[51]``
-     - -15.0
-     - -28.2
-     - ``link_rx_data[63]``
-     - +12.5
-     - +13.2
-   * - link tx
-     - in
-     - max
-     - 449.6
-     - NE ``link_tx_credit[0]``
-     - 560.0
-     - 9713.8
-     - ``link_tx_ready``
-     - +110.4
-     - +9153.8
-   * - link tx
-     - in
-     - min
-     - -2.6
-     - SW ``link_tx_ready``
-     - -20.0
-     - -33.7
-     - ``link_tx_credit[2]``
-     - +17.4
-     - +13.7
-   * - link tx
-     - out
-     - max
-     - 428.1
-     - SW ``link_tx_data[4]``
-     - 560.0
-     - 9737.6
-     - ``link_tx_data[57]``
-     - +131.9
-     - +9177.6
-   * - link tx
-     - out
-     - min
-     - 5.4
-     - NE ``link_tx_data[23]``
-     - -15.0
-     - -44.9
-     - ``link_tx_data[24]``
-     - +20.4
-     - +29.9
-   * - control
-     - in
-     - max
-     - 518.1
-     - NW ``core_reset``
-     - 640.0
-     - 9813.5
-     - ``clock_enable``
-     - +121.9
-     - +9173.5
-   * - control
-     - in
-     - min
-     - 66.2
-     - NW ``clock_enable``
-     - 20.0
-     - -3.2
-     - ``core_reset``
-     - +46.2
-     - +23.2
-   * - scan
-     - in
-     - max
-     - 4198.9
-     - NE ``scan_in[7]``
-     - 4300.0
-     - 9722.3
-     - ``scan_in[0]``
-     - +101.1
-     - +5422.3
-   * - scan
-     - in
-     - min
-     - -0.1
-     - SW ``scan_in[7]``
-     - -10.0
-     - -31.0
-     - ``scan_in[7]``
-     - +9.9
-     - +21.0
-   * - scan
-     - out
-     - max
-     - 4301.9
-     - NE ``scan_out[7]``
-     - 4350.0
-     - 9771.6
-     - ``scan_out[6]``
-     - +48.1
-     - +5421.6
-   * - scan
-     - out
-     - min
-     - 15.1
-     - SW ``scan_out[7]``
-     - -20.0
-     - -42.7
-     - ``scan_out[5]``
-     - +35.1
-     - +22.7
-
-6 of the rooms are negative.
-
-.. End of the table that scripts/budget_windows.py writes.
-
 On E15 and P10, 81 of the 84 margins hold. Three do not: the max budget of
 ``overrun`` (lane done group, NW, 661.1 ps against 645), and of
 ``scan_out[7]`` in functional mode (NE, 676.9 against 675). Flat timing
@@ -1506,6 +609,7 @@ margins listed as a weakness. Holding the top to the budgets would need
 the top's flow to time the partition from them, for example through views
 written from the budgets rather than from the routed partition.
 
+
 Room on both sides
 ------------------
 
@@ -1522,7 +626,7 @@ it must refuse.
 
 .. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budget_windows.py`` from E15 and P10, on 2026-12-24 at commit a2f9de8 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the budget's distance to them, negative where the budget lies outside.
+These tables were written by ``scripts/budget_windows.py`` from E15 and P10, on 2026-12-24 at commit a8964b1 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -1788,8 +892,8 @@ Functional mode
      - 640.0 to 772.0
      - 703.4
      - ``ft_tx_credit[0]``
-     - -116.2
-     - -68.6
+     - +15.8
+     - +17.3
    * - feedthrough tx
      - out
      - min
@@ -2225,8 +1329,8 @@ Scan shift mode
      - 640.0 to 772.0
      - 9762.4
      - ``ft_tx_credit[0]``
-     - -116.2
-     - +8990.4
+     - +15.8
+     - +9076.3
    * - feedthrough tx
      - out
      - min
@@ -2398,22 +1502,6 @@ Scan shift mode
      - +35.1
      - +22.7
 
-6 of the rooms are negative.
+3 of the rooms are negative.
 
 .. End of the table that scripts/budget_windows.py writes.
-
-In E9 and P5 the top keeps to few of the max budgets. The spine's inputs
-reach the partition pins well after 40% of the period, since each comes from
-a station or a spine register some distance along the spine, and so do the
-link inputs, which pass the top's own port budget, its port buffer and the
-strip. Outputs that the top feeds through logic before its register, such
-as ``ft_tx_ready`` and the valids into the return station's clock gate,
-exceed theirs too. Flat timing still meets on every bus (see *Bus plan*,
-*Results*), because behind an input pin the partition holds little more than
-a port buffer before its register, and so takes far less than its share of
-the cycle. The min budgets fail by a few picoseconds on outputs into the
-spine, whose registers see the clock later than the copies' registers, and
-on the link inputs, whose own budget at the top counts from the early
-arrival at the top's reference register. Until the budgets or the top
-change, the partition's sign-off does not cover the top's use of its pins,
-and the flat timing does.

@@ -371,12 +371,13 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E9, stage
-7_eco) and the routed partition (run P5, stage 6_final), both with extracted
-wires, run on 2026-12-24 at commit 57d3a26. Slack is the worst of the four
-copies, in ps, setup at SS and hold at FF in functional mode. In scan shift
-every bus but scan keeps at least 9,076 ps of setup and scan keeps 5,485 ps,
-and hold is the same as in functional mode.
+The figures below come from the routed top after its ECO (run E15, stage
+7_eco) and the routed partition (run P10, stage 6_final), both with extracted
+wires, written by ``make flat-timing`` in a clean clone at commit 57fe941 on
+2026-12-24 (the working build gave the same figures). Slack is the worst of
+the four copies, in ps, setup at SS and hold at FF in functional mode. In
+scan shift every bus but scan keeps at least 9,096 ps of setup and scan keeps
+5,478 ps, and hold is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -386,85 +387,85 @@ and hold is the same as in functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +142.7
-     - +82.8
-     - ``u_midline_station`` to the enable of SW's ``g_bcast[2]`` clock gate
+     - +152.4
+     - +73.3
+     - ``u_midline_station`` to the enable of SW's ``g_bcast[5]`` clock gate
    * - write command
-     - +266.8
-     - +71.1
-     - ``u_midline_station`` to SW's ``in_write_tag``
+     - +425.9
+     - +56.0
+     - ``u_midline_station`` to SE's ``in_write_valid``
    * - read command
-     - +229.6
-     - +76.4
-     - ``u_midline_station`` to SW's ``in_read_slot``
+     - +404.5
+     - +64.6
+     - ``u_midline_station`` to SW's ``in_read_valid``
    * - sum command
-     - +203.8
-     - +74.9
+     - +262.8
+     - +68.4
      - ``u_midline_station`` to SW's ``in_sum_valid``
    * - notice answer
-     - +206.7
-     - +113.8
-     - ``u_midline_station`` to SE's ``in_notice_accept``
+     - +388.2
+     - +97.6
+     - ``u_midline_station`` to SW's ``in_notice_refuse``
    * - notice
-     - +72.0
-     - +49.9
-     - SE's ``notice_valid`` to the return station's clock gate enable
+     - +200.5
+     - +50.8
+     - SW's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +73.6
-     - +26.9
-     - SW's ``return_valid[2]`` to the return station's clock gate enable
+     - +145.4
+     - +40.2
+     - NW's ``return_valid[0]`` to the return station's clock gate enable
    * - free slot
-     - +142.3
-     - +27.9
-     - NE's ``free_valid`` to the return station's clock gate enable
+     - +232.8
+     - +57.0
+     - NW's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +117.5
-     - +31.5
-     - SE's ``freed_valid`` to the return station's clock gate enable
+     - +146.6
+     - +57.5
+     - NW's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +98.2
-     - +113.2
-     - SW's ``overrun`` to the return station's clock gate enable
+     - +85.4
+     - +49.4
+     - NW's ``overrun`` to the return station's clock gate enable
    * - control
-     - +184.5
-     - +158.0
+     - +253.7
+     - +89.3
      - ``core_release`` to NW's ``reset`` register
    * - feedthrough rx
-     - +210.5
-     - +25.9
-     - the credit return's ``rx_credit[16]`` to SW's ``link_rx_credit[1]`` register
+     - +266.6
+     - +53.9
+     - SW's ``ft_rx_valid`` to the Z- ingress's ``request_held``
    * - feedthrough tx
-     - +17.7
-     - +71.2
-     - NE's ``ft_tx_ready`` to the scheduler's ``command_vcs[0]``
+     - +37.9
+     - +53.4
+     - SW's ``ft_tx_ready`` to the scheduler's ``command_vcs[16]``
    * - link rx
-     - +167.6
-     - +20.6
-     - ``zm_rx_valid`` to the enable of SW's feedthrough rx clock gate
+     - +210.6
+     - +29.1
+     - ``xp_rx_data[33]`` to NE's ``ft_rx_data[33]`` register
    * - link tx
-     - +223.6
-     - +21.2
-     - SW's ``link_tx_valid`` register to ``zm_tx_valid``
+     - +222.3
+     - +34.6
+     - ``xp_tx_ready`` to NE's ``ft_tx_ready`` register
    * - scan
-     - +51.4
-     - +22.9
-     - NE's last chain flop to ``scan_out[13]``
+     - +44.4
+     - +35.1
+     - NE's last chain flop to ``scan_out[15]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +17.7 ps at SS, on the feedthrough tx bus, where
-``ft_tx_ready`` passes through the spine's logic (``link_open`` and the
-scheduler) after the pin. The valids of all four copies that are ORed into
-the enable of the return station's clock gate keep 72 to 142 ps. The worst
-hold slack is +7.2 ps at FF, inside a copy, as in the partition's own timing.
-The return, free slot, freed tag and feedthrough rx buses and both link
-buses keep 20 to 32 ps of hold at FF, since the top's hold repair now works on extracted wires alone (see
-the run record of E9).
+the whole engine is +28.4 ps at SS, and the worst on a bus +37.9 ps, on the
+feedthrough tx bus, where ``ft_tx_ready`` passes through the scheduler's
+logic after the pin. The valids of all four copies that are ORed into the
+enable of the return station's clock gate keep 85 to 233 ps. The worst hold
+slack is +5.8 ps at FF (see the run record of the budget steps). The link
+buses keep 29 to 35 ps of hold at FF, and the buses into the return station
+40 to 58 ps, since the partition now holds its outputs into the spine past
+the clock (see *Partition port budgets*).
 
-At SS the spine's registers get the clock at 506.4 ps on average and the
-copies' registers at 491.0 to 500.6 ps. ``clk`` runs up the trunk to the
-midline, and the top's last clock buffer before each copy switches at 224 to
-237 ps, the copy's root buffer at 264 to 274 ps, and the copy's own tree
-takes the rest. The partition's timing views give the path from the clock
+At SS the spine's registers get the clock at 480.5 ps on average and the
+copies' registers at 455.1 to 458.6 ps (E15 and P10). ``clk`` runs up the
+trunk to the midline, and the top's last clock buffer before each copy
+switches at 196.4 to 196.6 ps, the copy's root buffer at 229.4 to 232.8 ps,
+and the copy's own tree takes the rest. The partition's timing views give the path from the clock
 pin to the registers, and the top's tree is balanced against them. An
 earlier run (E4) used views written without the partition's wires, whose
 clock-tree path was about 70 ps short. The copies' registers then saw the

@@ -94,8 +94,9 @@ target from the core's mean arrival would also spend almost all of that
 insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
 enter at separate ports, so no part of either path is shared and no
 pessimism is removed either way. The 5% derate then acts on the same
-insertion, chain or tree. Flat timing of E11 and P6 gives what it costs on
-the paths between the clocks, functional mode, in ps:
+insertion, chain or tree. Flat timing of E15 and P10 (clean clone at
+57fe941) gives what it costs on the paths between the clocks, functional
+mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -105,15 +106,15 @@ the paths between the clocks, functional mode, in ps:
      - hold, FF
    * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
        read data)
-     - +196.6
-     - +33.5
+     - +227.6
+     - +51.8
    * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
-     - +50.7
-     - +32.2
+     - +101.4
+     - +27.1
    * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
        both levels
-     - 474.7 against 465.0
-     - 276.7 against 274.7
+     - 464.4 against 463.8
+     - 270.5 against 272.5
 
 Hand-off views
 --------------
@@ -161,8 +162,9 @@ partition through the partition's model of the same corner.
 
 Load one corner's models in a session. With several corners read into one
 session of a single corner, a check of the top read hold 145 ps worse than
-it is. The hand-off was built and read back once from P5 and E9; it has not
-been built from P6 and E11.
+it is. The hand-off was built and read back by ``make signoff`` in a clean
+clone at 57fe941, from P10 and E15, and ``make handoff-bad`` refused each of
+its bad cases there.
 
 Scan
 ----

@@ -194,6 +194,27 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 55,627
+   * - P10
+     - partition
+     - 57fe941 (port budgets per pin group; P7 to P9 were its steps, see
+       *Partition port budgets per pin group*)
+     - detailed route and GDS
+     - +17.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 37,558, 5,606
+   * - E15
+     - engine
+     - 57fe941, on P10, with its ECO
+     - ECO on the routed database, and GDS
+     - +33.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 54,665
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -330,3 +351,4 @@ Records of the runs that decided something:
   S11).
 * *Planned spine-edge pins and hold at its cause* (P6, E10, E11), with the
   hold buffer census of P5 and E9.
+* *Partition port budgets per pin group* (P7 to P10, E12 to E15).

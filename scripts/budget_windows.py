@@ -66,10 +66,14 @@ def windows(mode, runs, clock, sdc_budgets, slack, faults):
             budget = sdc_budgets[(name, side)][0]
             used, _ = budgets.pin_margin(pin["direction"], side, value, budget, clock)
             entry = row.setdefault(side, {"used": None, "where": "", "limit": None, "limit_pin": "",
-                                          "budgets": set()})
+                                          "budgets": set(), "top_room": None, "part_room": None})
             entry["budgets"].add(budget)
             if entry["used"] is None or (used > entry["used"] if side == "max" else used < entry["used"]):
                 entry["used"], entry["where"] = used, f"{budgets.copy_label(copy)} ``{name}``"
+            # Each room is taken pin by pin, against the pin's own budget
+            top_room = budget - used if side == "max" else used - budget
+            if entry["top_room"] is None or top_room < entry["top_room"]:
+                entry["top_room"] = top_room
             own = slack[corner].get(name, "missing")
             if own == "missing":
                 faults.append(f"{mode} {side}: {name} is not in the partition's slack file")
@@ -79,6 +83,8 @@ def windows(mode, runs, clock, sdc_budgets, slack, faults):
             limit = budget + own if side == "max" else budget - own
             if entry["limit"] is None or (limit < entry["limit"] if side == "max" else limit > entry["limit"]):
                 entry["limit"], entry["limit_pin"] = limit, f"``{name}``"
+            if entry["part_room"] is None or own < entry["part_room"]:
+                entry["part_room"] = own
     return rows
 
 
@@ -116,8 +122,10 @@ def main():
              f"These tables were written by ``scripts/budget_windows.py`` from {arguments.run}, on {stamp} at "
              f"commit {budgets.git_state(pathlib.Path(__file__).resolve().parent.parent)}. Times are in ps. "
              "*Top* is the worst figure of the four copies, *partition* the furthest the budget could move "
-             "before the partition's own paths behind the pins would miss, and each room is the budget's "
-             "distance to them, negative where the budget lies outside.", ""]
+             "before the partition's own paths behind the pins would miss, and each room is the least, pin by "
+             "pin, between a pin's own budget and the top's figure or the partition's limit, negative where "
+             "the budget lies outside. Where a group's pins have two budgets, the two columns of figures "
+             "belong to different pins.", ""]
     header = ["bus", "pins", "side", "top", "where", "budget", "partition", "where", "room to top",
               "room to partition"]
     short = 0
@@ -129,15 +137,13 @@ def main():
                 if entry is None or entry["used"] is None:
                     continue
                 budget = budgets.budget_text(entry["budgets"])
-                top_room = (min(entry["budgets"]) - entry["used"] if side == "max"
-                            else entry["used"] - max(entry["budgets"]))
+                top_room = entry["top_room"]
                 if entry["limit"] is None:
                     limit, where, part_room = "no path", "-", "-"
                 else:
-                    room = (entry["limit"] - max(entry["budgets"]) if side == "max"
-                            else min(entry["budgets"]) - entry["limit"])
-                    limit, where, part_room = f"{entry['limit']:.1f}", entry["limit_pin"], f"{room:+.1f}"
-                    short += room < 0
+                    limit, where = f"{entry['limit']:.1f}", entry["limit_pin"]
+                    part_room = f"{entry['part_room']:+.1f}"
+                    short += entry["part_room"] < 0
                 short += top_room < 0
                 table.append([budgets.LABELS.get(group, group), "in" if direction == "input" else "out", side,
                               f"{entry['used']:.1f}", entry["where"], budget, limit, where, f"{top_room:+.1f}",
