@@ -68,8 +68,9 @@ spine edge. The tree is balanced against the partition's own insertion,
 which its timing view gives, so that the spine's registers and the
 partitions' registers see the edge together. ``axi_clk`` has a small tree of
 its own, delayed at its root by a chain of buffers until the mean arrival at
-its registers meets that at the core's. The late arrivals on the routed top
-(run E9, extracted wires, with the 5% derate) are these:
+its registers meets that at the core's. Flat timing of the routed levels
+(E15 and P10, extracted wires, with the 5% derate; clean clone at 57fe941)
+gives these arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -77,16 +78,26 @@ its registers meets that at the core's. The late arrivals on the routed top
    * - point
      - SS (ps)
      - FF (ps)
-   * - trunk's end at the midline
-     - 148.6
-     - 88.4
-   * - partition clock pins
-     - 244.3 to 253.3
-     - 148.9 to 153.5
-   * - mean arrival at the registers of ``clk`` and ``axi_clk``, after the
-       tree (placement wires)
-     - 506.7 and 497.8
-     - 299.6 and 291.6
+   * - output of the top's last clock buffer before each partition
+     - 196.4 to 196.6
+     - 119.2 to 120.4
+   * - first cell of each partition's own tree, behind its clock pin
+     - 229.4 to 232.8
+     - 141.7 to 142.4
+   * - mean arrival at the partitions' registers, by copy
+     - 455.1 to 458.6
+     - 269.0 to 269.7
+   * - mean arrival at the spine's ``clk`` registers
+     - 480.5
+     - 280.1
+   * - mean arrival at the ``axi_clk`` registers, and at all ``clk``
+       registers of both levels
+     - 464.4 and 463.8
+     - 270.5 and 272.5
+
+The spine's registers see the clock 22 to 25 ps after the copies' at SS (10
+to 11 ps at FF), which is why the partition holds its outputs into the spine
+past its clock (see *Partition port budgets*).
 
 ``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
 registers sit together at the south end, so a tree built to an insertion
@@ -181,4 +192,31 @@ Power
 
 The IR-drop limit of 3% per rail is shared as 2.0% for the top and 1.0% for
 the partition. Memory power is taken as 1.4 mW for each 256 x 64 and 0.9 mW
-for each 128 x 64. Neither figure has been measured yet.
+for each 128 x 64, as the memory views give no power; neither figure has
+been measured.
+
+Measured on E15 and P10 (clean clone at 57fe941):
+
+* Static IR drop, summed over both levels (``make ir-sum`` on the
+  sign-off runs S16 and S18, with ideal supplies on the top's 12 M9 pin
+  shapes of each rail): VDD 1.670% (partition 0.332%, top 1.337%), VSS
+  1.739% (0.314% and 1.425%), against 3% each. The worst points lie at the
+  spine's queue memories and, in the partition, at a bank's clock buffer.
+* Power at the sign-off's workload (the testbench's uniform random unicast
+  run at the signed-off period): 139.0 mW for the engine, each partition
+  copy counting with the 25.27 mW of its own run, memories at the figures
+  above. Activity comes from a run without cell delays, so glitch power is
+  left out.
+* Standard-cell power at TT (``make own-checks``): 4.01 mW idle against
+  81.4 mW under load (4.93%). Idle is the first quiet stretch of the
+  testbench's idle run (302 cycles after 100 to settle), load the 4,000
+  cycles of its workload window at 1.387 packets a cycle.
+
+Outline and budgets
+-------------------
+
+The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
+the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
+in *Partition port budgets*; three of their 84 margins are negative on E15
+and P10, and flat timing meets. What is known to be weak is listed in the
+README's *Known weaknesses*.

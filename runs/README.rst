@@ -294,6 +294,33 @@ Whole sign-off runs, each on the named layout:
      - none in the groups run: setup +16.6 ps, hold +12.7 ps; the crossing
        check passes on the layout with the bypass cell. The other groups of
        the top were not run on E11.
+   * - S15
+     - engine, E11 after its ECO, at 7732336
+     - none
+     - stopped with the session while its drc check ran; every one of the
+       26 groups that had finished passed. P10 and E15 replaced E11 before
+       it was run again.
+   * - S16
+     - partition, P10, in a clean clone at 57fe941, with ``--record``
+     - SIGNOFF PASS
+     - none: 28 passed, setup +32.1 ps, hold +5.0 ps at FF, die area 15,845
+       um2
+   * - S17
+     - engine, E15 after its ECO, at 57fe941, with ``--record`` over the
+       groups that give the recorded figures
+     - SIGNOFF FAIL, then SIGNOFF PARTIAL
+     - power, which read the partition's report while S16 was still writing
+       it; run again alone, it passed (139.0 mW). Setup +39.8 ps, hold +12.7
+       ps at FF
+   * - S18
+     - engine, E15 after its ECO, at 57fe941, with ``--release``
+     - SIGNOFF PASS
+     - none: 30 passed, the levels, goals and record checks among them;
+       setup +39.8 ps, hold +12.7 ps at FF
+   * - S19
+     - partition, P10, at 57fe941, with ``--release``
+     - SIGNOFF PASS
+     - none: 29 passed, the record check among them
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
@@ -315,16 +342,23 @@ partition-views-bad`` and ``make link-pins-check``. ``bash .ci/run`` passed
 in a clean clone of the same commit with an empty home folder (9 passed,
 0 failed).
 
-S15, a whole sign-off of the top on E11 (at 7732336 with the coverage
-exclusion of f16837c removed), was started after S13. When this table was
-last written, 26 of its groups had passed, among them equiv, crossings,
-slack (setup +16.6 ps, hold +12.7 ps), electrical, routing, lvs, bench,
-coverage, gatesim, ir and mutants, and its drc check had not finished, so
-it has no verdict here.
+``make signoff SIGNOFF_ARGS="--release --record" SIGNOFF_JOBS=12`` was run
+from a clean clone at 57fe941, with an empty build folder, on 2026-12-24. It
+rebuilt P10 and E15 to the same DEFs and netlists as the working build
+(equal checksums of ``6_final.def``, ``7_eco.def`` and both netlists).
+Both sign-off runs stopped at once, since the sign-off writes the record
+only in a run of its own; S16 to S19 were then run in the same clone. Of
+its own checks, scan shift, the four-state run, flat timing (setup +28.4 ps
+at SS, hold +5.8 ps at FF), ``make budget-windows-bad``, the SLVT share
+(4.22%), idle power (4.93%), ``make partition-views-bad``, ``make handoff``
+and ``make handoff-bad`` passed. ``make link-pins-check`` failed, because the
+committed page was E9's, and was written again from E15 (7d177e3); the
+summed IR drop failed for want of the sign-off reports and was run after
+S16 and S18 (PASS: VDD 1.670%, VSS 1.739%).
 
-``bash .ci/run`` passed in a clean clone at 7600822 with an empty home
-folder (11 passed, 0 failed). No ``make signoff`` or ``make handoff`` from a
-clean clone has been run on P6 and E11.
+``bash .ci/run`` passed in a clean clone at 7e254d0 with an empty home
+folder (11 passed, 0 failed). The excerpts of S16, S18 and S19 are in
+*Release 1.0 sign-off*.
 
 The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
 it. P6 and later runs also hold one RTL change (1dfccf3): the reset
@@ -352,3 +386,5 @@ Records of the runs that decided something:
 * *Planned spine-edge pins and hold at its cause* (P6, E10, E11), with the
   hold buffer census of P5 and E9.
 * *Partition port budgets per pin group* (P7 to P10, E12 to E15).
+* *Release 1.0 sign-off* (S16 to S19), with excerpts of the sign-off's
+  reports.

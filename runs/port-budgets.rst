@@ -15,24 +15,55 @@ configuration. A session of the timer on the routed partition
 each group the room between the top's use and the partition's limit shows.
 Every group had room on both sides in each of the runs below.
 
-The runs, each built by make from the committed files of its step (flow
+The runs, each built by make from the working tree of its step, of which
+only the last, P10 and E15, was committed (at 74083b6 and 57fe941) (flow
 figures from the level's last stage; flat timing across both levels at
 SS for setup and FF for hold; margins as ``make budgets`` counts them,
 over both modes):
 
-====  ==========================================  =========  ===============  =========  ===============  ============  =========
-run   budgets                                     partition  partition flow   top cells  top flow         flat          negative
-                                                  cells      setup / hold     (ECO)      setup / hold     setup / hold  margins
-====  ==========================================  =========  ===============  =========  ===============  ============  =========
-P7,   first split per group, from the room on     37,651     +19.9 / +6.6     55,503     +34.4 / +13.5    +19.9 / +4.0  12
-E12   E11 and P6
-P8,   each budget near the middle of the room     37,370     +15.0 / +6.8     54,717     +22.4 / +13.5    +15.0 / +5.2  2
-E13   on E12 and P7
-P9,   ``ft_tx_ready`` apart from the credits,     37,545     +18.0 / +7.6     55,673     +16.0 / +12.9    +16.0 / +1.2  2
-E14   752 and 640 ps
-P10,  ``ft_tx_ready`` at 772 ps                   37,558     +17.0 / +5.8     54,665     +33.4 / +12.8    +28.4 / +5.8  3
-E15
-====  ==========================================  =========  ===============  =========  ===============  ============  =========
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - budgets
+     - partition cells
+     - partition flow setup / hold
+     - top cells (ECO)
+     - top flow setup / hold
+     - flat setup / hold
+     - negative margins
+   * - P7, E12
+     - first split per group, from the room on E11 and P6
+     - 37,651
+     - +19.9 / +6.6
+     - 55,503
+     - +34.4 / +13.5
+     - +19.9 / +4.0
+     - 12
+   * - P8, E13
+     - each budget near the middle of the room on E12 and P7
+     - 37,370
+     - +15.0 / +6.8
+     - 54,717
+     - +22.4 / +13.5
+     - +15.0 / +5.2
+     - 2
+   * - P9, E14
+     - ``ft_tx_ready`` apart from the credits, 752 and 640 ps
+     - 37,545
+     - +18.0 / +7.6
+     - 55,673
+     - +16.0 / +12.9
+     - +16.0 / +1.2
+     - 2
+   * - P10, E15
+     - ``ft_tx_ready`` at 772 ps
+     - 37,558
+     - +17.0 / +5.8
+     - 54,665
+     - +33.4 / +12.8
+     - +28.4 / +5.8
+     - 3
 
 The negative margins of each step, as ``make budgets`` listed them:
 
