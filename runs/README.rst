@@ -353,8 +353,10 @@ at SS, hold +5.8 ps at FF), ``make budget-windows-bad``, the SLVT share
 (4.22%), idle power (4.93%), ``make partition-views-bad``, ``make handoff``
 and ``make handoff-bad`` passed. ``make link-pins-check`` failed, because the
 committed page was E9's, and was written again from E15 (7d177e3); the
-summed IR drop failed for want of the sign-off reports and was run after
-S16 and S18 (PASS: VDD 1.670%, VSS 1.739%).
+summed IR drop failed for want of the sign-off reports. With the clone
+brought to c8f9624, ``make link-pins-check`` and ``make own-checks`` passed
+on the same build (0 of 3 own checks failed; summed IR drop VDD 1.670%, VSS
+1.739%).
 
 ``bash .ci/run`` passed in a clean clone at 7e254d0 with an empty home
 folder (11 passed, 0 failed). The excerpts of S16, S18 and S19 are in
