@@ -98,3 +98,33 @@ A clean clone at 57fe941 rebuilt P10 and E15 by ``make signoff`` to the same
 DEFs and netlists as the working build (equal checksums of
 ``6_final.def``, ``7_eco.def`` and both netlists), and flat timing gave the
 same figures.
+
+The hold census (``make hold-census``) of P10 and E15 counts 14,416 hold
+buffers in the engine, against 11,779 on P6 and E11 and 16,323 on P5 and
+E9:
+
+=====  =====================================  ===============  =========  ======
+cause  path                                   partition (P10)  top (E15)  engine
+=====  =====================================  ===============  =========  ======
+a      spine-edge inputs                      789              0          3156
+b      link inputs                            250              0          1000
+c      memory inputs                          864              1351       4807
+d      scan links, across gated branches      10               410        450
+d      scan links, within one branch          32               91         219
+d      scan links, from a scan input port     0                89         89
+e      top's own paths, register to register  0                1086       1086
+f      the rest, register to register         1                0          4
+f      the rest, axi input to register        0                74         74
+f      the rest, link input to register       0                568        568
+f      the rest, register to output port      740              3          2963
+       all                                    2686             3672       14416
+=====  =====================================  ===============  =========  ======
+
+The engine column is the top's count plus four times the partition's. The
+partition's register-to-output paths (740 buffers a copy, row f) and its link
+inputs (250, row b) grew with the per-group min budgets, which hold the
+outputs into the spine 30 to 50 ps past the clock and let the link inputs
+arrive 15 to 20 ps before it; each was set about 15 ps beyond what the top
+needs. The census's column of buffers that the launching registers would
+spare counts a group's present min delay twice (noted on its page), so it
+is not quoted here.
