@@ -358,8 +358,8 @@ brought to c8f9624, ``make link-pins-check`` and ``make own-checks`` passed
 on the same build (0 of 3 own checks failed; summed IR drop VDD 1.670%, VSS
 1.739%).
 
-``bash .ci/run`` passed in a clean clone at 7e254d0 with an empty home
-folder (11 passed, 0 failed). The excerpts of S16, S18 and S19 are in
+``bash .ci/run`` passed in clean clones at 7e254d0 and at 2e49271 with an
+empty home folder (11 passed, 0 failed, each). The excerpts of S16, S18 and S19 are in
 *Release 1.0 sign-off*.
 
 The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
