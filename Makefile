@@ -39,6 +39,7 @@ help:
 	@echo "make flat-timing both levels timed flat in both modes at SS and FF (flat-timing-bad: its bad inputs)"
 	@echo "make own-checks  SLVT share, idle power against full load and the summed IR drop (own-checks-bad)"
 	@echo "make partition-views-bad  the partition's views refuse a SPEF without the routed wires"
+	@echo "make held-view-bad  the held slow view (budgets) refuses a port slack file cut short"
 	@echo "make link-pins  the link pin order for the PCS, from the placed top (link-pins-check: held to the committed order)"
 
 # Sign-off groups that need only the sources
@@ -71,7 +72,7 @@ place: flow-place flow-pictures
 # CI's steps; the top's early check reads views of the placed partition
 test:
 	$(MAKE) lock bench mutants coverage model-tests units units-bad own-checks-bad flow-ci
-	$(MAKE) early PARTITION_VIEW_STAGE=3_place
+	$(MAKE) early held-view-bad PARTITION_VIEW_STAGE=3_place
 
 ci: test
 
@@ -130,7 +131,7 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/partition" \
   "$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/engine" \
   "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) budget-windows-bad" "$(MAKE) own-checks" \
-  "$(MAKE) partition-views-bad" "$(MAKE) link-pins-check" "$(MAKE) handoff" "$(MAKE) handoff-bad"
+  "$(MAKE) partition-views-bad" "$(MAKE) held-view-bad" "$(MAKE) link-pins-check" "$(MAKE) handoff" "$(MAKE) handoff-bad"
 
 signoff: partition-gds engine-gds partition-views $(PARTITION_BUILD)/6_final.spef $(ENGINE_BUILD)/7_eco.spef
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -32,6 +32,11 @@ PARTITION_LEF := $(PARTITION_VIEWS)/buffer_partition.lef
 PARTITION_LIB_SS := $(PARTITION_VIEWS)/buffer_partition_SS.lib
 PARTITION_LIB_FF := $(PARTITION_VIEWS)/buffer_partition_FF.lib
 PARTITION_LIB_TT := $(PARTITION_VIEWS)/buffer_partition_TT.lib
+# The partition's worst setup slack behind each port, written with the slow
+# view, and the slow view held to the budgets, which the top's flow reads
+PARTITION_SLACK := $(PARTITION_VIEWS)/port_slack_SS.tsv
+PARTITION_LIB_HELD := $(PARTITION_VIEWS)/buffer_partition_SS_held.lib
+ENGINE_SCRIPTS += $(PARTITION_LIB_HELD)
 
 # Last stage of each level: the top's routed database takes an ECO
 PARTITION_FINAL := 6_final
@@ -41,7 +46,7 @@ ENGINE_FINAL := 7_eco
 ENGINE_BUILD := build/engine-flow$(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),,-$(PARTITION_VIEW_STAGE))
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-gds \
-        partition-views partition-equiv partition-check partition-picture \
+        partition-views held-view-bad partition-equiv partition-check partition-picture \
         engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-gds engine-equiv engine-check engine-picture \
         flow-place flow-pictures flow-ci floorplan-check-test
 
@@ -51,7 +56,7 @@ partition-place: $(PARTITION_BUILD)/3_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-route: $(PARTITION_BUILD)/6_final.def
 partition-gds: $(PARTITION_BUILD)/6_final.gds
-partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT)
+partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT) $(PARTITION_LIB_HELD)
 partition-equiv: $(PARTITION_BUILD)/equiv/passed
 partition-check: $(PARTITION_BUILD)/3_place.checked
 partition-picture: $(PARTITION_BUILD)/3_place.png
@@ -79,6 +84,23 @@ flow-ci: partition-check partition-equiv floorplan-check-test
 $(PARTITION_VIEWS)/func_views.sdc: $(PARTITION_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+
+# The slow view held to the budgets: the late arcs of each port lifted by
+# the partition's own setup slack behind it, so that the top's flow uses no
+# more of the cycle than the budgets give it (see the page "Partition port
+# budgets", section "Holding the top to the budgets")
+$(PARTITION_LIB_HELD): $(PARTITION_LIB_SS) $(PARTITION_SLACK) scripts/held_view.py
+	$(PYTHON) scripts/held_view.py --lib $(PARTITION_LIB_SS) --slack $(PARTITION_SLACK) --out $@
+
+# The held view must refuse a slack file that is cut short
+held-view-bad: $(PARTITION_LIB_SS) scripts/held_view.py tests/cases/held_slack_cut_short.tsv
+	@mkdir -p build/checks/bad
+	@echo "held-view-bad: the held view from tests/cases/held_slack_cut_short.tsv, expecting a refusal"
+	@if $(PYTHON) scripts/held_view.py --lib $(PARTITION_LIB_SS) --slack tests/cases/held_slack_cut_short.tsv \
+	    --out build/checks/bad/held.lib > build/checks/bad/held.log 2>&1; then \
+	  echo "held-view-bad: a view was written from a cut-short file"; exit 1; fi
+	@grep "FAIL .*is cut short" build/checks/bad/held.log || (cat build/checks/bad/held.log; exit 1)
+	@echo "held-view-bad: refused, as it must be"
 
 # Floorplan and scan targets of the placed design
 $(PARTITION_BUILD)/3_place.checked: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.py signoff/partition.limits.toml

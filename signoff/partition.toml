@@ -115,7 +115,7 @@ load_ff = 4
 # Lane done and overrun
 [[timing.port]]
 name = ["lane_done*", "overrun"]
-output_ns = [-0.02, 0.645]
+output_ns = [-0.02, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -159,7 +159,7 @@ load_ff = 4
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [-0.01, 0.62]
-output_ns = [-0.02, 0.675]
+output_ns = [-0.02, 0.695]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

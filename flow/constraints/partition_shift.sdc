@@ -61,13 +61,13 @@ set output_budgets {
   {return_*}                                    590 -30
   {free_valid free_slot*}                       565 -50
   {freed_*}                                     620 -40
-  {lane_done* overrun}                          645 -20
+  {lane_done* overrun}                          685 -20
   {ft_rx_valid ft_rx_vc* ft_rx_data*}           565 -45
   ft_tx_ready                                   772   0
   ft_tx_credit*                                 640   0
   {link_rx_ready link_rx_credit*}               560 -15
   {link_tx_valid link_tx_vc* link_tx_data*}     560 -15
-  {scan_out*}                                   675 -20
+  {scan_out*}                                   695 -20
 }
 
 # Every pin keeps its functional budgets

@@ -7,13 +7,23 @@ source $flow_root/flow/engine/settings.tcl
 set build $::env(BUILD)
 set block_views $::env(PARTITION_VIEWS)
 set block_lef $block_views/$block_master.lef
-set block_lib $block_views/${block_master}_SS.lib
+# The slow view is the one held to the partition's port budgets, so that the
+# top uses no more of the cycle at the partition's pins than they give it;
+# the other corners are the partition's own views.
+proc block_view {corner} {
+  global block_views block_master
+  if {$corner eq "SS"} {
+    return $block_views/${block_master}_SS_held.lib
+  }
+  return $block_views/${block_master}_$corner.lib
+}
+set block_lib [block_view SS]
 
 # Read the synthesized netlist, or the database of the stage before
 if {[info exists start_stage] && [info exists corners]} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach file [concat $lib_files($corner) $macro_libs $block_views/${block_master}_$corner.lib] {
+    foreach file [concat $lib_files($corner) $macro_libs [block_view $corner]] {
       read_liberty -corner $corner $file
     }
   }

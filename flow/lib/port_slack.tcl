@@ -8,6 +8,7 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source $flow_root/flow/lib/flow.tcl
 source $flow_root/flow/partition/settings.tcl
+source $flow_root/flow/lib/slack.tcl
 set build $::env(PARTITION_BUILD)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -24,22 +25,5 @@ set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 
 set side [expr {$corner eq "SS" ? "max" : "min"}]
-set out [open $out_file.tmp w]
-puts $out [join [list run $mode $corner $side [file normalize $build/6_final.odb]] \t]
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $side]
-  } elseif {$direction eq "output"} {
-    set paths [find_timing_paths -to $port -path_delay $side]
-  } else {
-    continue
-  }
-  set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-  puts $out [join [list port $name $direction $slack] \t]
-}
-puts $out end
-close $out
-file rename -force $out_file.tmp $out_file
+write_port_slack $out_file [list $mode $corner $side [file normalize $build/6_final.odb]] $side
 puts "port slack: $out_file written"

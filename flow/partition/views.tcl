@@ -3,6 +3,7 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source $flow_root/flow/lib/flow.tcl
 source $flow_root/flow/partition/settings.tcl
+source $flow_root/flow/lib/slack.tcl
 set build $::env(BUILD)
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
@@ -61,4 +62,7 @@ if {$stage eq "6_final"} {
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  # The worst setup slack behind every port under the budgets, from which
+  # scripts/held_view.py writes the slow view that the top's flow reads
+  write_port_slack $views/port_slack_SS.tsv [list func_views SS max [file normalize $build/$stage.odb]] max
 }
