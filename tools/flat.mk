@@ -131,7 +131,7 @@ budgets-bad: scripts/budgets.py $(wildcard tests/cases/budgets_missing_figure/*.
 PORT_SLACK := $(FLAT_BUILD)/port_slack
 PORT_SLACK_RUNS := func_SS func_FF shift_SS shift_FF
 
-$(PORT_SLACK)/%.tsv: $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.spef flow/lib/port_slack.tcl \
+$(PORT_SLACK)/%.tsv: $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.spef flow/lib/port_slack.tcl flow/lib/slack.tcl \
     flow/constraints/partition_func.sdc flow/constraints/partition_shift.sdc
 	@mkdir -p $(@D)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) PARTITION_BUILD=$(PARTITION_BUILD) PORT_SLACK=$@ \

@@ -36,10 +36,10 @@ $(PARTITION_BUILD)/synth/buffer_partition.stamp: tools/synth.tcl flow/platform.t
 $(ENGINE_BUILD)/synth/torus_engine.v: $(ENGINE_BUILD)/synth/torus_engine.stamp ;
 
 $(ENGINE_BUILD)/synth/torus_engine.stamp: tools/synth.tcl flow/platform.tcl flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_RTL) \
-    $(PARTITION_LEF) $(PARTITION_LIB_SS)
+    $(PARTITION_LEF) $(PARTITION_LIB_HELD)
 	rm -rf $(@D)/new && mkdir -p $(@D)/new
 	$(GATESYN) tools/synth.tcl level=engine top=torus_engine out=$(@D)/new sdc=$(ENGINE_SDC) blackbox=buffer_partition \
-	  block_lib=$(PARTITION_LIB_SS) block_lef=$(PARTITION_LEF) \
+	  block_lib=$(PARTITION_LIB_HELD) block_lef=$(PARTITION_LEF) \
 	  $(ENGINE_RTL) > $(@D)/new/synth.log 2>&1 || (tail -20 $(@D)/new/synth.log; exit 1)
 	grep -h 'FLOW-040' $(@D)/new/synth.log
 	$(call take_netlist,$(@D),torus_engine)
@@ -65,7 +65,7 @@ $(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)
 VIEW_SPEF := $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),$(PARTITION_BUILD)/6_final.spef)
 view_inputs := $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(VIEW_SPEF) $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
 
-$(PARTITION_LEF) $(PARTITION_LIB_SS) &: $(view_inputs)
+$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_SLACK) &: $(view_inputs) flow/lib/slack.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/SS.log,flow/partition/views.tcl,CORNER=SS VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF))
 
 $(PARTITION_VIEWS)/buffer_partition_%.lib: $(view_inputs)
@@ -93,7 +93,7 @@ $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/place.log,flow/engine/place.tcl)
 
 $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def &: \
-    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
+    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_FF)
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/cts.log,flow/engine/cts.tcl)
 
 $(ENGINE_BUILD)/5_route.odb $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v &: \
