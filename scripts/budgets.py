@@ -336,10 +336,12 @@ def list_table(header, rows):
 
 
 def git_state(root):
+    """The commit, and whether tracked files other than this page differ from it."""
     try:
         commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short=7", "HEAD"],
                                 capture_output=True, text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no"],
+        changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no",
+                                  "--", ".", ":(exclude)doc/budgets.rst"],
                                  capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "an unknown commit"
