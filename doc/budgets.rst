@@ -110,7 +110,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E15 and P10 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit a8964b1 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E16 and P11 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit a4b8bb5, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -131,213 +131,213 @@ Functional mode
    * - broadcast
      - in
      - 640.0
-     - 603.7
-     - SE ``bcast_data[108]``
-     - +36.3
+     - 524.7
+     - SE ``bcast_valid[0]``
+     - +115.3
      - 20.0
-     - 53.7
-     - SE ``bcast_data[229]``
-     - +33.7
+     - 56.1
+     - SE ``bcast_data[303]``
+     - +36.1
    * - write command
      - in
      - 500.0
-     - 307.2
-     - SE ``write_valid``
-     - +192.8
+     - 363.7
+     - SW ``write_valid``
+     - +136.3
      - 20.0
-     - 41.9
-     - SE ``write_slot[3]``
-     - +21.9
+     - 49.8
+     - NE ``write_tag[2]``
+     - +29.8
    * - read command
      - in
      - 500.0
-     - 326.4
-     - SE ``read_slot[4]``
-     - +173.6
+     - 366.4
+     - SE ``read_outputs[4]``
+     - +133.6
      - 20.0
-     - 45.1
-     - SW ``read_slot[2]``
-     - +25.1
+     - 50.0
+     - NE ``read_slot[6]``
+     - +30.0
    * - sum command
      - in
      - 500.0
-     - 474.4
-     - SW ``sum_valid``
-     - +25.6
+     - 347.0
+     - SE ``sum_valid``
+     - +153.0
      - 20.0
-     - 48.1
-     - NW ``sum_counter[0]``
-     - +28.1
+     - 51.7
+     - NE ``sum_counter[4]``
+     - +31.7
    * - notice answer
      - in
      - 500.0
-     - 324.1
+     - 338.8
      - SE ``notice_refuse``
-     - +175.9
+     - +161.2
      - 20.0
-     - 65.7
-     - NE ``notice_refuse``
-     - +45.7
+     - 61.2
+     - NW ``notice_accept``
+     - +41.2
    * - notice
      - out
      - 590.0
-     - 442.9
-     - SW ``notice_valid``
-     - +147.1
+     - 435.7
+     - SE ``notice_valid``
+     - +154.3
      - -45.0
-     - -21.8
-     - NW ``notice_counter[1]``
-     - +23.2
+     - -40.2
+     - NW ``notice_output[2]``
+     - +4.8
    * - return
      - out
      - 590.0
-     - 552.3
-     - SW ``return_valid[0]``
-     - +37.7
+     - 387.9
+     - SE ``return_valid[3]``
+     - +202.1
      - -30.0
-     - -6.1
-     - NE ``return_data[8]``
-     - +23.9
+     - -20.9
+     - NE ``return_data[47]``
+     - +9.1
    * - free slot
      - out
      - 565.0
-     - 377.7
-     - NW ``free_valid``
-     - +187.3
+     - 384.4
+     - SE ``free_valid``
+     - +180.6
      - -50.0
-     - -21.6
-     - NW ``free_slot[5]``
-     - +28.4
+     - -39.8
+     - NE ``free_slot[3]``
+     - +10.2
    * - freed tag
      - out
      - 620.0
-     - 525.7
-     - NW ``freed_valid``
-     - +94.3
+     - 432.6
+     - SE ``freed_valid``
+     - +187.4
      - -40.0
-     - -13.9
-     - NW ``freed_tag[4]``
-     - +26.1
+     - -35.6
+     - NE ``freed_tag[4]``
+     - +4.4
    * - lane done
      - out
-     - 645.0
-     - 661.1
-     - NW ``overrun``
-     - -16.1
+     - 685.0
+     - 579.6
+     - SE ``lane_done[2]``
+     - +105.4
      - -20.0
-     - 8.8
-     - SE ``overrun``
-     - +28.8
+     - -11.1
+     - NW ``overrun``
+     - +8.9
    * - feedthrough rx
      - in
      - 580.0
-     - 454.4
-     - SE ``ft_rx_credit[2]``
-     - +125.6
+     - 421.2
+     - NE ``ft_rx_credit[1]``
+     - +158.8
      - 20.0
-     - 82.4
-     - NW ``ft_rx_credit[0]``
-     - +62.4
+     - 86.3
+     - NE ``ft_rx_credit[2]``
+     - +66.3
    * - feedthrough rx
      - out
      - 565.0
-     - 385.3
-     - SW ``ft_rx_valid``
-     - +179.7
+     - 341.0
+     - NW ``ft_rx_valid``
+     - +224.0
      - -45.0
-     - -22.8
-     - SE ``ft_rx_data[40]``
-     - +22.2
+     - -38.3
+     - SW ``ft_rx_data[61]``
+     - +6.7
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 756.2
+     - 722.1
      - SW ``ft_tx_ready``
-     - +15.8
+     - +49.9
      - 0.0
-     - 32.6
-     - SE ``ft_tx_ready``
-     - +32.6
+     - 26.5
+     - NW ``ft_tx_credit[0]``
+     - +26.5
    * - feedthrough tx
      - in
      - 580.0
-     - 495.8
-     - SE ``ft_tx_data[13]``
-     - +84.2
+     - 449.1
+     - NE ``ft_tx_data[31]``
+     - +130.9
      - 20.0
-     - 39.7
-     - SW ``ft_tx_data[46]``
-     - +19.7
+     - 58.1
+     - SW ``ft_tx_data[27]``
+     - +38.1
    * - link rx
      - out
      - 560.0
-     - 428.0
-     - SW ``link_rx_credit[2]``
-     - +132.0
+     - 415.0
+     - NW ``link_rx_credit[0]``
+     - +145.0
      - -15.0
-     - 5.8
-     - NE ``link_rx_credit[1]``
-     - +20.8
+     - 1.5
+     - SE ``link_rx_credit[1]``
+     - +16.5
    * - link rx
      - in
      - 560.0
-     - 479.3
-     - NE ``link_rx_data[1]``
-     - +80.7
+     - 448.0
+     - NE ``link_rx_data[41]``
+     - +112.0
      - -15.0
-     - -2.5
-     - SW ``link_rx_data[51]``
-     - +12.5
+     - -4.5
+     - NW ``link_rx_data[35]``
+     - +10.5
    * - link tx
      - in
      - 560.0
-     - 449.6
-     - NE ``link_tx_credit[0]``
-     - +110.4
+     - 442.4
+     - NE ``link_tx_credit[2]``
+     - +117.6
      - -20.0
-     - -2.6
-     - SW ``link_tx_ready``
-     - +17.4
+     - -4.5
+     - NW ``link_tx_ready``
+     - +15.5
    * - link tx
      - out
      - 560.0
-     - 428.1
-     - SW ``link_tx_data[4]``
-     - +131.9
+     - 512.0
+     - NE ``link_tx_data[27]``
+     - +48.0
      - -15.0
-     - 5.4
-     - NE ``link_tx_data[23]``
-     - +20.4
+     - 1.3
+     - SE ``link_tx_data[1]``
+     - +16.3
    * - control
      - in
      - 640.0
-     - 518.1
+     - 475.6
      - NW ``core_reset``
-     - +121.9
+     - +164.4
      - 20.0
-     - 66.2
-     - NW ``clock_enable``
-     - +46.2
+     - 65.8
+     - NE ``clock_enable``
+     - +45.8
    * - scan
      - in
      - 620.0
-     - 573.9
-     - NE ``scan_in[7]``
-     - +46.1
+     - 577.9
+     - NW ``scan_in[7]``
+     - +42.1
      - -10.0
-     - -0.1
+     - 3.0
      - SW ``scan_in[7]``
-     - +9.9
+     - +13.0
    * - scan
      - out
-     - 675.0
-     - 676.9
-     - NE ``scan_out[7]``
-     - -1.9
+     - 695.0
+     - 670.8
+     - NE ``scan_out[4]``
+     - +24.2
      - -20.0
-     - 15.1
-     - SW ``scan_out[7]``
-     - +35.1
+     - 9.0
+     - SW ``scan_out[6]``
+     - +29.0
    * - partition id
      - in
      - constant
@@ -368,213 +368,213 @@ Scan shift mode
    * - broadcast
      - in
      - 640.0
-     - 603.7
-     - SE ``bcast_data[108]``
-     - +36.3
+     - 524.7
+     - SE ``bcast_valid[0]``
+     - +115.3
      - 20.0
-     - 53.7
-     - SE ``bcast_data[229]``
-     - +33.7
+     - 56.1
+     - SE ``bcast_data[303]``
+     - +36.1
    * - write command
      - in
      - 500.0
-     - 307.2
-     - SE ``write_valid``
-     - +192.8
+     - 363.7
+     - SW ``write_valid``
+     - +136.3
      - 20.0
-     - 41.9
-     - SE ``write_slot[3]``
-     - +21.9
+     - 49.8
+     - NE ``write_tag[2]``
+     - +29.8
    * - read command
      - in
      - 500.0
-     - 326.4
-     - SE ``read_slot[4]``
-     - +173.6
+     - 366.4
+     - SE ``read_outputs[4]``
+     - +133.6
      - 20.0
-     - 45.1
-     - SW ``read_slot[2]``
-     - +25.1
+     - 50.0
+     - NE ``read_slot[6]``
+     - +30.0
    * - sum command
      - in
      - 500.0
-     - 474.4
-     - SW ``sum_valid``
-     - +25.6
+     - 347.0
+     - SE ``sum_valid``
+     - +153.0
      - 20.0
-     - 48.1
-     - NW ``sum_counter[0]``
-     - +28.1
+     - 51.7
+     - NE ``sum_counter[4]``
+     - +31.7
    * - notice answer
      - in
      - 500.0
-     - 324.1
+     - 338.8
      - SE ``notice_refuse``
-     - +175.9
+     - +161.2
      - 20.0
-     - 65.7
-     - NE ``notice_refuse``
-     - +45.7
+     - 61.2
+     - NW ``notice_accept``
+     - +41.2
    * - notice
      - out
      - 590.0
-     - 442.9
-     - SW ``notice_valid``
-     - +147.1
+     - 435.7
+     - SE ``notice_valid``
+     - +154.3
      - -45.0
-     - -21.8
-     - NW ``notice_counter[1]``
-     - +23.2
+     - -40.2
+     - NW ``notice_output[2]``
+     - +4.8
    * - return
      - out
      - 590.0
-     - 552.3
-     - SW ``return_valid[0]``
-     - +37.7
+     - 387.9
+     - SE ``return_valid[3]``
+     - +202.1
      - -30.0
-     - -6.1
-     - NE ``return_data[8]``
-     - +23.9
+     - -20.9
+     - NE ``return_data[47]``
+     - +9.1
    * - free slot
      - out
      - 565.0
-     - 377.7
-     - NW ``free_valid``
-     - +187.3
+     - 384.4
+     - SE ``free_valid``
+     - +180.6
      - -50.0
-     - -21.6
-     - NW ``free_slot[5]``
-     - +28.4
+     - -39.8
+     - NE ``free_slot[3]``
+     - +10.2
    * - freed tag
      - out
      - 620.0
-     - 525.7
-     - NW ``freed_valid``
-     - +94.3
+     - 432.6
+     - SE ``freed_valid``
+     - +187.4
      - -40.0
-     - -13.9
-     - NW ``freed_tag[4]``
-     - +26.1
+     - -35.6
+     - NE ``freed_tag[4]``
+     - +4.4
    * - lane done
      - out
-     - 645.0
-     - 661.1
-     - NW ``overrun``
-     - -16.1
+     - 685.0
+     - 579.6
+     - SE ``lane_done[2]``
+     - +105.4
      - -20.0
-     - 8.8
-     - SE ``overrun``
-     - +28.8
+     - -11.1
+     - NW ``overrun``
+     - +8.9
    * - feedthrough rx
      - in
      - 580.0
-     - 454.4
-     - SE ``ft_rx_credit[2]``
-     - +125.6
+     - 421.2
+     - NE ``ft_rx_credit[1]``
+     - +158.8
      - 20.0
-     - 82.4
-     - NW ``ft_rx_credit[0]``
-     - +62.4
+     - 86.3
+     - NE ``ft_rx_credit[2]``
+     - +66.3
    * - feedthrough rx
      - out
      - 565.0
-     - 385.3
-     - SW ``ft_rx_valid``
-     - +179.7
+     - 341.0
+     - NW ``ft_rx_valid``
+     - +224.0
      - -45.0
-     - -22.8
-     - SE ``ft_rx_data[40]``
-     - +22.2
+     - -38.3
+     - SW ``ft_rx_data[61]``
+     - +6.7
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 756.2
+     - 722.1
      - SW ``ft_tx_ready``
-     - +15.8
+     - +49.9
      - 0.0
-     - 32.6
-     - SE ``ft_tx_ready``
-     - +32.6
+     - 26.5
+     - NW ``ft_tx_credit[0]``
+     - +26.5
    * - feedthrough tx
      - in
      - 580.0
-     - 495.8
-     - SE ``ft_tx_data[13]``
-     - +84.2
+     - 449.1
+     - NE ``ft_tx_data[31]``
+     - +130.9
      - 20.0
-     - 39.7
-     - SW ``ft_tx_data[46]``
-     - +19.7
+     - 58.1
+     - SW ``ft_tx_data[27]``
+     - +38.1
    * - link rx
      - out
      - 560.0
-     - 428.0
-     - SW ``link_rx_credit[2]``
-     - +132.0
+     - 415.0
+     - NW ``link_rx_credit[0]``
+     - +145.0
      - -15.0
-     - 5.8
-     - NE ``link_rx_credit[1]``
-     - +20.8
+     - 1.5
+     - SE ``link_rx_credit[1]``
+     - +16.5
    * - link rx
      - in
      - 560.0
-     - 479.3
-     - NE ``link_rx_data[1]``
-     - +80.7
+     - 448.0
+     - NE ``link_rx_data[41]``
+     - +112.0
      - -15.0
-     - -2.5
-     - SW ``link_rx_data[51]``
-     - +12.5
+     - -4.5
+     - NW ``link_rx_data[35]``
+     - +10.5
    * - link tx
      - in
      - 560.0
-     - 449.6
-     - NE ``link_tx_credit[0]``
-     - +110.4
+     - 442.4
+     - NE ``link_tx_credit[2]``
+     - +117.6
      - -20.0
-     - -2.6
-     - SW ``link_tx_ready``
-     - +17.4
+     - -4.5
+     - NW ``link_tx_ready``
+     - +15.5
    * - link tx
      - out
      - 560.0
-     - 428.1
-     - SW ``link_tx_data[4]``
-     - +131.9
+     - 512.0
+     - NE ``link_tx_data[27]``
+     - +48.0
      - -15.0
-     - 5.4
-     - NE ``link_tx_data[23]``
-     - +20.4
+     - 1.3
+     - SE ``link_tx_data[1]``
+     - +16.3
    * - control
      - in
      - 640.0
-     - 518.1
+     - 475.6
      - NW ``core_reset``
-     - +121.9
+     - +164.4
      - 20.0
-     - 66.2
-     - NW ``clock_enable``
-     - +46.2
+     - 65.8
+     - NE ``clock_enable``
+     - +45.8
    * - scan
      - in
      - 4300.0
-     - 4198.9
-     - NE ``scan_in[7]``
-     - +101.1
+     - 4202.9
+     - NW ``scan_in[7]``
+     - +97.1
      - -10.0
-     - -0.1
+     - 3.0
      - SW ``scan_in[7]``
-     - +9.9
+     - +13.0
    * - scan
      - out
      - 4350.0
-     - 4301.9
-     - NE ``scan_out[7]``
-     - +48.1
+     - 4295.8
+     - NE ``scan_out[4]``
+     - +54.2
      - -20.0
-     - 15.1
-     - SW ``scan_out[7]``
-     - +35.1
+     - 9.0
+     - SW ``scan_out[6]``
+     - +29.0
    * - partition id
      - in
      - constant
@@ -588,7 +588,7 @@ Scan shift mode
 
 These pins hold a constant in every copy and have no figure: ``partition_id[0]``, ``partition_id[1]``, ``scan_en``, ``scan_mode``.
 
-3 of the 84 margins are negative.
+All 84 margins are zero or more.
 
 .. End of the table that scripts/budgets.py writes.
 
@@ -626,7 +626,7 @@ it must refuse.
 
 .. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budget_windows.py`` from E15 and P10, on 2026-12-24 at commit a8964b1 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
+These tables were written by ``scripts/budget_windows.py`` from E16 and P11, on 2026-12-24 at commit a4b8bb5. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -647,423 +647,423 @@ Functional mode
    * - broadcast
      - in
      - max
-     - 603.7
-     - SE ``bcast_data[108]``
+     - 524.7
+     - SE ``bcast_valid[0]``
      - 640.0
-     - 695.6
-     - ``bcast_valid[3]``
-     - +36.3
-     - +55.6
+     - 698.3
+     - ``bcast_valid[5]``
+     - +115.3
+     - +58.3
    * - broadcast
      - in
      - min
-     - 53.7
-     - SE ``bcast_data[229]``
+     - 56.1
+     - SE ``bcast_data[303]``
      - 20.0
-     - 5.3
-     - ``bcast_data[275]``
-     - +33.7
-     - +14.7
+     - 1.7
+     - ``bcast_data[24]``
+     - +36.1
+     - +18.3
    * - write command
      - in
      - max
-     - 307.2
-     - SE ``write_valid``
+     - 363.7
+     - SW ``write_valid``
      - 500.0
-     - 718.4
+     - 699.9
+     - ``write_link[0]``
+     - +136.3
+     - +199.9
+   * - write command
+     - in
+     - min
+     - 49.8
+     - NE ``write_tag[2]``
+     - 20.0
+     - 2.0
      - ``write_tag[4]``
-     - +192.8
-     - +218.4
-   * - write command
+     - +29.8
+     - +18.0
+   * - read command
+     - in
+     - max
+     - 366.4
+     - SE ``read_outputs[4]``
+     - 500.0
+     - 698.8
+     - ``read_outputs[2]``
+     - +133.6
+     - +198.8
+   * - read command
      - in
      - min
-     - 41.9
-     - SE ``write_slot[3]``
+     - 50.0
+     - NE ``read_slot[6]``
      - 20.0
-     - 4.2
-     - ``write_slot[4]``
+     - 0.9
+     - ``read_slot[4]``
+     - +30.0
+     - +19.1
+   * - sum command
+     - in
+     - max
+     - 347.0
+     - SE ``sum_valid``
+     - 500.0
+     - 679.7
+     - ``sum_valid``
+     - +153.0
+     - +179.7
+   * - sum command
+     - in
+     - min
+     - 51.7
+     - NE ``sum_counter[4]``
+     - 20.0
+     - -1.9
+     - ``sum_counter[3]``
+     - +31.7
      - +21.9
-     - +15.8
-   * - read command
-     - in
-     - max
-     - 326.4
-     - SE ``read_slot[4]``
-     - 500.0
-     - 734.1
-     - ``read_slot[3]``
-     - +173.6
-     - +234.1
-   * - read command
-     - in
-     - min
-     - 45.1
-     - SW ``read_slot[2]``
-     - 20.0
-     - 4.0
-     - ``read_slot[6]``
-     - +25.1
-     - +16.0
-   * - sum command
-     - in
-     - max
-     - 474.4
-     - SW ``sum_valid``
-     - 500.0
-     - 713.1
-     - ``sum_lane[1]``
-     - +25.6
-     - +213.1
-   * - sum command
-     - in
-     - min
-     - 48.1
-     - NW ``sum_counter[0]``
-     - 20.0
-     - 0.6
-     - ``sum_counter[5]``
-     - +28.1
-     - +19.4
    * - notice answer
      - in
      - max
-     - 324.1
+     - 338.8
      - SE ``notice_refuse``
      - 500.0
-     - 707.6
-     - ``notice_accept``
-     - +175.9
-     - +207.6
+     - 694.6
+     - ``notice_refuse``
+     - +161.2
+     - +194.6
    * - notice answer
      - in
      - min
-     - 65.7
-     - NE ``notice_refuse``
+     - 61.2
+     - NW ``notice_accept``
      - 20.0
-     - -13.6
-     - ``notice_refuse``
-     - +45.7
-     - +33.6
+     - -24.4
+     - ``notice_accept``
+     - +41.2
+     - +44.4
    * - notice
      - out
      - max
-     - 442.9
-     - SW ``notice_valid``
+     - 435.7
+     - SE ``notice_valid``
      - 590.0
-     - 652.9
-     - ``notice_counter[6]``
-     - +147.1
-     - +62.9
+     - 667.9
+     - ``notice_lane[1]``
+     - +154.3
+     - +77.9
    * - notice
      - out
      - min
-     - -21.8
-     - NW ``notice_counter[1]``
+     - -40.2
+     - NW ``notice_output[2]``
      - -45.0
-     - -79.7
-     - ``notice_counter[0]``
-     - +23.2
-     - +34.7
+     - -79.4
+     - ``notice_counter[1]``
+     - +4.8
+     - +34.4
    * - return
      - out
      - max
-     - 552.3
-     - SW ``return_valid[0]``
+     - 387.9
+     - SE ``return_valid[3]``
      - 590.0
-     - 673.3
-     - ``return_data[166]``
-     - +37.7
-     - +83.3
+     - 684.7
+     - ``return_data[324]``
+     - +202.1
+     - +94.7
    * - return
      - out
      - min
-     - -6.1
-     - NE ``return_data[8]``
+     - -20.9
+     - NE ``return_data[47]``
      - -30.0
-     - -51.1
-     - ``return_data[85]``
-     - +23.9
-     - +21.1
+     - -48.6
+     - ``return_data[3]``
+     - +9.1
+     - +18.6
    * - free slot
      - out
      - max
-     - 377.7
-     - NW ``free_valid``
+     - 384.4
+     - SE ``free_valid``
      - 565.0
-     - 641.6
-     - ``free_slot[2]``
-     - +187.3
-     - +76.6
+     - 639.5
+     - ``free_slot[1]``
+     - +180.6
+     - +74.5
    * - free slot
      - out
      - min
-     - -21.6
-     - NW ``free_slot[5]``
+     - -39.8
+     - NE ``free_slot[3]``
      - -50.0
-     - -85.0
+     - -88.8
      - ``free_slot[4]``
-     - +28.4
-     - +35.0
+     - +10.2
+     - +38.8
    * - freed tag
      - out
      - max
-     - 525.7
-     - NW ``freed_valid``
+     - 432.6
+     - SE ``freed_valid``
      - 620.0
-     - 663.7
-     - ``freed_tag[2]``
-     - +94.3
-     - +43.7
+     - 682.9
+     - ``freed_tag[0]``
+     - +187.4
+     - +62.9
    * - freed tag
      - out
      - min
-     - -13.9
-     - NW ``freed_tag[4]``
+     - -35.6
+     - NE ``freed_tag[4]``
      - -40.0
-     - -70.6
-     - ``freed_tag[0]``
-     - +26.1
-     - +30.6
+     - -72.4
+     - ``freed_tag[2]``
+     - +4.4
+     - +32.4
    * - lane done
      - out
      - max
-     - 661.1
+     - 579.6
+     - SE ``lane_done[2]``
+     - 685.0
+     - 740.3
+     - ``overrun``
+     - +105.4
+     - +55.3
+   * - lane done
+     - out
+     - min
+     - -11.1
      - NW ``overrun``
-     - 645.0
-     - 715.5
-     - ``lane_done[2]``
-     - -16.1
-     - +70.5
-   * - lane done
-     - out
-     - min
-     - 8.8
-     - SE ``overrun``
      - -20.0
-     - -38.9
-     - ``lane_done[1]``
-     - +28.8
-     - +18.9
+     - -32.9
+     - ``lane_done[3]``
+     - +8.9
+     - +12.9
    * - feedthrough rx
      - in
      - max
-     - 454.4
-     - SE ``ft_rx_credit[2]``
+     - 421.2
+     - NE ``ft_rx_credit[1]``
      - 580.0
-     - 749.0
-     - ``ft_rx_credit[0]``
-     - +125.6
-     - +169.0
+     - 746.4
+     - ``ft_rx_credit[2]``
+     - +158.8
+     - +166.4
    * - feedthrough rx
      - in
      - min
-     - 82.4
-     - NW ``ft_rx_credit[0]``
+     - 86.3
+     - NE ``ft_rx_credit[2]``
      - 20.0
-     - -5.3
-     - ``ft_rx_credit[1]``
-     - +62.4
-     - +25.3
+     - -6.3
+     - ``ft_rx_ready``
+     - +66.3
+     - +26.3
    * - feedthrough rx
      - out
      - max
-     - 385.3
-     - SW ``ft_rx_valid``
+     - 341.0
+     - NW ``ft_rx_valid``
      - 565.0
-     - 611.8
-     - ``ft_rx_data[50]``
-     - +179.7
-     - +46.8
+     - 607.1
+     - ``ft_rx_data[3]``
+     - +224.0
+     - +42.1
    * - feedthrough rx
      - out
      - min
-     - -22.8
-     - SE ``ft_rx_data[40]``
+     - -38.3
+     - SW ``ft_rx_data[61]``
      - -45.0
-     - -77.5
-     - ``ft_rx_data[30]``
-     - +22.2
-     - +32.5
+     - -77.6
+     - ``ft_rx_data[35]``
+     - +6.7
+     - +32.6
    * - feedthrough tx
      - out
      - max
-     - 756.2
+     - 722.1
      - SW ``ft_tx_ready``
      - 640.0 to 772.0
-     - 703.4
-     - ``ft_tx_credit[0]``
-     - +15.8
-     - +17.3
+     - 728.5
+     - ``ft_tx_credit[1]``
+     - +49.9
+     - +7.3
    * - feedthrough tx
      - out
      - min
-     - 32.6
-     - SE ``ft_tx_ready``
+     - 26.5
+     - NW ``ft_tx_credit[0]``
      - 0.0
-     - -21.4
+     - -24.7
      - ``ft_tx_ready``
-     - +32.6
-     - +21.4
+     - +26.5
+     - +24.7
    * - feedthrough tx
      - in
      - max
-     - 495.8
-     - SE ``ft_tx_data[13]``
+     - 449.1
+     - NE ``ft_tx_data[31]``
      - 580.0
-     - 669.6
+     - 691.5
      - ``ft_tx_valid``
-     - +84.2
-     - +89.6
+     - +130.9
+     - +111.5
    * - feedthrough tx
      - in
      - min
-     - 39.7
-     - SW ``ft_tx_data[46]``
+     - 58.1
+     - SW ``ft_tx_data[27]``
      - 20.0
-     - 6.4
-     - ``ft_tx_data[6]``
-     - +19.7
-     - +13.6
+     - -1.9
+     - ``ft_tx_data[1]``
+     - +38.1
+     - +21.9
    * - link rx
      - out
      - max
-     - 428.0
-     - SW ``link_rx_credit[2]``
+     - 415.0
+     - NW ``link_rx_credit[0]``
      - 560.0
-     - 703.7
+     - 709.6
      - ``link_rx_credit[0]``
-     - +132.0
-     - +143.7
+     - +145.0
+     - +149.6
    * - link rx
      - out
      - min
-     - 5.8
-     - NE ``link_rx_credit[1]``
+     - 1.5
+     - SE ``link_rx_credit[1]``
      - -15.0
-     - -42.8
-     - ``link_rx_credit[1]``
-     - +20.8
-     - +27.8
+     - -44.5
+     - ``link_rx_ready``
+     - +16.5
+     - +29.5
    * - link rx
      - in
      - max
-     - 479.3
-     - NE ``link_rx_data[1]``
+     - 448.0
+     - NE ``link_rx_data[41]``
      - 560.0
-     - 647.0
-     - ``link_rx_data[33]``
-     - +80.7
-     - +87.0
+     - 667.4
+     - ``link_rx_valid``
+     - +112.0
+     - +107.4
    * - link rx
      - in
      - min
-     - -2.5
-     - SW ``link_rx_data[51]``
+     - -4.5
+     - NW ``link_rx_data[35]``
      - -15.0
-     - -28.2
-     - ``link_rx_data[63]``
-     - +12.5
-     - +13.2
+     - -30.4
+     - ``link_rx_data[48]``
+     - +10.5
+     - +15.4
    * - link tx
      - in
      - max
-     - 449.6
-     - NE ``link_tx_credit[0]``
+     - 442.4
+     - NE ``link_tx_credit[2]``
      - 560.0
-     - 654.8
+     - 663.7
      - ``link_tx_ready``
-     - +110.4
-     - +94.8
+     - +117.6
+     - +103.7
    * - link tx
      - in
      - min
-     - -2.6
-     - SW ``link_tx_ready``
+     - -4.5
+     - NW ``link_tx_ready``
      - -20.0
-     - -33.7
+     - -43.2
      - ``link_tx_credit[2]``
-     - +17.4
-     - +13.7
+     - +15.5
+     - +23.2
    * - link tx
      - out
      - max
-     - 428.1
-     - SW ``link_tx_data[4]``
+     - 512.0
+     - NE ``link_tx_data[27]``
      - 560.0
-     - 678.6
-     - ``link_tx_data[57]``
-     - +131.9
-     - +118.6
+     - 673.6
+     - ``link_tx_data[63]``
+     - +48.0
+     - +113.6
    * - link tx
      - out
      - min
-     - 5.4
-     - NE ``link_tx_data[23]``
+     - 1.3
+     - SE ``link_tx_data[1]``
      - -15.0
-     - -44.9
-     - ``link_tx_data[24]``
-     - +20.4
-     - +29.9
+     - -41.4
+     - ``link_tx_data[58]``
+     - +16.3
+     - +26.4
    * - control
      - in
      - max
-     - 518.1
+     - 475.6
      - NW ``core_reset``
      - 640.0
-     - 754.5
-     - ``clock_enable``
-     - +121.9
-     - +114.5
+     - 752.9
+     - ``core_reset``
+     - +164.4
+     - +112.9
    * - control
      - in
      - min
-     - 66.2
-     - NW ``clock_enable``
+     - 65.8
+     - NE ``clock_enable``
      - 20.0
-     - -3.2
-     - ``core_reset``
-     - +46.2
-     - +23.2
+     - -4.2
+     - ``clock_enable``
+     - +45.8
+     - +24.2
    * - scan
      - in
      - max
-     - 573.9
-     - NE ``scan_in[7]``
+     - 577.9
+     - NW ``scan_in[7]``
      - 620.0
-     - 663.3
-     - ``scan_in[0]``
-     - +46.1
-     - +43.3
+     - 642.1
+     - ``scan_in[2]``
+     - +42.1
+     - +22.1
    * - scan
      - in
      - min
-     - -0.1
+     - 3.0
      - SW ``scan_in[7]``
      - -10.0
-     - -31.0
-     - ``scan_in[7]``
-     - +9.9
-     - +21.0
+     - -26.5
+     - ``scan_in[4]``
+     - +13.0
+     - +16.5
    * - scan
      - out
      - max
-     - 676.9
-     - NE ``scan_out[7]``
-     - 675.0
-     - 712.6
-     - ``scan_out[6]``
-     - -1.9
-     - +37.6
+     - 670.8
+     - NE ``scan_out[4]``
+     - 695.0
+     - 710.3
+     - ``scan_out[3]``
+     - +24.2
+     - +15.3
    * - scan
      - out
      - min
-     - 15.1
-     - SW ``scan_out[7]``
+     - 9.0
+     - SW ``scan_out[6]``
      - -20.0
-     - -42.7
-     - ``scan_out[5]``
-     - +35.1
-     - +22.7
+     - -38.0
+     - ``scan_out[7]``
+     - +29.0
+     - +18.0
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -1084,424 +1084,424 @@ Scan shift mode
    * - broadcast
      - in
      - max
-     - 603.7
-     - SE ``bcast_data[108]``
+     - 524.7
+     - SE ``bcast_valid[0]``
      - 640.0
-     - 9754.6
-     - ``bcast_valid[3]``
-     - +36.3
-     - +9114.6
+     - 9757.3
+     - ``bcast_valid[5]``
+     - +115.3
+     - +9117.3
    * - broadcast
      - in
      - min
-     - 53.7
-     - SE ``bcast_data[229]``
+     - 56.1
+     - SE ``bcast_data[303]``
      - 20.0
-     - 5.3
-     - ``bcast_data[275]``
-     - +33.7
-     - +14.7
+     - 1.7
+     - ``bcast_data[24]``
+     - +36.1
+     - +18.3
    * - write command
      - in
      - max
-     - 307.2
-     - SE ``write_valid``
+     - 363.7
+     - SW ``write_valid``
      - 500.0
-     - 9777.4
+     - 9758.9
+     - ``write_link[0]``
+     - +136.3
+     - +9258.9
+   * - write command
+     - in
+     - min
+     - 49.8
+     - NE ``write_tag[2]``
+     - 20.0
+     - 2.0
      - ``write_tag[4]``
-     - +192.8
-     - +9277.4
-   * - write command
+     - +29.8
+     - +18.0
+   * - read command
+     - in
+     - max
+     - 366.4
+     - SE ``read_outputs[4]``
+     - 500.0
+     - 9757.8
+     - ``read_outputs[2]``
+     - +133.6
+     - +9257.8
+   * - read command
      - in
      - min
-     - 41.9
-     - SE ``write_slot[3]``
+     - 50.0
+     - NE ``read_slot[6]``
      - 20.0
-     - 4.2
-     - ``write_slot[4]``
+     - 0.9
+     - ``read_slot[4]``
+     - +30.0
+     - +19.1
+   * - sum command
+     - in
+     - max
+     - 347.0
+     - SE ``sum_valid``
+     - 500.0
+     - 9738.7
+     - ``sum_valid``
+     - +153.0
+     - +9238.7
+   * - sum command
+     - in
+     - min
+     - 51.7
+     - NE ``sum_counter[4]``
+     - 20.0
+     - -1.9
+     - ``sum_counter[3]``
+     - +31.7
      - +21.9
-     - +15.8
-   * - read command
-     - in
-     - max
-     - 326.4
-     - SE ``read_slot[4]``
-     - 500.0
-     - 9793.1
-     - ``read_slot[3]``
-     - +173.6
-     - +9293.1
-   * - read command
-     - in
-     - min
-     - 45.1
-     - SW ``read_slot[2]``
-     - 20.0
-     - 4.0
-     - ``read_slot[6]``
-     - +25.1
-     - +16.0
-   * - sum command
-     - in
-     - max
-     - 474.4
-     - SW ``sum_valid``
-     - 500.0
-     - 9772.1
-     - ``sum_lane[1]``
-     - +25.6
-     - +9272.1
-   * - sum command
-     - in
-     - min
-     - 48.1
-     - NW ``sum_counter[0]``
-     - 20.0
-     - 0.6
-     - ``sum_counter[5]``
-     - +28.1
-     - +19.4
    * - notice answer
      - in
      - max
-     - 324.1
+     - 338.8
      - SE ``notice_refuse``
      - 500.0
-     - 9766.6
-     - ``notice_accept``
-     - +175.9
-     - +9266.6
+     - 9753.6
+     - ``notice_refuse``
+     - +161.2
+     - +9253.6
    * - notice answer
      - in
      - min
-     - 65.7
-     - NE ``notice_refuse``
+     - 61.2
+     - NW ``notice_accept``
      - 20.0
-     - -13.6
-     - ``notice_refuse``
-     - +45.7
-     - +33.6
+     - -24.4
+     - ``notice_accept``
+     - +41.2
+     - +44.4
    * - notice
      - out
      - max
-     - 442.9
-     - SW ``notice_valid``
+     - 435.7
+     - SE ``notice_valid``
      - 590.0
-     - 9711.9
-     - ``notice_counter[6]``
-     - +147.1
-     - +9121.9
+     - 9726.9
+     - ``notice_lane[1]``
+     - +154.3
+     - +9136.9
    * - notice
      - out
      - min
-     - -21.8
-     - NW ``notice_counter[1]``
+     - -40.2
+     - NW ``notice_output[2]``
      - -45.0
-     - -79.7
-     - ``notice_counter[0]``
-     - +23.2
-     - +34.7
+     - -79.4
+     - ``notice_counter[1]``
+     - +4.8
+     - +34.4
    * - return
      - out
      - max
-     - 552.3
-     - SW ``return_valid[0]``
+     - 387.9
+     - SE ``return_valid[3]``
      - 590.0
-     - 9732.3
-     - ``return_data[166]``
-     - +37.7
-     - +9142.3
+     - 9743.7
+     - ``return_data[324]``
+     - +202.1
+     - +9153.7
    * - return
      - out
      - min
-     - -6.1
-     - NE ``return_data[8]``
+     - -20.9
+     - NE ``return_data[47]``
      - -30.0
-     - -51.1
-     - ``return_data[85]``
-     - +23.9
-     - +21.1
+     - -48.6
+     - ``return_data[3]``
+     - +9.1
+     - +18.6
    * - free slot
      - out
      - max
-     - 377.7
-     - NW ``free_valid``
+     - 384.4
+     - SE ``free_valid``
      - 565.0
-     - 9700.5
-     - ``free_slot[2]``
-     - +187.3
-     - +9135.5
+     - 9698.5
+     - ``free_slot[1]``
+     - +180.6
+     - +9133.5
    * - free slot
      - out
      - min
-     - -21.6
-     - NW ``free_slot[5]``
+     - -39.8
+     - NE ``free_slot[3]``
      - -50.0
-     - -85.0
+     - -88.8
      - ``free_slot[4]``
-     - +28.4
-     - +35.0
+     - +10.2
+     - +38.8
    * - freed tag
      - out
      - max
-     - 525.7
-     - NW ``freed_valid``
+     - 432.6
+     - SE ``freed_valid``
      - 620.0
-     - 9722.7
-     - ``freed_tag[2]``
-     - +94.3
-     - +9102.7
+     - 9741.9
+     - ``freed_tag[0]``
+     - +187.4
+     - +9121.9
    * - freed tag
      - out
      - min
-     - -13.9
-     - NW ``freed_tag[4]``
+     - -35.6
+     - NE ``freed_tag[4]``
      - -40.0
-     - -70.6
-     - ``freed_tag[0]``
-     - +26.1
-     - +30.6
+     - -72.4
+     - ``freed_tag[2]``
+     - +4.4
+     - +32.4
    * - lane done
      - out
      - max
-     - 661.1
+     - 579.6
+     - SE ``lane_done[2]``
+     - 685.0
+     - 9799.3
+     - ``overrun``
+     - +105.4
+     - +9114.3
+   * - lane done
+     - out
+     - min
+     - -11.1
      - NW ``overrun``
-     - 645.0
-     - 9774.4
-     - ``lane_done[2]``
-     - -16.1
-     - +9129.4
-   * - lane done
-     - out
-     - min
-     - 8.8
-     - SE ``overrun``
      - -20.0
-     - -38.9
-     - ``lane_done[1]``
-     - +28.8
-     - +18.9
+     - -32.9
+     - ``lane_done[3]``
+     - +8.9
+     - +12.9
    * - feedthrough rx
      - in
      - max
-     - 454.4
-     - SE ``ft_rx_credit[2]``
+     - 421.2
+     - NE ``ft_rx_credit[1]``
      - 580.0
-     - 9808.0
-     - ``ft_rx_credit[0]``
-     - +125.6
-     - +9228.0
+     - 9805.4
+     - ``ft_rx_credit[2]``
+     - +158.8
+     - +9225.4
    * - feedthrough rx
      - in
      - min
-     - 82.4
-     - NW ``ft_rx_credit[0]``
+     - 86.3
+     - NE ``ft_rx_credit[2]``
      - 20.0
-     - -5.3
-     - ``ft_rx_credit[1]``
-     - +62.4
-     - +25.3
+     - -6.3
+     - ``ft_rx_ready``
+     - +66.3
+     - +26.3
    * - feedthrough rx
      - out
      - max
-     - 385.3
-     - SW ``ft_rx_valid``
+     - 341.0
+     - NW ``ft_rx_valid``
      - 565.0
-     - 9670.8
-     - ``ft_rx_data[50]``
-     - +179.7
-     - +9105.8
+     - 9666.1
+     - ``ft_rx_data[3]``
+     - +224.0
+     - +9101.1
    * - feedthrough rx
      - out
      - min
-     - -22.8
-     - SE ``ft_rx_data[40]``
+     - -38.3
+     - SW ``ft_rx_data[61]``
      - -45.0
-     - -77.5
-     - ``ft_rx_data[30]``
-     - +22.2
-     - +32.5
+     - -77.6
+     - ``ft_rx_data[35]``
+     - +6.7
+     - +32.6
    * - feedthrough tx
      - out
      - max
-     - 756.2
+     - 722.1
      - SW ``ft_tx_ready``
      - 640.0 to 772.0
-     - 9762.4
-     - ``ft_tx_credit[0]``
-     - +15.8
-     - +9076.3
+     - 9787.5
+     - ``ft_tx_credit[1]``
+     - +49.9
+     - +9066.3
    * - feedthrough tx
      - out
      - min
-     - 32.6
-     - SE ``ft_tx_ready``
+     - 26.5
+     - NW ``ft_tx_credit[0]``
      - 0.0
-     - -21.4
+     - -24.7
      - ``ft_tx_ready``
-     - +32.6
-     - +21.4
+     - +26.5
+     - +24.7
    * - feedthrough tx
      - in
      - max
-     - 495.8
-     - SE ``ft_tx_data[13]``
+     - 449.1
+     - NE ``ft_tx_data[31]``
      - 580.0
-     - 9728.6
+     - 9750.5
      - ``ft_tx_valid``
-     - +84.2
-     - +9148.6
+     - +130.9
+     - +9170.5
    * - feedthrough tx
      - in
      - min
-     - 39.7
-     - SW ``ft_tx_data[46]``
+     - 58.1
+     - SW ``ft_tx_data[27]``
      - 20.0
-     - 6.4
-     - ``ft_tx_data[6]``
-     - +19.7
-     - +13.6
+     - -1.9
+     - ``ft_tx_data[1]``
+     - +38.1
+     - +21.9
    * - link rx
      - out
      - max
-     - 428.0
-     - SW ``link_rx_credit[2]``
+     - 415.0
+     - NW ``link_rx_credit[0]``
      - 560.0
-     - 9762.7
+     - 9768.6
      - ``link_rx_credit[0]``
-     - +132.0
-     - +9202.7
+     - +145.0
+     - +9208.6
    * - link rx
      - out
      - min
-     - 5.8
-     - NE ``link_rx_credit[1]``
+     - 1.5
+     - SE ``link_rx_credit[1]``
      - -15.0
-     - -42.8
-     - ``link_rx_credit[1]``
-     - +20.8
-     - +27.8
+     - -44.5
+     - ``link_rx_ready``
+     - +16.5
+     - +29.5
    * - link rx
      - in
      - max
-     - 479.3
-     - NE ``link_rx_data[1]``
+     - 448.0
+     - NE ``link_rx_data[41]``
      - 560.0
-     - 9706.0
-     - ``link_rx_data[33]``
-     - +80.7
-     - +9146.0
+     - 9726.4
+     - ``link_rx_valid``
+     - +112.0
+     - +9166.4
    * - link rx
      - in
      - min
-     - -2.5
-     - SW ``link_rx_data[51]``
+     - -4.5
+     - NW ``link_rx_data[35]``
      - -15.0
-     - -28.2
-     - ``link_rx_data[63]``
-     - +12.5
-     - +13.2
+     - -30.4
+     - ``link_rx_data[48]``
+     - +10.5
+     - +15.4
    * - link tx
      - in
      - max
-     - 449.6
-     - NE ``link_tx_credit[0]``
+     - 442.4
+     - NE ``link_tx_credit[2]``
      - 560.0
-     - 9713.8
+     - 9722.7
      - ``link_tx_ready``
-     - +110.4
-     - +9153.8
+     - +117.6
+     - +9162.7
    * - link tx
      - in
      - min
-     - -2.6
-     - SW ``link_tx_ready``
+     - -4.5
+     - NW ``link_tx_ready``
      - -20.0
-     - -33.7
+     - -43.2
      - ``link_tx_credit[2]``
-     - +17.4
-     - +13.7
+     - +15.5
+     - +23.2
    * - link tx
      - out
      - max
-     - 428.1
-     - SW ``link_tx_data[4]``
+     - 512.0
+     - NE ``link_tx_data[27]``
      - 560.0
-     - 9737.6
-     - ``link_tx_data[57]``
-     - +131.9
-     - +9177.6
+     - 9732.6
+     - ``link_tx_data[63]``
+     - +48.0
+     - +9172.6
    * - link tx
      - out
      - min
-     - 5.4
-     - NE ``link_tx_data[23]``
+     - 1.3
+     - SE ``link_tx_data[1]``
      - -15.0
-     - -44.9
-     - ``link_tx_data[24]``
-     - +20.4
-     - +29.9
+     - -41.4
+     - ``link_tx_data[58]``
+     - +16.3
+     - +26.4
    * - control
      - in
      - max
-     - 518.1
+     - 475.6
      - NW ``core_reset``
      - 640.0
-     - 9813.5
-     - ``clock_enable``
-     - +121.9
-     - +9173.5
+     - 9811.9
+     - ``core_reset``
+     - +164.4
+     - +9171.9
    * - control
      - in
      - min
-     - 66.2
-     - NW ``clock_enable``
+     - 65.8
+     - NE ``clock_enable``
      - 20.0
-     - -3.2
-     - ``core_reset``
-     - +46.2
-     - +23.2
+     - -4.2
+     - ``clock_enable``
+     - +45.8
+     - +24.2
    * - scan
      - in
      - max
-     - 4198.9
-     - NE ``scan_in[7]``
+     - 4202.9
+     - NW ``scan_in[7]``
      - 4300.0
-     - 9722.3
-     - ``scan_in[0]``
-     - +101.1
-     - +5422.3
+     - 9701.1
+     - ``scan_in[2]``
+     - +97.1
+     - +5401.1
    * - scan
      - in
      - min
-     - -0.1
+     - 3.0
      - SW ``scan_in[7]``
      - -10.0
-     - -31.0
-     - ``scan_in[7]``
-     - +9.9
-     - +21.0
+     - -26.5
+     - ``scan_in[4]``
+     - +13.0
+     - +16.5
    * - scan
      - out
      - max
-     - 4301.9
-     - NE ``scan_out[7]``
+     - 4295.8
+     - NE ``scan_out[4]``
      - 4350.0
-     - 9771.6
-     - ``scan_out[6]``
-     - +48.1
-     - +5421.6
+     - 9769.3
+     - ``scan_out[3]``
+     - +54.2
+     - +5419.3
    * - scan
      - out
      - min
-     - 15.1
-     - SW ``scan_out[7]``
+     - 9.0
+     - SW ``scan_out[6]``
      - -20.0
-     - -42.7
-     - ``scan_out[5]``
-     - +35.1
-     - +22.7
+     - -38.0
+     - ``scan_out[7]``
+     - +29.0
+     - +18.0
 
-3 of the rooms are negative.
+Every room is zero or more.
 
 .. End of the table that scripts/budget_windows.py writes.
