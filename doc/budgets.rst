@@ -4,7 +4,8 @@ Partition port budgets
 ``buffer_partition`` is hardened once and placed four times beside the
 spine, as mirrored pairs (NE, NW, SE and SW). It is signed off alone, with
 every port held to a delay budget in its own SDC, and the top is built
-against the partition's timing views. One set of budgets serves all four
+against the partition's timing views, the slow one held to the budgets
+(see *Holding the top to the budgets*). One set of budgets serves all four
 copies, so it holds only if the top delivers every input and takes every
 output within it in all four placements, in both modes.
 
@@ -592,22 +593,60 @@ All 84 margins are zero or more.
 
 .. End of the table that scripts/budgets.py writes.
 
-On E15 and P10, 81 of the 84 margins hold. Three do not: the max budget of
-``overrun`` (lane done group, NW, 661.1 ps against 645), and of
-``scan_out[7]`` in functional mode (NE, 676.9 against 675). Flat timing
-still meets on every bus (see *Bus plan*, *Results*), since the partition
-takes less than its share behind those pins. The cause is that the top's
-flow times the partition through its timing views, not through the
-budgets: where the top takes a partition output through logic before its
-register, its repair stops once the path meets against the view, so the
-top's use grows as the partition gets faster. ``ft_tx_ready``, which feeds
-the top's bank scheduler through about 770 ps of logic, went from 671.8 ps
-(E11) to 708.4 (E12), 738.8 (E13) and 758.0 (E14), while its budget was
-raised from 565 to 772 ps. The budgets were set four times (P7 to P10) and
-each time a different output moved; the set stops here, with these three
-margins listed as a weakness. Holding the top to the budgets would need
-the top's flow to time the partition from them, for example through views
-written from the budgets rather than from the routed partition.
+On E16 and P11 all 84 margins hold, the least being +4.4 ps (min of the
+freed tag group) and +24.2 ps on the max side (scan outputs in functional
+mode). On E15 and P10, three did not: the max budget of ``overrun`` (661.1
+ps against 645) and of ``scan_out[7]`` in functional mode (676.9 against
+675). The cause was that the top's flow timed the partition through its
+real views: where the top takes a partition output through logic before its
+register, its repair stopped once the path met against the view, so the
+top's use grew as the partition got faster. ``ft_tx_ready``, which feeds the
+top's bank scheduler through about 770 ps of logic, went from 671.8 ps (E11)
+to 708.4 (E12), 738.8 (E13) and 758.0 (E14), while its budget was raised
+from 565 to 772 ps. Since P11 and E16 the top's flow reads the held view of
+the next section, and the max budgets of the lane done group (685 ps) and of
+the scan outputs in functional mode (695 ps) lie near the middle of the room
+that E15 and P10 showed. On E16 the top's use of ``ft_tx_ready`` is 722.1
+ps, of ``overrun`` 579.6 ps and of the scan outputs 670.8 ps.
+
+The min margins of the outputs into the spine are thinner than on E15 (from
+about +23 ps to +4.4 to +10.2 ps), since the held view lets the top's repair
+speed up its side of those paths, and the top's hold repair reads the
+partition's real fast view, not its min budgets. They stay zero or more.
+
+
+Holding the top to the budgets
+------------------------------
+
+The top's layout flow and its synthesis read the partition at the slow
+corner from a view held to the budgets, ``buffer_partition_SS_held.lib``.
+The session that writes the partition's slow view (one corner a session,
+without driving cells) also writes ``port_slack_SS.tsv``: the worst setup
+slack behind every port under the budgets of functional mode, by
+``flow/lib/slack.tcl``. ``scripts/held_view.py`` then adds each port's
+slack to the late clock-to-output tables of an output and to the setup
+tables of an input. The top sees each pin at the edge of its budget, and
+its repair must fit its own side of the path into the budget rather than
+into what the partition leaves.
+
+Only the late side changes. The early arcs (the groups with an
+``sdf_cond``), the hold tables, the clock pin and the transition tables are
+copied as they are, and the typical and fast views are the partition's
+own. A port with negative slack, or with no timed path, is left as it is.
+Sign-off, flat timing, the hand-off and the top's hold repair read the
+real views, so the held view adds no optimism anywhere. It is pessimistic
+in two ways: the slack is taken at the partition's own output load of 4 fF
+and with ideal input transitions, and the top's late derate of 5% applies
+to the lifted part of each arc too. The script stops without writing when
+the slack file is cut short or holds an unparsed line, names a port that
+the view lacks, or when a port with slack has no arc to lift; ``make
+held-view-bad`` gives it a slack file without its end line
+(``tests/cases/held_slack_cut_short.tsv``), which it must refuse.
+
+The min budgets are not held this way. Holding them would lower the early
+arcs by the partition's hold slack and make the top pad every spine path to
+the budget, which would add hold buffers where flat timing shows the min
+margins met.
 
 
 Room on both sides
