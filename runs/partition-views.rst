@@ -59,3 +59,20 @@ hold on the shift path between neighbours of a chain that sit on different
 gated clock branches. Chains are stitched by location, not by clock branch.
 Stitching them within each gate's branch is expected to remove most of these buffers;
 it changes the partition too and was not done.
+
+Derates and the timing models (P11)
+-----------------------------------
+
+The hand-off notes and the manifest said that the models carried the 5%
+derate of the session that wrote them. Two scratch sessions on the routed
+partition of P11 (its 6_final database and SPEF, the views' constraints
+without driving cells, at SS) wrote the model again after setting every
+early and late cell and net derate to 1.0, and then to 1.5. The late and
+early clock-to-output tables of ``overrun`` were the same in both, and the
+same as in the view that the flow wrote (384.42, 392.45, 400.5 ps late and
+366.27, 374.3, 382.36 ps early at the first loads): the model writer leaves
+derates out. At the top, a session on E16's placed database read
+``u_part_nw/overrun`` at 465.18 ps after the clock pin with the late cell
+derate at 1.0 and at 488.44 ps with the top's own 1.05: the top derates the
+partition's arcs once, as flat timing derates each cell. The notes and the
+manifest were corrected; the sessions are not part of the build.

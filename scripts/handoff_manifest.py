@@ -197,8 +197,10 @@ def describe_liberty(path, level, corner, netlist_macros, models, memory_libs, v
             ", ".join(re.findall(r"create_clock\s+-name\s+(\S+)", facts["text"]))
         out.append(f"Functional mode alone (case analysis {cases or 'none'}); the scan shift mode has no model.")
         if facts["derates"]:
-            out.append("The arcs carry the on-chip variation derate they were timed with ("
-                       + "; ".join(facts["derates"]) + "), so do not derate the instance again.")
+            out.append("The arcs carry no on-chip variation derate: the level was timed with ("
+                       + "; ".join(facts["derates"]) + "), but the model writer leaves derates out (a model"
+                       " written with every derate at 1.0 or at 1.5 has the same arcs), so derate the instance"
+                       " as any cell; the top's constraints do.")
         if facts["driving"] == 0:
             out.append("No driving cell at the inputs: the arcs are tables of the input transition.")
     out.append("Wire RC from the one extraction, which serves every corner, because the kit has no RC rules by corner.")
@@ -212,7 +214,7 @@ def describe_liberty(path, level, corner, netlist_macros, models, memory_libs, v
         memory = memory_libs[name]
         if memory and (abs(memory[0] - conditions[0]) > 1e-6 or abs(memory[1] - conditions[1]) > 1e-6):
             out.append(f"The {count} {name} memories of this level have one typical model ({memory[0]:g} V, "
-                       f"{memory[1]:g} C), used unchanged at {corner} and scaled only by the derate above: "
+                       f"{memory[1]:g} C), used unchanged at {corner}: "
                        "figures through them are estimates.")
     for name, count in netlist_macros:
         if name in models:
