@@ -371,13 +371,14 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E15, stage
-7_eco) and the routed partition (run P10, stage 6_final), both with extracted
-wires, written by ``make flat-timing`` in a clean clone at commit 57fe941 on
-2026-12-24 (the working build gave the same figures). Slack is the worst of
-the four copies, in ps, setup at SS and hold at FF in functional mode. In
-scan shift every bus but scan keeps at least 9,096 ps of setup and scan keeps
-5,478 ps, and hold is the same as in functional mode.
+The figures below come from the routed top after its ECO (run E16, stage
+7_eco) and the routed partition (run P11, stage 6_final), both with extracted
+wires, written by ``make flat-timing`` on 2026-12-24 from the build of
+0cc0b8a (a clean clone of 76b88d2 rebuilt both layouts to the same DEFs and
+netlists). Slack is the worst of the four copies, in ps, setup at SS and
+hold at FF in functional mode. In scan shift every bus but scan keeps at
+least 9,116 ps of setup and scan keeps 5,504 ps, and hold is the same as in
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -387,95 +388,106 @@ scan shift every bus but scan keeps at least 9,096 ps of setup and scan keeps
      - hold, FF
      - worst setup path
    * - broadcast
-     - +152.4
-     - +73.3
-     - ``u_midline_station`` to the enable of SW's ``g_bcast[5]`` clock gate
+     - +199.2
+     - +73.7
+     - ``u_midline_station`` to the enable of SE's ``g_bcast[0]`` clock gate
    * - write command
-     - +425.9
-     - +56.0
-     - ``u_midline_station`` to SE's ``in_write_valid``
+     - +342.7
+     - +67.5
+     - ``u_midline_station`` to SW's ``in_write_valid``
    * - read command
-     - +404.5
-     - +64.6
-     - ``u_midline_station`` to SW's ``in_read_valid``
+     - +348.1
+     - +66.8
+     - ``u_midline_station`` to SW's ``in_read_outputs[2]``
    * - sum command
-     - +262.8
-     - +68.4
-     - ``u_midline_station`` to SW's ``in_sum_valid``
+     - +333.2
+     - +73.6
+     - ``u_midline_station`` to SE's ``in_sum_valid``
    * - notice answer
-     - +388.2
-     - +97.6
-     - ``u_midline_station`` to SW's ``in_notice_refuse``
+     - +340.8
+     - +107.3
+     - ``u_midline_station`` to SE's ``in_notice_refuse``
    * - notice
-     - +200.5
-     - +50.8
-     - SW's ``notice_valid`` to the return station's clock gate enable
+     - +230.4
+     - +34.8
+     - SE's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +145.4
-     - +40.2
-     - NW's ``return_valid[0]`` to the return station's clock gate enable
+     - +300.0
+     - +27.3
+     - SE's ``return_valid[4]`` to the return station's clock gate enable
    * - free slot
-     - +232.8
-     - +57.0
-     - NW's ``free_valid`` to the return station's clock gate enable
+     - +250.0
+     - +41.2
+     - SE's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +146.6
-     - +57.5
-     - NW's ``freed_valid`` to the return station's clock gate enable
+     - +236.8
+     - +32.9
+     - SE's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +85.4
-     - +49.4
-     - NW's ``overrun`` to the return station's clock gate enable
+     - +157.1
+     - +34.1
+     - SE's ``lane_done[2]`` to the return station's clock gate enable
    * - control
-     - +253.7
-     - +89.3
+     - +292.6
+     - +90.3
      - ``core_release`` to NW's ``reset`` register
    * - feedthrough rx
-     - +266.6
-     - +53.9
-     - SW's ``ft_rx_valid`` to the Z- ingress's ``request_held``
+     - +311.2
+     - +39.8
+     - NW's ``ft_rx_valid`` to ``g_ingress[1]``'s ``request_held``
    * - feedthrough tx
-     - +37.9
-     - +53.4
-     - SW's ``ft_tx_ready`` to the scheduler's ``command_vcs[16]``
+     - +57.8
+     - +54.5
+     - SW's ``ft_tx_ready`` to the scheduler's ``read_grant[5]``
    * - link rx
-     - +210.6
-     - +29.1
-     - ``xp_rx_data[33]`` to NE's ``ft_rx_data[33]`` register
+     - +238.7
+     - +28.6
+     - ``xp_rx_valid`` to the enable of NE's feedthrough receive clock gate
    * - link tx
-     - +222.3
-     - +34.6
-     - ``xp_tx_ready`` to NE's ``ft_tx_ready`` register
+     - +230.5
+     - +41.3
+     - NE's ``link_tx_data[27]`` register to ``xp_tx_data[27]``
    * - scan
-     - +44.4
-     - +35.1
-     - NE's last chain flop to ``scan_out[15]``
+     - +70.9
+     - +34.0
+     - NE's ``ft_rx_valid``, last of its chain, to ``scan_out[12]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +28.4 ps at SS, and the worst on a bus +37.9 ps, on the
+the whole engine is +23.4 ps at SS, and the worst on a bus +57.8 ps, on the
 feedthrough tx bus, where ``ft_tx_ready`` passes through the scheduler's
 logic after the pin. The valids of all four copies that are ORed into the
-enable of the return station's clock gate keep 85 to 233 ps. The worst hold
-slack is +5.8 ps at FF (see the run record of the budget steps). The link
-buses keep 29 to 35 ps of hold at FF, and the buses into the return station
-40 to 58 ps, since the partition now holds its outputs into the spine past
-the clock (see *Partition port budgets*).
+enable of the return station's clock gate keep 157 to 300 ps. The worst hold
+slack is +1.2 ps at FF, from the link input ``ym_rx_data[23]`` to the Y-
+station's ``ft_rx_data[23]`` register at the top, whose min input delay flat
+timing counts from the mean clock arrival over both levels (see the run
+record of the budget steps). The link buses keep 29 to 41 ps of hold at FF,
+and the buses into the return station 27 to 41 ps, since the partition
+holds its outputs into the spine past the clock (see *Partition port
+budgets*).
 
-At SS the spine's registers get the clock at 480.5 ps on average and the
-copies' registers at 455.1 to 458.6 ps (E15 and P10). ``clk`` runs up the
+At SS the spine's registers get the clock at 516.9 ps on average and the
+copies' registers at 465.9 to 469.7 ps (E16 and P11). ``clk`` runs up the
 trunk to the midline, and the top's last clock buffer before each copy
-switches at 196.4 to 196.6 ps, the copy's root buffer at 229.4 to 232.8 ps,
-and the copy's own tree takes the rest. The partition's timing views give the path from the clock
-pin to the registers, and the top's tree is balanced against them. An
-earlier run (E4) used views written without the partition's wires, whose
-clock-tree path was about 70 ps short. The copies' registers then saw the
-clock 48 ps after the spine's, and the valids into the return station's gate
-and ``ft_tx_ready`` missed setup by up to 74.5 ps.
+switches at 205.0 to 205.2 ps, the copy's root buffer at 239.4 to 243.1 ps,
+and the copy's own tree takes the rest. The partition's timing views give the
+path from the clock pin to the registers, and the top's tree is balanced
+against them. On E15 the spine's registers were 22 to 25 ps later than the
+copies'; on E16 they are 47 to 51 ps later. The top's tree builder delays
+registers on purpose where paths gain, within its limit, and since E16 the
+top's flow sees every partition output at the edge of its budget (see
+*Partition port budgets*, *Holding the top to the budgets*), so the
+registers that capture them gain from a later clock. An earlier run (E4)
+used views written without the partition's wires, whose clock-tree path was
+about 70 ps short. The copies' registers then saw the clock 48 ps after the
+spine's, and the valids into the return station's gate and
+``ft_tx_ready`` missed setup by up to 74.5 ps.
 
-The clock arrival of every port register of the top lies within the limit of
-47.1 ps at SS (the Y outer-edge registers at +5.9 and +11.4 ps, the spine's
-scan registers at +22.9 ps), and so does that of every register at either
-end of a partition bus (at worst -21.1 ps, on the return bus).
+The clock arrival of every port register of the top lies within the limit
+of 47.1 ps of the mean over both levels at SS (the Y outer-edge registers at
++41.5 and +36.0 ps, the spine's scan registers at +41.3 ps), and so does
+that of every register at either end of a partition bus (at worst +42.2 ps,
+on the broadcast bus). Against the mean of the top's own registers alone
+(516.9 ps), the Y port registers lie within 7 ps.
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have

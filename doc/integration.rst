@@ -69,7 +69,7 @@ which its timing view gives, so that the spine's registers and the
 partitions' registers see the edge together. ``axi_clk`` has a small tree of
 its own, delayed at its root by a chain of buffers until the mean arrival at
 its registers meets that at the core's. Flat timing of the routed levels
-(E15 and P10, extracted wires, with the 5% derate; clean clone at 57fe941)
+(E16 and P11, extracted wires, with the 5% derate; build of 0cc0b8a)
 gives these arrivals:
 
 .. list-table::
@@ -79,25 +79,28 @@ gives these arrivals:
      - SS (ps)
      - FF (ps)
    * - output of the top's last clock buffer before each partition
-     - 196.4 to 196.6
-     - 119.2 to 120.4
+     - 205.0 to 205.2
+     - 123.5 to 126.1
    * - first cell of each partition's own tree, behind its clock pin
-     - 229.4 to 232.8
-     - 141.7 to 142.4
+     - 239.4 to 243.1
+     - 147.8 to 149.1
    * - mean arrival at the partitions' registers, by copy
-     - 455.1 to 458.6
-     - 269.0 to 269.7
+     - 465.9 to 469.7
+     - 275.4 to 276.6
    * - mean arrival at the spine's ``clk`` registers
-     - 480.5
-     - 280.1
+     - 516.9
+     - 297.1
    * - mean arrival at the ``axi_clk`` registers, and at all ``clk``
        registers of both levels
-     - 464.4 and 463.8
-     - 270.5 and 272.5
+     - 504.2 and 482.3
+     - 292.7 and 282.2
 
-The spine's registers see the clock 22 to 25 ps after the copies' at SS (10
-to 11 ps at FF), which is why the partition holds its outputs into the spine
-past its clock (see *Partition port budgets*).
+The spine's registers see the clock 47 to 51 ps after the copies' at SS (21
+to 22 ps at FF), which is why the partition holds its outputs into the spine
+past its clock (see *Partition port budgets*). On E15 the spine was 22 to
+25 ps later; the top's tree builder now delays the spine's registers further
+on purpose, since the top's flow sees every partition output at the edge of
+its budget (see *Bus plan*, *Results*).
 
 ``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
 registers sit together at the south end, so a tree built to an insertion
@@ -105,9 +108,9 @@ target from the core's mean arrival would also spend almost all of that
 insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
 enter at separate ports, so no part of either path is shared and no
 pessimism is removed either way. The 5% derate then acts on the same
-insertion, chain or tree. Flat timing of E15 and P10 (clean clone at
-57fe941) gives what it costs on the paths between the clocks, functional
-mode, in ps:
+insertion, chain or tree. Flat timing of E16 and P11 (build of 0cc0b8a)
+gives what it costs on the paths between the clocks, functional mode, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +120,15 @@ mode, in ps:
      - hold, FF
    * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
        read data)
-     - +227.6
-     - +51.8
+     - +289.4
+     - +29.1
    * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
-     - +101.4
-     - +27.1
+     - +60.4
+     - +26.7
    * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
        both levels
-     - 464.4 against 463.8
-     - 270.5 against 272.5
+     - 504.2 against 482.3
+     - 292.7 against 282.2
 
 Hand-off views
 --------------
@@ -165,8 +168,13 @@ crosstalk, because the SPEF's coupling capacitors were taken to ground.
 The models cover functional mode alone, so ``scan_en`` and ``scan_mode``
 have no arc, and neither do the 15 AXI address and data inputs that the
 register map ignores. Every corner uses the one extraction, because the kit
-has no RC rules by corner. The arcs already carry the 5% on-chip variation
-derate (10% on the memories), so do not derate the instances again. The
+has no RC rules by corner. The arcs carry no on-chip variation derate:
+each level is timed with its 5% derate (10% on the memories) when its model
+is written, but the model writer leaves derates out, since a model of the
+partition written with every derate at 1.0, or at 1.5, has the same arcs to
+the last digit. Derate the instances as any cell, as the top's constraints
+do (a partition's clock-to-output arc reads 5% longer under them). The
+memories inside a partition then take that 5% and not their own 10%. The
 memories have a typical model only, which is used at SS and FF as it is,
 so figures through them are estimates. The top's models time each
 partition through the partition's model of the same corner.
@@ -217,6 +225,6 @@ Outline and budgets
 
 The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
 the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
-in *Partition port budgets*; three of their 84 margins are negative on E15
-and P10, and flat timing meets. What is known to be weak is listed in the
+in *Partition port budgets*; all 84 of their margins hold on E16 and P11,
+and flat timing meets. What is known to be weak is listed in the
 README's *Known weaknesses*.

@@ -432,13 +432,13 @@ Memories, clock gates and reset synchronizers sit behind the wrappers
 Size
 ----
 
-As routed, the engine holds 204,897 standard cells and 38 memories: four
-partitions of 37,558 cells (run P10, stage 6_final) and a top level of 54,665
-(run E15, stage 7_eco). That is 1.88 times the plan's estimate of 109,000, which
+As routed, the engine holds 206,707 standard cells and 38 memories: four
+partitions of 37,930 cells (run P11, stage 6_final) and a top level of 54,987
+(run E16, stage 7_eco). That is 1.90 times the plan's estimate of 109,000, which
 gave each partition about 23,000 cells and the spine about 17,000. Every cell
 that is placed is counted, and nothing is padded or cut for the count. The
-registers are the same at every stage (7,215 in the partition in P10 and 12,167
-in the top in E15), and the only cells left out are taps, fill cells, the
+registers are the same at every stage (7,215 in the partition in P11 and 12,167
+in the top in E16), and the only cells left out are taps, fill cells, the
 memories and, at the top, the four partitions, which are counted in their own
 table.
 
@@ -460,8 +460,8 @@ assigned" and in every total, and are never spread over the units. They are
 mostly the trees of reset, scan enable and clock that reach many units, the
 decoders of input registers that several units share, and at the top the port
 buffers between a partition's link pins and the engine's ports. Their share is
-0.2% of the partition at synthesis and 1.9% at 6_final (P10), and 1.0% of the
-top at synthesis and 3.5% at 7_eco (E15). The kinds of
+0.2% of the partition at synthesis and 2.0% at 6_final (P11), and 1.0% of the
+top at synthesis and 3.8% at 7_eco (E16). The kinds of
 cell are told apart by their library cell (registers and clock gates) and by
 the names that the layout flow gives the cells it adds: repair buffers,
 inverters and remapped gates, port buffers, hold buffers and clock-tree
@@ -481,28 +481,28 @@ over the one below.
      - placed
      - routed
    * - partition
-     - P10 (3_place, 6_final)
+     - P11 (3_place, 6_final)
      - 4
      - 23,000
      - 30,320 (1.32)
-     - 33,112 (1.44)
-     - 37,558 (1.63)
+     - 33,196 (1.44)
+     - 37,930 (1.65)
    * - top level (spine)
-     - E15 (3_place, 7_eco)
+     - E16 (3_place, 7_eco)
      - 1
      - 17,000
-     - 42,746 (2.51)
-     - 50,068 (2.95)
-     - 54,665 (3.22)
+     - 42,681 (2.51)
+     - 50,144 (2.95)
+     - 54,987 (3.23)
    * - engine
-     - P10 and E15
+     - P11 and E16
      -
      - 109,000
-     - 164,026 (1.50)
-     - 182,516 (1.67)
-     - 204,897 (1.88)
+     - 163,961 (1.50)
+     - 182,928 (1.68)
+     - 206,707 (1.90)
 
-.. list-table:: Cells of the partition by unit, run P10
+.. list-table:: Cells of the partition by unit, run P11
    :header-rows: 1
 
    * - unit
@@ -519,8 +519,8 @@ over the one below.
      - 2
      - 16,160
      - 3,706
-     - 17,506
-     - 18,353
+     - 17,499
+     - 18,303
      - 3,706
      - 4
    * - ``u_reference_counts``
@@ -528,8 +528,8 @@ over the one below.
      - 1
      - 8,253
      - 2,092
-     - 8,650
-     - 8,711
+     - 8,654
+     - 8,783
      - 2,092
      -
    * - ``u_read_lanes``
@@ -537,8 +537,8 @@ over the one below.
      - 1
      - 2,218
      - 426
-     - 2,417
-     - 3,358
+     - 2,426
+     - 3,317
      - 426
      -
    * - ``u_free_list``
@@ -546,8 +546,8 @@ over the one below.
      - 1
      - 1,766
      - 269
-     - 1,816
-     - 1,865
+     - 1,900
+     - 1,930
      - 269
      -
    * - ``u_write_select``
@@ -555,8 +555,8 @@ over the one below.
      - 1
      - 905
      - 48
-     - 998
-     - 1,253
+     - 994
+     - 1,307
      - 48
      -
    * - ``u_notice_arbiter``
@@ -565,7 +565,7 @@ over the one below.
      - 62
      - 15
      - 68
-     - 102
+     - 98
      - 15
      -
    * - ``u_feedthrough``
@@ -574,7 +574,7 @@ over the one below.
      - 296
      - 142
      - 311
-     - 1,123
+     - 1,069
      - 142
      -
    * - ``g_bcast[*]``
@@ -582,8 +582,8 @@ over the one below.
      - 6
      - 444
      - 438
-     - 588
-     - 1,745
+     - 587
+     - 2,010
      - 438
      -
    * - ``u_root_gate``
@@ -591,8 +591,8 @@ over the one below.
      - 1
      - 25
      - 0
-     - 31
-     - 29
+     - 30
+     - 30
      - 0
      -
    * - ``g_bank[*].u_bank``
@@ -609,8 +609,8 @@ over the one below.
      -
      - 127
      - 79
-     - 166
-     - 298
+     - 168
+     - 335
      - 79
      -
    * - (not assigned)
@@ -618,8 +618,8 @@ over the one below.
      -
      - 64
      - 0
-     - 561
-     - 721
+     - 559
+     - 748
      - 0
      -
    * - total
@@ -627,12 +627,12 @@ over the one below.
      -
      - 30,320
      - 7,215
-     - 33,112
-     - 37,558
+     - 33,196
+     - 37,930
      - 7,215
      - 8
 
-.. list-table:: Cells of the partition by kind, run P10
+.. list-table:: Cells of the partition by kind, run P11
    :header-rows: 1
 
    * - stage
@@ -656,30 +656,30 @@ over the one below.
      - 30,320
      - 64
    * - placed (3_place)
-     - 22,935
+     - 22,999
      - 7,215
      - 11
-     - 2,937
+     - 2,957
      - 0
      - 14
      - 0
-     - 33,112
-     - 561
+     - 33,196
+     - 559
    * - routed (6_final)
-     - 22,787
+     - 22,980
      - 7,215
      - 11
-     - 3,311
+     - 3,166
      - 1,215
-     - 2,686
-     - 333
-     - 37,558
-     - 721
+     - 2,876
+     - 467
+     - 37,930
+     - 748
 
-Of the cells not assigned at 6_final, 712 lie between several units on both sides, and 9 reach no unit at all, only ports.
-Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
+Of the cells not assigned at 6_final, 739 lie between several units on both sides, and 9 reach no unit at all, only ports.
+Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
 
-.. list-table:: Cells of the top level by unit, run E15
+.. list-table:: Cells of the top level by unit, run E16
    :header-rows: 1
 
    * - unit
@@ -694,127 +694,127 @@ Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps
    * - ``g_ingress[*].u_ingress``
      - link_ingress
      - 6
-     - 13,224
+     - 13,267
      - 6,162
-     - 14,295
-     - 15,103
+     - 14,324
+     - 15,113
      - 6,162
      -
    * - ``g_output[*].u_queue``
      - descriptor_queue
      - 6
-     - 12,765
+     - 12,708
      - 2,088
-     - 13,855
-     - 15,391
+     - 13,895
+     - 15,466
      - 2,088
      - 6
    * - ``g_output[*].u_egress``
      - link_egress
      - 6
-     - 3,555
+     - 3,541
      - 714
-     - 4,082
-     - 4,195
+     - 4,098
+     - 4,261
      - 714
      -
    * - ``u_scheduler``
      - bank_scheduler
      - 1
-     - 2,790
+     - 2,793
      - 362
-     - 3,459
-     - 3,427
+     - 3,367
+     - 3,428
      - 362
      -
    * - ``u_credit_return``
      - credit_return
      - 1
-     - 1,708
+     - 1,696
      - 222
-     - 1,847
-     - 1,862
+     - 1,814
+     - 1,835
      - 222
      -
    * - ``u_notice_router``
      - notice_router
      - 1
-     - 475
+     - 473
      - 102
-     - 510
-     - 514
+     - 524
+     - 521
      - 102
      -
    * - ``u_partition_enable``
      - partition_enable
      - 1
-     - 121
+     - 125
      - 22
-     - 132
-     - 130
+     - 137
+     - 138
      - 22
      -
    * - ``u_ready_hold``
      - ready_hold
      - 1
-     - 35
+     - 36
      - 9
-     - 40
-     - 41
+     - 44
+     - 44
      - 9
      -
    * - ``u_command_station``
      - bus_station
      - 1
-     - 593
+     - 594
      - 172
-     - 628
-     - 642
+     - 623
+     - 644
      - 172
      -
    * - ``u_midline_station``
      - bus_station
      - 1
-     - 1,881
+     - 1,878
      - 650
-     - 3,027
-     - 3,978
+     - 3,145
+     - 3,901
      - 650
      -
    * - ``u_return_station``
      - bus_station
      - 1
-     - 962
+     - 958
      - 512
-     - 1,390
-     - 1,528
+     - 1,379
+     - 1,428
      - 512
      -
    * - ``g_y_station[*].u_station``
      - link_feedthrough
      - 2
-     - 480
+     - 468
      - 284
-     - 777
-     - 1,428
+     - 765
+     - 1,553
      - 284
      -
    * - ``u_config``
      - config_regs
      - 1
-     - 3,280
+     - 3,277
      - 732
-     - 3,715
-     - 3,791
+     - 3,722
+     - 3,783
      - 732
      -
    * - ``u_axi``
      - axi_lite_slave
      - 1
-     - 452
+     - 448
      - 130
-     - 576
-     - 673
+     - 586
+     - 733
      - 130
      -
    * - ``u_core_reset``
@@ -822,8 +822,8 @@ Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps
      - 1
      - 5
      - 2
-     - 7
-     - 7
+     - 6
+     - 12
      - 2
      -
    * - ``u_axi_reset``
@@ -832,7 +832,7 @@ Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps
      - 5
      - 2
      - 6
-     - 11
+     - 6
      - 2
      -
    * - (own logic)
@@ -840,30 +840,30 @@ Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps
      -
      - 3
      - 2
-     - 13
-     - 19
+     - 16
+     - 21
      - 2
      -
    * - (not assigned)
      -
      -
-     - 412
+     - 406
      - 0
-     - 1,709
-     - 1,925
+     - 1,693
+     - 2,100
      - 0
      -
    * - total
      -
      -
-     - 42,746
+     - 42,681
      - 12,167
-     - 50,068
-     - 54,665
+     - 50,144
+     - 54,987
      - 12,167
      - 6
 
-.. list-table:: Cells of the top level by kind, run E15
+.. list-table:: Cells of the top level by kind, run E16
    :header-rows: 1
 
    * - stage
@@ -877,43 +877,43 @@ Left out of the partition's counts at 6_final are 157,262 fill cells, 4,167 taps
      - total
      - not assigned
    * - synthesis
-     - 30,467
+     - 30,402
      - 12,167
      - 112
      - 0
      - 0
      - 0
      - 0
-     - 42,746
-     - 412
+     - 42,681
+     - 406
    * - placed (3_place)
-     - 30,291
+     - 29,943
      - 12,167
      - 112
-     - 6,508
-     - 990
+     - 6,929
+     - 992
+     - 1
      - 0
-     - 0
-     - 50,068
-     - 1,709
+     - 50,144
+     - 1,693
    * - routed (7_eco)
-     - 30,094
+     - 29,820
      - 12,167
      - 112
-     - 6,659
-     - 1,000
-     - 3,672
-     - 961
-     - 54,665
-     - 1,925
+     - 7,085
+     - 1,006
+     - 3,864
+     - 933
+     - 54,987
+     - 2,100
 
-Of the cells not assigned at 7_eco, 1,189 lie between several units on both sides, and 736 reach no unit at all, only ports or partitions.
-Left out of the top level's counts at 7_eco are 383,299 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 437 tie cells count as logic.
+Of the cells not assigned at 7_eco, 1,151 lie between several units on both sides, and 949 reach no unit at all, only ports or partitions.
+Left out of the top level's counts at 7_eco are 379,937 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 444 tie cells count as logic.
 
 .. End of the generated tables.
 
-The partition exceeds the plan by 32% at synthesis and by 63% as routed (P10),
-and the spine by 151% at synthesis and 222% as routed (E15). The table gives
+The partition exceeds the plan by 32% at synthesis and by 65% as routed (P11),
+and the spine by 151% at synthesis and 223% as routed (E16). The table gives
 what the largest units hold, from their registers in the synthesized netlists.
 
 .. list-table:: What the largest units hold, at synthesis

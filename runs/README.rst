@@ -215,6 +215,28 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 54,665
+   * - P11
+     - partition
+     - 0cc0b8a (lane done and functional scan output budgets raised to 685
+       and 695 ps)
+     - detailed route and GDS
+     - +5.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 37,930, 5,609
+   * - E16
+     - engine
+     - 0cc0b8a (the top's flow reads the partition's slow view held to the
+       budgets), on P11, with its ECO
+     - ECO on the routed database, and GDS
+     - +1.7 (against the held view)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 54,987
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -387,6 +409,7 @@ Records of the runs that decided something:
   S11).
 * *Planned spine-edge pins and hold at its cause* (P6, E10, E11), with the
   hold buffer census of P5 and E9.
-* *Partition port budgets per pin group* (P7 to P10, E12 to E15).
+* *Partition port budgets per pin group* (P7 to P11, E12 to E16), with
+  the top held to the budgets from P11 and E16.
 * *Release 1.0 sign-off* (S16 to S19), with excerpts of the sign-off's
   reports.

@@ -1,4 +1,4 @@
-Partition port budgets per pin group (P7 to P10, E12 to E15)
+Partition port budgets per pin group (P7 to P11, E12 to E16)
 ============================================================
 
 Up to P6 the partition's SDC split the cycle at its spine edge by one
@@ -16,7 +16,8 @@ each group the room between the top's use and the partition's limit shows.
 Every group had room on both sides in each of the runs below.
 
 The runs, each built by make from the working tree of its step, of which
-only the last, P10 and E15, was committed (at 74083b6 and 57fe941) (flow
+only P10 and E15 (at 74083b6 and 57fe941) and P11 and E16 (at 0cc0b8a)
+were committed (flow
 figures from the level's last stage; flat timing across both levels at
 SS for setup and FF for hold; margins as ``make budgets`` counts them,
 over both modes):
@@ -64,6 +65,15 @@ over both modes):
      - +33.4 / +12.8
      - +28.4 / +5.8
      - 3
+   * - P11, E16
+     - lane done 685 ps and scan outputs (functional) 695 ps; the top's
+       flow reads the slow view held to the budgets
+     - 37,930
+     - +5.8 / +6.7
+     - 54,987
+     - +1.7 / +12.5
+     - +23.4 / +1.2
+     - 0
 
 The negative margins of each step, as ``make budgets`` listed them:
 
@@ -88,43 +98,68 @@ negative margins, listed in the README's weaknesses. A cure would time the
 partition at the top from its budgets, for example through views written
 from them.
 
+The cure was made in P11 and E16: the top's flow and its synthesis read
+the partition's slow view with every port's late arcs lifted by the
+partition's own setup slack behind it (``scripts/held_view.py``; the page
+*Partition port budgets*, section *Holding the top to the budgets*), so the
+top sees each pin at the edge of its budget. With it, the top's use of
+``ft_tx_ready`` fell from 756.2 ps (E15, SW) to 722.1 ps, of the lane done
+group from 661.1 to 579.6 ps and of the scan outputs in functional mode from
+676.9 to 670.8 ps; no max margin is below +24.2 ps, and all 84 margins are
+zero or more. The top paid for it in setup and speed: its flow's setup
+slack, as the held view shows it, is +1.7 ps against +33.4 on E15, its
+SLVT share rose from 8.4% to 12.3% of its cells, and flat setup is +23.4 ps
+against +28.4. The min margins of the outputs into the spine fell from about
++23 ps to +4.4 to +10.2 ps, since the top's repair sped up its side of those
+paths and its hold repair reads the partition's real fast view.
+
 Flat hold at FF fell from +11.2 ps (E11, P6) to +1.2 ps in E14, on a scan
 link into ``g_ingress[4]`` at the top and on the ``ft_rx_data`` registers
 of ``g_y_station[1]``, which take the partition outputs whose min budget became -45 ps;
-it was +5.8 ps on E15. The top's own flow read +12.8 ps there, so its view
-of those pins is the more optimistic by up to 11 ps.
+it was +5.8 ps on E15 and is +1.2 ps on E16, again at
+``g_y_station[1].u_station.ft_rx_data[23]``, whose path starts at the link
+input ``ym_rx_data[23]``. The top alone reads +16.7 ps on that path. The
+difference is the reference of the link input's min delay: flat timing
+counts it from the mean clock arrival over the registers of both levels,
+and the register nearest that mean is a partition register whose clock
+arrives 15.5 ps before that of the top's own reference register.
 
 A clean clone at 57fe941 rebuilt P10 and E15 by ``make signoff`` to the same
 DEFs and netlists as the working build (equal checksums of
 ``6_final.def``, ``7_eco.def`` and both netlists), and flat timing gave the
 same figures.
 
-The hold census (``make hold-census``) of P10 and E15 counts 14,416 hold
-buffers in the engine, against 11,779 on P6 and E11 and 16,323 on P5 and
-E9:
+The hold census (``make hold-census``) of P11 and E16 counts 15,368 hold
+buffers in the engine, against 14,416 on P10 and E15, 11,779 on P6 and
+E11 and 16,323 on P5 and E9:
 
 =====  =====================================  ===============  =========  ======
-cause  path                                   partition (P10)  top (E15)  engine
+cause  path                                   partition (P11)  top (E16)  engine
 =====  =====================================  ===============  =========  ======
-a      spine-edge inputs                      789              0          3156
-b      link inputs                            250              0          1000
-c      memory inputs                          864              1351       4807
-d      scan links, across gated branches      10               410        450
-d      scan links, within one branch          32               91         219
-d      scan links, from a scan input port     0                89         89
-e      top's own paths, register to register  0                1086       1086
-f      the rest, register to register         1                0          4
-f      the rest, axi input to register        0                74         74
-f      the rest, link input to register       0                568        568
-f      the rest, register to output port      740              3          2963
-       all                                    2686             3672       14416
+a      spine-edge inputs                      1050             0          4200
+b      link inputs                            226              0          904
+c      memory inputs                          921              1400       5084
+d      scan links, across gated branches      10               407        447
+d      scan links, within one branch          41               72         236
+d      scan links, from a scan input port     0                100        100
+e      top's own paths, register to register  0                948        948
+f      the rest, axi input to register        0                106        106
+f      the rest, link input to register       0                668        668
+f      the rest, partition to output port     0                157        157
+f      the rest, partition to register        0                3          3
+f      the rest, register to output port      628              3          2515
+       all                                    2876             3864       15368
 =====  =====================================  ===============  =========  ======
 
-The engine column is the top's count plus four times the partition's. The
-partition's register-to-output paths (740 buffers a copy, row f) and its link
-inputs (250, row b) grew with the per-group min budgets, which hold the
-outputs into the spine 30 to 50 ps past the clock and let the link inputs
-arrive 15 to 20 ps before it; each was set about 15 ps beyond what the top
-needs. The census's column of buffers that the launching registers would
-spare counts a group's present min delay twice (noted on its page), so it
-is not quoted here.
+The engine column is the top's count plus four times the partition's. On P10
+and E15 the partition held 2,686 (789 on spine-edge inputs, 250 on link
+inputs, 864 on memory inputs and 740 on register-to-output paths) and the
+top 3,672. The partition's register-to-output paths (628 buffers a copy,
+row f) and its link inputs (226, row b) come from the per-group min
+budgets, which hold the outputs into the spine 30 to 50 ps past the clock
+and let the link inputs arrive 15 to 20 ps before it; each was set about
+15 ps beyond what the top needs. The spine-edge inputs rose from 789 to
+1,050 a copy between P10 and P11 with the same min budget of 20 ps; the
+census does not give the cause. The census's column of buffers that the
+launching registers would spare counts a group's present min delay twice
+(noted on its page), so it is not quoted here.
