@@ -41,9 +41,11 @@ was put near the middle of the room between the two, at least 10 ps from
 either where the room allowed. The table under *Room on both sides* shows
 that room for the layouts that the page names.
 
-The min budget of the spine inputs is 20 ps, since a register in the spine
+The min budget of the spine inputs is 35 ps, since a register in the spine
 launches every one of them and its clock-to-output and the run along the
-spine put the earliest well after the mean arrival at FF in every copy. The
+spine put the earliest well after the mean arrival at FF in every copy
+(49.8 ps at the earliest on E16 and P11). It was 20 ps up to P11; at 35 ps
+the partition holds about 400 fewer hold buffers (P12 against P11). The
 spine's registers see the clock later than the copies' own registers, so
 the partition holds its outputs into the spine past the clock (min budgets
 of -30 to -50 ps), which its own hold repair provides.

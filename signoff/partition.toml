@@ -38,35 +38,35 @@ reason = "the scan chains are stitched by location after the first global placem
 # Broadcast
 [[timing.port]]
 name = ["bcast_*"]
-input_ns = [0.02, 0.64]
+input_ns = [0.035, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Commands and notice answers
 [[timing.port]]
 name = ["write_*", "read_*", "sum_*", "notice_accept", "notice_refuse"]
-input_ns = [0.02, 0.5]
+input_ns = [0.035, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Control and partition number
 [[timing.port]]
 name = ["core_reset", "clock_enable", "partition_id"]
-input_ns = [0.02, 0.64]
+input_ns = [0.035, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Feedthrough, receive side, inputs
 [[timing.port]]
 name = ["ft_rx_ready", "ft_rx_credit*"]
-input_ns = [0.02, 0.58]
+input_ns = [0.035, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Feedthrough, transmit side, inputs
 [[timing.port]]
 name = ["ft_tx_valid", "ft_tx_vc*", "ft_tx_data*"]
-input_ns = [0.02, 0.58]
+input_ns = [0.035, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

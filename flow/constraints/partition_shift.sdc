@@ -42,16 +42,16 @@ set outside [at_mean_arrival clk]
 #
 # A register in the spine launches every spine input, and its
 # clock-to-output and the run along the spine put the earliest of them
-# well after the mean arrival at FF in every copy, so their min budget is
-# 20 ps. The spine registers see the clock later than the copies' own, so
+# well after the mean arrival at FF in every copy (49.8 ps at the
+# earliest on E16 and P11), so their min budget is 35 ps. The spine registers see the clock later than the copies' own, so
 # the spine's outputs are held past the clock. The link pins take the top's
 # link budget of 375 ps, its port buffer and the strip to the partition.
 set input_budgets {
-  bcast_*                                       640  20
-  {write_* read_* sum_* notice_accept notice_refuse}  500  20
-  {core_reset clock_enable partition_id}        640  20
-  {ft_rx_ready ft_rx_credit*}                   580  20
-  {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  20
+  bcast_*                                       640  35
+  {write_* read_* sum_* notice_accept notice_refuse}  500  35
+  {core_reset clock_enable partition_id}        640  35
+  {ft_rx_ready ft_rx_credit*}                   580  35
+  {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  35
   {link_rx_valid link_rx_vc* link_rx_data*}     560 -15
   {link_tx_ready link_tx_credit*}               560 -20
   {scan_en scan_mode scan_in*}                  620 -10
