@@ -110,24 +110,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $facing X and Z pins face their partition pins"
 
-# Put Y+ at the north end and Y- at the south end in the same order. Y-
-# takes the east half of the south end alone, and AXI, clocks, resets and
-# scan the west half, so that no other pin lies among the link's.
+# Put Y+ at the north end and Y- at the south end in the same order, each
+# pin at its fixed place. Y- takes the east half of the south end alone, and
+# AXI, clocks, resets and scan the west half, so that no other pin lies
+# among the link's.
+proc place_y_link {pins first_x y} {
+  global y_pin_layer y_pin_pitch spine_west spine_east
+  set last_x [expr {$first_x + ([llength $pins] - 1) * $y_pin_pitch}]
+  if {$first_x < $spine_west || $last_x > $spine_east} {
+    error "the Y link pins from x = $first_x to $last_x leave the spine ($spine_west to $spine_east)"
+  }
+  set index 0
+  foreach name $pins {
+    place_pin -pin_name $name -layer $y_pin_layer \
+      -location [list [expr {$first_x + $index * $y_pin_pitch}] $y] -force_to_die_boundary
+    incr index
+  }
+}
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+place_y_link [ordered_pins yp_ $link_pin_order] $y_plus_first_x $die_height
+set y_minus_pins [ordered_pins ym_ $link_pin_order]
+if {$y_minus_first_x < $spine_centre} {
+  error "the Y- pins start at x = $y_minus_first_x, west of the spine's centre ($spine_centre)"
+}
+place_y_link $y_minus_pins $y_minus_first_x 0
+puts "floorplan: Y+ pins from x = $y_plus_first_x and Y- pins from x = $y_minus_first_x, $y_pin_pitch um apart"
 set south_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ni {SIGNAL CLOCK} || [string range $name 0 1] in {xp xm zp zm yp ym}} continue
   lappend south_pins $name
 }
-set spine_span [format "%.3f-%.3f" $spine_west $spine_east]
-set north_pins [ordered_pins yp_ $link_pin_order]
-set_io_pin_constraint -pin_names $north_pins -region top:$spine_span
-set_io_pin_constraint -pin_names $north_pins -group -order
-set y_minus_pins [ordered_pins ym_ $link_pin_order]
-set spine_centre [expr {($spine_west + $spine_east) / 2}]
-set_io_pin_constraint -pin_names $y_minus_pins -region bottom:[format "%.3f-%.3f" $spine_centre $spine_east]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[format "%.3f-%.3f" $spine_west $spine_centre]
-set_io_pin_constraint -pin_names $y_minus_pins -group -order
 place_pins -hor_layers $side_pin_layers -ver_layers $end_pin_layers
 
 # Taps

@@ -32,6 +32,15 @@ set side_pin_layers {M4 M6}
 set end_pin_layers {M5 M7}
 set link_pin_order {rx_valid rx_vc rx_data rx_credit rx_ready tx_valid tx_vc tx_data tx_credit tx_ready}
 
+# The Y links' pins are fixed on M7 where the pin placer put them in run E17,
+# as the page "Link pin order" gives them, so that the order handed to the
+# PCS holds from one layout to the next: each group's first pin (um from the
+# die's west edge) and the pitch of its pins, one M7 track each
+set y_pin_layer M7
+set y_plus_first_x 119.440
+set y_minus_first_x 127.760
+set y_pin_pitch 0.128
+
 # Taps
 set tap_distance 25
 
