@@ -113,7 +113,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E16 and P11 (top at 7_eco, extracted wires), run on 2026-12-24 and read at commit a4b8bb5, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E18 and P12 (top at 7_eco, extracted wires), run on 2026-12-25 and read at commit 0c008fe with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -134,213 +134,213 @@ Functional mode
    * - broadcast
      - in
      - 640.0
-     - 524.7
-     - SE ``bcast_valid[0]``
-     - +115.3
-     - 20.0
-     - 56.1
-     - SE ``bcast_data[303]``
-     - +36.1
+     - 497.2
+     - NW ``bcast_data[281]``
+     - +142.8
+     - 35.0
+     - 47.7
+     - SE ``bcast_data[218]``
+     - +12.7
    * - write command
      - in
      - 500.0
-     - 363.7
-     - SW ``write_valid``
-     - +136.3
-     - 20.0
-     - 49.8
-     - NE ``write_tag[2]``
-     - +29.8
+     - 339.3
+     - SE ``write_valid``
+     - +160.7
+     - 35.0
+     - 42.9
+     - SE ``write_slot[2]``
+     - +7.9
    * - read command
      - in
      - 500.0
-     - 366.4
-     - SE ``read_outputs[4]``
-     - +133.6
-     - 20.0
-     - 50.0
-     - NE ``read_slot[6]``
-     - +30.0
+     - 342.0
+     - SW ``read_slot[3]``
+     - +158.0
+     - 35.0
+     - 48.0
+     - NE ``read_outputs[1]``
+     - +13.0
    * - sum command
      - in
      - 500.0
-     - 347.0
-     - SE ``sum_valid``
-     - +153.0
-     - 20.0
-     - 51.7
-     - NE ``sum_counter[4]``
-     - +31.7
+     - 374.7
+     - SW ``sum_valid``
+     - +125.3
+     - 35.0
+     - 47.6
+     - NE ``sum_counter[6]``
+     - +12.6
    * - notice answer
      - in
      - 500.0
-     - 338.8
-     - SE ``notice_refuse``
-     - +161.2
-     - 20.0
-     - 61.2
-     - NW ``notice_accept``
-     - +41.2
+     - 364.1
+     - SW ``notice_refuse``
+     - +135.9
+     - 35.0
+     - 75.7
+     - NE ``notice_refuse``
+     - +40.7
    * - notice
      - out
      - 590.0
-     - 435.7
-     - SE ``notice_valid``
-     - +154.3
+     - 456.5
+     - SW ``notice_valid``
+     - +133.5
      - -45.0
-     - -40.2
-     - NW ``notice_output[2]``
-     - +4.8
+     - -26.5
+     - NW ``notice_counter[6]``
+     - +18.5
    * - return
      - out
      - 590.0
-     - 387.9
-     - SE ``return_valid[3]``
-     - +202.1
+     - 426.8
+     - NE ``return_data[377]``
+     - +163.2
      - -30.0
-     - -20.9
-     - NE ``return_data[47]``
-     - +9.1
+     - -3.8
+     - SW ``return_data[78]``
+     - +26.2
    * - free slot
      - out
      - 565.0
-     - 384.4
-     - SE ``free_valid``
-     - +180.6
+     - 459.3
+     - SW ``free_valid``
+     - +105.7
      - -50.0
-     - -39.8
-     - NE ``free_slot[3]``
-     - +10.2
+     - -27.2
+     - NW ``free_slot[4]``
+     - +22.8
    * - freed tag
      - out
      - 620.0
-     - 432.6
-     - SE ``freed_valid``
-     - +187.4
+     - 456.0
+     - SW ``freed_valid``
+     - +164.0
      - -40.0
-     - -35.6
-     - NE ``freed_tag[4]``
-     - +4.4
+     - -17.6
+     - SE ``freed_tag[2]``
+     - +22.4
    * - lane done
      - out
      - 685.0
-     - 579.6
-     - SE ``lane_done[2]``
-     - +105.4
-     - -20.0
-     - -11.1
+     - 533.6
      - NW ``overrun``
-     - +8.9
+     - +151.4
+     - -20.0
+     - 6.4
+     - SE ``overrun``
+     - +26.4
    * - feedthrough rx
      - in
      - 580.0
-     - 421.2
-     - NE ``ft_rx_credit[1]``
-     - +158.8
-     - 20.0
-     - 86.3
+     - 431.9
+     - SW ``ft_rx_credit[0]``
+     - +148.1
+     - 35.0
+     - 57.9
      - NE ``ft_rx_credit[2]``
-     - +66.3
+     - +22.9
    * - feedthrough rx
      - out
      - 565.0
-     - 341.0
-     - NW ``ft_rx_valid``
-     - +224.0
+     - 315.7
+     - NE ``ft_rx_valid``
+     - +249.3
      - -45.0
-     - -38.3
-     - SW ``ft_rx_data[61]``
-     - +6.7
+     - -24.5
+     - SE ``ft_rx_data[58]``
+     - +20.5
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 722.1
-     - SW ``ft_tx_ready``
-     - +49.9
+     - 739.3
+     - NE ``ft_tx_ready``
+     - +32.7
      - 0.0
-     - 26.5
-     - NW ``ft_tx_credit[0]``
-     - +26.5
+     - 21.1
+     - SW ``ft_tx_ready``
+     - +21.1
    * - feedthrough tx
      - in
      - 580.0
-     - 449.1
-     - NE ``ft_tx_data[31]``
-     - +130.9
-     - 20.0
-     - 58.1
-     - SW ``ft_tx_data[27]``
-     - +38.1
+     - 437.0
+     - SW ``ft_tx_data[9]``
+     - +143.0
+     - 35.0
+     - 46.0
+     - SE ``ft_tx_data[38]``
+     - +11.0
    * - link rx
      - out
      - 560.0
-     - 415.0
-     - NW ``link_rx_credit[0]``
-     - +145.0
+     - 421.8
+     - SW ``link_rx_credit[0]``
+     - +138.2
      - -15.0
-     - 1.5
+     - 4.9
      - SE ``link_rx_credit[1]``
-     - +16.5
+     - +19.9
    * - link rx
      - in
      - 560.0
-     - 448.0
-     - NE ``link_rx_data[41]``
-     - +112.0
+     - 462.7
+     - SE ``link_rx_data[32]``
+     - +97.3
      - -15.0
-     - -4.5
-     - NW ``link_rx_data[35]``
-     - +10.5
+     - -6.1
+     - NW ``link_rx_data[44]``
+     - +8.9
    * - link tx
      - in
      - 560.0
-     - 442.4
-     - NE ``link_tx_credit[2]``
-     - +117.6
+     - 438.8
+     - SE ``link_tx_credit[2]``
+     - +121.2
      - -20.0
-     - -4.5
+     - -6.1
      - NW ``link_tx_ready``
-     - +15.5
+     - +13.9
    * - link tx
      - out
      - 560.0
-     - 512.0
-     - NE ``link_tx_data[27]``
-     - +48.0
+     - 423.0
+     - SW ``link_tx_data[57]``
+     - +137.0
      - -15.0
-     - 1.3
-     - SE ``link_tx_data[1]``
-     - +16.3
+     - 4.6
+     - SE ``link_tx_data[63]``
+     - +19.6
    * - control
      - in
      - 640.0
-     - 475.6
-     - NW ``core_reset``
-     - +164.4
-     - 20.0
-     - 65.8
+     - 438.4
+     - NE ``core_reset``
+     - +201.6
+     - 35.0
+     - 66.5
      - NE ``clock_enable``
-     - +45.8
+     - +31.5
    * - scan
      - in
      - 620.0
-     - 577.9
-     - NW ``scan_in[7]``
-     - +42.1
+     - 556.6
+     - NE ``scan_in[5]``
+     - +63.4
      - -10.0
-     - 3.0
+     - 1.3
      - SW ``scan_in[7]``
-     - +13.0
+     - +11.3
    * - scan
      - out
      - 695.0
-     - 670.8
+     - 609.3
      - NE ``scan_out[4]``
-     - +24.2
+     - +85.7
      - -20.0
-     - 9.0
-     - SW ``scan_out[6]``
-     - +29.0
+     - 6.6
+     - SW ``scan_out[7]``
+     - +26.6
    * - partition id
      - in
      - constant
@@ -371,213 +371,213 @@ Scan shift mode
    * - broadcast
      - in
      - 640.0
-     - 524.7
-     - SE ``bcast_valid[0]``
-     - +115.3
-     - 20.0
-     - 56.1
-     - SE ``bcast_data[303]``
-     - +36.1
+     - 497.2
+     - NW ``bcast_data[281]``
+     - +142.8
+     - 35.0
+     - 47.7
+     - SE ``bcast_data[218]``
+     - +12.7
    * - write command
      - in
      - 500.0
-     - 363.7
-     - SW ``write_valid``
-     - +136.3
-     - 20.0
-     - 49.8
-     - NE ``write_tag[2]``
-     - +29.8
+     - 339.3
+     - SE ``write_valid``
+     - +160.7
+     - 35.0
+     - 42.9
+     - SE ``write_slot[2]``
+     - +7.9
    * - read command
      - in
      - 500.0
-     - 366.4
-     - SE ``read_outputs[4]``
-     - +133.6
-     - 20.0
-     - 50.0
-     - NE ``read_slot[6]``
-     - +30.0
+     - 342.0
+     - SW ``read_slot[3]``
+     - +158.0
+     - 35.0
+     - 48.0
+     - NE ``read_outputs[1]``
+     - +13.0
    * - sum command
      - in
      - 500.0
-     - 347.0
-     - SE ``sum_valid``
-     - +153.0
-     - 20.0
-     - 51.7
-     - NE ``sum_counter[4]``
-     - +31.7
+     - 374.7
+     - SW ``sum_valid``
+     - +125.3
+     - 35.0
+     - 47.6
+     - NE ``sum_counter[6]``
+     - +12.6
    * - notice answer
      - in
      - 500.0
-     - 338.8
-     - SE ``notice_refuse``
-     - +161.2
-     - 20.0
-     - 61.2
-     - NW ``notice_accept``
-     - +41.2
+     - 364.1
+     - SW ``notice_refuse``
+     - +135.9
+     - 35.0
+     - 75.7
+     - NE ``notice_refuse``
+     - +40.7
    * - notice
      - out
      - 590.0
-     - 435.7
-     - SE ``notice_valid``
-     - +154.3
+     - 456.5
+     - SW ``notice_valid``
+     - +133.5
      - -45.0
-     - -40.2
-     - NW ``notice_output[2]``
-     - +4.8
+     - -26.5
+     - NW ``notice_counter[6]``
+     - +18.5
    * - return
      - out
      - 590.0
-     - 387.9
-     - SE ``return_valid[3]``
-     - +202.1
+     - 426.8
+     - NE ``return_data[377]``
+     - +163.2
      - -30.0
-     - -20.9
-     - NE ``return_data[47]``
-     - +9.1
+     - -3.8
+     - SW ``return_data[78]``
+     - +26.2
    * - free slot
      - out
      - 565.0
-     - 384.4
-     - SE ``free_valid``
-     - +180.6
+     - 459.3
+     - SW ``free_valid``
+     - +105.7
      - -50.0
-     - -39.8
-     - NE ``free_slot[3]``
-     - +10.2
+     - -27.2
+     - NW ``free_slot[4]``
+     - +22.8
    * - freed tag
      - out
      - 620.0
-     - 432.6
-     - SE ``freed_valid``
-     - +187.4
+     - 456.0
+     - SW ``freed_valid``
+     - +164.0
      - -40.0
-     - -35.6
-     - NE ``freed_tag[4]``
-     - +4.4
+     - -17.6
+     - SE ``freed_tag[2]``
+     - +22.4
    * - lane done
      - out
      - 685.0
-     - 579.6
-     - SE ``lane_done[2]``
-     - +105.4
-     - -20.0
-     - -11.1
+     - 533.6
      - NW ``overrun``
-     - +8.9
+     - +151.4
+     - -20.0
+     - 6.4
+     - SE ``overrun``
+     - +26.4
    * - feedthrough rx
      - in
      - 580.0
-     - 421.2
-     - NE ``ft_rx_credit[1]``
-     - +158.8
-     - 20.0
-     - 86.3
+     - 431.9
+     - SW ``ft_rx_credit[0]``
+     - +148.1
+     - 35.0
+     - 57.9
      - NE ``ft_rx_credit[2]``
-     - +66.3
+     - +22.9
    * - feedthrough rx
      - out
      - 565.0
-     - 341.0
-     - NW ``ft_rx_valid``
-     - +224.0
+     - 315.7
+     - NE ``ft_rx_valid``
+     - +249.3
      - -45.0
-     - -38.3
-     - SW ``ft_rx_data[61]``
-     - +6.7
+     - -24.5
+     - SE ``ft_rx_data[58]``
+     - +20.5
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 722.1
-     - SW ``ft_tx_ready``
-     - +49.9
+     - 739.3
+     - NE ``ft_tx_ready``
+     - +32.7
      - 0.0
-     - 26.5
-     - NW ``ft_tx_credit[0]``
-     - +26.5
+     - 21.1
+     - SW ``ft_tx_ready``
+     - +21.1
    * - feedthrough tx
      - in
      - 580.0
-     - 449.1
-     - NE ``ft_tx_data[31]``
-     - +130.9
-     - 20.0
-     - 58.1
-     - SW ``ft_tx_data[27]``
-     - +38.1
+     - 437.0
+     - SW ``ft_tx_data[9]``
+     - +143.0
+     - 35.0
+     - 46.0
+     - SE ``ft_tx_data[38]``
+     - +11.0
    * - link rx
      - out
      - 560.0
-     - 415.0
-     - NW ``link_rx_credit[0]``
-     - +145.0
+     - 421.8
+     - SW ``link_rx_credit[0]``
+     - +138.2
      - -15.0
-     - 1.5
+     - 4.9
      - SE ``link_rx_credit[1]``
-     - +16.5
+     - +19.9
    * - link rx
      - in
      - 560.0
-     - 448.0
-     - NE ``link_rx_data[41]``
-     - +112.0
+     - 462.7
+     - SE ``link_rx_data[32]``
+     - +97.3
      - -15.0
-     - -4.5
-     - NW ``link_rx_data[35]``
-     - +10.5
+     - -6.1
+     - NW ``link_rx_data[44]``
+     - +8.9
    * - link tx
      - in
      - 560.0
-     - 442.4
-     - NE ``link_tx_credit[2]``
-     - +117.6
+     - 438.8
+     - SE ``link_tx_credit[2]``
+     - +121.2
      - -20.0
-     - -4.5
+     - -6.1
      - NW ``link_tx_ready``
-     - +15.5
+     - +13.9
    * - link tx
      - out
      - 560.0
-     - 512.0
-     - NE ``link_tx_data[27]``
-     - +48.0
+     - 423.0
+     - SW ``link_tx_data[57]``
+     - +137.0
      - -15.0
-     - 1.3
-     - SE ``link_tx_data[1]``
-     - +16.3
+     - 4.6
+     - SE ``link_tx_data[63]``
+     - +19.6
    * - control
      - in
      - 640.0
-     - 475.6
-     - NW ``core_reset``
-     - +164.4
-     - 20.0
-     - 65.8
+     - 438.4
+     - NE ``core_reset``
+     - +201.6
+     - 35.0
+     - 66.5
      - NE ``clock_enable``
-     - +45.8
+     - +31.5
    * - scan
      - in
      - 4300.0
-     - 4202.9
-     - NW ``scan_in[7]``
-     - +97.1
+     - 4181.6
+     - NE ``scan_in[5]``
+     - +118.4
      - -10.0
-     - 3.0
+     - 1.3
      - SW ``scan_in[7]``
-     - +13.0
+     - +11.3
    * - scan
      - out
      - 4350.0
-     - 4295.8
+     - 4234.3
      - NE ``scan_out[4]``
-     - +54.2
+     - +115.7
      - -20.0
-     - 9.0
-     - SW ``scan_out[6]``
-     - +29.0
+     - 6.6
+     - SW ``scan_out[7]``
+     - +26.6
    * - partition id
      - in
      - constant
@@ -595,26 +595,30 @@ All 84 margins are zero or more.
 
 .. End of the table that scripts/budgets.py writes.
 
-On E16 and P11 all 84 margins hold, the least being +4.4 ps (min of the
-freed tag group) and +24.2 ps on the max side (scan outputs in functional
-mode). On E15 and P10, three did not: the max budget of ``overrun`` (661.1
-ps against 645) and of ``scan_out[7]`` in functional mode (676.9 against
-675). The cause was that the top's flow timed the partition through its
-real views: where the top takes a partition output through logic before its
-register, its repair stopped once the path met against the view, so the
-top's use grew as the partition got faster. ``ft_tx_ready``, which feeds the
-top's bank scheduler through about 770 ps of logic, went from 671.8 ps (E11)
-to 708.4 (E12), 738.8 (E13) and 758.0 (E14), while its budget was raised
-from 565 to 772 ps. Since P11 and E16 the top's flow reads the held view of
-the next section, and the max budgets of the lane done group (685 ps) and of
-the scan outputs in functional mode (695 ps) lie near the middle of the room
-that E15 and P10 showed. On E16 the top's use of ``ft_tx_ready`` is 722.1
-ps, of ``overrun`` 579.6 ps and of the scan outputs 670.8 ps.
+On E18 and P12 all 84 margins hold, the least being +7.9 ps (min of the
+write command inputs) and +32.7 ps on the max side (``ft_tx_ready``). On E15
+and P10, three did not: the max budget of ``overrun`` (661.1 ps against 645)
+and of ``scan_out[7]`` in functional mode (676.9 against 675). The cause was
+that the top's flow timed the partition through its real views: where the
+top takes a partition output through logic before its register, its repair
+stopped once the path met against the view, so the top's use grew as the
+partition got faster. ``ft_tx_ready``, which feeds the top's bank scheduler
+through about 770 ps of logic, went from 671.8 ps (E11) to 708.4 (E12),
+738.8 (E13) and 758.0 (E14), while its budget was raised from 565 to 772 ps.
+Since P11 and E16 the top's flow reads the held view of the next section,
+and the max budgets of the lane done group (685 ps) and of the scan outputs
+in functional mode (695 ps) lie near the middle of the room that E15 and
+P10 showed. On E18 the top's use of ``ft_tx_ready`` is 739.3 ps, of the
+lane done group 533.6 ps and of the scan outputs 609.3 ps.
 
-The min margins of the outputs into the spine are thinner than on E15 (from
-about +23 ps to +4.4 to +10.2 ps), since the held view lets the top's repair
-speed up its side of those paths, and the top's hold repair reads the
-partition's real fast view, not its min budgets. They stay zero or more.
+On E16 and P11 the min margins of the outputs into the spine were thinner
+than on E15 (+4.4 to +10.2 ps against about +23), and the spine's registers
+saw the clock 47 to 51 ps after the copies', as the top's tree builder
+delayed them on purpose for paths from the held partition outputs. On E18
+and P12 these margins are +18.5 ps or more and the spine is 26 to 30 ps
+later than the copies, as on E15. The top's hold repair reads the
+partition's real fast view, not its min budgets, so those margins are not
+held by construction; flat timing and this page show them.
 
 
 Holding the top to the budgets
@@ -667,7 +671,7 @@ it must refuse.
 
 .. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budget_windows.py`` from E16 and P11, on 2026-12-24 at commit a4b8bb5. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
+These tables were written by ``scripts/budget_windows.py`` from E18 and P12, on 2026-12-25 at commit 0c008fe with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -688,423 +692,423 @@ Functional mode
    * - broadcast
      - in
      - max
-     - 524.7
-     - SE ``bcast_valid[0]``
+     - 497.2
+     - NW ``bcast_data[281]``
      - 640.0
-     - 698.3
+     - 695.3
      - ``bcast_valid[5]``
-     - +115.3
-     - +58.3
+     - +142.8
+     - +55.3
    * - broadcast
      - in
      - min
-     - 56.1
-     - SE ``bcast_data[303]``
-     - 20.0
-     - 1.7
-     - ``bcast_data[24]``
-     - +36.1
-     - +18.3
+     - 47.7
+     - SE ``bcast_data[218]``
+     - 35.0
+     - 16.1
+     - ``bcast_data[224]``
+     - +12.7
+     - +18.9
    * - write command
      - in
      - max
-     - 363.7
-     - SW ``write_valid``
+     - 339.3
+     - SE ``write_valid``
      - 500.0
-     - 699.9
-     - ``write_link[0]``
-     - +136.3
-     - +199.9
+     - 731.6
+     - ``write_slot[2]``
+     - +160.7
+     - +231.6
    * - write command
      - in
      - min
-     - 49.8
-     - NE ``write_tag[2]``
-     - 20.0
-     - 2.0
-     - ``write_tag[4]``
-     - +29.8
-     - +18.0
+     - 42.9
+     - SE ``write_slot[2]``
+     - 35.0
+     - 10.2
+     - ``write_valid``
+     - +7.9
+     - +24.8
    * - read command
      - in
      - max
-     - 366.4
-     - SE ``read_outputs[4]``
+     - 342.0
+     - SW ``read_slot[3]``
      - 500.0
-     - 698.8
-     - ``read_outputs[2]``
-     - +133.6
-     - +198.8
+     - 737.4
+     - ``read_slot[0]``
+     - +158.0
+     - +237.4
    * - read command
      - in
      - min
-     - 50.0
-     - NE ``read_slot[6]``
-     - 20.0
-     - 0.9
-     - ``read_slot[4]``
-     - +30.0
-     - +19.1
+     - 48.0
+     - NE ``read_outputs[1]``
+     - 35.0
+     - 9.6
+     - ``read_outputs[5]``
+     - +13.0
+     - +25.4
    * - sum command
      - in
      - max
-     - 347.0
-     - SE ``sum_valid``
+     - 374.7
+     - SW ``sum_valid``
      - 500.0
-     - 679.7
-     - ``sum_valid``
-     - +153.0
-     - +179.7
+     - 703.3
+     - ``sum_lane[1]``
+     - +125.3
+     - +203.3
    * - sum command
      - in
      - min
-     - 51.7
-     - NE ``sum_counter[4]``
-     - 20.0
-     - -1.9
-     - ``sum_counter[3]``
-     - +31.7
-     - +21.9
+     - 47.6
+     - NE ``sum_counter[6]``
+     - 35.0
+     - 8.2
+     - ``sum_output[1]``
+     - +12.6
+     - +26.8
    * - notice answer
      - in
      - max
-     - 338.8
-     - SE ``notice_refuse``
+     - 364.1
+     - SW ``notice_refuse``
      - 500.0
-     - 694.6
+     - 701.3
      - ``notice_refuse``
-     - +161.2
-     - +194.6
+     - +135.9
+     - +201.3
    * - notice answer
      - in
      - min
-     - 61.2
-     - NW ``notice_accept``
-     - 20.0
-     - -24.4
+     - 75.7
+     - NE ``notice_refuse``
+     - 35.0
+     - -20.5
      - ``notice_accept``
-     - +41.2
-     - +44.4
+     - +40.7
+     - +55.5
    * - notice
      - out
      - max
-     - 435.7
-     - SE ``notice_valid``
+     - 456.5
+     - SW ``notice_valid``
      - 590.0
-     - 667.9
-     - ``notice_lane[1]``
-     - +154.3
-     - +77.9
+     - 659.3
+     - ``notice_counter[4]``
+     - +133.5
+     - +69.3
    * - notice
      - out
      - min
-     - -40.2
-     - NW ``notice_output[2]``
+     - -26.5
+     - NW ``notice_counter[6]``
      - -45.0
-     - -79.4
+     - -83.8
      - ``notice_counter[1]``
-     - +4.8
-     - +34.4
-   * - return
-     - out
-     - max
-     - 387.9
-     - SE ``return_valid[3]``
-     - 590.0
-     - 684.7
-     - ``return_data[324]``
-     - +202.1
-     - +94.7
-   * - return
-     - out
-     - min
-     - -20.9
-     - NE ``return_data[47]``
-     - -30.0
-     - -48.6
-     - ``return_data[3]``
-     - +9.1
-     - +18.6
-   * - free slot
-     - out
-     - max
-     - 384.4
-     - SE ``free_valid``
-     - 565.0
-     - 639.5
-     - ``free_slot[1]``
-     - +180.6
-     - +74.5
-   * - free slot
-     - out
-     - min
-     - -39.8
-     - NE ``free_slot[3]``
-     - -50.0
-     - -88.8
-     - ``free_slot[4]``
-     - +10.2
+     - +18.5
      - +38.8
-   * - freed tag
+   * - return
      - out
      - max
-     - 432.6
-     - SE ``freed_valid``
-     - 620.0
-     - 682.9
-     - ``freed_tag[0]``
-     - +187.4
-     - +62.9
-   * - freed tag
+     - 426.8
+     - NE ``return_data[377]``
+     - 590.0
+     - 676.9
+     - ``return_data[108]``
+     - +163.2
+     - +86.9
+   * - return
      - out
      - min
-     - -35.6
-     - NE ``freed_tag[4]``
-     - -40.0
-     - -72.4
-     - ``freed_tag[2]``
-     - +4.4
-     - +32.4
-   * - lane done
+     - -3.8
+     - SW ``return_data[78]``
+     - -30.0
+     - -49.2
+     - ``return_data[104]``
+     - +26.2
+     - +19.2
+   * - free slot
      - out
      - max
-     - 579.6
-     - SE ``lane_done[2]``
-     - 685.0
-     - 740.3
-     - ``overrun``
-     - +105.4
-     - +55.3
-   * - lane done
-     - out
-     - min
-     - -11.1
-     - NW ``overrun``
-     - -20.0
-     - -32.9
-     - ``lane_done[3]``
-     - +8.9
-     - +12.9
-   * - feedthrough rx
-     - in
-     - max
-     - 421.2
-     - NE ``ft_rx_credit[1]``
-     - 580.0
-     - 746.4
-     - ``ft_rx_credit[2]``
-     - +158.8
-     - +166.4
-   * - feedthrough rx
-     - in
-     - min
-     - 86.3
-     - NE ``ft_rx_credit[2]``
-     - 20.0
-     - -6.3
-     - ``ft_rx_ready``
-     - +66.3
-     - +26.3
-   * - feedthrough rx
-     - out
-     - max
-     - 341.0
-     - NW ``ft_rx_valid``
+     - 459.3
+     - SW ``free_valid``
      - 565.0
-     - 607.1
-     - ``ft_rx_data[3]``
-     - +224.0
-     - +42.1
+     - 631.5
+     - ``free_slot[7]``
+     - +105.7
+     - +66.5
+   * - free slot
+     - out
+     - min
+     - -27.2
+     - NW ``free_slot[4]``
+     - -50.0
+     - -87.1
+     - ``free_slot[3]``
+     - +22.8
+     - +37.1
+   * - freed tag
+     - out
+     - max
+     - 456.0
+     - SW ``freed_valid``
+     - 620.0
+     - 669.7
+     - ``freed_tag[1]``
+     - +164.0
+     - +49.7
+   * - freed tag
+     - out
+     - min
+     - -17.6
+     - SE ``freed_tag[2]``
+     - -40.0
+     - -73.4
+     - ``freed_tag[2]``
+     - +22.4
+     - +33.4
+   * - lane done
+     - out
+     - max
+     - 533.6
+     - NW ``overrun``
+     - 685.0
+     - 737.1
+     - ``lane_done[0]``
+     - +151.4
+     - +52.1
+   * - lane done
+     - out
+     - min
+     - 6.4
+     - SE ``overrun``
+     - -20.0
+     - -33.6
+     - ``lane_done[1]``
+     - +26.4
+     - +13.6
+   * - feedthrough rx
+     - in
+     - max
+     - 431.9
+     - SW ``ft_rx_credit[0]``
+     - 580.0
+     - 748.4
+     - ``ft_rx_credit[2]``
+     - +148.1
+     - +168.4
+   * - feedthrough rx
+     - in
+     - min
+     - 57.9
+     - NE ``ft_rx_credit[2]``
+     - 35.0
+     - -9.4
+     - ``ft_rx_ready``
+     - +22.9
+     - +44.4
+   * - feedthrough rx
+     - out
+     - max
+     - 315.7
+     - NE ``ft_rx_valid``
+     - 565.0
+     - 604.6
+     - ``ft_rx_data[31]``
+     - +249.3
+     - +39.6
    * - feedthrough rx
      - out
      - min
-     - -38.3
-     - SW ``ft_rx_data[61]``
+     - -24.5
+     - SE ``ft_rx_data[58]``
      - -45.0
-     - -77.6
-     - ``ft_rx_data[35]``
-     - +6.7
-     - +32.6
+     - -76.2
+     - ``ft_rx_data[36]``
+     - +20.5
+     - +31.2
    * - feedthrough tx
      - out
      - max
-     - 722.1
-     - SW ``ft_tx_ready``
+     - 739.3
+     - NE ``ft_tx_ready``
      - 640.0 to 772.0
-     - 728.5
-     - ``ft_tx_credit[1]``
-     - +49.9
-     - +7.3
+     - 731.0
+     - ``ft_tx_credit[0]``
+     - +32.7
+     - +8.3
    * - feedthrough tx
      - out
      - min
-     - 26.5
-     - NW ``ft_tx_credit[0]``
+     - 21.1
+     - SW ``ft_tx_ready``
      - 0.0
-     - -24.7
+     - -24.3
      - ``ft_tx_ready``
-     - +26.5
-     - +24.7
+     - +21.1
+     - +24.3
    * - feedthrough tx
      - in
      - max
-     - 449.1
-     - NE ``ft_tx_data[31]``
+     - 437.0
+     - SW ``ft_tx_data[9]``
      - 580.0
-     - 691.5
+     - 693.3
      - ``ft_tx_valid``
-     - +130.9
-     - +111.5
+     - +143.0
+     - +113.3
    * - feedthrough tx
      - in
      - min
-     - 58.1
-     - SW ``ft_tx_data[27]``
-     - 20.0
-     - -1.9
-     - ``ft_tx_data[1]``
-     - +38.1
-     - +21.9
+     - 46.0
+     - SE ``ft_tx_data[38]``
+     - 35.0
+     - 16.0
+     - ``ft_tx_data[21]``
+     - +11.0
+     - +19.0
    * - link rx
      - out
      - max
-     - 415.0
-     - NW ``link_rx_credit[0]``
+     - 421.8
+     - SW ``link_rx_credit[0]``
      - 560.0
-     - 709.6
-     - ``link_rx_credit[0]``
-     - +145.0
-     - +149.6
+     - 715.7
+     - ``link_rx_credit[2]``
+     - +138.2
+     - +155.7
    * - link rx
      - out
      - min
-     - 1.5
+     - 4.9
      - SE ``link_rx_credit[1]``
      - -15.0
-     - -44.5
-     - ``link_rx_ready``
-     - +16.5
-     - +29.5
+     - -43.1
+     - ``link_rx_credit[1]``
+     - +19.9
+     - +28.1
    * - link rx
      - in
      - max
-     - 448.0
-     - NE ``link_rx_data[41]``
+     - 462.7
+     - SE ``link_rx_data[32]``
      - 560.0
-     - 667.4
-     - ``link_rx_valid``
-     - +112.0
-     - +107.4
+     - 673.7
+     - ``link_rx_data[41]``
+     - +97.3
+     - +113.7
    * - link rx
      - in
      - min
-     - -4.5
-     - NW ``link_rx_data[35]``
+     - -6.1
+     - NW ``link_rx_data[44]``
      - -15.0
-     - -30.4
-     - ``link_rx_data[48]``
-     - +10.5
-     - +15.4
+     - -31.3
+     - ``link_rx_data[13]``
+     - +8.9
+     - +16.3
    * - link tx
      - in
      - max
-     - 442.4
-     - NE ``link_tx_credit[2]``
+     - 438.8
+     - SE ``link_tx_credit[2]``
      - 560.0
-     - 663.7
+     - 660.7
      - ``link_tx_ready``
-     - +117.6
-     - +103.7
+     - +121.2
+     - +100.7
    * - link tx
      - in
      - min
-     - -4.5
+     - -6.1
      - NW ``link_tx_ready``
      - -20.0
-     - -43.2
+     - -42.2
      - ``link_tx_credit[2]``
-     - +15.5
-     - +23.2
+     - +13.9
+     - +22.2
    * - link tx
      - out
      - max
-     - 512.0
-     - NE ``link_tx_data[27]``
+     - 423.0
+     - SW ``link_tx_data[57]``
      - 560.0
-     - 673.6
-     - ``link_tx_data[63]``
-     - +48.0
-     - +113.6
+     - 670.0
+     - ``link_tx_data[46]``
+     - +137.0
+     - +110.0
    * - link tx
      - out
+     - min
+     - 4.6
+     - SE ``link_tx_data[63]``
+     - -15.0
+     - -42.1
+     - ``link_tx_data[27]``
+     - +19.6
+     - +27.1
+   * - control
+     - in
+     - max
+     - 438.4
+     - NE ``core_reset``
+     - 640.0
+     - 766.5
+     - ``core_reset``
+     - +201.6
+     - +126.5
+   * - control
+     - in
+     - min
+     - 66.5
+     - NE ``clock_enable``
+     - 35.0
+     - 6.6
+     - ``clock_enable``
+     - +31.5
+     - +28.4
+   * - scan
+     - in
+     - max
+     - 556.6
+     - NE ``scan_in[5]``
+     - 620.0
+     - 632.9
+     - ``scan_in[1]``
+     - +63.4
+     - +12.9
+   * - scan
+     - in
      - min
      - 1.3
-     - SE ``link_tx_data[1]``
-     - -15.0
-     - -41.4
-     - ``link_tx_data[58]``
-     - +16.3
-     - +26.4
-   * - control
-     - in
-     - max
-     - 475.6
-     - NW ``core_reset``
-     - 640.0
-     - 752.9
-     - ``core_reset``
-     - +164.4
-     - +112.9
-   * - control
-     - in
-     - min
-     - 65.8
-     - NE ``clock_enable``
-     - 20.0
-     - -4.2
-     - ``clock_enable``
-     - +45.8
-     - +24.2
-   * - scan
-     - in
-     - max
-     - 577.9
-     - NW ``scan_in[7]``
-     - 620.0
-     - 642.1
-     - ``scan_in[2]``
-     - +42.1
-     - +22.1
-   * - scan
-     - in
-     - min
-     - 3.0
      - SW ``scan_in[7]``
      - -10.0
-     - -26.5
-     - ``scan_in[4]``
-     - +13.0
-     - +16.5
+     - -27.8
+     - ``scan_in[7]``
+     - +11.3
+     - +17.8
    * - scan
      - out
      - max
-     - 670.8
+     - 609.3
      - NE ``scan_out[4]``
      - 695.0
-     - 710.3
+     - 713.5
      - ``scan_out[3]``
-     - +24.2
-     - +15.3
+     - +85.7
+     - +18.5
    * - scan
      - out
      - min
-     - 9.0
-     - SW ``scan_out[6]``
+     - 6.6
+     - SW ``scan_out[7]``
      - -20.0
-     - -38.0
+     - -38.2
      - ``scan_out[7]``
-     - +29.0
-     - +18.0
+     - +26.6
+     - +18.2
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -1125,423 +1129,423 @@ Scan shift mode
    * - broadcast
      - in
      - max
-     - 524.7
-     - SE ``bcast_valid[0]``
+     - 497.2
+     - NW ``bcast_data[281]``
      - 640.0
-     - 9757.3
+     - 9754.3
      - ``bcast_valid[5]``
-     - +115.3
-     - +9117.3
+     - +142.8
+     - +9114.3
    * - broadcast
      - in
      - min
-     - 56.1
-     - SE ``bcast_data[303]``
-     - 20.0
-     - 1.7
-     - ``bcast_data[24]``
-     - +36.1
-     - +18.3
+     - 47.7
+     - SE ``bcast_data[218]``
+     - 35.0
+     - 16.1
+     - ``bcast_data[224]``
+     - +12.7
+     - +18.9
    * - write command
      - in
      - max
-     - 363.7
-     - SW ``write_valid``
+     - 339.3
+     - SE ``write_valid``
      - 500.0
-     - 9758.9
-     - ``write_link[0]``
-     - +136.3
-     - +9258.9
+     - 9790.6
+     - ``write_slot[2]``
+     - +160.7
+     - +9290.6
    * - write command
      - in
      - min
-     - 49.8
-     - NE ``write_tag[2]``
-     - 20.0
-     - 2.0
-     - ``write_tag[4]``
-     - +29.8
-     - +18.0
+     - 42.9
+     - SE ``write_slot[2]``
+     - 35.0
+     - 10.2
+     - ``write_valid``
+     - +7.9
+     - +24.8
    * - read command
      - in
      - max
-     - 366.4
-     - SE ``read_outputs[4]``
+     - 342.0
+     - SW ``read_slot[3]``
      - 500.0
-     - 9757.8
-     - ``read_outputs[2]``
-     - +133.6
-     - +9257.8
+     - 9796.4
+     - ``read_slot[0]``
+     - +158.0
+     - +9296.4
    * - read command
      - in
      - min
-     - 50.0
-     - NE ``read_slot[6]``
-     - 20.0
-     - 0.9
-     - ``read_slot[4]``
-     - +30.0
-     - +19.1
+     - 48.0
+     - NE ``read_outputs[1]``
+     - 35.0
+     - 9.6
+     - ``read_outputs[5]``
+     - +13.0
+     - +25.4
    * - sum command
      - in
      - max
-     - 347.0
-     - SE ``sum_valid``
+     - 374.7
+     - SW ``sum_valid``
      - 500.0
-     - 9738.7
-     - ``sum_valid``
-     - +153.0
-     - +9238.7
+     - 9762.3
+     - ``sum_lane[1]``
+     - +125.3
+     - +9262.3
    * - sum command
      - in
      - min
-     - 51.7
-     - NE ``sum_counter[4]``
-     - 20.0
-     - -1.9
-     - ``sum_counter[3]``
-     - +31.7
-     - +21.9
+     - 47.6
+     - NE ``sum_counter[6]``
+     - 35.0
+     - 8.2
+     - ``sum_output[1]``
+     - +12.6
+     - +26.8
    * - notice answer
      - in
      - max
-     - 338.8
-     - SE ``notice_refuse``
+     - 364.1
+     - SW ``notice_refuse``
      - 500.0
-     - 9753.6
+     - 9760.3
      - ``notice_refuse``
-     - +161.2
-     - +9253.6
+     - +135.9
+     - +9260.3
    * - notice answer
      - in
      - min
-     - 61.2
-     - NW ``notice_accept``
-     - 20.0
-     - -24.4
+     - 75.7
+     - NE ``notice_refuse``
+     - 35.0
+     - -20.5
      - ``notice_accept``
-     - +41.2
-     - +44.4
+     - +40.7
+     - +55.5
    * - notice
      - out
      - max
-     - 435.7
-     - SE ``notice_valid``
+     - 456.5
+     - SW ``notice_valid``
      - 590.0
-     - 9726.9
-     - ``notice_lane[1]``
-     - +154.3
-     - +9136.9
+     - 9718.3
+     - ``notice_counter[4]``
+     - +133.5
+     - +9128.3
    * - notice
      - out
      - min
-     - -40.2
-     - NW ``notice_output[2]``
+     - -26.5
+     - NW ``notice_counter[6]``
      - -45.0
-     - -79.4
+     - -83.8
      - ``notice_counter[1]``
-     - +4.8
-     - +34.4
-   * - return
-     - out
-     - max
-     - 387.9
-     - SE ``return_valid[3]``
-     - 590.0
-     - 9743.7
-     - ``return_data[324]``
-     - +202.1
-     - +9153.7
-   * - return
-     - out
-     - min
-     - -20.9
-     - NE ``return_data[47]``
-     - -30.0
-     - -48.6
-     - ``return_data[3]``
-     - +9.1
-     - +18.6
-   * - free slot
-     - out
-     - max
-     - 384.4
-     - SE ``free_valid``
-     - 565.0
-     - 9698.5
-     - ``free_slot[1]``
-     - +180.6
-     - +9133.5
-   * - free slot
-     - out
-     - min
-     - -39.8
-     - NE ``free_slot[3]``
-     - -50.0
-     - -88.8
-     - ``free_slot[4]``
-     - +10.2
+     - +18.5
      - +38.8
-   * - freed tag
+   * - return
      - out
      - max
-     - 432.6
-     - SE ``freed_valid``
-     - 620.0
-     - 9741.9
-     - ``freed_tag[0]``
-     - +187.4
-     - +9121.9
-   * - freed tag
+     - 426.8
+     - NE ``return_data[377]``
+     - 590.0
+     - 9735.9
+     - ``return_data[108]``
+     - +163.2
+     - +9145.9
+   * - return
      - out
      - min
-     - -35.6
-     - NE ``freed_tag[4]``
-     - -40.0
-     - -72.4
-     - ``freed_tag[2]``
-     - +4.4
-     - +32.4
-   * - lane done
+     - -3.8
+     - SW ``return_data[78]``
+     - -30.0
+     - -49.2
+     - ``return_data[104]``
+     - +26.2
+     - +19.2
+   * - free slot
      - out
      - max
-     - 579.6
-     - SE ``lane_done[2]``
-     - 685.0
-     - 9799.3
-     - ``overrun``
-     - +105.4
-     - +9114.3
-   * - lane done
-     - out
-     - min
-     - -11.1
-     - NW ``overrun``
-     - -20.0
-     - -32.9
-     - ``lane_done[3]``
-     - +8.9
-     - +12.9
-   * - feedthrough rx
-     - in
-     - max
-     - 421.2
-     - NE ``ft_rx_credit[1]``
-     - 580.0
-     - 9805.4
-     - ``ft_rx_credit[2]``
-     - +158.8
-     - +9225.4
-   * - feedthrough rx
-     - in
-     - min
-     - 86.3
-     - NE ``ft_rx_credit[2]``
-     - 20.0
-     - -6.3
-     - ``ft_rx_ready``
-     - +66.3
-     - +26.3
-   * - feedthrough rx
-     - out
-     - max
-     - 341.0
-     - NW ``ft_rx_valid``
+     - 459.3
+     - SW ``free_valid``
      - 565.0
-     - 9666.1
-     - ``ft_rx_data[3]``
-     - +224.0
-     - +9101.1
+     - 9690.5
+     - ``free_slot[7]``
+     - +105.7
+     - +9125.5
+   * - free slot
+     - out
+     - min
+     - -27.2
+     - NW ``free_slot[4]``
+     - -50.0
+     - -87.1
+     - ``free_slot[3]``
+     - +22.8
+     - +37.1
+   * - freed tag
+     - out
+     - max
+     - 456.0
+     - SW ``freed_valid``
+     - 620.0
+     - 9728.7
+     - ``freed_tag[1]``
+     - +164.0
+     - +9108.7
+   * - freed tag
+     - out
+     - min
+     - -17.6
+     - SE ``freed_tag[2]``
+     - -40.0
+     - -73.4
+     - ``freed_tag[2]``
+     - +22.4
+     - +33.4
+   * - lane done
+     - out
+     - max
+     - 533.6
+     - NW ``overrun``
+     - 685.0
+     - 9796.1
+     - ``lane_done[0]``
+     - +151.4
+     - +9111.1
+   * - lane done
+     - out
+     - min
+     - 6.4
+     - SE ``overrun``
+     - -20.0
+     - -33.6
+     - ``lane_done[1]``
+     - +26.4
+     - +13.6
+   * - feedthrough rx
+     - in
+     - max
+     - 431.9
+     - SW ``ft_rx_credit[0]``
+     - 580.0
+     - 9807.4
+     - ``ft_rx_credit[2]``
+     - +148.1
+     - +9227.4
+   * - feedthrough rx
+     - in
+     - min
+     - 57.9
+     - NE ``ft_rx_credit[2]``
+     - 35.0
+     - -9.4
+     - ``ft_rx_ready``
+     - +22.9
+     - +44.4
+   * - feedthrough rx
+     - out
+     - max
+     - 315.7
+     - NE ``ft_rx_valid``
+     - 565.0
+     - 9663.6
+     - ``ft_rx_data[31]``
+     - +249.3
+     - +9098.6
    * - feedthrough rx
      - out
      - min
-     - -38.3
-     - SW ``ft_rx_data[61]``
+     - -24.5
+     - SE ``ft_rx_data[58]``
      - -45.0
-     - -77.6
-     - ``ft_rx_data[35]``
-     - +6.7
-     - +32.6
+     - -76.2
+     - ``ft_rx_data[36]``
+     - +20.5
+     - +31.2
    * - feedthrough tx
      - out
      - max
-     - 722.1
-     - SW ``ft_tx_ready``
+     - 739.3
+     - NE ``ft_tx_ready``
      - 640.0 to 772.0
-     - 9787.5
-     - ``ft_tx_credit[1]``
-     - +49.9
-     - +9066.3
+     - 9790.0
+     - ``ft_tx_credit[0]``
+     - +32.7
+     - +9067.3
    * - feedthrough tx
      - out
      - min
-     - 26.5
-     - NW ``ft_tx_credit[0]``
+     - 21.1
+     - SW ``ft_tx_ready``
      - 0.0
-     - -24.7
+     - -24.3
      - ``ft_tx_ready``
-     - +26.5
-     - +24.7
+     - +21.1
+     - +24.3
    * - feedthrough tx
      - in
      - max
-     - 449.1
-     - NE ``ft_tx_data[31]``
+     - 437.0
+     - SW ``ft_tx_data[9]``
      - 580.0
-     - 9750.5
+     - 9752.3
      - ``ft_tx_valid``
-     - +130.9
-     - +9170.5
+     - +143.0
+     - +9172.3
    * - feedthrough tx
      - in
      - min
-     - 58.1
-     - SW ``ft_tx_data[27]``
-     - 20.0
-     - -1.9
-     - ``ft_tx_data[1]``
-     - +38.1
-     - +21.9
+     - 46.0
+     - SE ``ft_tx_data[38]``
+     - 35.0
+     - 16.0
+     - ``ft_tx_data[21]``
+     - +11.0
+     - +19.0
    * - link rx
      - out
      - max
-     - 415.0
-     - NW ``link_rx_credit[0]``
+     - 421.8
+     - SW ``link_rx_credit[0]``
      - 560.0
-     - 9768.6
-     - ``link_rx_credit[0]``
-     - +145.0
-     - +9208.6
+     - 9774.7
+     - ``link_rx_credit[2]``
+     - +138.2
+     - +9214.7
    * - link rx
      - out
      - min
-     - 1.5
+     - 4.9
      - SE ``link_rx_credit[1]``
      - -15.0
-     - -44.5
-     - ``link_rx_ready``
-     - +16.5
-     - +29.5
+     - -43.1
+     - ``link_rx_credit[1]``
+     - +19.9
+     - +28.1
    * - link rx
      - in
      - max
-     - 448.0
-     - NE ``link_rx_data[41]``
+     - 462.7
+     - SE ``link_rx_data[32]``
      - 560.0
-     - 9726.4
-     - ``link_rx_valid``
-     - +112.0
-     - +9166.4
+     - 9732.7
+     - ``link_rx_data[41]``
+     - +97.3
+     - +9172.7
    * - link rx
      - in
      - min
-     - -4.5
-     - NW ``link_rx_data[35]``
+     - -6.1
+     - NW ``link_rx_data[44]``
      - -15.0
-     - -30.4
-     - ``link_rx_data[48]``
-     - +10.5
-     - +15.4
+     - -31.3
+     - ``link_rx_data[13]``
+     - +8.9
+     - +16.3
    * - link tx
      - in
      - max
-     - 442.4
-     - NE ``link_tx_credit[2]``
+     - 438.8
+     - SE ``link_tx_credit[2]``
      - 560.0
-     - 9722.7
+     - 9719.7
      - ``link_tx_ready``
-     - +117.6
-     - +9162.7
+     - +121.2
+     - +9159.7
    * - link tx
      - in
      - min
-     - -4.5
+     - -6.1
      - NW ``link_tx_ready``
      - -20.0
-     - -43.2
+     - -42.2
      - ``link_tx_credit[2]``
-     - +15.5
-     - +23.2
+     - +13.9
+     - +22.2
    * - link tx
      - out
      - max
-     - 512.0
-     - NE ``link_tx_data[27]``
+     - 423.0
+     - SW ``link_tx_data[57]``
      - 560.0
-     - 9732.6
-     - ``link_tx_data[63]``
-     - +48.0
-     - +9172.6
+     - 9729.0
+     - ``link_tx_data[46]``
+     - +137.0
+     - +9169.0
    * - link tx
      - out
+     - min
+     - 4.6
+     - SE ``link_tx_data[63]``
+     - -15.0
+     - -42.1
+     - ``link_tx_data[27]``
+     - +19.6
+     - +27.1
+   * - control
+     - in
+     - max
+     - 438.4
+     - NE ``core_reset``
+     - 640.0
+     - 9825.5
+     - ``core_reset``
+     - +201.6
+     - +9185.5
+   * - control
+     - in
+     - min
+     - 66.5
+     - NE ``clock_enable``
+     - 35.0
+     - 6.6
+     - ``clock_enable``
+     - +31.5
+     - +28.4
+   * - scan
+     - in
+     - max
+     - 4181.6
+     - NE ``scan_in[5]``
+     - 4300.0
+     - 9691.9
+     - ``scan_in[1]``
+     - +118.4
+     - +5391.9
+   * - scan
+     - in
      - min
      - 1.3
-     - SE ``link_tx_data[1]``
-     - -15.0
-     - -41.4
-     - ``link_tx_data[58]``
-     - +16.3
-     - +26.4
-   * - control
-     - in
-     - max
-     - 475.6
-     - NW ``core_reset``
-     - 640.0
-     - 9811.9
-     - ``core_reset``
-     - +164.4
-     - +9171.9
-   * - control
-     - in
-     - min
-     - 65.8
-     - NE ``clock_enable``
-     - 20.0
-     - -4.2
-     - ``clock_enable``
-     - +45.8
-     - +24.2
-   * - scan
-     - in
-     - max
-     - 4202.9
-     - NW ``scan_in[7]``
-     - 4300.0
-     - 9701.1
-     - ``scan_in[2]``
-     - +97.1
-     - +5401.1
-   * - scan
-     - in
-     - min
-     - 3.0
      - SW ``scan_in[7]``
      - -10.0
-     - -26.5
-     - ``scan_in[4]``
-     - +13.0
-     - +16.5
+     - -27.8
+     - ``scan_in[7]``
+     - +11.3
+     - +17.8
    * - scan
      - out
      - max
-     - 4295.8
+     - 4234.3
      - NE ``scan_out[4]``
      - 4350.0
-     - 9769.3
+     - 9772.5
      - ``scan_out[3]``
-     - +54.2
-     - +5419.3
+     - +115.7
+     - +5422.5
    * - scan
      - out
      - min
-     - 9.0
-     - SW ``scan_out[6]``
+     - 6.6
+     - SW ``scan_out[7]``
      - -20.0
-     - -38.0
+     - -38.2
      - ``scan_out[7]``
-     - +29.0
-     - +18.0
+     - +26.6
+     - +18.2
 
 Every room is zero or more.
 

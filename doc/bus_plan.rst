@@ -371,14 +371,13 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E16, stage
-7_eco) and the routed partition (run P11, stage 6_final), both with extracted
-wires, written by ``make flat-timing`` on 2026-12-24 from the build of
-0cc0b8a (a clean clone of 76b88d2 rebuilt both layouts to the same DEFs and
-netlists). Slack is the worst of the four copies, in ps, setup at SS and
-hold at FF in functional mode. In scan shift every bus but scan keeps at
-least 9,116 ps of setup and scan keeps 5,504 ps, and hold is the same as in
-functional mode.
+The figures below come from the routed top after its ECO (run E18, stage
+7_eco) and the routed partition (run P12, stage 6_final), both with extracted
+wires, written by ``make flat-timing`` on 2026-12-25 from the build of
+e0b7ae7 (a clean clone rebuilt both layouts to the same DEFs and netlists).
+Slack is the worst of the four copies, in ps, setup at SS and hold at FF in
+functional mode. In scan shift every bus but scan keeps at least 9,104 ps of
+setup and scan keeps 5,536 ps, and hold is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -388,106 +387,101 @@ functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +199.2
-     - +73.7
-     - ``u_midline_station`` to the enable of SE's ``g_bcast[0]`` clock gate
+     - +252.4
+     - +55.2
+     - ``u_midline_station`` to NW's ``g_bcast[4]`` data register
    * - write command
-     - +342.7
-     - +67.5
-     - ``u_midline_station`` to SW's ``in_write_valid``
+     - +430.7
+     - +55.6
+     - ``u_midline_station`` to SW's ``in_write_tag[2]``
    * - read command
-     - +348.1
-     - +66.8
-     - ``u_midline_station`` to SW's ``in_read_outputs[2]``
-   * - sum command
-     - +333.2
-     - +73.6
-     - ``u_midline_station`` to SE's ``in_sum_valid``
-   * - notice answer
-     - +340.8
-     - +107.3
-     - ``u_midline_station`` to SE's ``in_notice_refuse``
-   * - notice
-     - +230.4
-     - +34.8
-     - SE's ``notice_valid`` to the return station's clock gate enable
-   * - return
-     - +300.0
-     - +27.3
-     - SE's ``return_valid[4]`` to the return station's clock gate enable
-   * - free slot
-     - +250.0
-     - +41.2
-     - SE's ``free_valid`` to the return station's clock gate enable
-   * - freed tag
-     - +236.8
-     - +32.9
-     - SE's ``freed_valid`` to the return station's clock gate enable
-   * - lane done
-     - +157.1
-     - +34.1
-     - SE's ``lane_done[2]`` to the return station's clock gate enable
-   * - control
-     - +292.6
-     - +90.3
-     - ``core_release`` to NW's ``reset`` register
-   * - feedthrough rx
-     - +311.2
-     - +39.8
-     - NW's ``ft_rx_valid`` to ``g_ingress[1]``'s ``request_held``
-   * - feedthrough tx
+     - +402.2
      - +57.8
+     - ``u_midline_station`` to SW's ``in_read_slot[3]``
+   * - sum command
+     - +357.0
+     - +63.5
+     - ``u_midline_station`` to SW's ``in_sum_valid``
+   * - notice answer
+     - +342.1
+     - +116.2
+     - ``u_midline_station`` to SW's ``in_notice_refuse``
+   * - notice
+     - +206.4
+     - +47.0
+     - SW's ``notice_valid`` to the return station's clock gate enable
+   * - return
+     - +273.2
+     - +40.6
+     - SW's ``return_valid[3]`` to the return station's clock gate enable
+   * - free slot
+     - +164.8
+     - +54.7
+     - SW's ``free_valid`` to the return station's clock gate enable
+   * - freed tag
+     - +213.1
+     - +49.7
+     - SW's ``freed_valid`` to the return station's clock gate enable
+   * - lane done
+     - +191.2
      - +54.5
-     - SW's ``ft_tx_ready`` to the scheduler's ``read_grant[5]``
+     - NW's ``overrun`` to the return station's clock gate enable
+   * - control
+     - +329.4
+     - +79.5
+     - ``core_release`` to NE's ``reset`` register
+   * - feedthrough rx
+     - +334.9
+     - +53.0
+     - ``u_credit_return`` to SW's ``link_rx_credit[0]`` register
+   * - feedthrough tx
+     - +45.8
+     - +45.8
+     - NE's ``ft_tx_ready`` to the scheduler's ``read_grant[0]``
    * - link rx
-     - +238.7
-     - +28.6
-     - ``xp_rx_valid`` to the enable of NE's feedthrough receive clock gate
+     - +242.1
+     - +28.3
+     - ``zp_rx_vc[0]`` to SE's ``ft_rx_vc[0]`` register
    * - link tx
-     - +230.5
-     - +41.3
-     - NE's ``link_tx_data[27]`` register to ``xp_tx_data[27]``
+     - +235.7
+     - +39.1
+     - ``zp_tx_ready`` to SE's ``ft_tx_ready`` register
    * - scan
-     - +70.9
-     - +34.0
-     - NE's ``ft_rx_valid``, last of its chain, to ``scan_out[12]``
+     - +102.5
+     - +32.9
+     - NW's lane 0 ``notice_valid``, last of its chain, to ``scan_out[3]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +23.4 ps at SS, and the worst on a bus +57.8 ps, on the
+the whole engine is +21.4 ps at SS, and the worst on a bus +45.8 ps, on the
 feedthrough tx bus, where ``ft_tx_ready`` passes through the scheduler's
 logic after the pin. The valids of all four copies that are ORed into the
-enable of the return station's clock gate keep 157 to 300 ps. The worst hold
-slack is +1.2 ps at FF, from the link input ``ym_rx_data[23]`` to the Y-
-station's ``ft_rx_data[23]`` register at the top, whose min input delay flat
-timing counts from the mean clock arrival over both levels (see the run
-record of the budget steps). The link buses keep 29 to 41 ps of hold at FF,
-and the buses into the return station 27 to 41 ps, since the partition
-holds its outputs into the spine past the clock (see *Partition port
-budgets*).
+enable of the return station's clock gate keep 165 to 273 ps. The worst hold
+slack is +6.5 ps at FF, on scan links inside the partitions (``return_data``
+registers of ``u_read_lanes``); the partition's own sign-off gives its
+worst hold as +5.5 ps (S23). The link buses keep 28 to 39 ps of hold at FF, and the buses into
+the return station 41 to 55 ps, since the partition holds its outputs into
+the spine past the clock (see *Partition port budgets*).
 
-At SS the spine's registers get the clock at 516.9 ps on average and the
-copies' registers at 465.9 to 469.7 ps (E16 and P11). ``clk`` runs up the
+At SS the spine's registers get the clock at 488.1 ps on average and the
+copies' registers at 458.4 to 462.5 ps (E18 and P12). ``clk`` runs up the
 trunk to the midline, and the top's last clock buffer before each copy
-switches at 205.0 to 205.2 ps, the copy's root buffer at 239.4 to 243.1 ps,
+switches at 196.4 to 198.2 ps, the copy's root buffer at 231.6 to 235.5 ps,
 and the copy's own tree takes the rest. The partition's timing views give the
 path from the clock pin to the registers, and the top's tree is balanced
-against them. On E15 the spine's registers were 22 to 25 ps later than the
-copies'; on E16 they are 47 to 51 ps later. The top's tree builder delays
-registers on purpose where paths gain, within its limit, and since E16 the
-top's flow sees every partition output at the edge of its budget (see
-*Partition port budgets*, *Holding the top to the budgets*), so the
-registers that capture them gain from a later clock. An earlier run (E4)
-used views written without the partition's wires, whose clock-tree path was
-about 70 ps short. The copies' registers then saw the clock 48 ps after the
-spine's, and the valids into the return station's gate and
-``ft_tx_ready`` missed setup by up to 74.5 ps.
+against them, with registers delayed on purpose where paths gain, within
+the tree builder's limit. On E16, the first top built against the view held
+to the budgets, the spine was 47 to 51 ps later than the copies; on E18 it
+is 26 to 30 ps later, as on E15 (22 to 25). An earlier run (E4) used views
+written without the partition's wires, whose clock-tree path was about 70 ps
+short. The copies' registers then saw the clock 48 ps after the spine's, and
+the valids into the return station's gate and ``ft_tx_ready`` missed setup
+by up to 74.5 ps.
 
 The clock arrival of every port register of the top lies within the limit
 of 47.1 ps of the mean over both levels at SS (the Y outer-edge registers at
-+41.5 and +36.0 ps, the spine's scan registers at +41.3 ps), and so does
-that of every register at either end of a partition bus (at worst +42.2 ps,
-on the broadcast bus). Against the mean of the top's own registers alone
-(516.9 ps), the Y port registers lie within 7 ps.
++26.2 and +27.8 ps, the spine's scan registers at +28.3 ps), and so does
+that of every register at either end of a partition bus (at worst +29.3 ps,
+on the feedthrough tx bus).
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have
@@ -502,4 +496,7 @@ The X and Z links' pins lie on the east and west edges, each facing the
 partition pin that it joins on M4, and the Y links' pins at the north and
 south ends of the spine, on M7. Each link keeps its 142 pins in one group in
 the interface's order, each bus's bits ascending, as the integration notes
-say. The page *Link pin order* gives every pin's place for the PCS.
+say. Since E18 the Y pins are fixed by the floorplan, from a first x and a
+pitch in the top's settings (where the pin placer had put them in E17),
+since the placer had moved each Y group by up to 12.9 um from one layout to
+the next. The page *Link pin order* gives every pin's place for the PCS.

@@ -69,7 +69,7 @@ which its timing view gives, so that the spine's registers and the
 partitions' registers see the edge together. ``axi_clk`` has a small tree of
 its own, delayed at its root by a chain of buffers until the mean arrival at
 its registers meets that at the core's. Flat timing of the routed levels
-(E16 and P11, extracted wires, with the 5% derate; build of 0cc0b8a)
+(E18 and P12, extracted wires, with the 5% derate; build of e0b7ae7)
 gives these arrivals:
 
 .. list-table::
@@ -79,28 +79,27 @@ gives these arrivals:
      - SS (ps)
      - FF (ps)
    * - output of the top's last clock buffer before each partition
-     - 205.0 to 205.2
-     - 123.5 to 126.1
+     - 196.4 to 198.2
+     - 119.4 to 120.1
    * - first cell of each partition's own tree, behind its clock pin
-     - 239.4 to 243.1
-     - 147.8 to 149.1
+     - 231.6 to 235.5
+     - 142.3 to 144.1
    * - mean arrival at the partitions' registers, by copy
-     - 465.9 to 469.7
-     - 275.4 to 276.6
+     - 458.4 to 462.5
+     - 269.9 to 271.8
    * - mean arrival at the spine's ``clk`` registers
-     - 516.9
-     - 297.1
+     - 488.1
+     - 281.4
    * - mean arrival at the ``axi_clk`` registers, and at all ``clk``
        registers of both levels
-     - 504.2 and 482.3
-     - 292.7 and 282.2
+     - 488.7 and 468.6
+     - 284.5 and 274.0
 
-The spine's registers see the clock 47 to 51 ps after the copies' at SS (21
-to 22 ps at FF), which is why the partition holds its outputs into the spine
-past its clock (see *Partition port budgets*). On E15 the spine was 22 to
-25 ps later; the top's tree builder now delays the spine's registers further
-on purpose, since the top's flow sees every partition output at the edge of
-its budget (see *Bus plan*, *Results*).
+The spine's registers see the clock 26 to 30 ps after the copies' at SS (10
+to 12 ps at FF), which is why the partition holds its outputs into the spine
+past its clock (see *Partition port budgets*). The top's tree builder
+delays registers on purpose where paths gain, within its limit: on E16 the
+spine was 47 to 51 ps later than the copies (see *Bus plan*, *Results*).
 
 ``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
 registers sit together at the south end, so a tree built to an insertion
@@ -108,7 +107,7 @@ target from the core's mean arrival would also spend almost all of that
 insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
 enter at separate ports, so no part of either path is shared and no
 pessimism is removed either way. The 5% derate then acts on the same
-insertion, chain or tree. Flat timing of E16 and P11 (build of 0cc0b8a)
+insertion, chain or tree. Flat timing of E18 and P12 (build of e0b7ae7)
 gives what it costs on the paths between the clocks, functional mode, in
 ps:
 
@@ -120,15 +119,15 @@ ps:
      - hold, FF
    * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
        read data)
-     - +289.4
-     - +29.1
+     - +261.4
+     - +40.9
    * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
-     - +60.4
-     - +26.7
+     - +147.3
+     - +33.3
    * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
        both levels
-     - 504.2 against 482.3
-     - 292.7 against 282.2
+     - 488.7 against 468.6
+     - 284.5 against 274.0
 
 Hand-off views
 --------------
@@ -225,6 +224,6 @@ Outline and budgets
 
 The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
 the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
-in *Partition port budgets*; all 84 of their margins hold on E16 and P11,
+in *Partition port budgets*; all 84 of their margins hold on E18 and P12,
 and flat timing meets. What is known to be weak is listed in the
 README's *Known weaknesses*.

@@ -432,13 +432,13 @@ Memories, clock gates and reset synchronizers sit behind the wrappers
 Size
 ----
 
-As routed, the engine holds 206,707 standard cells and 38 memories: four
-partitions of 37,930 cells (run P11, stage 6_final) and a top level of 54,987
-(run E16, stage 7_eco). That is 1.90 times the plan's estimate of 109,000, which
+As routed, the engine holds 204,699 standard cells and 38 memories: four
+partitions of 37,503 cells (run P12, stage 6_final) and a top level of 54,687
+(run E18, stage 7_eco). That is 1.88 times the plan's estimate of 109,000, which
 gave each partition about 23,000 cells and the spine about 17,000. Every cell
 that is placed is counted, and nothing is padded or cut for the count. The
-registers are the same at every stage (7,215 in the partition in P11 and 12,167
-in the top in E16), and the only cells left out are taps, fill cells, the
+registers are the same at every stage (7,215 in the partition in P12 and 12,167
+in the top in E18), and the only cells left out are taps, fill cells, the
 memories and, at the top, the four partitions, which are counted in their own
 table.
 
@@ -460,8 +460,8 @@ assigned" and in every total, and are never spread over the units. They are
 mostly the trees of reset, scan enable and clock that reach many units, the
 decoders of input registers that several units share, and at the top the port
 buffers between a partition's link pins and the engine's ports. Their share is
-0.2% of the partition at synthesis and 2.0% at 6_final (P11), and 1.0% of the
-top at synthesis and 3.8% at 7_eco (E16). The kinds of
+0.2% of the partition at synthesis and 2.0% at 6_final (P12), and 0.9% of the
+top at synthesis and 3.5% at 7_eco (E18). The kinds of
 cell are told apart by their library cell (registers and clock gates) and by
 the names that the layout flow gives the cells it adds: repair buffers,
 inverters and remapped gates, port buffers, hold buffers and clock-tree
@@ -481,28 +481,28 @@ over the one below.
      - placed
      - routed
    * - partition
-     - P11 (3_place, 6_final)
+     - P12 (3_place, 6_final)
      - 4
      - 23,000
      - 30,320 (1.32)
      - 33,196 (1.44)
-     - 37,930 (1.65)
+     - 37,503 (1.63)
    * - top level (spine)
-     - E16 (3_place, 7_eco)
+     - E18 (3_place, 7_eco)
      - 1
      - 17,000
-     - 42,681 (2.51)
-     - 50,144 (2.95)
-     - 54,987 (3.23)
+     - 42,814 (2.52)
+     - 50,139 (2.95)
+     - 54,687 (3.22)
    * - engine
-     - P11 and E16
+     - P12 and E18
      -
      - 109,000
-     - 163,961 (1.50)
-     - 182,928 (1.68)
-     - 206,707 (1.90)
+     - 164,094 (1.51)
+     - 182,923 (1.68)
+     - 204,699 (1.88)
 
-.. list-table:: Cells of the partition by unit, run P11
+.. list-table:: Cells of the partition by unit, run P12
    :header-rows: 1
 
    * - unit
@@ -520,7 +520,7 @@ over the one below.
      - 16,160
      - 3,706
      - 17,499
-     - 18,303
+     - 18,309
      - 3,706
      - 4
    * - ``u_reference_counts``
@@ -529,7 +529,7 @@ over the one below.
      - 8,253
      - 2,092
      - 8,654
-     - 8,783
+     - 8,784
      - 2,092
      -
    * - ``u_read_lanes``
@@ -538,7 +538,7 @@ over the one below.
      - 2,218
      - 426
      - 2,426
-     - 3,317
+     - 3,375
      - 426
      -
    * - ``u_free_list``
@@ -556,7 +556,7 @@ over the one below.
      - 905
      - 48
      - 994
-     - 1,307
+     - 1,317
      - 48
      -
    * - ``u_notice_arbiter``
@@ -565,7 +565,7 @@ over the one below.
      - 62
      - 15
      - 68
-     - 98
+     - 97
      - 15
      -
    * - ``u_feedthrough``
@@ -574,7 +574,7 @@ over the one below.
      - 296
      - 142
      - 311
-     - 1,069
+     - 1,022
      - 142
      -
    * - ``g_bcast[*]``
@@ -583,7 +583,7 @@ over the one below.
      - 444
      - 438
      - 587
-     - 2,010
+     - 1,615
      - 438
      -
    * - ``u_root_gate``
@@ -610,7 +610,7 @@ over the one below.
      - 127
      - 79
      - 168
-     - 335
+     - 281
      - 79
      -
    * - (not assigned)
@@ -619,7 +619,7 @@ over the one below.
      - 64
      - 0
      - 559
-     - 748
+     - 743
      - 0
      -
    * - total
@@ -628,11 +628,11 @@ over the one below.
      - 30,320
      - 7,215
      - 33,196
-     - 37,930
+     - 37,503
      - 7,215
      - 8
 
-.. list-table:: Cells of the partition by kind, run P11
+.. list-table:: Cells of the partition by kind, run P12
    :header-rows: 1
 
    * - stage
@@ -666,20 +666,20 @@ over the one below.
      - 33,196
      - 559
    * - routed (6_final)
-     - 22,980
+     - 22,979
      - 7,215
      - 11
-     - 3,166
+     - 3,143
      - 1,215
-     - 2,876
+     - 2,473
      - 467
-     - 37,930
-     - 748
+     - 37,503
+     - 743
 
-Of the cells not assigned at 6_final, 739 lie between several units on both sides, and 9 reach no unit at all, only ports.
-Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
+Of the cells not assigned at 6_final, 734 lie between several units on both sides, and 9 reach no unit at all, only ports.
+Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
 
-.. list-table:: Cells of the top level by unit, run E16
+.. list-table:: Cells of the top level by unit, run E18
    :header-rows: 1
 
    * - unit
@@ -694,55 +694,55 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
    * - ``g_ingress[*].u_ingress``
      - link_ingress
      - 6
-     - 13,267
+     - 13,277
      - 6,162
-     - 14,324
-     - 15,113
+     - 14,263
+     - 15,122
      - 6,162
      -
    * - ``g_output[*].u_queue``
      - descriptor_queue
      - 6
-     - 12,708
+     - 12,828
      - 2,088
-     - 13,895
-     - 15,466
+     - 13,914
+     - 15,383
      - 2,088
      - 6
    * - ``g_output[*].u_egress``
      - link_egress
      - 6
-     - 3,541
+     - 3,556
      - 714
-     - 4,098
-     - 4,261
+     - 4,089
+     - 4,212
      - 714
      -
    * - ``u_scheduler``
      - bank_scheduler
      - 1
-     - 2,793
+     - 2,774
      - 362
-     - 3,367
-     - 3,428
+     - 3,375
+     - 3,396
      - 362
      -
    * - ``u_credit_return``
      - credit_return
      - 1
-     - 1,696
+     - 1,694
      - 222
-     - 1,814
-     - 1,835
+     - 1,792
+     - 1,807
      - 222
      -
    * - ``u_notice_router``
      - notice_router
      - 1
-     - 473
+     - 493
      - 102
-     - 524
-     - 521
+     - 550
+     - 541
      - 102
      -
    * - ``u_partition_enable``
@@ -750,26 +750,26 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      - 1
      - 125
      - 22
-     - 137
-     - 138
+     - 136
+     - 135
      - 22
      -
    * - ``u_ready_hold``
      - ready_hold
      - 1
-     - 36
+     - 35
      - 9
-     - 44
-     - 44
+     - 40
+     - 39
      - 9
      -
    * - ``u_command_station``
      - bus_station
      - 1
-     - 594
+     - 604
      - 172
-     - 623
-     - 644
+     - 629
+     - 650
      - 172
      -
    * - ``u_midline_station``
@@ -777,8 +777,8 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      - 1
      - 1,878
      - 650
-     - 3,145
-     - 3,901
+     - 3,237
+     - 3,998
      - 650
      -
    * - ``u_return_station``
@@ -786,35 +786,35 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      - 1
      - 958
      - 512
-     - 1,379
-     - 1,428
+     - 1,337
+     - 1,478
      - 512
      -
    * - ``g_y_station[*].u_station``
      - link_feedthrough
      - 2
-     - 468
+     - 485
      - 284
-     - 765
-     - 1,553
+     - 783
+     - 1,549
      - 284
      -
    * - ``u_config``
      - config_regs
      - 1
-     - 3,277
+     - 3,254
      - 732
-     - 3,722
-     - 3,783
+     - 3,665
+     - 3,704
      - 732
      -
    * - ``u_axi``
      - axi_lite_slave
      - 1
-     - 448
+     - 449
      - 130
-     - 586
-     - 733
+     - 578
+     - 699
      - 130
      -
    * - ``u_core_reset``
@@ -822,8 +822,8 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      - 1
      - 5
      - 2
-     - 6
-     - 12
+     - 8
+     - 8
      - 2
      -
    * - ``u_axi_reset``
@@ -840,30 +840,30 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      -
      - 3
      - 2
-     - 16
-     - 21
+     - 15
+     - 22
      - 2
      -
    * - (not assigned)
      -
      -
-     - 406
+     - 391
      - 0
-     - 1,693
-     - 2,100
+     - 1,722
+     - 1,938
      - 0
      -
    * - total
      -
      -
-     - 42,681
+     - 42,814
      - 12,167
-     - 50,144
-     - 54,987
+     - 50,139
+     - 54,687
      - 12,167
      - 6
 
-.. list-table:: Cells of the top level by kind, run E16
+.. list-table:: Cells of the top level by kind, run E18
    :header-rows: 1
 
    * - stage
@@ -877,43 +877,43 @@ Left out of the partition's counts at 6_final are 157,003 fill cells, 4,167 taps
      - total
      - not assigned
    * - synthesis
-     - 30,402
+     - 30,535
      - 12,167
      - 112
      - 0
      - 0
      - 0
      - 0
-     - 42,681
-     - 406
+     - 42,814
+     - 391
    * - placed (3_place)
-     - 29,943
+     - 30,343
      - 12,167
      - 112
-     - 6,929
-     - 992
-     - 1
+     - 6,529
+     - 988
      - 0
-     - 50,144
-     - 1,693
+     - 0
+     - 50,139
+     - 1,722
    * - routed (7_eco)
-     - 29,820
+     - 30,201
      - 12,167
      - 112
-     - 7,085
-     - 1,006
-     - 3,864
-     - 933
-     - 54,987
-     - 2,100
+     - 6,633
+     - 1,002
+     - 3,634
+     - 938
+     - 54,687
+     - 1,938
 
-Of the cells not assigned at 7_eco, 1,151 lie between several units on both sides, and 949 reach no unit at all, only ports or partitions.
-Left out of the top level's counts at 7_eco are 379,937 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 444 tie cells count as logic.
+Of the cells not assigned at 7_eco, 1,183 lie between several units on both sides, and 755 reach no unit at all, only ports or partitions.
+Left out of the top level's counts at 7_eco are 382,012 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 442 tie cells count as logic.
 
 .. End of the generated tables.
 
-The partition exceeds the plan by 32% at synthesis and by 65% as routed (P11),
-and the spine by 151% at synthesis and 223% as routed (E16). The table gives
+The partition exceeds the plan by 32% at synthesis and by 63% as routed (P12),
+and the spine by 152% at synthesis and 222% as routed (E18). The table gives
 what the largest units hold, from their registers in the synthesized netlists.
 
 .. list-table:: What the largest units hold, at synthesis

@@ -1,4 +1,4 @@
-Partition port budgets per pin group (P7 to P11, E12 to E16)
+Partition port budgets per pin group (P7 to P12, E12 to E18)
 ============================================================
 
 Up to P6 the partition's SDC split the cycle at its spine edge by one
@@ -16,8 +16,8 @@ each group the room between the top's use and the partition's limit shows.
 Every group had room on both sides in each of the runs below.
 
 The runs, each built by make from the working tree of its step, of which
-only P10 and E15 (at 74083b6 and 57fe941) and P11 and E16 (at 0cc0b8a)
-were committed (flow
+only P10 and E15 (at 74083b6 and 57fe941), P11 and E16 (at 0cc0b8a), P12
+and E17 (at 9400a53) and E18 (at f42968d) were committed (flow
 figures from the level's last stage; flat timing across both levels at
 SS for setup and FF for hold; margins as ``make budgets`` counts them,
 over both modes):
@@ -74,6 +74,22 @@ over both modes):
      - +1.7 / +12.5
      - +23.4 / +1.2
      - 0
+   * - P12, E17
+     - min budget of the spine inputs 35 ps
+     - 37,503
+     - +5.5 / +6.5
+     - 54,758
+     - +27.7 / +12.8
+     - +21.4 / +6.5
+     - 0
+   * - P12, E18
+     - as E17, with the Y link pins fixed at E17's places
+     - 37,503
+     - +5.5 / +6.5
+     - 54,687
+     - +26.3 / +9.8
+     - +21.4 / +6.5
+     - 0
 
 The negative margins of each step, as ``make budgets`` listed them:
 
@@ -129,37 +145,51 @@ DEFs and netlists as the working build (equal checksums of
 ``6_final.def``, ``7_eco.def`` and both netlists), and flat timing gave the
 same figures.
 
-The hold census (``make hold-census``) of P11 and E16 counts 15,368 hold
-buffers in the engine, against 14,416 on P10 and E15, 11,779 on P6 and
-E11 and 16,323 on P5 and E9:
+The hold census (``make hold-census``) of P11 and E16 counted 15,368 hold
+buffers in the engine (2,876 a partition copy, 1,050 of them on spine-edge
+inputs, 226 on link inputs, 921 on memory inputs and 628 on
+register-to-output paths; 3,864 at the top), against 14,416 on P10 and E15,
+11,779 on P6 and E11 and 16,323 on P5 and E9. The spine-edge inputs rose
+from 789 to 1,050 a copy between P10 and P11 with the same min budget of
+20 ps; the census does not give the cause.
+
+P12 and E17 then raised the min budget of the spine inputs (broadcast,
+commands, notice answers, control and the feedthrough's spine side) from
+20 to 35 ps, which the flat timing of E16 and P11 allows (their earliest
+arrival was 49.8 ps or later in every copy). P12 holds 2,473 hold buffers
+against P11's 2,876 (37,503 cells against 37,930), with setup +5.5 ps and
+hold +6.5 ps at FF in its own flow. The top built on it (E17) came out with
++27.7 ps of setup in its own flow, the spine's registers 26 to 30 ps after
+the copies' again, flat hold +6.5 ps and every margin +3.2 ps or more. E18
+is E17 with the Y link pins fixed where E17's pin placer had put them; its
+figures are within 1 ps of E17's in flat timing, and every budget margin
+is +7.9 ps or more (the least on the min side of the write command inputs;
+on the max side +32.7 ps, at ``ft_tx_ready``).
+
+The census of P12 and E18 (the top of E18 fixes the Y link pins, see the
+run table) counts 13,526 hold buffers in the engine:
 
 =====  =====================================  ===============  =========  ======
-cause  path                                   partition (P11)  top (E16)  engine
+cause  path                                   partition (P12)  top (E18)  engine
 =====  =====================================  ===============  =========  ======
-a      spine-edge inputs                      1050             0          4200
+a      spine-edge inputs                      528              0          2112
 b      link inputs                            226              0          904
-c      memory inputs                          921              1400       5084
-d      scan links, across gated branches      10               407        447
-d      scan links, within one branch          41               72         236
-d      scan links, from a scan input port     0                100        100
-e      top's own paths, register to register  0                948        948
-f      the rest, axi input to register        0                106        106
-f      the rest, link input to register       0                668        668
-f      the rest, partition to output port     0                157        157
-f      the rest, partition to register        0                3          3
-f      the rest, register to output port      628              3          2515
-       all                                    2876             3864       15368
+c      memory inputs                          960              1249       5089
+d      scan links, across gated branches      9                434        470
+d      scan links, within one branch          40               99         259
+d      scan links, from a scan input port     0                88         88
+e      top's own paths, register to register  0                1068       1068
+f      the rest, axi input to register        0                100        100
+f      the rest, link input to register       0                594        594
+f      the rest, register to output port      710              2          2842
+       all                                    2473             3634       13526
 =====  =====================================  ===============  =========  ======
 
-The engine column is the top's count plus four times the partition's. On P10
-and E15 the partition held 2,686 (789 on spine-edge inputs, 250 on link
-inputs, 864 on memory inputs and 740 on register-to-output paths) and the
-top 3,672. The partition's register-to-output paths (628 buffers a copy,
-row f) and its link inputs (226, row b) come from the per-group min
-budgets, which hold the outputs into the spine 30 to 50 ps past the clock
-and let the link inputs arrive 15 to 20 ps before it; each was set about
-15 ps beyond what the top needs. The spine-edge inputs rose from 789 to
-1,050 a copy between P10 and P11 with the same min budget of 20 ps; the
-census does not give the cause. The census's column of buffers that the
-launching registers would spare counts a group's present min delay twice
-(noted on its page), so it is not quoted here.
+The engine column is the top's count plus four times the partition's. The
+spine-edge inputs fell from 1,050 to 528 buffers a copy with the min budget
+of 35 ps. The register-to-output paths (710 a copy) and the link inputs
+(226) come from the per-group min budgets of the outputs into the spine
+(-30 to -50 ps) and of the link inputs (-15 and -20 ps). The census's column
+of buffers that the launching registers would spare counts a group's present
+min delay twice (noted on its page), so it is not quoted here.
+
