@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of the torus packet engine is commit b0024fc. It holds the same
+RTL as release 1.0, the layout flow of both levels, their constraints and
+the sign-off configuration, with the figures of S23 and S24 recorded in
+``runs/signoff.csv``.
+
+Layouts: ``buffer_partition`` run P12 (37,503 cells, 8 memories, die
+93.744 x 169.02 um) and ``torus_engine`` run E18 (54,687 cells, 6 memories,
+four partition copies, die 255.528 x 352.08 um), both to GDS, the top after
+its scripted ECO.
+
+Changes since release 1.0:
+
+* The top's flow and synthesis read the partition's slow view held to the
+  port budgets: each port's late arcs lifted by the partition's own setup
+  slack behind it (``scripts/held_view.py``; *Partition port budgets*,
+  *Holding the top to the budgets*). ``make held-view-bad`` refuses a slack
+  file cut short.
+* Max budgets of the lane done group 645 to 685 ps, and of the scan outputs
+  in functional mode 675 to 695 ps (P11); min budget of the spine inputs 20
+  to 35 ps (P12).
+* The Y link pins are fixed by the floorplan where E17's pin placer put
+  them (E18); the link pin page is E18's.
+* The hand-off notes and manifest say that the timing models carry no
+  derate, which a model written with every derate at 1.0 showed, in place
+  of the earlier advice not to derate the instances.
+
+Verification of the release, on 2026-12-25:
+
+* A clean clone rebuilt P12 and E18 by make to the same DEFs, netlists and
+  SPEF as the working build (equal checksums).
+* S23: the partition's whole sign-off with ``--record``: SIGNOFF PASS (28
+  passed, setup +15.8 ps, hold +5.5 ps at FF).
+* S24: the top's figures renewed with ``--record`` over the groups that give
+  them (setup +33.3 ps, hold +10.7 ps at FF, power 138.7 mW).
+* S25: the partition's whole sign-off with ``--release``: SIGNOFF PASS (29
+  passed).
+* ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a clean clone of
+  b0024fc, in one piece: both sign-off runs gave SIGNOFF PASS, the
+  partition in S26 (29 passed, setup +15.8 ps, hold +5.5 ps at FF) and the
+  top in S27 (30 passed, setup +33.3 ps, hold +10.7 ps at FF, power 138.7
+  mW), each with its record check, and every own check passed: scan shift
+  (8 of 8 and 48 of 48 chains), the four-state run, flat timing (setup
+  +21.4 ps at SS, hold +6.5 ps at FF, both modes), ``make
+  budget-windows-bad``, the SLVT share (6.60%), idle power (4.97%), the
+  summed IR drop (VDD 1.674%, VSS 1.761%), ``make partition-views-bad``,
+  ``make held-view-bad``, ``make link-pins-check``, ``make handoff`` (every
+  view of both levels read back) and ``make handoff-bad`` (every bad case
+  refused): 0 steps failed.
+* ``bash .ci/run`` in a clean clone of e3b7624 with an empty home folder:
+  12 passed, 0 failed.
+
+Open at release 1.1: the README's *Known weaknesses*, among them 13,526 hold
+buffers, min budget margins held by measurement rather than by the top's
+flow, ``axi_clk`` balanced by a chain of buffers, and the DRC sampled by the
+sign-off.
+
 Release 1.0
 -----------
 

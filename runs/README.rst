@@ -237,6 +237,36 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 54,987
+   * - P12
+     - partition
+     - 9400a53 (min budget of the spine inputs 35 ps)
+     - detailed route and GDS
+     - +5.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 37,503, 5,573
+   * - E17
+     - engine
+     - 9400a53, on P12, with its ECO
+     - ECO on the routed database, and GDS
+     - +27.7 (against the held view)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 54,758
+   * - E18
+     - engine
+     - f42968d (Y link pins fixed at E17's places), on P12, with its ECO
+     - ECO on the routed database, and GDS
+     - +26.3 (against the held view)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 54,687
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -343,6 +373,43 @@ Whole sign-off runs, each on the named layout:
      - partition, P10, at 57fe941, with ``--release``
      - SIGNOFF PASS
      - none: 29 passed, the record check among them
+   * - S20
+     - partition, P11, at 76b88d2, with ``--record``
+     - SIGNOFF PASS
+     - none: 28 passed, setup +20.8 ps, hold +6.5 ps at FF
+   * - S21
+     - engine, E16 after its ECO, at 2651f67, with ``--record``
+     - none
+     - stopped after 16 groups had passed and none had failed, when P12
+       and E17 replaced P11 and E16
+   * - S22
+     - partition, P11, at 2651f67, with ``--release``
+     - none
+     - stopped after 17 groups had passed and none had failed, as S21
+   * - S23
+     - partition, P12, in a clean clone at 9400a53, with ``--record``
+     - SIGNOFF PASS
+     - none: 28 passed, setup +15.8 ps, hold +5.5 ps at FF, die area
+       15,845 um2
+   * - S24
+     - engine, E18 after its ECO, in the same clone at e0b7ae7, with
+       ``--record`` over the groups that give the recorded figures
+     - SIGNOFF PARTIAL
+     - none in the 10 groups run: setup +33.3 ps, hold +10.7 ps at FF,
+       power 138.7 mW
+   * - S25
+     - partition, P12, in the same clone at e0b7ae7, with ``--release``
+     - SIGNOFF PASS
+     - none: 29 passed, the record check among them
+   * - S26
+     - partition, P12, in ``make signoff SIGNOFF_ARGS=--release`` in the
+       same clone at b0024fc
+     - SIGNOFF PASS
+     - none: 29 passed, the record check among them; setup +15.8 ps, hold +5.5 ps at FF
+   * - S27
+     - engine, E18 after its ECO, in the same run of ``make signoff``
+     - SIGNOFF PASS
+     - none: 30 passed, the levels, goals and record checks among them; setup +33.3 ps, hold +10.7 ps at FF, power 138.7 mW
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
@@ -384,6 +451,25 @@ on the same build (0 of 3 own checks failed; summed IR drop VDD 1.670%, VSS
 empty home folder (11 passed, 0 failed, each). The excerpts of S16, S18 and S19 are in
 *Release 1.0 sign-off*.
 
+The clone in which S23 to S27 ran was made from 76b88d2 and brought forward
+to each named commit; its build was made by make from files equal to those commits',
+and its DEFs, netlists, SPEF and held view equal those of the working build
+(equal checksums) for P11 and E16 (at 76b88d2), for P12 (at 9400a53) and for
+E18 (at f42968d). ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12``
+then ran in that clone at b0024fc, on 2026-12-25, in one piece and with
+nothing rebuilt: S26 and S27 gave SIGNOFF PASS, each compared with the
+figures of S23 and S24, and every step of its own checks passed (0 steps
+failed): scan shift (8 of 8 and 48 of 48 chains), the four-state run, flat
+timing (setup +21.4 ps at SS, hold +6.5 ps at FF), ``make
+budget-windows-bad``, the SLVT share (6.60%), idle power (4.97%), the
+summed IR drop (VDD 1.674%, VSS 1.761%), ``make partition-views-bad``,
+``make held-view-bad``, ``make link-pins-check``, ``make handoff`` and
+``make handoff-bad``.
+
+``bash .ci/run`` passed in a clean clone at e3b7624 with an empty home
+folder (12 passed, 0 failed). The excerpts of S23 to S27 are in *Release 1.1
+sign-off*.
+
 The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
 it. P6 and later runs also hold one RTL change (1dfccf3): the reset
 synchronizers' scan bypass became one library cell, because synthesis had
@@ -409,7 +495,10 @@ Records of the runs that decided something:
   S11).
 * *Planned spine-edge pins and hold at its cause* (P6, E10, E11), with the
   hold buffer census of P5 and E9.
-* *Partition port budgets per pin group* (P7 to P11, E12 to E16), with
-  the top held to the budgets from P11 and E16.
+* *Partition port budgets per pin group* (P7 to P12, E12 to E18), with
+  the top held to the budgets from P11 and E16, the spine inputs' min
+  budget at 35 ps from P12 and the Y link pins fixed from E18.
 * *Release 1.0 sign-off* (S16 to S19), with excerpts of the sign-off's
+  reports.
+* *Release 1.1 sign-off* (S23 to S27), with excerpts of the sign-off's
   reports.
