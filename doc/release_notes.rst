@@ -52,8 +52,8 @@ Verification of the release, on 2026-12-25:
   ``make held-view-bad``, ``make link-pins-check``, ``make handoff`` (every
   view of both levels read back) and ``make handoff-bad`` (every bad case
   refused): 0 steps failed.
-* ``bash .ci/run`` in a clean clone of e3b7624 with an empty home folder:
-  12 passed, 0 failed.
+* ``bash .ci/run`` in clean clones of e3b7624 and a315f53 with an empty
+  home folder: 12 passed, 0 failed, each.
 
 Open at release 1.1: the README's *Known weaknesses*, among them 13,526 hold
 buffers, min budget margins held by measurement rather than by the top's

@@ -466,8 +466,8 @@ summed IR drop (VDD 1.674%, VSS 1.761%), ``make partition-views-bad``,
 ``make held-view-bad``, ``make link-pins-check``, ``make handoff`` and
 ``make handoff-bad``.
 
-``bash .ci/run`` passed in a clean clone at e3b7624 with an empty home
-folder (12 passed, 0 failed). The excerpts of S23 to S27 are in *Release 1.1
+``bash .ci/run`` passed in clean clones at e3b7624 and at a315f53 with an
+empty home folder (12 passed, 0 failed, each). The excerpts of S23 to S27 are in *Release 1.1
 sign-off*.
 
 The RTL was frozen at 46a88a2, and every run from S1 to S11 is built from
