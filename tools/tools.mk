@@ -54,11 +54,11 @@ $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/3_place.def $(PARTITION_BUILD)
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/place.log,flow/partition/place.tcl)
 
 $(PARTITION_BUILD)/4_cts.odb $(PARTITION_BUILD)/4_cts.def &: \
-    $(PARTITION_BUILD)/3_place.odb $(PARTITION_SCRIPTS) flow/partition/cts.tcl
+    $(PARTITION_BUILD)/3_place.odb $(PARTITION_SCRIPTS) tools/layout_hook.tcl flow/lib/clock.tcl flow/partition/cts.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/cts.log,flow/partition/cts.tcl)
 
 $(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.def $(PARTITION_BUILD)/6_final.v &: \
-    $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SCRIPTS) flow/partition/route.tcl
+    $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SCRIPTS) tools/layout_hook.tcl flow/partition/route.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_BUILD)/route.log,flow/partition/route.tcl)
 
 # Partition views, one corner a session, on the routed partition's extracted wires
@@ -93,11 +93,11 @@ $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/place.log,flow/engine/place.tcl)
 
 $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def &: \
-    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_FF)
+    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_FF)
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/cts.log,flow/engine/cts.tcl)
 
 $(ENGINE_BUILD)/5_route.odb $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v &: \
-    $(ENGINE_BUILD)/4_cts.odb $(ENGINE_SCRIPTS) flow/engine/route.tcl
+    $(ENGINE_BUILD)/4_cts.odb $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/engine/route.tcl
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/route.log,flow/engine/route.tcl)
 
 $(ENGINE_BUILD)/7_eco.odb $(ENGINE_BUILD)/7_eco.def $(ENGINE_BUILD)/7_eco.v &: \
