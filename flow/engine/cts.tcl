@@ -41,10 +41,10 @@ set trunk [build_clock_trunk clk $spine_centre $midline $clock_trunk_step $clock
 # Build both trees below their roots. The partitions' clock pins are sinks
 # whose insertion delay, from their timing view, the tree balances against
 # the spine's registers, and axi_clk waits for clk where they share paths.
-set held [hold_memories_off_tree $memory_masters $memory_clock_pins]
+set held [hold_memories_off_tree $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_gate_clones
-hang_memories_on_tree $held
+set memory_buffers [hang_memories_on_tree $held $memory_clock_buffer]
 detailed_placement
 
 # Time with the trees, from port budgets against their mean arrivals
@@ -52,6 +52,9 @@ set clock_tree_built 1
 read_constraints $flow_root/$func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock the memories ahead of their registers
+lead_memory_clocks $memory_buffers $memory_clock_lead FF
 
 # Delay axi_clk at its root until its registers see the edge with the core's.
 # Most core registers sit behind the scheduler's gates, about 300 ps later
@@ -75,7 +78,7 @@ report_corners $build 4_cts_tree $corners
 
 # Repair setup, then hold with margin at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -68,7 +68,7 @@ repair_design
 read_constraints $flow_root/$func_sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

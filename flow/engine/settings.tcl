@@ -82,7 +82,13 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_masters {fakeregfile_128x64}
-set memory_clock_pins {clk wclk rclk}
+# Clock each memory ahead of the registers of its clock, by its own buffer
+# moved up the tree. The memories ask 50 ps of hold at every input, and on
+# P12 and E18, clocked with their registers, their inputs needed up to 25 ps
+# more at FF (and the margin) while the input paths kept over 150 ps of setup
+# at SS once their hold buffers are counted back.
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set memory_clock_lead 25
 
 # Balance of axi_clk against clk, one buffer at a time
 set clock_delay_buffer BUFx4_ASAP7_75t_L

@@ -44,6 +44,7 @@ source $rc_file
 set_dont_use $dont_use_cells
 
 # Settings of the router that stand with the tools
+set hold_repair_options {}
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $flow_root/$::env(LAYOUT_HOOK)
 }

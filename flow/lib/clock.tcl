@@ -1,19 +1,18 @@
 # Clock tree procedures shared by both levels
 
-# Take the memories off their clock nets, and return each with its pins and
-# the registers that share its clock. The tree builder would put them on a
-# macro tree of their own, clocked well ahead of the registers that feed
-# them, and hold repair would pay for it at every memory input.
-proc hold_memories_off_tree {memory_masters clock_pins} {
+# Take the memories off their clock nets, and return each with its clock
+# pins and the registers that share its clock. The tree builder would put
+# them on a macro tree of its own, balanced apart from the registers.
+proc hold_memories_off_tree {memory_masters} {
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $memory_masters} continue
     set pins {}
     set registers {}
-    foreach pin $clock_pins {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == true"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[$iterm getNet] eq "NULL"} continue
       foreach sink [[$iterm getNet] getITerms] {
         if {[regexp {^(SDFH|DFF)} [[[$sink getInst] getMaster] getName]]} {
           lappend registers [$sink getInst]
@@ -30,11 +29,12 @@ proc hold_memories_off_tree {memory_masters clock_pins} {
   return $held
 }
 
-# Give each memory a leaf buffer of its own, fed like the leaf of the nearest
-# register of its clock. A memory clock pin loads as much as 50 registers, so
-# on a register leaf it slows the edge at every register there.
-proc hang_memories_on_tree {held} {
+# Give each memory a clock buffer of its own, fed like the leaf of the
+# nearest register of its clock. A memory clock pin loads as much as 50
+# registers, so on a register leaf it slows the edge at every register there.
+proc hang_memories_on_tree {held master} {
   set block [ord::get_db_block]
+  set buffers {}
   foreach {inst pins registers} $held {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set nearest ""
@@ -55,7 +55,7 @@ proc hang_memories_on_tree {held} {
       }
     }
     set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
     set leaf [odb::dbNet_create $block clknet_$name]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
@@ -65,9 +65,97 @@ proc hang_memories_on_tree {held} {
     }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    lappend buffers $inst $buffer [lindex $pins 0] $registers
     puts "clock tree: [$inst getName] gets [$buffer getName], fed beside [$leaf_buffer getName]"
   }
   global_connect
+  return $buffers
+}
+
+# Late rising arrival of clk at a pin at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk \^\) r \S+:(\S+)} [string trim $line] -> late] && [string is double -strict $late]} {
+      return $late
+    }
+  }
+  error "clk reaches [get_full_name $pin] with no rising arrival at $corner"
+}
+
+# Lead of a memory's clock pin on the mean arrival of up to 200 of its
+# registers, evenly drawn
+proc memory_lead {memory_pin registers corner} {
+  set step [expr {max(1, [llength $registers] / 200)}]
+  set arrivals {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    lappend arrivals [clock_arrival [get_pins [[lindex $registers $index] getName]/CLK] $corner]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [expr {$mean - [clock_arrival $memory_pin $corner]}]
+}
+
+# Move each memory's clock buffer up the tree, a level at a time, until the
+# memory leads its registers by the given time at the given corner. The
+# tree's buffers pass it up, a gate or the root stops it. At each level the
+# buffer stands beside the memory or beside the net's driver, whichever
+# gives the larger lead: a long wire on the tree's net slows every register
+# below it, and one behind the buffer slows the memory alone.
+proc lead_memory_clocks {buffers lead corner} {
+  set moved {}
+  foreach {inst buffer pin registers} $buffers {
+    set memory_pin [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+    set input [$buffer findITerm A]
+    set home [$buffer getLocation]
+    set reached [memory_lead $memory_pin $registers $corner]
+    set levels 0
+    while {$reached < $lead} {
+      set feed [$input getNet]
+      set place [$buffer getLocation]
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+
+      # Tap the net above, beside the memory and beside the driver
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+      set best ""
+      foreach location [list $home [$driver getLocation]] {
+        $buffer setLocation {*}$location
+        estimate_parasitics -placement
+        set trial [memory_lead $memory_pin $registers $corner]
+        if {$best eq "" || $trial > [lindex $best 0]} {
+          set best [list $trial $location]
+        }
+      }
+      lassign $best trial location
+      puts [format "clock tree: %s leads by %.1f ps from %s, aiming at %.1f ps" [$inst getName] $trial [$driver getName] $lead]
+
+      # Step back where the level gains nothing or overshoots more than the last fell short
+      if {$trial <= $reached || $trial - $lead > $lead - $reached} {
+        $input disconnect
+        $input connect $feed
+        $buffer setLocation {*}$place
+        estimate_parasitics -placement
+        break
+      }
+      $buffer setLocation {*}$location
+      estimate_parasitics -placement
+      set reached $trial
+      incr levels
+    }
+    lappend moved $inst $memory_pin $registers $levels
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach {inst memory_pin registers levels} $moved {
+    puts [format "clock tree: %s clocked at %.1f ps at %s, %d levels up, %.1f ps ahead of its registers' mean" \
+      [$inst getName] [clock_arrival $memory_pin $corner] $corner $levels [memory_lead $memory_pin $registers $corner]]
+  }
 }
 
 # Run a clock from its port up a line of buffers to a point, one buffer every

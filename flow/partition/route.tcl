@@ -44,7 +44,7 @@ repair_design
 read_constraints $flow_root/$func_sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

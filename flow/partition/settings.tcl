@@ -77,7 +77,15 @@ set scan_window 1000
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set memory_clock_pins {clk wclk rclk}
+set memory_masters {fakeram_256x64 fakeregfile_128x64}
+# Clock each memory ahead of the registers of its clock, by its own buffer
+# moved up the tree. The memories ask 50 ps of hold at every input, and on
+# P12 and E18, clocked with their registers, their inputs needed up to 25 ps
+# more at FF (and the margin) while the input paths kept over 150 ps of setup
+# at SS once their hold buffers are counted back.
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set memory_clock_lead 25
+
 set root_gate u_root_gate.u_icg
 
 # The port registers must stay within 5% of the period (47 ps) of the mean
