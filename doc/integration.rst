@@ -29,6 +29,10 @@ Floorplan
      - 38: four 256 x 64 banks and four 128 x 64 counter memories in each
        partition, six 128 x 64 descriptor-queue memories in the spine
 
+``make floorplan-images`` draws both placed levels into ``doc/images``. The
+routed levels of P12 and E18 are drawn by ``make doc-images`` in
+``doc/images/partition_route.png`` and ``doc/images/engine_route.png``.
+
 Pins
 ----
 
@@ -227,4 +231,5 @@ The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
 the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
 in *Partition port budgets*; all 84 of their margins hold on E18 and P12,
 and flat timing meets. What is known to be weak is listed in the
-README's *Known weaknesses*.
+README's *Known weaknesses*, with figures in the *Release notes*, section
+*Open at release 1.1*.

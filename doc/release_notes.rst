@@ -19,13 +19,16 @@ Changes since release 1.0:
 * The top's flow and synthesis read the partition's slow view held to the
   port budgets: each port's late arcs lifted by the partition's own setup
   slack behind it (``scripts/held_view.py``; *Partition port budgets*,
-  *Holding the top to the budgets*). ``make held-view-bad`` refuses a slack
-  file cut short.
+  *Holding the top to the budgets*). All 84 budget margins now hold in all
+  four copies, where three were negative at release 1.0. ``make
+  held-view-bad`` refuses a slack file cut short.
 * Max budgets of the lane done group 645 to 685 ps, and of the scan outputs
-  in functional mode 675 to 695 ps (P11); min budget of the spine inputs 20
-  to 35 ps (P12).
+  in functional mode 675 to 695 ps (P11), the middle of their room. The min
+  budget of the spine inputs rose from 20 to 35 ps (P12), which saves about
+  400 hold buffers a partition.
 * The Y link pins are fixed by the floorplan where E17's pin placer put
-  them (E18); the link pin page is E18's.
+  them (E18), so the link pin order no longer moves from layout to layout.
+  The link pin page is E18's.
 * The hand-off notes and manifest say that the timing models carry no
   derate, which a model written with every derate at 1.0 showed, in place
   of the earlier advice not to derate the instances.
@@ -43,8 +46,9 @@ Verification of the release, on 2026-12-25:
 * ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a clean clone of
   b0024fc, in one piece: both sign-off runs gave SIGNOFF PASS, the
   partition in S26 (29 passed, setup +15.8 ps, hold +5.5 ps at FF) and the
-  top in S27 (30 passed, setup +33.3 ps, hold +10.7 ps at FF, power 138.7
-  mW), each with its record check, and every own check passed: scan shift
+  top in S27 (30 passed, the levels, goals and record checks among them,
+  setup +33.3 ps, hold +10.7 ps at FF, power 138.7 mW), each compared with
+  the record of S23 and S24, and every own check passed: scan shift
   (8 of 8 and 48 of 48 chains), the four-state run, flat timing (setup
   +21.4 ps at SS, hold +6.5 ps at FF, both modes), ``make
   budget-windows-bad``, the SLVT share (6.60%), idle power (4.97%), the
@@ -55,10 +59,74 @@ Verification of the release, on 2026-12-25:
 * ``bash .ci/run`` in clean clones of e3b7624 and a315f53 with an empty
   home folder: 12 passed, 0 failed, each.
 
-Open at release 1.1: the README's *Known weaknesses*, among them 13,526 hold
-buffers, min budget margins held by measurement rather than by the top's
-flow, ``axi_clk`` balanced by a chain of buffers, and the DRC sampled by the
-sign-off.
+This release closed the budgets holding in all four copies, the timing
+models' derate stated correctly in the hand-off, the Y link pins fixed, and
+one unbroken ``make signoff`` at the release commit.
+
+Open at release 1.1
+-------------------
+
+The README's *Known weaknesses* list these in short.
+
+* ``axi_clk`` has no trunk of its own. It is delayed at its root by a chain
+  of 15 buffers until its registers' mean arrival meets that of ``clk``. The
+  integration notes give its cost under *Clocks and resets*.
+* The engine holds 13,526 hold buffers (3,634 at the top and 2,473 in each
+  partition copy, census of P12 and E18), down from 14,416 on P10 and E15
+  and 16,323 on P5 and E9. Memory inputs are the largest cause (5,089). The
+  partition holds its outputs into the spine 30 to 50 ps past its clock (710
+  buffers a copy on register-to-output paths), and the top's ECO still pads
+  endpoints that already met its margin (1,408 of the 1,437 endpoints of its
+  1,623 buffers kept 10 ps or more without them). A min budget of 35 ps on
+  the spine inputs took 403 buffers a copy out. The other min budgets were
+  not revisited.
+* The top's flow is held to the partition's max budgets only. Its hold
+  repair reads the partition's real fast view, so the min margins are not
+  held by construction. On E16 the outputs into the spine kept only +4.4 to
+  +10.2 ps, and on E18 they keep +18.5 ps or more. The held view is
+  pessimistic by the top's 5% late derate on the lifted part of each arc.
+  The top's SLVT share rose from 8.4% (E15) to 11.8% of its cells (E18).
+* Flat hold at FF is +6.5 ps (E18 and P12), on scan links inside the
+  partitions. The flat check of a link input's min delay counts from the
+  mean clock arrival over both levels, and the top alone counts from its own
+  registers' mean, so the two read some link inputs about 15 ps apart (E16
+  gave +1.2 ps flat against +16.7 ps at the top on ``ym_rx_data[23]``). The
+  top keeps a 10 ps hold margin for it. The timing models carry no derate (a
+  model written with every derate at 1.0 has the same arcs), and the top
+  derates the partition's arcs once, as flat timing derates each cell.
+* Three survivors of the sign-off's mutation check are caught only by unit
+  testbenches, which that check does not run. They are a slot lost at reset,
+  found by the partition's fill of all 256 slots, a free-list change that
+  only moves a publish by a cycle, and a stray write of a descriptor queue,
+  found by filling VC1 to all 384 entries. The credit reservation keeps the
+  top at least 8 slots and one queue entry short of what the first and last
+  need. Seven other survivors are argued to change no output in
+  *Verification*, section *Surviving mutants*, which the sign-off's own
+  proof did not settle.
+* The top-level testbench cannot steer writes to one partition, so
+  back-to-back writes into one partition are tested in the partition's unit
+  testbench and only indirectly, at full load, at the top.
+* The equivalence checks of the placed netlists run with glitches on
+  clock-gate enables left unchecked, and at the top with the RTL's unknown
+  values taken as free.
+* In P5, 64 of the link feedthrough's ``ft_rx_data`` registers were placed
+  10 to 40 um from the spine edge rather than at the outer edge that the
+  specification's partition boundary describes. P6 and later layouts were
+  not checked for it.
+* The Y link pins are fixed where the pin placer put them in E17, not at a
+  place that the PCS owners asked for. The page *Link pin order* gives
+  E18's positions. The X and Z pins face the partition pins that they join.
+* A forwarded sum waits for a credit on VC2 and on the VC that a unicast sum
+  would take, because its notice does not say which kind it is.
+* Two branches of the top's RTL are not covered by the top-level
+  testbench. They are counter saturation, and a link closing while an
+  ingress holds three packets. Both are taken and checked in unit
+  testbenches, the counters loaded near all ones by the simulator's force.
+* The DRC is judged on a sample of windows that the sign-off draws, 188 of
+  the top's 936 and 36 of the partition's 170 (S26 and S27). Markers in the
+  rules that stock blocks break too are not judged, and windows that the
+  draw did not take were not checked. The sign-off's lines are in *Release
+  1.1 sign-off*.
 
 Release 1.0
 -----------
@@ -132,9 +200,9 @@ Changes since the last whole sign-off (P5 and E9)
 Open at release 1.0
 -------------------
 
-The README's *Known weaknesses* list what is open, with figures. In short:
-three of the 84 budget margins are negative (``overrun`` in both modes,
-``scan_out[7]`` in functional mode), flat hold at FF keeps only 5.8 ps, the
-engine holds 14,416 hold buffers, ``axi_clk`` is balanced by a chain of
-buffers, and the top's timing through the partition's views reads up to
-11 ps better than flat timing.
+At release 1.0 three of the 84 budget margins were negative (``overrun``
+in both modes, ``scan_out[7]`` in functional mode), flat hold at FF kept
+only 5.8 ps, the engine held 14,416 hold buffers, ``axi_clk`` was balanced
+by a chain of buffers, and the top's timing through the partition's views
+read up to 11 ps better than flat timing. The README of that release listed
+these among its known weaknesses, with figures.

@@ -110,9 +110,9 @@ feeds the bank scheduler's command outputs through about 770 ps of the
 top's logic (E14 flat timing, SW copy), and its use went from 671.8 ps on
 E11 to 758.0 on E14 as the partition moved its register and output buffer
 to meet the raised budget. The steps stop at P10 and E15 with three
-negative margins, listed in the README's weaknesses. A cure would time the
-partition at the top from its budgets, for example through views written
-from them.
+negative margins, which the *Release notes* list under *Open at release
+1.0*. A cure would time the partition at the top from its budgets, for
+example through views written from them.
 
 The cure was made in P11 and E16: the top's flow and its synthesis read
 the partition's slow view with every port's late arcs lifted by the
