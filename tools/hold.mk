@@ -74,3 +74,18 @@ hold-census-bad: tests/cases/hold_not_buffers.list tests/cases/hold_cut_short.ts
 	else \
 	  cat $(HOLD_BAD)/cut_short.err; echo "hold census: a census cut short failed for another reason"; exit 1; \
 	fi
+
+# Memory clock leads and the slack of memory paths at both routed levels
+MEMORY_BUILD := build/memory
+memory_session = echo "memory paths: $(1) from $(2)"; \
+  test -f $(2) || { echo "memory paths: FAIL, $(2) is missing"; exit 1; }; \
+  MEMORY_LEVEL=$(1) MEMORY_DB=$(2) REPORT=$(MEMORY_BUILD)/$(1).tsv PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  $(HOLD_LAYPNR) -log $(MEMORY_BUILD)/$(1).log -exit flow/lib/memory_paths.tcl > $(MEMORY_BUILD)/$(1).out 2>&1; status=$$?; \
+  grep -h '^memory paths' $(MEMORY_BUILD)/$(1).out; \
+  if [ $$status -ne 0 ]; then tail -5 $(MEMORY_BUILD)/$(1).out; exit $$status; fi
+
+.PHONY: memory-paths
+memory-paths:
+	@mkdir -p $(MEMORY_BUILD)
+	@$(call memory_session,partition,$(HOLD_PARTITION_DB))
+	@$(call memory_session,engine,$(HOLD_ENGINE_DB))
