@@ -21,6 +21,9 @@ RULES = {
 }
 DETAIL_ORDER = ("", "across gated branches", "within one branch", "from a scan input port",
                 "register to register", "into partition pins")
+SKEW_BANDS = ((None, 0.0, "below 0"), (0.0, 10.0, "0 to 10"), (10.0, 20.0, "10 to 20"), (20.0, 40.0, "20 to 40"),
+              (40.0, None, "40 and more"))
+BRANCH_PAIRS = 12
 
 
 class CensusError(Exception):
@@ -34,7 +37,7 @@ def hold_names(path):
 
 def read_census(path):
     """Read one session's records; an unknown, short or missing record is a fault."""
-    census = {"buffers": [], "endpoints": {}, "arrivals": [], "port_arrivals": {}, "path": path}
+    census = {"buffers": [], "endpoints": {}, "arrivals": [], "port_arrivals": {}, "skews": {}, "path": path}
     faults = []
     lines = pathlib.Path(path).read_text().splitlines()
     for number, line in enumerate(lines, 1):
@@ -49,6 +52,17 @@ def read_census(path):
                 census["buffers"].append({"name": name, "master": master, "slack": float(slack), "cause": cause,
                                           "detail": detail, "start_kind": start_kind, "start": start,
                                           "end_kind": end_kind, "end": end})
+            elif kind == "skew":
+                name, launch_clock, launch_branch, launch_early, launch_late = fields[1:6]
+                capture_clock, capture_branch, capture_early, capture_late, credit, split = fields[6:12]
+                if name in census["skews"]:
+                    raise ValueError(f"second skew record of {name}")
+                census["skews"][name] = {"launch_clock": launch_clock, "launch_branch": launch_branch,
+                                         "launch_early": float(launch_early), "launch_late": float(launch_late),
+                                         "capture_clock": capture_clock, "capture_branch": capture_branch,
+                                         "capture_early": float(capture_early),
+                                         "capture_late": float(capture_late), "credit": float(credit),
+                                         "split": split}
             elif kind == "links":
                 values = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
                 census["links"] = values
@@ -113,6 +127,14 @@ def judge(census):
             faults.append(f"{path}: {buffer['name']} has cause {buffer['cause']} at {census['level']} level")
         if buffer["end"] not in census["endpoints"]:
             faults.append(f"{path}: {buffer['name']} ends at {buffer['end']}, which has no endpoint record")
+    names = {buffer["name"] for buffer in buffers}
+    for name in census["skews"]:
+        if name not in names:
+            faults.append(f"{path}: skew record of {name}, which is no buffer of the census")
+    for buffer in buffers:
+        if clocked(buffer) and buffer["name"] not in census["skews"]:
+            key = cause_key(buffer)
+            faults.append(f"{path}: {buffer['name']} ({RULES[key[0]][0]}, {key[1]}) has no skew record")
     assigned = sum(endpoint["buffers"] for endpoint in census["endpoints"].values())
     if assigned != len(buffers):
         faults.append(f"{path}: endpoints hold {assigned} buffers, not {len(buffers)}")
@@ -121,6 +143,18 @@ def judge(census):
     if census["level"] == "engine" and not any(arrival["timed"] for arrival in census["arrivals"]):
         faults.append(f"{path}: no arrival at the partition pins")
     return faults[:30]
+
+
+def clocked(buffer):
+    """Whether the census records the clocks of a buffer's path."""
+    return buffer["cause"] == "d" or buffer["detail"] == "top_register_to_register"
+
+
+def skew_band(skew):
+    for low, high, name in SKEW_BANDS:
+        if (low is None or skew >= low) and (high is None or skew < high):
+            return name
+    raise ValueError(skew)
 
 
 def margin_class(slack, margin):
@@ -153,6 +187,17 @@ def analyse(census):
         endpoint["step"] = step
     for buffer in census["buffers"]:
         buffer["class"] = census["endpoints"][buffer["end"]]["class"]
+        clocks = census["skews"].get(buffer["name"])
+        if clocks:
+            # Take the tree's own skew between the middles of each end's early
+            # and late edge, where a flop launches
+            buffer.update(clocks)
+            buffer["skew"] = clocks["capture_late"] - clocks["launch_early"]
+            buffer["tree"] = None
+            if clocks["launch_branch"] != "-":
+                buffer["tree"] = ((clocks["capture_early"] + clocks["capture_late"])
+                                  - (clocks["launch_early"] + clocks["launch_late"])) / 2
+            buffer["net"] = buffer["skew"] - clocks["credit"]
     errors = [endpoint["estimated"] - endpoint["extracted"] for endpoint in census["endpoints"].values()]
     ordered = sorted(errors)
     census["estimate_error"] = {
@@ -277,9 +322,12 @@ def level_report(census, title):
         lines += [f"Port budgets start at {name}, clocked at {early:.1f} ps early and {late:.1f} ps late at FF.", ""]
 
     rows = [[buffer["name"], buffer["master"], buffer["stage"], buffer["cause"], buffer["detail"],
-             f"{buffer['slack']:.1f}", buffer["start"], buffer["end"]]
+             f"{buffer['slack']:.1f}", f"{buffer['skew']:.1f}" if "skew" in buffer else "-",
+             buffer["start"], buffer["end"]]
             for buffer in sorted(buffers, key=lambda item: (item["cause"], item["detail"], item["end"], item["name"]))]
-    lines += ["Buffers:", "", table(["buffer", "cell", "stage", "cause", "detail", "hold slack", "start", "end"], rows)]
+    lines += ["Buffers, with the clock skew at FF (late capture less early launch) of scan links and of the top's "
+              "register paths:", "",
+              table(["buffer", "cell", "stage", "cause", "detail", "hold slack", "skew", "start", "end"], rows)]
     return "\n".join(lines) + "\n"
 
 
@@ -348,6 +396,8 @@ def summary(partition, engine, eco, runs):
               "The figures do not take off the delay of the driving cell that the partition's constraints place "
               "at each input.", ""]
 
+    lines += skew_section(partition, engine, partition_run, engine_run)
+
     rows = []
     levels = [("partition", partition), ("top", engine)] + ([("top, ECO's buffers only", eco)] if eco else [])
     for title, census in levels:
@@ -387,6 +437,117 @@ def summary(partition, engine, eco, runs):
               "any hold buffer:", "",
               table(["level", "stage", "buffers"] + class_headers(margin), rows), ""]
     return "\n".join(lines)
+
+
+def mean(values):
+    values = [value for value in values if value is not None]
+    return f"{statistics.mean(values):+.1f}" if values else "-"
+
+
+def band_counts(members, figure):
+    bands = count_by(members, lambda buffer: skew_band(buffer[figure]))
+    return [bands.get(name, 0) for _, _, name in SKEW_BANDS]
+
+
+def needed(census, members, cut):
+    """Buffers of the members that the margin needs with a net skew smaller by cut ps, and no smaller than zero."""
+    margin = census["margin"]
+    total = 0.0
+    for buffer in members:
+        endpoint = census["endpoints"][buffer["end"]]
+        count, step = endpoint["buffers"], endpoint["step"]
+        slack = endpoint["corrected"] + min(cut, max(buffer["net"], 0.0))
+        if slack >= margin:
+            continue
+        if step <= 0:
+            total += 1
+        else:
+            total += min(count, math.ceil((margin - slack) / step)) / count
+    return round(total)
+
+
+def pair_rows(buffers, limit):
+    """Buffers by the gated branches at the launch and capture ends, the largest pairs first."""
+    pairs = {}
+    for buffer in buffers:
+        pairs.setdefault((buffer["launch_branch"], buffer["capture_branch"]), []).append(buffer)
+    ordered = sorted(pairs.items(), key=lambda item: (-len(item[1]), item[0]))
+    rows = []
+    for (launch, capture), members in ordered[:limit]:
+        rows.append([launch, capture, len(members),
+                     f"{statistics.mean(buffer['launch_early'] for buffer in members):.1f}",
+                     f"{statistics.mean(buffer['capture_late'] for buffer in members):.1f}"]
+                    + [mean([buffer[figure] for buffer in members]) for figure in ("skew", "tree", "credit", "net")])
+    rest = [buffer for _, members in ordered[limit:] for buffer in members]
+    if rest:
+        rows.append([f"{len(ordered) - limit} other pairs", "", len(rest), "", ""]
+                    + [mean([buffer[figure] for buffer in rest]) for figure in ("skew", "tree", "credit", "net")])
+    return rows
+
+
+def skew_section(partition, engine, partition_run, engine_run):
+    """Scan links and the top's register paths by clock skew, and the top's by gated branch."""
+    groups = []
+    for title, census in (("partition", partition), ("top", engine)):
+        chosen = [buffer for buffer in census["buffers"] if clocked(buffer)]
+        for key in sorted({cause_key(buffer) for buffer in chosen}, key=row_order):
+            groups.append((title, census, key, [buffer for buffer in chosen if cause_key(buffer) == key]))
+    bands = [f"{name} ps" for _, _, name in SKEW_BANDS]
+    skew_rows = [[title, key[0], key[1], len(members)] + band_counts(members, "skew")
+                 + [mean([buffer["skew"] for buffer in members])] for title, _, key, members in groups]
+    net_rows = [[title, key[0], key[1], len(members)] + band_counts(members, "net")
+                + [mean([buffer[figure] for buffer in members]) for figure in ("tree", "credit", "net")]
+                for title, _, key, members in groups]
+    cuts = (0, 5, 10, 20)
+    needed_rows = [[title, key[0], key[1], len(members)] + [needed(census, members, cut) for cut in cuts]
+                   for title, census, key, members in groups]
+    pair_header = ["launch branch", "capture branch", "buffers", "launch early (ps)", "capture late (ps)",
+                   "skew (ps)", "tree (ps)", "credit (ps)", "net (ps)"]
+    lines = ["Clock skew", "----------", "",
+             f"For each scan link and each of the top's register-to-register paths, the census takes the clock "
+             f"arrivals at FF as the hold check does, the launch edge early at the launching flop and the capture "
+             f"edge late at the capturing one. The skew is capture less launch. A path from a scan input port is "
+             f"launched at the data's arrival at the port, which the constraints count from a register's clock. "
+             f"The partition's rows count one copy (run {partition_run}), the top's are of run {engine_run}.", "",
+             table(["level", "cause", "path", "buffers"] + bands + ["mean (ps)"], skew_rows), "",
+             "Part of that skew is the derates', which take each early edge early and each late one late. "
+             "The tree's own skew is taken between the middles of each end's early and late edge. The check gives "
+             "back the derates on the part of the tree that both ends share (the reconvergence credit), so a "
+             "path needs its buffers for the skew less that credit (net):", "",
+             table(["level", "cause", "path", "buffers"] + [f"net {band}" for band in bands]
+                   + ["tree (ps)", "credit (ps)", "net (ps)"], net_rows), ""]
+
+    registers = [buffer for buffer in engine["buffers"] if buffer["detail"] == "top_register_to_register"]
+    if registers:
+        lines += ["The top's register-to-register buffers by the clock gate nearest above each end (the clock's "
+                  "name where no gate lies between the flop and its port), with mean figures:", "",
+                  table(pair_header, pair_rows(registers, BRANCH_PAIRS)), ""]
+    links = [buffer for buffer in engine["buffers"] if buffer["cause"] == "d" and buffer["launch_branch"] != "-"]
+    if links:
+        lines += ["The top's scan-link buffers from a flop, in the same way:", "",
+                  table(pair_header, pair_rows(links, BRANCH_PAIRS)), ""]
+    splits = {}
+    for buffer in registers + links:
+        splits.setdefault(buffer["split"], []).append(buffer)
+    ordered = sorted(splits.items(), key=lambda item: (-len(item[1]), item[0]))
+    rows = [[split, sum(buffer["cause"] == "e" for buffer in members), sum(buffer["cause"] == "d" for buffer in members),
+             mean([buffer["credit"] for buffer in members]), mean([buffer["net"] for buffer in members])]
+            for split, members in ordered[:BRANCH_PAIRS]]
+    rest = [buffer for _, members in ordered[BRANCH_PAIRS:] for buffer in members]
+    if rest:
+        rows.append([f"{len(ordered) - BRANCH_PAIRS} other pins", sum(buffer["cause"] == "e" for buffer in rest),
+                     sum(buffer["cause"] == "d" for buffer in rest), mean([buffer["credit"] for buffer in rest]),
+                     mean([buffer["net"] for buffer in rest])])
+    if rows:
+        lines += ["The same buffers of the top by the last clock pin that the launch and capture paths share, "
+                  "where the credit stops:", "",
+                  table(["last shared pin", "register paths", "scan links", "credit (ps)", "net (ps)"], rows), ""]
+    lines += ["The buffers that the margin needs as the skew stands and with a net skew smaller by the amount "
+              "given, though never below zero. Each endpoint's slack without its buffers rises by that amount, "
+              "and a buffer's delay is taken as in the margin table below:", "",
+              table(["level", "cause", "path", "buffers", "needed"] + [f"needed, {cut} ps less" for cut in cuts[1:]],
+                    needed_rows), ""]
+    return lines
 
 
 def write_list(arguments):

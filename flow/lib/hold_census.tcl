@@ -185,6 +185,69 @@ proc clock_branch {inst} {
   return $source
 }
 
+# Read the early and late arrivals at FF launched by the rising edge of a
+# clock, rise then fall. The pin properties take the least and most over
+# both corners, so the late one would be SS's.
+proc fast_arrivals {pin {clock clk}} {
+  with_output_to_variable text {report_arrival -scene FF -digits 3 $pin}
+  foreach line [split $text \n] {
+    set trimmed [string trim $line]
+    if {![string equal -length [string length "($clock ^) "] "($clock ^) " $trimmed]} continue
+    if {[regexp {^\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $trimmed -> rise_early rise_late fall_early fall_late]} {
+      return [lmap value [list $rise_early $rise_late $fall_early $fall_late] {
+        expr {[string is double -strict $value] ? $value : ""}
+      }]
+    }
+  }
+  return {"" "" "" ""}
+}
+
+# Take the clocks of a hold path at FF: the launch edge early and late at
+# the launching flop, or the data at the input port that starts the path,
+# then the capture edge early and late, the reconvergence credit and the
+# pin where the two clock paths part. The hold check takes the early launch
+# and the late capture.
+proc path_clocks {path} {
+  set start [get_property $path startpoint]
+  set launch_clock [get_name [get_property $path startpoint_clock]]
+  set capture_clock [get_name [get_property $path endpoint_clock]]
+  switch [pin_kind $start] {
+    input_port {
+      set launch_branch -
+      set launch_early [expr {1e12 * [[lindex [$path points] 0] arrival]}]
+      set launch_late $launch_early
+    }
+    register {
+      set flop [get_full_name [get_property $start instance]]
+      set launch_branch [clock_branch [$::block findInst $flop]]
+      lassign [fast_arrivals [get_pins $flop/CLK] $launch_clock] launch_early launch_late
+    }
+    default {
+      error "the hold path from [get_full_name $start] starts at neither a register nor an input port"
+    }
+  }
+  set capture_pin [get_property $path endpoint_clock_pin]
+  set capture_branch [clock_branch [$::block findInst [get_full_name [get_property $capture_pin instance]]]]
+  lassign [fast_arrivals $capture_pin $capture_clock] capture_early capture_late
+  set arrivals [list $launch_early $launch_late $capture_early $capture_late]
+  if {"" in $arrivals} {
+    error "no clock arrival at FF for the path from [get_full_name $start]"
+  }
+  set arrivals [lmap arrival $arrivals {format %.2f $arrival}]
+  set credit [expr {0.0 - 1e12 * [$path check_crpr]}]
+
+  # Find the last clock pin that both ends share
+  set launch_pins [lreverse [lmap pin [[$path path] pins] {get_full_name $pin}]]
+  set capture_pins [lreverse [lmap pin [[$path target_clk_path] pins] {get_full_name $pin}]]
+  set split -
+  foreach launch_pin $launch_pins capture_pin $capture_pins {
+    if {$launch_pin ne $capture_pin} break
+    set split $launch_pin
+  }
+  return [concat $launch_clock $launch_branch [lrange $arrivals 0 1] $capture_clock $capture_branch \
+    [lrange $arrivals 2 3] [format %.2f $credit] [list $split]]
+}
+
 # Take the worst hold path at FF through a pin, over all path groups
 proc worst_hold {pin} {
   set worst ""
@@ -203,6 +266,7 @@ set census [open $report_base.tsv w]
 puts $census [join [list run $level [file normalize $database] [file size $database] extracted FF $hold_margin] \t]
 set causes {}
 set buffer_endpoint {}
+set clocked 0
 foreach cell $hold_cells {
   set name [get_full_name $cell]
   set input [get_pins -of_objects $cell -filter "direction == input"]
@@ -252,7 +316,14 @@ foreach cell $hold_cells {
   dict lappend buffer_endpoint $end_name $name
   puts $census [join [list buffer $name [get_property $cell ref_name] [format %.2f [get_property $path slack]] \
     $cause $detail $start_kind $start_name $end_kind $end_name] \t]
+
+  # Record the clocks of scan links and of the top's register paths
+  if {$cause eq "d" || $detail eq "top_register_to_register"} {
+    puts $census [join [concat skew $name [path_clocks $path]] \t]
+    incr clocked
+  }
 }
+progress "clock arrivals recorded for $clocked buffers"
 progress "classed: [join [lmap {cause count} [lsort -stride 2 $causes] {list $cause $count}] {, }]"
 
 # Count the chain links by gated branch, and the leaf nets they change
@@ -270,21 +341,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts $census [join [concat links $links] \t]
-
-# Read the early and late arrivals at FF launched by the rising edge of clk,
-# rise then fall. The pin properties take the least and most over both
-# corners, so the late one would be SS's.
-proc fast_arrivals {pin} {
-  with_output_to_variable text {report_arrival -scene FF -digits 3 $pin}
-  foreach line [split $text \n] {
-    if {[regexp {^\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} [string trim $line] -> rise_early rise_late fall_early fall_late]} {
-      return [lmap value [list $rise_early $rise_late $fall_early $fall_late] {
-        expr {[string is double -strict $value] ? $value : ""}
-      }]
-    }
-  }
-  return {"" "" "" ""}
-}
 
 # Record the earliest data at each input group of every copy,
 # against the early and late clock at the copy's clock pin
