@@ -50,7 +50,7 @@ endif
 	  --out $(HOLD_BUILD)/summary.rst
 
 # Bad inputs, each of which must stop the census with its own message
-hold-census-bad: tests/cases/hold_not_buffers.list tests/cases/hold_cut_short.tsv
+hold-census-bad: tests/cases/hold_not_buffers.list tests/cases/hold_cut_short.tsv tests/cases/hold_skew_missing.tsv
 	@mkdir -p $(HOLD_BAD)
 	@if ($(call hold_session,partition,$(HOLD_PARTITION_DB),$(HOLD_BAD)/not_buffers,tests/cases/hold_not_buffers.list)); then \
 	  echo "hold census: a list without hold buffers passed, though it must fail"; exit 1; \
@@ -73,6 +73,14 @@ hold-census-bad: tests/cases/hold_not_buffers.list tests/cases/hold_cut_short.ts
 	  grep -h "no 'done' record" $(HOLD_BAD)/cut_short.err; echo "hold census: a census cut short failed, as it must"; \
 	else \
 	  cat $(HOLD_BAD)/cut_short.err; echo "hold census: a census cut short failed for another reason"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/hold_census.py summary --partition tests/cases/hold_skew_missing.tsv \
+	    --engine tests/cases/hold_skew_missing.tsv --out $(HOLD_BAD)/skew_missing.rst 2> $(HOLD_BAD)/skew_missing.err; then \
+	  echo "hold census: a scan link without its clocks passed, though it must fail"; exit 1; \
+	elif grep -q "has no skew record" $(HOLD_BAD)/skew_missing.err; then \
+	  grep -h "has no skew record" $(HOLD_BAD)/skew_missing.err; echo "hold census: a scan link without its clocks failed, as it must"; \
+	else \
+	  cat $(HOLD_BAD)/skew_missing.err; echo "hold census: a scan link without its clocks failed for another reason"; exit 1; \
 	fi
 
 # Memory clock leads and the slack of memory paths at both routed levels
