@@ -502,3 +502,5 @@ Records of the runs that decided something:
   reports.
 * *Release 1.1 sign-off* (S23 to S27), with excerpts of the sign-off's
   reports.
+* *Hold buffers by clock skew* (census of P12 and E18): the derates on the
+  unshared part of the top's tree, not its skew or the chain order.
