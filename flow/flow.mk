@@ -48,7 +48,7 @@ ENGINE_BUILD := build/engine-flow$(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-gds \
         partition-views held-view-bad partition-equiv partition-check partition-picture \
         engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-gds engine-equiv engine-check engine-picture \
-        flow-place flow-pictures flow-ci floorplan-check-test
+        flow-place flow-pictures flow-ci floorplan-check-test feedthrough-places feedthrough-places-bad
 
 partition-synth: $(PARTITION_BUILD)/synth/buffer_partition.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
@@ -78,7 +78,7 @@ flow-pictures: partition-picture engine-picture
 
 # CI: the partition through global placement and repair, held to the
 # floorplan targets, and its netlist proved against the RTL
-flow-ci: partition-check partition-equiv floorplan-check-test
+flow-ci: partition-check partition-equiv floorplan-check-test feedthrough-places-bad
 
 # Constraints without the driving cells, for the partition's timing views
 $(PARTITION_VIEWS)/func_views.sdc: $(PARTITION_SDC)
@@ -102,12 +102,38 @@ held-view-bad: $(PARTITION_LIB_SS) scripts/held_view.py tests/cases/held_slack_c
 	@grep "FAIL .*is cut short" build/checks/bad/held.log || (cat build/checks/bad/held.log; exit 1)
 	@echo "held-view-bad: refused, as it must be"
 
+# Largest distance in um of a link feedthrough register from either edge of
+# the partition (see the specification, "Partition boundary"), and the LEF
+# views that give the registers' sizes
+FEEDTHROUGH_REACH := 65
+FEEDTHROUGH_LEFS = $(CELL_LEFS)
+
 # Floorplan and scan targets of the placed design
-$(PARTITION_BUILD)/3_place.checked: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.py signoff/partition.limits.toml
+$(PARTITION_BUILD)/3_place.checked: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.py signoff/partition.limits.toml \
+    scripts/feedthrough_places.py
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION_BUILD)/3_place.def \
 	  --netlist $(PARTITION_BUILD)/synth/buffer_partition.v --settings flow/partition/settings.tcl \
 	  --limits signoff/partition.limits.toml --chains $(PARTITION_BUILD)/3_place.chains.rpt
+	$(PYTHON) scripts/feedthrough_places.py --def $(PARTITION_BUILD)/3_place.def --lef $(FEEDTHROUGH_LEFS) \
+	  --edge both --limit $(FEEDTHROUGH_REACH)
 	touch $@
+
+# Places of the feedthrough registers in the routed partition, by group
+feedthrough-places: $(PARTITION_BUILD)/$(PARTITION_FINAL).def scripts/feedthrough_places.py
+	$(PYTHON) scripts/feedthrough_places.py --def $< --lef $(FEEDTHROUGH_LEFS) \
+	  --edge both --limit $(FEEDTHROUGH_REACH) --out $(PARTITION_BUILD)/$(PARTITION_FINAL).feedthrough.rst
+
+# The feedthrough check must refuse the placed partition under a bound of
+# 20 um, which no register between the edges meets
+feedthrough-places-bad: $(PARTITION_BUILD)/3_place.odb scripts/feedthrough_places.py
+	@mkdir -p build/checks/bad
+	@echo "feedthrough-places-bad: the placed partition against 20 um of both edges, expecting a refusal"
+	@if $(PYTHON) scripts/feedthrough_places.py --def $(PARTITION_BUILD)/3_place.def --lef $(FEEDTHROUGH_LEFS) \
+	    --edge both --limit 20 > build/checks/bad/feedthrough.log 2>&1; then \
+	  cat build/checks/bad/feedthrough.log; echo "feedthrough-places-bad: the check passed a bound that no register meets"; exit 1; fi
+	@grep "FAIL .* registers lie more than 20.0 um from the outer edge" build/checks/bad/feedthrough.log
+	@grep "FAIL .* registers lie more than 20.0 um from the spine edge" build/checks/bad/feedthrough.log
+	@echo "feedthrough-places-bad: refused, as it must be"
 
 $(ENGINE_BUILD)/3_place.checked: $(ENGINE_BUILD)/3_place.odb scripts/check_floorplan.py signoff/engine.limits.toml
 	$(PYTHON) scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/3_place.def \
