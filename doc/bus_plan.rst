@@ -3,7 +3,7 @@ Bus plan
 
 Every long bus of the engine runs between a register in the spine and a
 register in one of the four partition copies, or between a link's pins and
-the register that stands for it at the outer edge of a partition or at an end
+the register that stands for it in the feedthrough of a partition or at an end
 of the spine. This page gives each bus its width, its stations, the layers
 that it is routed on and its worst slack when both levels are timed flat.
 
@@ -99,20 +99,20 @@ four copies. Every other partition bus has nets of its own for each copy.
        ``ft_rx_ready`` in
      - 4, 67
      - 71 each
-     - outer-edge registers; credit return and ready hold
-     - ingress registers; outer-edge registers
+     - feedthrough registers; credit return and ready hold
+     - ingress registers; feedthrough registers
    * - feedthrough tx
      - ``ft_tx_valid``, ``ft_tx_vc``, ``ft_tx_data`` in; ``ft_tx_credit``,
        ``ft_tx_ready`` out
      - 67, 4
      - 71 each
-     - egress registers; outer-edge registers
-     - outer-edge registers; egresses and credit return
+     - egress registers; feedthrough registers
+     - feedthrough registers; egresses and credit return
    * - link rx, tx
      - ``link_rx_*``, ``link_tx_*``
      - 71, 71
      - 142 each
-     - the X or Z link pins and the outer-edge registers
+     - the X or Z link pins and the feedthrough registers
      - the same, the other way
    * - Y links
      - none (``yp_*``, ``ym_*`` pins)
@@ -161,16 +161,16 @@ the first spine unit that uses the bus.
      - spine register, partition register at the spine edge
    * - feedthrough rx, tx
      - 0
-     - outer-edge register of the partition, ingress or egress register
+     - feedthrough register of the partition, ingress or egress register
    * - link rx, tx (X, Z)
      - 0
-     - link pin, the top's port buffer in the 4 um strip, outer-edge register
+     - link pin, the top's port buffer in the 4 um strip, feedthrough register
    * - Y links
      - 1
      - link pin, ``g_y_station[0]`` (Y+) or ``g_y_station[1]`` (Y-), ingress
        or egress register
 
-The Y stations stand in for the outer-edge registers that the X and Z links
+The Y stations stand in for the feedthrough registers that the X and Z links
 get in their partitions, so every link has the same number of registers
 between its pins and its ingress and egress.
 
@@ -478,7 +478,7 @@ the valids into the return station's gate and ``ft_tx_ready`` missed setup
 by up to 74.5 ps.
 
 The clock arrival of every port register of the top lies within the limit
-of 47.1 ps of the mean over both levels at SS (the Y outer-edge registers at
+of 47.1 ps of the mean over both levels at SS (the Y stations' registers at
 +26.2 and +27.8 ps, the spine's scan registers at +28.3 ps), and so does
 that of every register at either end of a partition bus (at worst +29.3 ps,
 on the feedthrough tx bus).

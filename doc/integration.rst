@@ -38,8 +38,8 @@ Pins
 
 X- and Z- enter the west edge beside ``u_part_nw`` and ``u_part_sw``, X+ and
 Z+ the east edge beside ``u_part_ne`` and ``u_part_se``. Each of these links
-passes through its partition from the outer edge to the spine edge, with a
-register at the outer edge in each direction. Y+ meets the north end of the
+passes through its partition from the outer edge to the spine edge, with one
+register in each direction, placed between the two edges. Y+ meets the north end of the
 spine and Y- the south end, each through a station register in the spine
 that stands in for the partition's. The AXI4-Lite port, the clocks, the resets
 and the scan ports are at the south end.

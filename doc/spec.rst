@@ -1052,7 +1052,7 @@ Cycle ``n`` is the edge at which the first beat is captured:
    * - 0
      - at the X- pins, 375 ps after the edge before
    * - 1
-     - NW outer-edge rx register
+     - NW feedthrough rx register
    * - 2
      - spine ingress register at the NW row
    * - 3
@@ -1082,7 +1082,7 @@ Cycle ``n`` is the edge at which the first beat is captured:
    * - 14
      - X+ egress register at the NE row
    * - 15
-     - NE outer-edge tx register, beat 0 at the X+ pins
+     - NE feedthrough tx register, beat 0 at the X+ pins
 
 The ingress asks for a write only once all four beats of a packet have
 arrived, so that a packet cut short by a closing link is discarded whole and
@@ -1235,12 +1235,27 @@ of a read leaves on the return lane at ``E + 2 + k``.
 The write tag holds the credit that the slot keeps until it is freed: bit 4 is
 set when there is one, bits 3:1 the link and bit 0 the VC.
 
-The partition's own link passes through its ``link_feedthrough``: the outer
-edge pins ``link_rx_*``, ``link_tx_credit`` and ``link_tx_ready`` are registered
-at the outer edge and leave at the spine edge as ``ft_rx_*``, ``ft_tx_credit``
-and ``ft_tx_ready``; the spine's ``ft_tx_*``, ``ft_rx_credit`` and
-``ft_rx_ready`` enter at the spine edge and are registered at the outer edge.
-These registers are clocked ahead of the partition's root clock gate.
+The partition's own link passes through its ``link_feedthrough``, which
+registers it once in each direction. The outer-edge pins ``link_rx_*``,
+``link_tx_credit`` and ``link_tx_ready`` are registered and leave at the spine
+edge as ``ft_rx_*``, ``ft_tx_credit`` and ``ft_tx_ready``. The spine's
+``ft_tx_*``, ``ft_rx_credit`` and ``ft_rx_ready`` enter at the spine edge and
+are registered before they leave at the outer edge as ``link_tx_*``,
+``link_rx_credit`` and ``link_rx_ready``. These registers are clocked ahead of
+the partition's root clock gate.
+
+The feedthrough's registers are placed between the two edges, level with the
+link pins, where the placer balances the paths on both sides. Each register
+therefore splits the 93.7 um crossing between the cycle that brings a signal
+to it and the cycle that takes it on, so neither the link's budget nor the
+spine's carries the whole crossing. This matters most for ``ft_tx_ready``,
+which feeds the top's bank scheduler through about 770 ps of logic. With every
+feedthrough register held to the outer edge (run P12x), the whole crossing
+fell into that cycle, and the partition missed the budget of ``ft_tx_ready``
+by 20.8 ps at SS after repair, where P12 meets it by 5.5 ps. Every
+feedthrough register must lie within 65 um of both edges, and the check of
+the placed partition (``make partition-check``) fails a layout in which one
+does not.
 
 
 Clock gating and idle power
