@@ -267,6 +267,27 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 54,687
+   * - P12x
+     - partition
+     - df610d8 with the feedthrough's registers held to the outer edge by a
+       region (not kept)
+     - detailed route and GDS
+     - -20.8 (``ft_tx_ready``)
+     - -20.8
+     - +6.9
+     - 0
+     - 0
+     - 37,317, 5,565
+   * - E18x
+     - engine
+     - df610d8, on P12x, with its ECO
+     - ECO on the routed database, and GDS
+     - +14.9 (against the held view)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 54,745
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -504,3 +525,5 @@ Records of the runs that decided something:
   reports.
 * *Hold buffers by clock skew* (census of P12 and E18): the derates on the
   unshared part of the top's tree, not its skew or the chain order.
+* *Feedthrough registers between the edges* (P12x, E18x): the
+  specification's outer-edge registers tried and not kept.
