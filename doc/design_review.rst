@@ -19,8 +19,8 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - fix
      - covered by
    * - R1
-     - All partitions idle and gated: a packet's first beat reaches an outer-edge
-       register that has no clock, and a returned credit is lost; a unit gated
+     - All partitions idle and gated: a packet's first beat reaches a
+       feedthrough register that has no clock, and a returned credit is lost; a unit gated
        in reset never loads its reset values.
      - serious
      - The feedthrough, credit, ready and root-enable registers are on an
