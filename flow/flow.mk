@@ -36,6 +36,9 @@ PARTITION_LIB_TT := $(PARTITION_VIEWS)/buffer_partition_TT.lib
 # view, and the slow view held to the budgets, which the top's flow reads
 PARTITION_SLACK := $(PARTITION_VIEWS)/port_slack_SS.tsv
 PARTITION_LIB_HELD := $(PARTITION_VIEWS)/buffer_partition_SS_held.lib
+# The mean clock arrival at the partition's registers by the slew at its
+# clock pin, which the top's clock stage balances against the spine
+PARTITION_INSERTION := $(PARTITION_VIEWS)/clock_insertion_SS.tsv $(PARTITION_VIEWS)/clock_insertion_FF.tsv
 ENGINE_SCRIPTS += $(PARTITION_LIB_HELD)
 
 # Last stage of each level: the top's routed database takes an ECO
@@ -56,7 +59,7 @@ partition-place: $(PARTITION_BUILD)/3_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-route: $(PARTITION_BUILD)/6_final.def
 partition-gds: $(PARTITION_BUILD)/6_final.gds
-partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT) $(PARTITION_LIB_HELD)
+partition-views: $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT) $(PARTITION_LIB_HELD) $(PARTITION_INSERTION)
 partition-equiv: $(PARTITION_BUILD)/equiv/passed
 partition-check: $(PARTITION_BUILD)/3_place.checked
 partition-picture: $(PARTITION_BUILD)/3_place.png

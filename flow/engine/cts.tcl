@@ -41,6 +41,9 @@ set trunk [build_clock_trunk clk $spine_centre $midline $clock_trunk_step $clock
 # Build both trees below their roots. The partitions' clock pins are sinks
 # whose insertion delay, from their timing view, the tree balances against
 # the spine's registers, and axi_clk waits for clk where they share paths.
+# That insertion is the view's max_clock_tree_path, the latest of a copy's
+# registers, so the copies come out early; they are balanced below.
+set block_insertion [read_block_insertion $block_views $corners]
 set held [hold_memories_off_tree $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_gate_clones
@@ -52,6 +55,10 @@ set clock_tree_built 1
 read_constraints $flow_root/$func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay each copy's clock pin until its registers' mean arrival meets the
+# spine's at both corners, less the aim that extracted wires take up
+balance_block_clocks $block_insertion $corners
 
 # Clock the memories ahead of their registers
 lead_memory_clocks $memory_buffers $memory_clock_lead FF

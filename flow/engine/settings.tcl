@@ -90,6 +90,25 @@ set memory_masters {fakeregfile_128x64}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_clock_lead 25
 
+# Balance of the partition copies against the spine. The tree builder
+# balances the spine's registers against each copy's clock pin plus the
+# latest of the copy's registers, so the clock stage then delays each copy's
+# pin until its registers' mean arrival meets the spine's, by the tables of
+# the mean that the partition's views' sessions write.
+set block_clock_pin clk
+# The spine's mean arrival less each copy's that the stage aims at, on wires
+# estimated from placement (ps). Extracted wires put the copies later: the
+# trunk's last net, which feeds their leaves, takes 4 to 5 ps more than the
+# estimate at both corners, and flat timing of the routed top read the
+# offset 0.7 and 3.1 ps lower at SS and 3.5 and 5.8 ps lower at FF than the
+# stage's estimate (E18, and a trial on E18 with the first balance aimed at 0).
+set block_clock_aim {SS 2 FF 4.5}
+# Cells tried for each stage of delay before a copy's pin, the most stages,
+# and the least gain in ps, at the worse corner, for which a stage is kept
+set block_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set max_block_clock_delays 4
+set block_clock_gain 1.0
+
 # Balance of axi_clk against clk, one buffer at a time
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 15

@@ -213,3 +213,167 @@ proc build_clock_trunk {port x_end y_end step cell rule} {
   puts "clock trunk: $port reaches [llength $loads] loads through $count buffers"
   return $buffers
 }
+
+# Read the partition's mean register clock arrival after its clock pin, by
+# the slew at the pin, from the tables that its views' sessions write: the
+# views give only the latest register (max_clock_tree_path), against which
+# the tree builder balances, while flat timing and the port budgets count
+# from the mean. Returns {corner {slew mean ...}}.
+proc read_block_insertion {views corners} {
+  set tables {}
+  foreach corner $corners {
+    set file $views/clock_insertion_$corner.tsv
+    if {![file readable $file]} {
+      error "clock tree: $file is missing"
+    }
+    set channel [open $file]
+    set table {}
+    foreach line [split [read $channel] \n] {
+      if {$line eq "" || [string match #* $line] || [string match slew* $line]} continue
+      lassign [split $line \t] slew mean
+      if {![string is double -strict $slew] || ![string is double -strict $mean]} {
+        error "clock tree: $file has an unreadable line: $line"
+      }
+      lappend table $slew $mean
+    }
+    close $channel
+    if {[llength $table] < 4} {
+      error "clock tree: $file holds fewer than two slews"
+    }
+    dict set tables $corner $table
+  }
+  return $tables
+}
+
+# The copies' mean register arrival after the clock pin at a slew there
+proc block_clock_insertion {insertion corner slew} {
+  set table [dict get $insertion $corner]
+  set last [expr {[llength $table] - 4}]
+  for {set index 0} {$index <= $last} {incr index 2} {
+    lassign [lrange $table $index [expr {$index + 3}]] x0 y0 x1 y1
+    if {$slew <= $x1 || $index == $last} {
+      return [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / double($x1 - $x0)}]
+    }
+  }
+}
+
+# The rising edge's arrival at a pin, midway between early and late, with
+# the slew there, at one corner
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    error "clock tree: no rising clk edge reaches [get_full_name $pin]"
+  }
+  with_output_to_variable text {report_slews -corner $corner -digits 6 $pin}
+  if {![regexp {\^\s+([-0-9.]+):([-0-9.]+)} $text -> least most]} {
+    error "clock tree: no slew at [get_full_name $pin]"
+  }
+  list [expr {($early + $late) / 2}] [expr {($least + $most) / 2}]
+}
+
+# Where a pin lies, in microns
+proc pin_location {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double($x) / $units}] [expr {double($y) / $units}]
+}
+
+# The spine's mean arrival less each copy's, by corner: {pin {corner ps}}
+proc block_clock_offsets {insertion pins spine corners} {
+  set offsets {}
+  foreach pin $pins {
+    foreach corner $corners {
+      lassign [clock_pin_arrival $pin $corner] arrival slew
+      set copy [expr {$arrival + [block_clock_insertion $insertion $corner $slew]}]
+      dict set offsets $pin $corner [expr {[dict get $spine $corner] - $copy}]
+    }
+  }
+  return $offsets
+}
+
+# The larger miss of the aim (block_clock_aim) over the corners
+proc worst_offset {by_corner} {
+  global block_clock_aim
+  set misses {}
+  dict for {corner value} $by_corner {
+    lappend misses [expr {abs($value - [dict get $block_clock_aim $corner])}]
+  }
+  tcl::mathfunc::max {*}$misses
+}
+
+# Put buffers before each copy's clock pin, one stage at a time: at each
+# stage try every cell of block_clock_delay_cells on the copies still open,
+# take the one that leaves the offset nearest its aim at the worse corner,
+# and stop a copy where no cell gains block_clock_gain ps on that. Only the
+# copies' pin nets change, so the spine's mean arrival stays as measured.
+proc balance_block_clocks {insertion corners} {
+  global block_master block_clock_pin block_clock_delay_cells max_block_clock_delays block_clock_gain
+  set block [ord::get_db_block]
+  set spine {}
+  foreach corner $corners {
+    dict set spine $corner [mean_clock_arrival clk $corner]
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      lappend pins [get_pins [$inst getName]/$block_clock_pin]
+    }
+  }
+  set offsets [block_clock_offsets $insertion $pins $spine $corners]
+  set open $pins
+  set added {}
+  for {set stage 1} {[llength $open] && $stage <= $max_block_clock_delays} {incr stage} {
+    set best {}
+    foreach cell $block_clock_delay_cells {
+      set trial {}
+      foreach pin $open {
+        lappend trial [insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
+          -buffer_name clk_trial -net_name clk_trial]
+      }
+      estimate_parasitics -placement
+      dict for {pin by_corner} [block_clock_offsets $insertion $open $spine $corners] {
+        set worst [worst_offset $by_corner]
+        if {![dict exists $best $pin] || $worst < [lindex [dict get $best $pin] 1]} {
+          dict set best $pin [list $cell $worst $by_corner]
+        }
+      }
+      remove_buffers $trial
+      estimate_parasitics -placement
+    }
+    set still {}
+    foreach pin $open {
+      lassign [dict get $best $pin] cell worst by_corner
+      if {[worst_offset [dict get $offsets $pin]] - $worst < $block_clock_gain} continue
+      set copy [get_name [get_property $pin instance]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
+        -buffer_name ${copy}_clk_delay_$stage -net_name ${copy}_clk_delayed_$stage]
+      lappend added $buffer
+      dict set offsets $pin $by_corner
+      lappend still $pin
+    }
+    set open $still
+    if {[llength $open]} {
+      estimate_parasitics -placement
+      set offsets [dict merge $offsets [block_clock_offsets $insertion $open $spine $corners]]
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach buffer $added {
+    set_dont_touch [get_cells [get_full_name $buffer]]
+  }
+  estimate_parasitics -placement
+  set offsets [block_clock_offsets $insertion $pins $spine $corners]
+  foreach pin $pins {
+    set copy [get_name [get_property $pin instance]]
+    set delays [lmap buffer $added {expr {[string match ${copy}_clk_delay_* [get_name $buffer]] ? [get_property $buffer ref_name] : [continue]}}]
+    set line [format "clock tree: %s gets %d delay buffers (%s);" [get_full_name $pin] [llength $delays] [join $delays ", "]]
+    foreach corner $corners {
+      append line [format " at %s the spine's mean is %.1f ps, the copy's %.1f ps" $corner \
+        [dict get $spine $corner] [expr {[dict get $spine $corner] - [dict get $offsets $pin $corner]}]]
+    }
+    puts $line
+  }
+}

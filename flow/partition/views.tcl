@@ -66,3 +66,25 @@ if {$corner eq "SS"} {
   # scripts/held_view.py writes the slow view that the top's flow reads
   write_port_slack $views/port_slack_SS.tsv [list func_views SS max [file normalize $build/$stage.odb]] max
 }
+
+# Write the mean clock arrival at the registers after the clock pin, by the
+# slew there, for the top's clock stage: the view gives only the latest
+# register, and flat timing and the port budgets count from the mean
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend clock_pins $pin
+  }
+}
+set channel [open $views/clock_insertion_$corner.tsv w]
+puts $channel "slew_ps\tmean_ps"
+foreach slew {0 10 20 30 40 50 60} {
+  set_input_transition $slew [get_ports clk]
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  puts $channel [format "%d\t%.2f" $slew [expr {$sum / [llength $clock_pins]}]]
+}
+close $channel
+puts "views: mean clock arrival of [llength $clock_pins] registers written to $views/clock_insertion_$corner.tsv"
