@@ -65,10 +65,10 @@ $(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/5_route.def $(PARTITION_BUILD)
 VIEW_SPEF := $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),$(PARTITION_BUILD)/6_final.spef)
 view_inputs := $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(VIEW_SPEF) $(PARTITION_VIEWS)/func_views.sdc flow/partition/views.tcl
 
-$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_SLACK) &: $(view_inputs) flow/lib/slack.tcl
+$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_SLACK) $(PARTITION_VIEWS)/clock_insertion_SS.tsv &: $(view_inputs) flow/lib/slack.tcl
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/SS.log,flow/partition/views.tcl,CORNER=SS VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF))
 
-$(PARTITION_VIEWS)/buffer_partition_%.lib: $(view_inputs)
+$(PARTITION_VIEWS)/buffer_partition_%.lib $(PARTITION_VIEWS)/clock_insertion_%.tsv: $(view_inputs)
 	$(call layout,$(PARTITION_BUILD),$(PARTITION_VIEWS)/$*.log,flow/partition/views.tcl,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SPEF=$(VIEW_SPEF))
 
 # The views must refuse a routed partition whose nets have no wires
@@ -93,7 +93,7 @@ $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/place.log,flow/engine/place.tcl)
 
 $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def &: \
-    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_FF)
+    $(ENGINE_BUILD)/3_place.odb $(ENGINE_SCRIPTS) tools/layout_hook.tcl flow/lib/clock.tcl flow/engine/cts.tcl $(PARTITION_LIB_FF) $(PARTITION_INSERTION)
 	$(call layout,$(ENGINE_BUILD),$(ENGINE_BUILD)/cts.log,flow/engine/cts.tcl)
 
 $(ENGINE_BUILD)/5_route.odb $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v &: \
