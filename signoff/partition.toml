@@ -38,14 +38,14 @@ reason = "the scan chains are stitched by location after the first global placem
 # Broadcast
 [[timing.port]]
 name = ["bcast_*"]
-input_ns = [0.035, 0.64]
+input_ns = [0.02, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Commands and notice answers
 [[timing.port]]
 name = ["write_*", "read_*", "sum_*", "notice_accept", "notice_refuse"]
-input_ns = [0.035, 0.5]
+input_ns = [0.02, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -66,7 +66,7 @@ load_ff = 4
 # Feedthrough, transmit side, inputs
 [[timing.port]]
 name = ["ft_tx_valid", "ft_tx_vc*", "ft_tx_data*"]
-input_ns = [0.035, 0.58]
+input_ns = [0.02, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -87,42 +87,42 @@ load_ff = 4
 # Notices
 [[timing.port]]
 name = ["notice_valid", "notice_output*", "notice_lane*", "notice_counter*"]
-output_ns = [-0.045, 0.59]
+output_ns = [-0.025, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Return
 [[timing.port]]
 name = ["return_*"]
-output_ns = [-0.03, 0.59]
+output_ns = [-0.005, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Free slots
 [[timing.port]]
 name = ["free_valid", "free_slot*"]
-output_ns = [-0.05, 0.565]
+output_ns = [-0.025, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Freed tags
 [[timing.port]]
 name = ["freed_*"]
-output_ns = [-0.04, 0.62]
+output_ns = [-0.015, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Lane done and overrun
 [[timing.port]]
 name = ["lane_done*", "overrun"]
-output_ns = [-0.02, 0.685]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Feedthrough, receive side, outputs
 [[timing.port]]
 name = ["ft_rx_valid", "ft_rx_vc*", "ft_rx_data*"]
-output_ns = [-0.045, 0.565]
+output_ns = [-0.02, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -42,27 +42,30 @@ set outside [at_mean_arrival clk]
 #
 # A register in the spine launches every spine input, and its
 # clock-to-output and the run along the spine put the earliest of them
-# well after the mean arrival at FF in every copy (49.8 ps at the
-# earliest on E16 and P11), so their min budget is 35 ps. The spine registers see the clock later than the copies' own, so
-# the spine's outputs are held past the clock. The link pins take the top's
-# link budget of 375 ps, its port buffer and the strip to the partition.
+# after the copies' mean arrival at FF (28.3 ps at the earliest once the
+# spine's clock was balanced to the copies' mean, on P12), so their min
+# budget is 20 ps, and 35 ps where the earliest came 48 ps or more after.
+# The spine's registers capture the partition's outputs at the same mean, so
+# the outputs into the spine are held 25 ps past the clock at the most. The
+# link pins take the top's link budget of 375 ps, its port buffer and the
+# strip to the partition.
 set input_budgets {
-  bcast_*                                       640  35
-  {write_* read_* sum_* notice_accept notice_refuse}  500  35
+  bcast_*                                       640  20
+  {write_* read_* sum_* notice_accept notice_refuse}  500  20
   {core_reset clock_enable partition_id}        640  35
   {ft_rx_ready ft_rx_credit*}                   580  35
-  {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  35
+  {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  20
   {link_rx_valid link_rx_vc* link_rx_data*}     560 -15
   {link_tx_ready link_tx_credit*}               560 -20
   {scan_en scan_mode scan_in*}                  620 -10
 }
 set output_budgets {
-  {notice_valid notice_output* notice_lane* notice_counter*}  590 -45
-  {return_*}                                    590 -30
-  {free_valid free_slot*}                       565 -50
-  {freed_*}                                     620 -40
-  {lane_done* overrun}                          685 -20
-  {ft_rx_valid ft_rx_vc* ft_rx_data*}           565 -45
+  {notice_valid notice_output* notice_lane* notice_counter*}  590 -25
+  {return_*}                                    590  -5
+  {free_valid free_slot*}                       565 -25
+  {freed_*}                                     620 -15
+  {lane_done* overrun}                          685   0
+  {ft_rx_valid ft_rx_vc* ft_rx_data*}           565 -20
   ft_tx_ready                                   772   0
   ft_tx_credit*                                 640   0
   {link_rx_ready link_rx_credit*}               560 -15
