@@ -59,7 +59,7 @@ load_ff = 4
 # Feedthrough, receive side, inputs
 [[timing.port]]
 name = ["ft_rx_ready", "ft_rx_credit*"]
-input_ns = [0.035, 0.58]
+input_ns = [0.02, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

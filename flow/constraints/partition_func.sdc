@@ -44,7 +44,8 @@ set outside [at_mean_arrival clk]
 # clock-to-output and the run along the spine put the earliest of them
 # after the copies' mean arrival at FF (28.3 ps at the earliest once the
 # spine's clock was balanced to the copies' mean, on P12), so their min
-# budget is 20 ps, and 35 ps where the earliest came 48 ps or more after.
+# budget is 20 ps, and 35 ps for the control pins, whose earliest came
+# 47.7 ps after (E20 and P14).
 # The spine's registers capture the partition's outputs at the same mean, so
 # the outputs into the spine are held 25 ps past the clock at the most. The
 # link pins take the top's link budget of 375 ps, its port buffer and the
@@ -53,7 +54,7 @@ set input_budgets {
   bcast_*                                       640  20
   {write_* read_* sum_* notice_accept notice_refuse}  500  20
   {core_reset clock_enable partition_id}        640  35
-  {ft_rx_ready ft_rx_credit*}                   580  35
+  {ft_rx_ready ft_rx_credit*}                   580  20
   {ft_tx_valid ft_tx_vc* ft_tx_data*}           580  20
   {link_rx_valid link_rx_vc* link_rx_data*}     560 -15
   {link_tx_ready link_tx_credit*}               560 -20
