@@ -46,7 +46,7 @@ set trunk [build_clock_trunk clk $spine_centre $midline $clock_trunk_step $clock
 set block_insertion [read_block_insertion $block_views $corners]
 set held [hold_memories_off_tree $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -no_gate_clones
+  -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter -no_gate_clones
 set memory_buffers [hang_memories_on_tree $held $memory_clock_buffer]
 detailed_placement
 

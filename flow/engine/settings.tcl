@@ -117,6 +117,12 @@ set max_clock_delays 30
 # The port registers must stay within 30 ps of the mean arrival
 set clock_max_skew 30
 
+# Let a leaf's registers span up to 60 um. Under the builder's own bound the
+# tree of E20 had 1,155 buffers with 7 to 11 registers a leaf, against 900
+# with 12 to 17 on E18, and drew 0.2 mW more at full load; at 60 um the same
+# placement took 905.
+set clock_cluster_diameter 60
+
 # Keep hold in hand at the ECO for flat timing, which counts the link ports'
 # budgets from the mean arrival over both levels. With 5 ps, a Y- input read
 # -4.3 ps flat against +5.6 ps at the top alone.
