@@ -61,7 +61,7 @@ estimate_parasitics -placement
 balance_block_clocks $block_insertion $corners
 
 # Clock the memories ahead of their registers
-lead_memory_clocks $memory_buffers $memory_clock_lead FF
+lead_memory_clocks $memory_buffers $memory_clock_lead $memory_clock_slack FF
 
 # Delay axi_clk at its root until its registers see the edge with the core's.
 # Most core registers sit behind the scheduler's gates, about 300 ps later

@@ -85,31 +85,31 @@ proc clock_arrival {pin corner} {
   error "clk reaches [get_full_name $pin] with no rising arrival at $corner"
 }
 
-# Lead of a memory's clock pin on the mean arrival of up to 200 of its
-# registers, evenly drawn
-proc memory_lead {memory_pin registers corner} {
+# Mean clock arrival at up to 200 of a memory's registers, evenly drawn
+proc register_mean {registers corner} {
   set step [expr {max(1, [llength $registers] / 200)}]
   set arrivals {}
   for {set index 0} {$index < [llength $registers]} {incr index $step} {
     lappend arrivals [clock_arrival [get_pins [[lindex $registers $index] getName]/CLK] $corner]
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  return [expr {$mean - [clock_arrival $memory_pin $corner]}]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
 # Move each memory's clock buffer up the tree, a level at a time, until the
-# memory leads its registers by the given time at the given corner. The
-# tree's buffers pass it up, a gate or the root stops it. At each level the
-# buffer stands beside the memory or beside the net's driver, whichever
-# gives the larger lead: a long wire on the tree's net slows every register
-# below it, and one behind the buffer slows the memory alone.
-proc lead_memory_clocks {buffers lead corner} {
+# memory leads the mean of its registers, as they stood before, by the given
+# time at the given corner. The tree's buffers pass it up, a gate or the
+# root stops it. At each level the buffer stands beside the memory or beside
+# the net's driver, whichever clocks the memory earlier without putting its
+# registers more than the given slack later: a long wire on the tree's net
+# slows every register below it, and one behind the buffer the memory alone.
+proc lead_memory_clocks {buffers lead slack corner} {
   set moved {}
   foreach {inst buffer pin registers} $buffers {
     set memory_pin [get_pins [$inst getName]/[[$pin getMTerm] getName]]
     set input [$buffer findITerm A]
     set home [$buffer getLocation]
-    set reached [memory_lead $memory_pin $registers $corner]
+    set reference [register_mean $registers $corner]
+    set reached [expr {$reference - [clock_arrival $memory_pin $corner]}]
     set levels 0
     while {$reached < $lead} {
       set feed [$input getNet]
@@ -129,10 +129,14 @@ proc lead_memory_clocks {buffers lead corner} {
       foreach location [list $home [$driver getLocation]] {
         $buffer setLocation {*}$location
         estimate_parasitics -placement
-        set trial [memory_lead $memory_pin $registers $corner]
-        if {$best eq "" || $trial > [lindex $best 0]} {
+        set later [expr {[register_mean $registers $corner] - $reference}]
+        set trial [expr {$reference - [clock_arrival $memory_pin $corner]}]
+        if {$later <= $slack && ($best eq "" || $trial > [lindex $best 0])} {
           set best [list $trial $location]
         }
+      }
+      if {$best eq ""} {
+        set best [list $reached $place]
       }
       lassign $best trial location
       puts [format "clock tree: %s leads by %.1f ps from %s, aiming at %.1f ps" [$inst getName] $trial [$driver getName] $lead]
@@ -150,13 +154,15 @@ proc lead_memory_clocks {buffers lead corner} {
       set reached $trial
       incr levels
     }
-    lappend moved $inst $memory_pin $registers $levels
+    lappend moved $inst $memory_pin $registers $levels $reference
   }
   detailed_placement
   estimate_parasitics -placement
-  foreach {inst memory_pin registers levels} $moved {
-    puts [format "clock tree: %s clocked at %.1f ps at %s, %d levels up, %.1f ps ahead of its registers' mean" \
-      [$inst getName] [clock_arrival $memory_pin $corner] $corner $levels [memory_lead $memory_pin $registers $corner]]
+  foreach {inst memory_pin registers levels reference} $moved {
+    set mean [register_mean $registers $corner]
+    puts [format "clock tree: %s clocked at %.1f ps at %s, %d levels up, %.1f ps ahead of its registers' mean, which moved %+.1f ps" \
+      [$inst getName] [clock_arrival $memory_pin $corner] $corner $levels [expr {$mean - [clock_arrival $memory_pin $corner]}] \
+      [expr {$mean - $reference}]]
   }
 }
 

@@ -51,7 +51,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock the memories ahead of their registers
-lead_memory_clocks $memory_buffers $memory_clock_lead FF
+lead_memory_clocks $memory_buffers $memory_clock_lead $memory_clock_slack FF
 report_corners $build 4_cts_tree $corners
 
 # Repair setup, then hold with margin at both corners

@@ -85,6 +85,11 @@ set memory_masters {fakeram_256x64 fakeregfile_128x64}
 # at SS once their hold buffers are counted back.
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_clock_lead 25
+# Most that a memory's move may put its registers later at FF (ps). On E21 a
+# queue memory's buffer, moved two levels up with its long wire on the tree's
+# net, put its registers 34 ps later and a scan port register 77 ps off the
+# mean.
+set memory_clock_slack 2
 
 set root_gate u_root_gate.u_icg
 
