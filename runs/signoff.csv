@@ -24,15 +24,15 @@ partition,bench_load_end_ns,6426.09
 partition,bench_load_start_ns,2662.09
 partition,bench_unicast_packets_per_cycle,1.387
 partition,bench_worst_latency_cycles,15
-partition,cell_area_um2,5573.39
+partition,cell_area_um2,5426.17
 partition,core_area_um2,15844.6
 partition,die_area_um2,15844.6
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.005499
+partition,hold_slack_ns,0.002424
 partition,period_ns,0.941
-partition,power_mw,25.1773
-partition,setup_slack_ns,0.015825
+partition,power_mw,25.0149
+partition,setup_slack_ns,0.043726
 partition,synth_cells,30320
 partition,timed_endpoints,31176
-partition,wire_length_um,309003
+partition,wire_length_um,304989
