@@ -41,14 +41,19 @@ was put near the middle of the room between the two, at least 10 ps from
 either where the room allowed. The table under *Room on both sides* shows
 that room for the layouts that the page names.
 
-The min budget of the spine inputs is 35 ps, since a register in the spine
-launches every one of them and its clock-to-output and the run along the
-spine put the earliest well after the mean arrival at FF in every copy
-(49.8 ps at the earliest on E16 and P11). It was 20 ps up to P11; at 35 ps
-the partition holds about 400 fewer hold buffers (P12 against P11). The
-spine's registers see the clock later than the copies' own registers, so
-the partition holds its outputs into the spine past the clock (min budgets
-of -30 to -50 ps), which its own hold repair provides.
+The spine's registers and the copies' registers see the clock at about the
+same time, since the top's clock stage balances each copy's clock pin
+against the mean arrival at the copies' registers (see *Integration notes*,
+*Clocks and resets*). A register in the spine launches every spine input, and its
+clock-to-output and the run along the spine put the earliest 28.0 ps after
+the copies' mean at FF (E22 and P16), so their min budget is 20 ps. The
+control pins, whose earliest comes 52.9 ps after it, keep 35 ps. The
+outputs into the spine are held at most 25 ps past the clock (min budgets
+of 0 to -25 ps). Up to P13 the spine's registers saw the clock 26 to 30 ps
+after the copies' at SS, the spine inputs had a min budget of 35 ps and the
+outputs were held 30 to 50 ps, which took 710 hold buffers a copy on the
+outputs alone (P12). The page *Hold buffer recovery* among the runs gives
+the change.
 
 Every delay counts from the mean clock arrival at the partition's
 registers, memories and clock gates left out. The SDC takes it from the
@@ -113,7 +118,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E18 and P12 (top at 7_eco, extracted wires), run on 2026-12-25 and read at commit 0c008fe with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E22 and P16 (top at 7_eco, extracted wires), run on 2026-12-25 and read at commit daaee63 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -134,213 +139,213 @@ Functional mode
    * - broadcast
      - in
      - 640.0
-     - 497.2
-     - NW ``bcast_data[281]``
-     - +142.8
-     - 35.0
-     - 47.7
-     - SE ``bcast_data[218]``
-     - +12.7
+     - 510.0
+     - SW ``bcast_data[180]``
+     - +130.0
+     - 20.0
+     - 33.9
+     - SE ``bcast_data[193]``
+     - +13.9
    * - write command
      - in
      - 500.0
-     - 339.3
-     - SE ``write_valid``
-     - +160.7
-     - 35.0
-     - 42.9
-     - SE ``write_slot[2]``
-     - +7.9
+     - 269.3
+     - NW ``write_valid``
+     - +230.7
+     - 20.0
+     - 28.0
+     - SE ``write_slot[0]``
+     - +8.0
    * - read command
      - in
      - 500.0
-     - 342.0
-     - SW ``read_slot[3]``
-     - +158.0
-     - 35.0
-     - 48.0
-     - NE ``read_outputs[1]``
-     - +13.0
+     - 335.5
+     - SW ``read_slot[6]``
+     - +164.5
+     - 20.0
+     - 33.9
+     - SE ``read_outputs[2]``
+     - +13.9
    * - sum command
      - in
      - 500.0
-     - 374.7
+     - 373.8
      - SW ``sum_valid``
-     - +125.3
-     - 35.0
-     - 47.6
-     - NE ``sum_counter[6]``
-     - +12.6
+     - +126.2
+     - 20.0
+     - 33.1
+     - SE ``sum_counter[2]``
+     - +13.1
    * - notice answer
      - in
      - 500.0
-     - 364.1
-     - SW ``notice_refuse``
-     - +135.9
-     - 35.0
-     - 75.7
-     - NE ``notice_refuse``
-     - +40.7
+     - 353.0
+     - SE ``notice_accept``
+     - +147.0
+     - 20.0
+     - 52.9
+     - NW ``notice_refuse``
+     - +32.9
    * - notice
      - out
      - 590.0
-     - 456.5
+     - 455.3
      - SW ``notice_valid``
-     - +133.5
-     - -45.0
-     - -26.5
-     - NW ``notice_counter[6]``
-     - +18.5
+     - +134.7
+     - -25.0
+     - -13.8
+     - NE ``notice_counter[2]``
+     - +11.2
    * - return
      - out
      - 590.0
-     - 426.8
-     - NE ``return_data[377]``
-     - +163.2
-     - -30.0
-     - -3.8
-     - SW ``return_data[78]``
-     - +26.2
+     - 447.5
+     - SW ``return_valid[1]``
+     - +142.5
+     - -5.0
+     - 1.2
+     - NE ``return_data[55]``
+     - +6.2
    * - free slot
      - out
      - 565.0
-     - 459.3
+     - 464.6
      - SW ``free_valid``
-     - +105.7
-     - -50.0
-     - -27.2
-     - NW ``free_slot[4]``
-     - +22.8
+     - +100.4
+     - -25.0
+     - -17.2
+     - NE ``free_slot[7]``
+     - +7.8
    * - freed tag
      - out
      - 620.0
-     - 456.0
+     - 434.5
      - SW ``freed_valid``
-     - +164.0
-     - -40.0
-     - -17.6
-     - SE ``freed_tag[2]``
-     - +22.4
+     - +185.5
+     - -15.0
+     - -10.9
+     - NE ``freed_tag[0]``
+     - +4.1
    * - lane done
      - out
      - 685.0
-     - 533.6
-     - NW ``overrun``
-     - +151.4
-     - -20.0
-     - 6.4
-     - SE ``overrun``
-     - +26.4
+     - 550.8
+     - SW ``lane_done[1]``
+     - +134.2
+     - 0.0
+     - 7.7
+     - NE ``overrun``
+     - +7.7
    * - feedthrough rx
      - in
      - 580.0
-     - 431.9
-     - SW ``ft_rx_credit[0]``
-     - +148.1
-     - 35.0
-     - 57.9
-     - NE ``ft_rx_credit[2]``
-     - +22.9
+     - 411.0
+     - SW ``ft_rx_credit[1]``
+     - +169.0
+     - 20.0
+     - 43.6
+     - SW ``ft_rx_credit[2]``
+     - +23.6
    * - feedthrough rx
      - out
      - 565.0
-     - 315.7
-     - NE ``ft_rx_valid``
-     - +249.3
-     - -45.0
-     - -24.5
-     - SE ``ft_rx_data[58]``
-     - +20.5
+     - 466.0
+     - NW ``ft_rx_valid``
+     - +99.0
+     - -20.0
+     - -13.6
+     - NE ``ft_rx_data[19]``
+     - +6.4
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 739.3
-     - NE ``ft_tx_ready``
-     - +32.7
+     - 754.0
+     - SE ``ft_tx_ready``
+     - +18.0
      - 0.0
-     - 21.1
-     - SW ``ft_tx_ready``
-     - +21.1
+     - 19.0
+     - NE ``ft_tx_ready``
+     - +19.0
    * - feedthrough tx
      - in
      - 580.0
-     - 437.0
-     - SW ``ft_tx_data[9]``
-     - +143.0
-     - 35.0
-     - 46.0
-     - SE ``ft_tx_data[38]``
-     - +11.0
+     - 430.6
+     - NW ``ft_tx_data[36]``
+     - +149.4
+     - 20.0
+     - 34.2
+     - SW ``ft_tx_data[23]``
+     - +14.2
    * - link rx
      - out
      - 560.0
-     - 421.8
-     - SW ``link_rx_credit[0]``
-     - +138.2
+     - 431.3
+     - SW ``link_rx_credit[2]``
+     - +128.7
      - -15.0
-     - 4.9
-     - SE ``link_rx_credit[1]``
-     - +19.9
+     - 8.0
+     - NE ``link_rx_credit[1]``
+     - +23.0
    * - link rx
      - in
      - 560.0
-     - 462.7
-     - SE ``link_rx_data[32]``
-     - +97.3
+     - 460.6
+     - NE ``link_rx_data[2]``
+     - +99.4
      - -15.0
-     - -6.1
-     - NW ``link_rx_data[44]``
-     - +8.9
+     - -8.1
+     - SW ``link_rx_data[53]``
+     - +6.9
    * - link tx
      - in
      - 560.0
-     - 438.8
-     - SE ``link_tx_credit[2]``
-     - +121.2
+     - 437.6
+     - NE ``link_tx_credit[0]``
+     - +122.4
      - -20.0
-     - -6.1
-     - NW ``link_tx_ready``
-     - +13.9
+     - -8.1
+     - SW ``link_tx_ready``
+     - +11.9
    * - link tx
      - out
      - 560.0
-     - 423.0
-     - SW ``link_tx_data[57]``
-     - +137.0
+     - 431.7
+     - SW ``link_tx_data[3]``
+     - +128.3
      - -15.0
-     - 4.6
-     - SE ``link_tx_data[63]``
-     - +19.6
+     - 7.7
+     - NE ``link_tx_data[29]``
+     - +22.7
    * - control
      - in
      - 640.0
-     - 438.4
-     - NE ``core_reset``
-     - +201.6
+     - 470.3
+     - NW ``core_reset``
+     - +169.7
      - 35.0
-     - 66.5
-     - NE ``clock_enable``
-     - +31.5
+     - 52.9
+     - NW ``clock_enable``
+     - +17.9
    * - scan
      - in
      - 620.0
-     - 556.6
-     - NE ``scan_in[5]``
-     - +63.4
+     - 566.2
+     - NW ``scan_in[6]``
+     - +53.8
      - -10.0
-     - 1.3
+     - -3.2
      - SW ``scan_in[7]``
-     - +11.3
+     - +6.8
    * - scan
      - out
      - 695.0
-     - 609.3
-     - NE ``scan_out[4]``
-     - +85.7
+     - 618.5
+     - NW ``scan_out[2]``
+     - +76.5
      - -20.0
-     - 6.6
-     - SW ``scan_out[7]``
-     - +26.6
+     - 17.0
+     - SE ``scan_out[7]``
+     - +37.0
    * - partition id
      - in
      - constant
@@ -371,213 +376,213 @@ Scan shift mode
    * - broadcast
      - in
      - 640.0
-     - 497.2
-     - NW ``bcast_data[281]``
-     - +142.8
-     - 35.0
-     - 47.7
-     - SE ``bcast_data[218]``
-     - +12.7
+     - 510.0
+     - SW ``bcast_data[180]``
+     - +130.0
+     - 20.0
+     - 33.9
+     - SE ``bcast_data[193]``
+     - +13.9
    * - write command
      - in
      - 500.0
-     - 339.3
-     - SE ``write_valid``
-     - +160.7
-     - 35.0
-     - 42.9
-     - SE ``write_slot[2]``
-     - +7.9
+     - 269.3
+     - NW ``write_valid``
+     - +230.7
+     - 20.0
+     - 28.0
+     - SE ``write_slot[0]``
+     - +8.0
    * - read command
      - in
      - 500.0
-     - 342.0
-     - SW ``read_slot[3]``
-     - +158.0
-     - 35.0
-     - 48.0
-     - NE ``read_outputs[1]``
-     - +13.0
+     - 335.5
+     - SW ``read_slot[6]``
+     - +164.5
+     - 20.0
+     - 33.9
+     - SE ``read_outputs[2]``
+     - +13.9
    * - sum command
      - in
      - 500.0
-     - 374.7
+     - 373.8
      - SW ``sum_valid``
-     - +125.3
-     - 35.0
-     - 47.6
-     - NE ``sum_counter[6]``
-     - +12.6
+     - +126.2
+     - 20.0
+     - 33.1
+     - SE ``sum_counter[2]``
+     - +13.1
    * - notice answer
      - in
      - 500.0
-     - 364.1
-     - SW ``notice_refuse``
-     - +135.9
-     - 35.0
-     - 75.7
-     - NE ``notice_refuse``
-     - +40.7
+     - 353.0
+     - SE ``notice_accept``
+     - +147.0
+     - 20.0
+     - 52.9
+     - NW ``notice_refuse``
+     - +32.9
    * - notice
      - out
      - 590.0
-     - 456.5
+     - 455.3
      - SW ``notice_valid``
-     - +133.5
-     - -45.0
-     - -26.5
-     - NW ``notice_counter[6]``
-     - +18.5
+     - +134.7
+     - -25.0
+     - -13.8
+     - NE ``notice_counter[2]``
+     - +11.2
    * - return
      - out
      - 590.0
-     - 426.8
-     - NE ``return_data[377]``
-     - +163.2
-     - -30.0
-     - -3.8
-     - SW ``return_data[78]``
-     - +26.2
+     - 447.5
+     - SW ``return_valid[1]``
+     - +142.5
+     - -5.0
+     - 1.2
+     - NE ``return_data[55]``
+     - +6.2
    * - free slot
      - out
      - 565.0
-     - 459.3
+     - 464.6
      - SW ``free_valid``
-     - +105.7
-     - -50.0
-     - -27.2
-     - NW ``free_slot[4]``
-     - +22.8
+     - +100.4
+     - -25.0
+     - -17.2
+     - NE ``free_slot[7]``
+     - +7.8
    * - freed tag
      - out
      - 620.0
-     - 456.0
+     - 434.5
      - SW ``freed_valid``
-     - +164.0
-     - -40.0
-     - -17.6
-     - SE ``freed_tag[2]``
-     - +22.4
+     - +185.5
+     - -15.0
+     - -10.9
+     - NE ``freed_tag[0]``
+     - +4.1
    * - lane done
      - out
      - 685.0
-     - 533.6
-     - NW ``overrun``
-     - +151.4
-     - -20.0
-     - 6.4
-     - SE ``overrun``
-     - +26.4
+     - 550.8
+     - SW ``lane_done[1]``
+     - +134.2
+     - 0.0
+     - 7.7
+     - NE ``overrun``
+     - +7.7
    * - feedthrough rx
      - in
      - 580.0
-     - 431.9
-     - SW ``ft_rx_credit[0]``
-     - +148.1
-     - 35.0
-     - 57.9
-     - NE ``ft_rx_credit[2]``
-     - +22.9
+     - 411.0
+     - SW ``ft_rx_credit[1]``
+     - +169.0
+     - 20.0
+     - 43.6
+     - SW ``ft_rx_credit[2]``
+     - +23.6
    * - feedthrough rx
      - out
      - 565.0
-     - 315.7
-     - NE ``ft_rx_valid``
-     - +249.3
-     - -45.0
-     - -24.5
-     - SE ``ft_rx_data[58]``
-     - +20.5
+     - 466.0
+     - NW ``ft_rx_valid``
+     - +99.0
+     - -20.0
+     - -13.6
+     - NE ``ft_rx_data[19]``
+     - +6.4
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 739.3
-     - NE ``ft_tx_ready``
-     - +32.7
+     - 754.0
+     - SE ``ft_tx_ready``
+     - +18.0
      - 0.0
-     - 21.1
-     - SW ``ft_tx_ready``
-     - +21.1
+     - 19.0
+     - NE ``ft_tx_ready``
+     - +19.0
    * - feedthrough tx
      - in
      - 580.0
-     - 437.0
-     - SW ``ft_tx_data[9]``
-     - +143.0
-     - 35.0
-     - 46.0
-     - SE ``ft_tx_data[38]``
-     - +11.0
+     - 430.6
+     - NW ``ft_tx_data[36]``
+     - +149.4
+     - 20.0
+     - 34.2
+     - SW ``ft_tx_data[23]``
+     - +14.2
    * - link rx
      - out
      - 560.0
-     - 421.8
-     - SW ``link_rx_credit[0]``
-     - +138.2
+     - 431.3
+     - SW ``link_rx_credit[2]``
+     - +128.7
      - -15.0
-     - 4.9
-     - SE ``link_rx_credit[1]``
-     - +19.9
+     - 8.0
+     - NE ``link_rx_credit[1]``
+     - +23.0
    * - link rx
      - in
      - 560.0
-     - 462.7
-     - SE ``link_rx_data[32]``
-     - +97.3
+     - 460.6
+     - NE ``link_rx_data[2]``
+     - +99.4
      - -15.0
-     - -6.1
-     - NW ``link_rx_data[44]``
-     - +8.9
+     - -8.1
+     - SW ``link_rx_data[53]``
+     - +6.9
    * - link tx
      - in
      - 560.0
-     - 438.8
-     - SE ``link_tx_credit[2]``
-     - +121.2
+     - 437.6
+     - NE ``link_tx_credit[0]``
+     - +122.4
      - -20.0
-     - -6.1
-     - NW ``link_tx_ready``
-     - +13.9
+     - -8.1
+     - SW ``link_tx_ready``
+     - +11.9
    * - link tx
      - out
      - 560.0
-     - 423.0
-     - SW ``link_tx_data[57]``
-     - +137.0
+     - 431.7
+     - SW ``link_tx_data[3]``
+     - +128.3
      - -15.0
-     - 4.6
-     - SE ``link_tx_data[63]``
-     - +19.6
+     - 7.7
+     - NE ``link_tx_data[29]``
+     - +22.7
    * - control
      - in
      - 640.0
-     - 438.4
-     - NE ``core_reset``
-     - +201.6
+     - 470.3
+     - NW ``core_reset``
+     - +169.7
      - 35.0
-     - 66.5
-     - NE ``clock_enable``
-     - +31.5
+     - 52.9
+     - NW ``clock_enable``
+     - +17.9
    * - scan
      - in
      - 4300.0
-     - 4181.6
-     - NE ``scan_in[5]``
-     - +118.4
+     - 4191.2
+     - NW ``scan_in[6]``
+     - +108.8
      - -10.0
-     - 1.3
+     - -3.2
      - SW ``scan_in[7]``
-     - +11.3
+     - +6.8
    * - scan
      - out
      - 4350.0
-     - 4234.3
-     - NE ``scan_out[4]``
-     - +115.7
+     - 4243.5
+     - NW ``scan_out[2]``
+     - +106.5
      - -20.0
-     - 6.6
-     - SW ``scan_out[7]``
-     - +26.6
+     - 17.0
+     - SE ``scan_out[7]``
+     - +37.0
    * - partition id
      - in
      - constant
@@ -595,8 +600,10 @@ All 84 margins are zero or more.
 
 .. End of the table that scripts/budgets.py writes.
 
-On E18 and P12 all 84 margins hold, the least being +7.9 ps (min of the
-write command inputs) and +32.7 ps on the max side (``ft_tx_ready``). On E15
+On E22 and P16 all 84 margins hold, the least being +4.1 ps (min of the
+freed tags) and +18.0 ps on the max side (``ft_tx_ready``). On E18 and P12,
+with the earlier min budgets, the least were +7.9 ps (min of the write
+command inputs) and +32.7 ps. On E15
 and P10, three did not: the max budget of ``overrun`` (661.1 ps against 645)
 and of ``scan_out[7]`` in functional mode (676.9 against 675). The cause was
 that the top's flow timed the partition through its real views: where the
@@ -608,17 +615,18 @@ through about 770 ps of logic, went from 671.8 ps (E11) to 708.4 (E12),
 Since P11 and E16 the top's flow reads the held view of the next section,
 and the max budgets of the lane done group (685 ps) and of the scan outputs
 in functional mode (695 ps) lie near the middle of the room that E15 and
-P10 showed. On E18 the top's use of ``ft_tx_ready`` is 739.3 ps, of the
-lane done group 533.6 ps and of the scan outputs 609.3 ps.
+P10 showed. On E22 the top's use of ``ft_tx_ready`` is 754.0 ps, of the
+lane done group 550.8 ps and of the scan outputs 618.5 ps.
 
 On E16 and P11 the min margins of the outputs into the spine were thinner
 than on E15 (+4.4 to +10.2 ps against about +23), and the spine's registers
 saw the clock 47 to 51 ps after the copies', as the top's tree builder
 delayed them on purpose for paths from the held partition outputs. On E18
-and P12 these margins are +18.5 ps or more and the spine is 26 to 30 ps
-later than the copies, as on E15. The top's hold repair reads the
-partition's real fast view, not its min budgets, so those margins are not
-held by construction; flat timing and this page show them.
+and P12 they were +18.5 ps or more with the spine 26 to 30 ps later than
+the copies. On E22 and P16, with the clocks balanced and the min budgets
+nearer the top's use, they are +4.1 to +11.2 ps. The top's hold repair
+reads the partition's real fast view, not its min budgets, so those margins
+are not held by construction; flat timing and this page show them.
 
 
 Holding the top to the budgets
@@ -671,7 +679,7 @@ it must refuse.
 
 .. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budget_windows.py`` from E18 and P12, on 2026-12-25 at commit 0c008fe with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
+These tables were written by ``scripts/budget_windows.py`` from E22 and P16, on 2026-12-25 at commit fa34350 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -692,423 +700,423 @@ Functional mode
    * - broadcast
      - in
      - max
-     - 497.2
-     - NW ``bcast_data[281]``
+     - 510.0
+     - SW ``bcast_data[180]``
      - 640.0
-     - 695.3
-     - ``bcast_valid[5]``
-     - +142.8
-     - +55.3
+     - 694.2
+     - ``bcast_valid[4]``
+     - +130.0
+     - +54.2
    * - broadcast
      - in
      - min
-     - 47.7
-     - SE ``bcast_data[218]``
-     - 35.0
-     - 16.1
-     - ``bcast_data[224]``
-     - +12.7
-     - +18.9
+     - 33.9
+     - SE ``bcast_data[193]``
+     - 20.0
+     - 12.7
+     - ``bcast_data[67]``
+     - +13.9
+     - +7.3
    * - write command
      - in
      - max
-     - 339.3
-     - SE ``write_valid``
+     - 269.3
+     - NW ``write_valid``
      - 500.0
-     - 731.6
-     - ``write_slot[2]``
-     - +160.7
-     - +231.6
+     - 731.9
+     - ``write_slot[5]``
+     - +230.7
+     - +231.9
    * - write command
      - in
      - min
-     - 42.9
-     - SE ``write_slot[2]``
-     - 35.0
-     - 10.2
-     - ``write_valid``
-     - +7.9
-     - +24.8
+     - 28.0
+     - SE ``write_slot[0]``
+     - 20.0
+     - 7.9
+     - ``write_link[1]``
+     - +8.0
+     - +12.1
    * - read command
      - in
      - max
-     - 342.0
-     - SW ``read_slot[3]``
+     - 335.5
+     - SW ``read_slot[6]``
      - 500.0
-     - 737.4
-     - ``read_slot[0]``
-     - +158.0
-     - +237.4
+     - 740.0
+     - ``read_slot[3]``
+     - +164.5
+     - +240.0
    * - read command
      - in
      - min
-     - 48.0
-     - NE ``read_outputs[1]``
-     - 35.0
-     - 9.6
-     - ``read_outputs[5]``
-     - +13.0
-     - +25.4
+     - 33.9
+     - SE ``read_outputs[2]``
+     - 20.0
+     - 8.7
+     - ``read_outputs[0]``
+     - +13.9
+     - +11.3
    * - sum command
      - in
      - max
-     - 374.7
+     - 373.8
      - SW ``sum_valid``
      - 500.0
-     - 703.3
-     - ``sum_lane[1]``
-     - +125.3
-     - +203.3
+     - 710.5
+     - ``sum_valid``
+     - +126.2
+     - +210.5
    * - sum command
      - in
      - min
-     - 47.6
-     - NE ``sum_counter[6]``
-     - 35.0
-     - 8.2
+     - 33.1
+     - SE ``sum_counter[2]``
+     - 20.0
+     - 8.5
      - ``sum_output[1]``
-     - +12.6
-     - +26.8
+     - +13.1
+     - +11.5
    * - notice answer
      - in
      - max
-     - 364.1
-     - SW ``notice_refuse``
+     - 353.0
+     - SE ``notice_accept``
      - 500.0
-     - 701.3
+     - 711.6
      - ``notice_refuse``
-     - +135.9
-     - +201.3
+     - +147.0
+     - +211.6
    * - notice answer
      - in
      - min
-     - 75.7
-     - NE ``notice_refuse``
-     - 35.0
-     - -20.5
+     - 52.9
+     - NW ``notice_refuse``
+     - 20.0
+     - -17.2
      - ``notice_accept``
-     - +40.7
-     - +55.5
+     - +32.9
+     - +37.2
    * - notice
      - out
      - max
-     - 456.5
+     - 455.3
      - SW ``notice_valid``
      - 590.0
-     - 659.3
-     - ``notice_counter[4]``
-     - +133.5
-     - +69.3
+     - 674.4
+     - ``notice_counter[1]``
+     - +134.7
+     - +84.4
    * - notice
      - out
      - min
-     - -26.5
-     - NW ``notice_counter[6]``
-     - -45.0
-     - -83.8
-     - ``notice_counter[1]``
-     - +18.5
-     - +38.8
+     - -13.8
+     - NE ``notice_counter[2]``
+     - -25.0
+     - -52.7
+     - ``notice_output[0]``
+     - +11.2
+     - +27.7
    * - return
      - out
      - max
-     - 426.8
-     - NE ``return_data[377]``
+     - 447.5
+     - SW ``return_valid[1]``
      - 590.0
-     - 676.9
-     - ``return_data[108]``
-     - +163.2
-     - +86.9
+     - 711.8
+     - ``return_data[371]``
+     - +142.5
+     - +121.8
    * - return
      - out
      - min
-     - -3.8
-     - SW ``return_data[78]``
-     - -30.0
-     - -49.2
-     - ``return_data[104]``
-     - +26.2
-     - +19.2
+     - 1.2
+     - NE ``return_data[55]``
+     - -5.0
+     - -28.1
+     - ``return_data[2]``
+     - +6.2
+     - +23.1
    * - free slot
      - out
      - max
-     - 459.3
+     - 464.6
      - SW ``free_valid``
      - 565.0
-     - 631.5
-     - ``free_slot[7]``
-     - +105.7
-     - +66.5
+     - 661.8
+     - ``free_slot[0]``
+     - +100.4
+     - +96.8
    * - free slot
      - out
      - min
-     - -27.2
-     - NW ``free_slot[4]``
-     - -50.0
-     - -87.1
-     - ``free_slot[3]``
-     - +22.8
-     - +37.1
+     - -17.2
+     - NE ``free_slot[7]``
+     - -25.0
+     - -70.8
+     - ``free_slot[5]``
+     - +7.8
+     - +45.8
    * - freed tag
      - out
      - max
-     - 456.0
+     - 434.5
      - SW ``freed_valid``
      - 620.0
-     - 669.7
-     - ``freed_tag[1]``
-     - +164.0
-     - +49.7
+     - 702.9
+     - ``freed_valid``
+     - +185.5
+     - +82.9
    * - freed tag
      - out
      - min
-     - -17.6
-     - SE ``freed_tag[2]``
-     - -40.0
-     - -73.4
+     - -10.9
+     - NE ``freed_tag[0]``
+     - -15.0
+     - -50.5
      - ``freed_tag[2]``
-     - +22.4
-     - +33.4
+     - +4.1
+     - +35.5
    * - lane done
      - out
      - max
-     - 533.6
-     - NW ``overrun``
+     - 550.8
+     - SW ``lane_done[1]``
      - 685.0
-     - 737.1
-     - ``lane_done[0]``
-     - +151.4
-     - +52.1
+     - 785.4
+     - ``overrun``
+     - +134.2
+     - +100.4
    * - lane done
      - out
      - min
-     - 6.4
-     - SE ``overrun``
-     - -20.0
-     - -33.6
-     - ``lane_done[1]``
-     - +26.4
-     - +13.6
-   * - feedthrough rx
-     - in
-     - max
-     - 431.9
-     - SW ``ft_rx_credit[0]``
-     - 580.0
-     - 748.4
-     - ``ft_rx_credit[2]``
-     - +148.1
-     - +168.4
-   * - feedthrough rx
-     - in
-     - min
-     - 57.9
-     - NE ``ft_rx_credit[2]``
-     - 35.0
-     - -9.4
-     - ``ft_rx_ready``
-     - +22.9
-     - +44.4
-   * - feedthrough rx
-     - out
-     - max
-     - 315.7
-     - NE ``ft_rx_valid``
-     - 565.0
-     - 604.6
-     - ``ft_rx_data[31]``
-     - +249.3
-     - +39.6
-   * - feedthrough rx
-     - out
-     - min
-     - -24.5
-     - SE ``ft_rx_data[58]``
-     - -45.0
-     - -76.2
-     - ``ft_rx_data[36]``
-     - +20.5
-     - +31.2
-   * - feedthrough tx
-     - out
-     - max
-     - 739.3
-     - NE ``ft_tx_ready``
-     - 640.0 to 772.0
-     - 731.0
-     - ``ft_tx_credit[0]``
-     - +32.7
-     - +8.3
-   * - feedthrough tx
-     - out
-     - min
-     - 21.1
-     - SW ``ft_tx_ready``
+     - 7.7
+     - NE ``overrun``
      - 0.0
-     - -24.3
-     - ``ft_tx_ready``
-     - +21.1
-     - +24.3
-   * - feedthrough tx
+     - -27.2
+     - ``lane_done[4]``
+     - +7.7
+     - +27.2
+   * - feedthrough rx
      - in
      - max
-     - 437.0
-     - SW ``ft_tx_data[9]``
+     - 411.0
+     - SW ``ft_rx_credit[1]``
      - 580.0
-     - 693.3
+     - 754.7
+     - ``ft_rx_credit[1]``
+     - +169.0
+     - +174.7
+   * - feedthrough rx
+     - in
+     - min
+     - 43.6
+     - SW ``ft_rx_credit[2]``
+     - 20.0
+     - -5.0
+     - ``ft_rx_ready``
+     - +23.6
+     - +25.0
+   * - feedthrough rx
+     - out
+     - max
+     - 466.0
+     - NW ``ft_rx_valid``
+     - 565.0
+     - 686.7
+     - ``ft_rx_data[33]``
+     - +99.0
+     - +121.7
+   * - feedthrough rx
+     - out
+     - min
+     - -13.6
+     - NE ``ft_rx_data[19]``
+     - -20.0
+     - -40.9
+     - ``ft_rx_vc[1]``
+     - +6.4
+     - +20.9
+   * - feedthrough tx
+     - out
+     - max
+     - 754.0
+     - SE ``ft_tx_ready``
+     - 640.0 to 772.0
+     - 719.1
+     - ``ft_tx_credit[0]``
+     - +18.0
+     - +6.7
+   * - feedthrough tx
+     - out
+     - min
+     - 19.0
+     - NE ``ft_tx_ready``
+     - 0.0
+     - -24.6
+     - ``ft_tx_ready``
+     - +19.0
+     - +24.6
+   * - feedthrough tx
+     - in
+     - max
+     - 430.6
+     - NW ``ft_tx_data[36]``
+     - 580.0
+     - 683.3
      - ``ft_tx_valid``
-     - +143.0
-     - +113.3
+     - +149.4
+     - +103.3
    * - feedthrough tx
      - in
      - min
-     - 46.0
-     - SE ``ft_tx_data[38]``
-     - 35.0
-     - 16.0
-     - ``ft_tx_data[21]``
-     - +11.0
-     - +19.0
+     - 34.2
+     - SW ``ft_tx_data[23]``
+     - 20.0
+     - 15.2
+     - ``ft_tx_vc[0]``
+     - +14.2
+     - +4.8
    * - link rx
      - out
      - max
-     - 421.8
-     - SW ``link_rx_credit[0]``
+     - 431.3
+     - SW ``link_rx_credit[2]``
      - 560.0
-     - 715.7
+     - 717.7
      - ``link_rx_credit[2]``
-     - +138.2
-     - +155.7
+     - +128.7
+     - +157.7
    * - link rx
      - out
      - min
-     - 4.9
-     - SE ``link_rx_credit[1]``
+     - 8.0
+     - NE ``link_rx_credit[1]``
      - -15.0
-     - -43.1
+     - -41.7
      - ``link_rx_credit[1]``
-     - +19.9
-     - +28.1
+     - +23.0
+     - +26.7
    * - link rx
      - in
      - max
-     - 462.7
-     - SE ``link_rx_data[32]``
+     - 460.6
+     - NE ``link_rx_data[2]``
      - 560.0
-     - 673.7
-     - ``link_rx_data[41]``
-     - +97.3
-     - +113.7
+     - 669.5
+     - ``link_rx_valid``
+     - +99.4
+     - +109.5
    * - link rx
      - in
      - min
-     - -6.1
-     - NW ``link_rx_data[44]``
+     - -8.1
+     - SW ``link_rx_data[53]``
      - -15.0
-     - -31.3
-     - ``link_rx_data[13]``
-     - +8.9
-     - +16.3
+     - -16.1
+     - ``link_rx_data[54]``
+     - +6.9
+     - +1.1
    * - link tx
      - in
      - max
-     - 438.8
-     - SE ``link_tx_credit[2]``
+     - 437.6
+     - NE ``link_tx_credit[0]``
      - 560.0
-     - 660.7
-     - ``link_tx_ready``
-     - +121.2
-     - +100.7
+     - 710.0
+     - ``link_tx_credit[1]``
+     - +122.4
+     - +150.0
    * - link tx
      - in
      - min
-     - -6.1
-     - NW ``link_tx_ready``
+     - -8.1
+     - SW ``link_tx_ready``
      - -20.0
-     - -42.2
-     - ``link_tx_credit[2]``
-     - +13.9
-     - +22.2
+     - -22.9
+     - ``link_tx_ready``
+     - +11.9
+     - +2.9
    * - link tx
      - out
      - max
-     - 423.0
-     - SW ``link_tx_data[57]``
+     - 431.7
+     - SW ``link_tx_data[3]``
      - 560.0
-     - 670.0
+     - 703.1
      - ``link_tx_data[46]``
-     - +137.0
-     - +110.0
+     - +128.3
+     - +143.1
    * - link tx
      - out
      - min
-     - 4.6
-     - SE ``link_tx_data[63]``
+     - 7.7
+     - NE ``link_tx_data[29]``
      - -15.0
-     - -42.1
-     - ``link_tx_data[27]``
-     - +19.6
-     - +27.1
+     - -38.4
+     - ``link_tx_data[59]``
+     - +22.7
+     - +23.4
    * - control
      - in
      - max
-     - 438.4
-     - NE ``core_reset``
+     - 470.3
+     - NW ``core_reset``
      - 640.0
-     - 766.5
-     - ``core_reset``
-     - +201.6
-     - +126.5
+     - 812.8
+     - ``clock_enable``
+     - +169.7
+     - +172.8
    * - control
      - in
      - min
-     - 66.5
-     - NE ``clock_enable``
+     - 52.9
+     - NW ``clock_enable``
      - 35.0
-     - 6.6
-     - ``clock_enable``
-     - +31.5
-     - +28.4
+     - 24.8
+     - ``core_reset``
+     - +17.9
+     - +10.2
    * - scan
      - in
      - max
-     - 556.6
-     - NE ``scan_in[5]``
+     - 566.2
+     - NW ``scan_in[6]``
      - 620.0
-     - 632.9
+     - 685.5
      - ``scan_in[1]``
-     - +63.4
-     - +12.9
+     - +53.8
+     - +65.5
    * - scan
      - in
      - min
-     - 1.3
+     - -3.2
      - SW ``scan_in[7]``
      - -10.0
-     - -27.8
-     - ``scan_in[7]``
-     - +11.3
-     - +17.8
+     - -16.9
+     - ``scan_in[3]``
+     - +6.8
+     - +6.9
    * - scan
      - out
      - max
-     - 609.3
-     - NE ``scan_out[4]``
+     - 618.5
+     - NW ``scan_out[2]``
      - 695.0
-     - 713.5
-     - ``scan_out[3]``
-     - +85.7
-     - +18.5
+     - 733.5
+     - ``scan_out[1]``
+     - +76.5
+     - +38.5
    * - scan
      - out
      - min
-     - 6.6
-     - SW ``scan_out[7]``
+     - 17.0
+     - SE ``scan_out[7]``
      - -20.0
-     - -38.2
-     - ``scan_out[7]``
-     - +26.6
-     - +18.2
+     - -30.1
+     - ``scan_out[4]``
+     - +37.0
+     - +10.1
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -1129,423 +1137,423 @@ Scan shift mode
    * - broadcast
      - in
      - max
-     - 497.2
-     - NW ``bcast_data[281]``
+     - 510.0
+     - SW ``bcast_data[180]``
      - 640.0
-     - 9754.3
-     - ``bcast_valid[5]``
-     - +142.8
-     - +9114.3
+     - 9753.2
+     - ``bcast_valid[4]``
+     - +130.0
+     - +9113.2
    * - broadcast
      - in
      - min
-     - 47.7
-     - SE ``bcast_data[218]``
-     - 35.0
-     - 16.1
-     - ``bcast_data[224]``
-     - +12.7
-     - +18.9
+     - 33.9
+     - SE ``bcast_data[193]``
+     - 20.0
+     - 12.7
+     - ``bcast_data[67]``
+     - +13.9
+     - +7.3
    * - write command
      - in
      - max
-     - 339.3
-     - SE ``write_valid``
+     - 269.3
+     - NW ``write_valid``
      - 500.0
-     - 9790.6
-     - ``write_slot[2]``
-     - +160.7
-     - +9290.6
+     - 9790.9
+     - ``write_slot[5]``
+     - +230.7
+     - +9290.9
    * - write command
      - in
      - min
-     - 42.9
-     - SE ``write_slot[2]``
-     - 35.0
-     - 10.2
-     - ``write_valid``
-     - +7.9
-     - +24.8
+     - 28.0
+     - SE ``write_slot[0]``
+     - 20.0
+     - 7.9
+     - ``write_link[1]``
+     - +8.0
+     - +12.1
    * - read command
      - in
      - max
-     - 342.0
-     - SW ``read_slot[3]``
+     - 335.5
+     - SW ``read_slot[6]``
      - 500.0
-     - 9796.4
-     - ``read_slot[0]``
-     - +158.0
-     - +9296.4
+     - 9799.0
+     - ``read_slot[3]``
+     - +164.5
+     - +9299.0
    * - read command
      - in
      - min
-     - 48.0
-     - NE ``read_outputs[1]``
-     - 35.0
-     - 9.6
-     - ``read_outputs[5]``
-     - +13.0
-     - +25.4
+     - 33.9
+     - SE ``read_outputs[2]``
+     - 20.0
+     - 8.7
+     - ``read_outputs[0]``
+     - +13.9
+     - +11.3
    * - sum command
      - in
      - max
-     - 374.7
+     - 373.8
      - SW ``sum_valid``
      - 500.0
-     - 9762.3
-     - ``sum_lane[1]``
-     - +125.3
-     - +9262.3
+     - 9769.5
+     - ``sum_valid``
+     - +126.2
+     - +9269.5
    * - sum command
      - in
      - min
-     - 47.6
-     - NE ``sum_counter[6]``
-     - 35.0
-     - 8.2
+     - 33.1
+     - SE ``sum_counter[2]``
+     - 20.0
+     - 8.5
      - ``sum_output[1]``
-     - +12.6
-     - +26.8
+     - +13.1
+     - +11.5
    * - notice answer
      - in
      - max
-     - 364.1
-     - SW ``notice_refuse``
+     - 353.0
+     - SE ``notice_accept``
      - 500.0
-     - 9760.3
+     - 9770.6
      - ``notice_refuse``
-     - +135.9
-     - +9260.3
+     - +147.0
+     - +9270.6
    * - notice answer
      - in
      - min
-     - 75.7
-     - NE ``notice_refuse``
-     - 35.0
-     - -20.5
+     - 52.9
+     - NW ``notice_refuse``
+     - 20.0
+     - -17.2
      - ``notice_accept``
-     - +40.7
-     - +55.5
+     - +32.9
+     - +37.2
    * - notice
      - out
      - max
-     - 456.5
+     - 455.3
      - SW ``notice_valid``
      - 590.0
-     - 9718.3
-     - ``notice_counter[4]``
-     - +133.5
-     - +9128.3
+     - 9733.4
+     - ``notice_counter[1]``
+     - +134.7
+     - +9143.4
    * - notice
      - out
      - min
-     - -26.5
-     - NW ``notice_counter[6]``
-     - -45.0
-     - -83.8
-     - ``notice_counter[1]``
-     - +18.5
-     - +38.8
+     - -13.8
+     - NE ``notice_counter[2]``
+     - -25.0
+     - -52.7
+     - ``notice_output[0]``
+     - +11.2
+     - +27.7
    * - return
      - out
      - max
-     - 426.8
-     - NE ``return_data[377]``
+     - 447.5
+     - SW ``return_valid[1]``
      - 590.0
-     - 9735.9
-     - ``return_data[108]``
-     - +163.2
-     - +9145.9
+     - 9770.8
+     - ``return_data[371]``
+     - +142.5
+     - +9180.8
    * - return
      - out
      - min
-     - -3.8
-     - SW ``return_data[78]``
-     - -30.0
-     - -49.2
-     - ``return_data[104]``
-     - +26.2
-     - +19.2
+     - 1.2
+     - NE ``return_data[55]``
+     - -5.0
+     - -28.1
+     - ``return_data[2]``
+     - +6.2
+     - +23.1
    * - free slot
      - out
      - max
-     - 459.3
+     - 464.6
      - SW ``free_valid``
      - 565.0
-     - 9690.5
-     - ``free_slot[7]``
-     - +105.7
-     - +9125.5
+     - 9720.8
+     - ``free_slot[0]``
+     - +100.4
+     - +9155.8
    * - free slot
      - out
      - min
-     - -27.2
-     - NW ``free_slot[4]``
-     - -50.0
-     - -87.1
-     - ``free_slot[3]``
-     - +22.8
-     - +37.1
+     - -17.2
+     - NE ``free_slot[7]``
+     - -25.0
+     - -70.8
+     - ``free_slot[5]``
+     - +7.8
+     - +45.8
    * - freed tag
      - out
      - max
-     - 456.0
+     - 434.5
      - SW ``freed_valid``
      - 620.0
-     - 9728.7
-     - ``freed_tag[1]``
-     - +164.0
-     - +9108.7
+     - 9761.9
+     - ``freed_valid``
+     - +185.5
+     - +9141.9
    * - freed tag
      - out
      - min
-     - -17.6
-     - SE ``freed_tag[2]``
-     - -40.0
-     - -73.4
+     - -10.9
+     - NE ``freed_tag[0]``
+     - -15.0
+     - -50.5
      - ``freed_tag[2]``
-     - +22.4
-     - +33.4
+     - +4.1
+     - +35.5
    * - lane done
      - out
      - max
-     - 533.6
-     - NW ``overrun``
+     - 550.8
+     - SW ``lane_done[1]``
      - 685.0
-     - 9796.1
-     - ``lane_done[0]``
-     - +151.4
-     - +9111.1
+     - 9844.4
+     - ``overrun``
+     - +134.2
+     - +9159.4
    * - lane done
      - out
      - min
-     - 6.4
-     - SE ``overrun``
-     - -20.0
-     - -33.6
-     - ``lane_done[1]``
-     - +26.4
-     - +13.6
-   * - feedthrough rx
-     - in
-     - max
-     - 431.9
-     - SW ``ft_rx_credit[0]``
-     - 580.0
-     - 9807.4
-     - ``ft_rx_credit[2]``
-     - +148.1
-     - +9227.4
-   * - feedthrough rx
-     - in
-     - min
-     - 57.9
-     - NE ``ft_rx_credit[2]``
-     - 35.0
-     - -9.4
-     - ``ft_rx_ready``
-     - +22.9
-     - +44.4
-   * - feedthrough rx
-     - out
-     - max
-     - 315.7
-     - NE ``ft_rx_valid``
-     - 565.0
-     - 9663.6
-     - ``ft_rx_data[31]``
-     - +249.3
-     - +9098.6
-   * - feedthrough rx
-     - out
-     - min
-     - -24.5
-     - SE ``ft_rx_data[58]``
-     - -45.0
-     - -76.2
-     - ``ft_rx_data[36]``
-     - +20.5
-     - +31.2
-   * - feedthrough tx
-     - out
-     - max
-     - 739.3
-     - NE ``ft_tx_ready``
-     - 640.0 to 772.0
-     - 9790.0
-     - ``ft_tx_credit[0]``
-     - +32.7
-     - +9067.3
-   * - feedthrough tx
-     - out
-     - min
-     - 21.1
-     - SW ``ft_tx_ready``
+     - 7.7
+     - NE ``overrun``
      - 0.0
-     - -24.3
-     - ``ft_tx_ready``
-     - +21.1
-     - +24.3
-   * - feedthrough tx
+     - -27.2
+     - ``lane_done[4]``
+     - +7.7
+     - +27.2
+   * - feedthrough rx
      - in
      - max
-     - 437.0
-     - SW ``ft_tx_data[9]``
+     - 411.0
+     - SW ``ft_rx_credit[1]``
      - 580.0
-     - 9752.3
+     - 9813.7
+     - ``ft_rx_credit[1]``
+     - +169.0
+     - +9233.7
+   * - feedthrough rx
+     - in
+     - min
+     - 43.6
+     - SW ``ft_rx_credit[2]``
+     - 20.0
+     - -5.0
+     - ``ft_rx_ready``
+     - +23.6
+     - +25.0
+   * - feedthrough rx
+     - out
+     - max
+     - 466.0
+     - NW ``ft_rx_valid``
+     - 565.0
+     - 9745.7
+     - ``ft_rx_data[33]``
+     - +99.0
+     - +9180.7
+   * - feedthrough rx
+     - out
+     - min
+     - -13.6
+     - NE ``ft_rx_data[19]``
+     - -20.0
+     - -40.9
+     - ``ft_rx_vc[1]``
+     - +6.4
+     - +20.9
+   * - feedthrough tx
+     - out
+     - max
+     - 754.0
+     - SE ``ft_tx_ready``
+     - 640.0 to 772.0
+     - 9778.1
+     - ``ft_tx_credit[0]``
+     - +18.0
+     - +9065.7
+   * - feedthrough tx
+     - out
+     - min
+     - 19.0
+     - NE ``ft_tx_ready``
+     - 0.0
+     - -24.6
+     - ``ft_tx_ready``
+     - +19.0
+     - +24.6
+   * - feedthrough tx
+     - in
+     - max
+     - 430.6
+     - NW ``ft_tx_data[36]``
+     - 580.0
+     - 9742.3
      - ``ft_tx_valid``
-     - +143.0
-     - +9172.3
+     - +149.4
+     - +9162.3
    * - feedthrough tx
      - in
      - min
-     - 46.0
-     - SE ``ft_tx_data[38]``
-     - 35.0
-     - 16.0
-     - ``ft_tx_data[21]``
-     - +11.0
-     - +19.0
+     - 34.2
+     - SW ``ft_tx_data[23]``
+     - 20.0
+     - 15.2
+     - ``ft_tx_vc[0]``
+     - +14.2
+     - +4.8
    * - link rx
      - out
      - max
-     - 421.8
-     - SW ``link_rx_credit[0]``
+     - 431.3
+     - SW ``link_rx_credit[2]``
      - 560.0
-     - 9774.7
+     - 9776.7
      - ``link_rx_credit[2]``
-     - +138.2
-     - +9214.7
+     - +128.7
+     - +9216.7
    * - link rx
      - out
      - min
-     - 4.9
-     - SE ``link_rx_credit[1]``
+     - 8.0
+     - NE ``link_rx_credit[1]``
      - -15.0
-     - -43.1
+     - -41.7
      - ``link_rx_credit[1]``
-     - +19.9
-     - +28.1
+     - +23.0
+     - +26.7
    * - link rx
      - in
      - max
-     - 462.7
-     - SE ``link_rx_data[32]``
+     - 460.6
+     - NE ``link_rx_data[2]``
      - 560.0
-     - 9732.7
-     - ``link_rx_data[41]``
-     - +97.3
-     - +9172.7
+     - 9728.5
+     - ``link_rx_valid``
+     - +99.4
+     - +9168.5
    * - link rx
      - in
      - min
-     - -6.1
-     - NW ``link_rx_data[44]``
+     - -8.1
+     - SW ``link_rx_data[53]``
      - -15.0
-     - -31.3
-     - ``link_rx_data[13]``
-     - +8.9
-     - +16.3
+     - -16.1
+     - ``link_rx_data[54]``
+     - +6.9
+     - +1.1
    * - link tx
      - in
      - max
-     - 438.8
-     - SE ``link_tx_credit[2]``
+     - 437.6
+     - NE ``link_tx_credit[0]``
      - 560.0
-     - 9719.7
-     - ``link_tx_ready``
-     - +121.2
-     - +9159.7
+     - 9769.0
+     - ``link_tx_credit[1]``
+     - +122.4
+     - +9209.0
    * - link tx
      - in
      - min
-     - -6.1
-     - NW ``link_tx_ready``
+     - -8.1
+     - SW ``link_tx_ready``
      - -20.0
-     - -42.2
-     - ``link_tx_credit[2]``
-     - +13.9
-     - +22.2
+     - -22.9
+     - ``link_tx_ready``
+     - +11.9
+     - +2.9
    * - link tx
      - out
      - max
-     - 423.0
-     - SW ``link_tx_data[57]``
+     - 431.7
+     - SW ``link_tx_data[3]``
      - 560.0
-     - 9729.0
+     - 9762.1
      - ``link_tx_data[46]``
-     - +137.0
-     - +9169.0
+     - +128.3
+     - +9202.1
    * - link tx
      - out
      - min
-     - 4.6
-     - SE ``link_tx_data[63]``
+     - 7.7
+     - NE ``link_tx_data[29]``
      - -15.0
-     - -42.1
-     - ``link_tx_data[27]``
-     - +19.6
-     - +27.1
+     - -38.4
+     - ``link_tx_data[59]``
+     - +22.7
+     - +23.4
    * - control
      - in
      - max
-     - 438.4
-     - NE ``core_reset``
+     - 470.3
+     - NW ``core_reset``
      - 640.0
-     - 9825.5
-     - ``core_reset``
-     - +201.6
-     - +9185.5
+     - 9871.8
+     - ``clock_enable``
+     - +169.7
+     - +9231.8
    * - control
      - in
      - min
-     - 66.5
-     - NE ``clock_enable``
+     - 52.9
+     - NW ``clock_enable``
      - 35.0
-     - 6.6
-     - ``clock_enable``
-     - +31.5
-     - +28.4
+     - 24.8
+     - ``core_reset``
+     - +17.9
+     - +10.2
    * - scan
      - in
      - max
-     - 4181.6
-     - NE ``scan_in[5]``
+     - 4191.2
+     - NW ``scan_in[6]``
      - 4300.0
-     - 9691.9
+     - 9744.5
      - ``scan_in[1]``
-     - +118.4
-     - +5391.9
+     - +108.8
+     - +5444.5
    * - scan
      - in
      - min
-     - 1.3
+     - -3.2
      - SW ``scan_in[7]``
      - -10.0
-     - -27.8
-     - ``scan_in[7]``
-     - +11.3
-     - +17.8
+     - -16.9
+     - ``scan_in[3]``
+     - +6.8
+     - +6.9
    * - scan
      - out
      - max
-     - 4234.3
-     - NE ``scan_out[4]``
+     - 4243.5
+     - NW ``scan_out[2]``
      - 4350.0
-     - 9772.5
-     - ``scan_out[3]``
-     - +115.7
-     - +5422.5
+     - 9792.5
+     - ``scan_out[1]``
+     - +106.5
+     - +5442.5
    * - scan
      - out
      - min
-     - 6.6
-     - SW ``scan_out[7]``
+     - 17.0
+     - SE ``scan_out[7]``
      - -20.0
-     - -38.2
-     - ``scan_out[7]``
-     - +26.6
-     - +18.2
+     - -30.1
+     - ``scan_out[4]``
+     - +37.0
+     - +10.1
 
 Every room is zero or more.
 

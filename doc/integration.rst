@@ -30,7 +30,7 @@ Floorplan
        partition, six 128 x 64 descriptor-queue memories in the spine
 
 ``make floorplan-images`` draws both placed levels into ``doc/images``. The
-routed levels of P12 and E18 are drawn by ``make doc-images`` in
+routed levels of P16 and E22 are drawn by ``make doc-images`` in
 ``doc/images/partition_route.png`` and ``doc/images/engine_route.png``.
 
 Pins
@@ -68,13 +68,17 @@ At the south end a root buffer drives the trunk of ``clk``, three BUFx12
 buffers about 59 um apart up the spine's centre to the midline, on nets of
 double width and spacing. From the trunk's end the tree branches north and
 south to the spine's registers and to each partition's clock pin at its
-spine edge. The tree is balanced against the partition's own insertion,
-which its timing view gives, so that the spine's registers and the
-partitions' registers see the edge together. ``axi_clk`` has a small tree of
-its own, delayed at its root by a chain of buffers until the mean arrival at
-its registers meets that at the core's. Flat timing of the routed levels
-(E18 and P12, extracted wires, with the 5% derate; build of e0b7ae7)
-gives these arrivals:
+spine edge. The tree builder balances the spine's registers against the
+latest of a partition's registers, which its timing view gives, so the top's
+clock stage then delays each partition's pin until the mean arrival at its
+registers meets the spine's. The partition's views' sessions write that mean
+by the slew at the pin (``clock_insertion_SS.tsv`` and ``_FF.tsv`` beside the
+views). Each memory is clocked by a buffer of its own, moved up its tree
+until it leads its registers by about 25 ps at FF. ``axi_clk`` has a small
+tree of its own, delayed at its root by a chain of buffers until the mean
+arrival at its registers meets that at the core's. Flat timing of the routed
+levels (E22 and P16, extracted wires, with the 5% derate) gives these
+arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -83,27 +87,27 @@ gives these arrivals:
      - SS (ps)
      - FF (ps)
    * - output of the top's last clock buffer before each partition
-     - 196.4 to 198.2
-     - 119.4 to 120.1
+     - 197.6 to 198.2
+     - 120.7 to 121.3
    * - first cell of each partition's own tree, behind its clock pin
-     - 231.6 to 235.5
-     - 142.3 to 144.1
+     - 231.4 to 232.1
+     - 143.1 to 143.8
    * - mean arrival at the partitions' registers, by copy
-     - 458.4 to 462.5
-     - 269.9 to 271.8
+     - 460.8 to 461.6
+     - 272.1 to 272.8
    * - mean arrival at the spine's ``clk`` registers
-     - 488.1
-     - 281.4
+     - 469.7
+     - 273.4
    * - mean arrival at the ``axi_clk`` registers, and at all ``clk``
        registers of both levels
-     - 488.7 and 468.6
-     - 284.5 and 274.0
+     - 464.2 and 463.7
+     - 269.9 and 272.7
 
-The spine's registers see the clock 26 to 30 ps after the copies' at SS (10
-to 12 ps at FF), which is why the partition holds its outputs into the spine
-past its clock (see *Partition port budgets*). The top's tree builder
-delays registers on purpose where paths gain, within its limit: on E16 the
-spine was 47 to 51 ps later than the copies (see *Bus plan*, *Results*).
+The spine's registers see the clock 8 to 9 ps after the copies' at SS and
+within 1.3 ps of them at FF. Up to E18 they saw it 26 to 30 ps after the
+copies' at SS (10 to 12 ps at FF), and the partition held its outputs into
+the spine 30 to 50 ps past its clock. The port budgets now take the
+balanced clocks (see *Partition port budgets*).
 
 ``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
 registers sit together at the south end, so a tree built to an insertion
@@ -111,7 +115,7 @@ target from the core's mean arrival would also spend almost all of that
 insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
 enter at separate ports, so no part of either path is shared and no
 pessimism is removed either way. The 5% derate then acts on the same
-insertion, chain or tree. Flat timing of E18 and P12 (build of e0b7ae7)
+insertion, chain or tree. Flat timing of E22 and P16
 gives what it costs on the paths between the clocks, functional mode, in
 ps:
 
@@ -123,15 +127,15 @@ ps:
      - hold, FF
    * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
        read data)
-     - +261.4
-     - +40.9
+     - +296.1
+     - +35.0
    * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
-     - +147.3
-     - +33.3
+     - +48.0
+     - +36.4
    * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
        both levels
-     - 488.7 against 468.6
-     - 284.5 against 274.0
+     - 464.2 against 463.7
+     - 269.9 against 272.7
 
 Hand-off views
 --------------

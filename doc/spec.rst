@@ -432,13 +432,13 @@ Memories, clock gates and reset synchronizers sit behind the wrappers
 Size
 ----
 
-As routed, the engine holds 204,699 standard cells and 38 memories: four
-partitions of 37,503 cells (run P12, stage 6_final) and a top level of 54,687
-(run E18, stage 7_eco). That is 1.88 times the plan's estimate of 109,000, which
+As routed, the engine holds 195,788 standard cells and 38 memories: four
+partitions of 35,772 cells (run P16, stage 6_final) and a top level of 52,700
+(run E22, stage 7_eco). That is 1.80 times the plan's estimate of 109,000, which
 gave each partition about 23,000 cells and the spine about 17,000. Every cell
 that is placed is counted, and nothing is padded or cut for the count. The
-registers are the same at every stage (7,215 in the partition in P12 and 12,167
-in the top in E18), and the only cells left out are taps, fill cells, the
+registers are the same at every stage (7,215 in the partition in P16 and 12,167
+in the top in E22), and the only cells left out are taps, fill cells, the
 memories and, at the top, the four partitions, which are counted in their own
 table.
 
@@ -460,8 +460,8 @@ assigned" and in every total, and are never spread over the units. They are
 mostly the trees of reset, scan enable and clock that reach many units, the
 decoders of input registers that several units share, and at the top the port
 buffers between a partition's link pins and the engine's ports. Their share is
-0.2% of the partition at synthesis and 2.0% at 6_final (P12), and 0.9% of the
-top at synthesis and 3.5% at 7_eco (E18). The kinds of
+0.2% of the partition at synthesis and 1.9% at 6_final (P16), and 0.9% of the
+top at synthesis and 3.7% at 7_eco (E22). The kinds of
 cell are told apart by their library cell (registers and clock gates) and by
 the names that the layout flow gives the cells it adds: repair buffers,
 inverters and remapped gates, port buffers, hold buffers and clock-tree
@@ -481,28 +481,28 @@ over the one below.
      - placed
      - routed
    * - partition
-     - P12 (3_place, 6_final)
+     - P16 (3_place, 6_final)
      - 4
      - 23,000
      - 30,320 (1.32)
      - 33,196 (1.44)
-     - 37,503 (1.63)
+     - 35,772 (1.56)
    * - top level (spine)
-     - E18 (3_place, 7_eco)
+     - E22 (3_place, 7_eco)
      - 1
      - 17,000
-     - 42,814 (2.52)
-     - 50,139 (2.95)
-     - 54,687 (3.22)
+     - 42,749 (2.51)
+     - 50,453 (2.97)
+     - 52,700 (3.10)
    * - engine
-     - P12 and E18
+     - P16 and E22
      -
      - 109,000
-     - 164,094 (1.51)
-     - 182,923 (1.68)
-     - 204,699 (1.88)
+     - 164,029 (1.50)
+     - 183,237 (1.68)
+     - 195,788 (1.80)
 
-.. list-table:: Cells of the partition by unit, run P12
+.. list-table:: Cells of the partition by unit, run P16
    :header-rows: 1
 
    * - unit
@@ -520,7 +520,7 @@ over the one below.
      - 16,160
      - 3,706
      - 17,499
-     - 18,309
+     - 17,808
      - 3,706
      - 4
    * - ``u_reference_counts``
@@ -529,7 +529,7 @@ over the one below.
      - 8,253
      - 2,092
      - 8,654
-     - 8,784
+     - 8,771
      - 2,092
      -
    * - ``u_read_lanes``
@@ -538,7 +538,7 @@ over the one below.
      - 2,218
      - 426
      - 2,426
-     - 3,375
+     - 2,876
      - 426
      -
    * - ``u_free_list``
@@ -547,7 +547,7 @@ over the one below.
      - 1,766
      - 269
      - 1,900
-     - 1,930
+     - 1,929
      - 269
      -
    * - ``u_write_select``
@@ -556,7 +556,7 @@ over the one below.
      - 905
      - 48
      - 994
-     - 1,317
+     - 1,000
      - 48
      -
    * - ``u_notice_arbiter``
@@ -565,7 +565,7 @@ over the one below.
      - 62
      - 15
      - 68
-     - 97
+     - 85
      - 15
      -
    * - ``u_feedthrough``
@@ -574,7 +574,7 @@ over the one below.
      - 296
      - 142
      - 311
-     - 1,022
+     - 782
      - 142
      -
    * - ``g_bcast[*]``
@@ -583,7 +583,7 @@ over the one below.
      - 444
      - 438
      - 587
-     - 1,615
+     - 1,544
      - 438
      -
    * - ``u_root_gate``
@@ -592,7 +592,7 @@ over the one below.
      - 25
      - 0
      - 30
-     - 30
+     - 28
      - 0
      -
    * - ``g_bank[*].u_bank``
@@ -610,7 +610,7 @@ over the one below.
      - 127
      - 79
      - 168
-     - 281
+     - 278
      - 79
      -
    * - (not assigned)
@@ -619,7 +619,7 @@ over the one below.
      - 64
      - 0
      - 559
-     - 743
+     - 671
      - 0
      -
    * - total
@@ -628,11 +628,11 @@ over the one below.
      - 30,320
      - 7,215
      - 33,196
-     - 37,503
+     - 35,772
      - 7,215
      - 8
 
-.. list-table:: Cells of the partition by kind, run P12
+.. list-table:: Cells of the partition by kind, run P16
    :header-rows: 1
 
    * - stage
@@ -666,20 +666,20 @@ over the one below.
      - 33,196
      - 559
    * - routed (6_final)
-     - 22,979
+     - 22,969
      - 7,215
      - 11
-     - 3,143
+     - 3,174
      - 1,215
-     - 2,473
+     - 721
      - 467
-     - 37,503
-     - 743
+     - 35,772
+     - 671
 
-Of the cells not assigned at 6_final, 734 lie between several units on both sides, and 9 reach no unit at all, only ports.
-Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
+Of the cells not assigned at 6_final, 662 lie between several units on both sides, and 9 reach no unit at all, only ports.
+Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
 
-.. list-table:: Cells of the top level by unit, run E18
+.. list-table:: Cells of the top level by unit, run E22
    :header-rows: 1
 
    * - unit
@@ -694,82 +694,82 @@ Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps
    * - ``g_ingress[*].u_ingress``
      - link_ingress
      - 6
-     - 13,277
+     - 13,285
      - 6,162
-     - 14,263
-     - 15,122
+     - 14,335
+     - 14,925
      - 6,162
      -
    * - ``g_output[*].u_queue``
      - descriptor_queue
      - 6
-     - 12,828
+     - 12,755
      - 2,088
-     - 13,914
-     - 15,383
+     - 13,907
+     - 14,134
      - 2,088
      - 6
    * - ``g_output[*].u_egress``
      - link_egress
      - 6
-     - 3,556
+     - 3,595
      - 714
-     - 4,089
-     - 4,212
+     - 4,199
+     - 4,244
      - 714
      -
    * - ``u_scheduler``
      - bank_scheduler
      - 1
-     - 2,774
+     - 2,773
      - 362
-     - 3,375
-     - 3,396
+     - 3,562
+     - 3,507
      - 362
      -
    * - ``u_credit_return``
      - credit_return
      - 1
-     - 1,694
+     - 1,704
      - 222
-     - 1,792
-     - 1,807
+     - 1,825
+     - 1,856
      - 222
      -
    * - ``u_notice_router``
      - notice_router
      - 1
-     - 493
+     - 474
      - 102
-     - 550
-     - 541
+     - 559
+     - 556
      - 102
      -
    * - ``u_partition_enable``
      - partition_enable
      - 1
-     - 125
+     - 117
      - 22
-     - 136
-     - 135
+     - 129
+     - 129
      - 22
      -
    * - ``u_ready_hold``
      - ready_hold
      - 1
-     - 35
+     - 34
      - 9
-     - 40
-     - 39
+     - 41
+     - 41
      - 9
      -
    * - ``u_command_station``
      - bus_station
      - 1
-     - 604
+     - 589
      - 172
-     - 629
-     - 650
+     - 630
+     - 646
      - 172
      -
    * - ``u_midline_station``
@@ -777,44 +777,44 @@ Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps
      - 1
      - 1,878
      - 650
-     - 3,237
-     - 3,998
+     - 3,154
+     - 3,405
      - 650
      -
    * - ``u_return_station``
      - bus_station
      - 1
-     - 958
+     - 957
      - 512
-     - 1,337
-     - 1,478
+     - 1,353
+     - 1,556
      - 512
      -
    * - ``g_y_station[*].u_station``
      - link_feedthrough
      - 2
-     - 485
+     - 482
      - 284
-     - 783
-     - 1,549
+     - 779
+     - 1,224
      - 284
      -
    * - ``u_config``
      - config_regs
      - 1
-     - 3,254
+     - 3,242
      - 732
-     - 3,665
-     - 3,704
+     - 3,688
+     - 3,846
      - 732
      -
    * - ``u_axi``
      - axi_lite_slave
      - 1
-     - 449
+     - 448
      - 130
-     - 578
-     - 699
+     - 571
+     - 669
      - 130
      -
    * - ``u_core_reset``
@@ -822,8 +822,8 @@ Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps
      - 1
      - 5
      - 2
-     - 8
-     - 8
+     - 6
+     - 10
      - 2
      -
    * - ``u_axi_reset``
@@ -840,30 +840,30 @@ Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps
      -
      - 3
      - 2
-     - 15
-     - 22
+     - 14
+     - 14
      - 2
      -
    * - (not assigned)
      -
      -
-     - 391
+     - 403
      - 0
-     - 1,722
-     - 1,938
+     - 1,695
+     - 1,932
      - 0
      -
    * - total
      -
      -
-     - 42,814
+     - 42,749
      - 12,167
-     - 50,139
-     - 54,687
+     - 50,453
+     - 52,700
      - 12,167
      - 6
 
-.. list-table:: Cells of the top level by kind, run E18
+.. list-table:: Cells of the top level by kind, run E22
    :header-rows: 1
 
    * - stage
@@ -877,43 +877,43 @@ Left out of the partition's counts at 6_final are 158,497 fill cells, 4,167 taps
      - total
      - not assigned
    * - synthesis
-     - 30,535
+     - 30,470
      - 12,167
      - 112
      - 0
      - 0
      - 0
      - 0
-     - 42,814
-     - 391
+     - 42,749
+     - 403
    * - placed (3_place)
-     - 30,343
+     - 29,750
      - 12,167
      - 112
-     - 6,529
-     - 988
+     - 7,428
+     - 996
      - 0
      - 0
-     - 50,139
-     - 1,722
+     - 50,453
+     - 1,695
    * - routed (7_eco)
-     - 30,201
+     - 29,652
      - 12,167
      - 112
-     - 6,633
-     - 1,002
-     - 3,634
-     - 938
-     - 54,687
-     - 1,938
+     - 7,838
+     - 1,004
+     - 979
+     - 948
+     - 52,700
+     - 1,932
 
-Of the cells not assigned at 7_eco, 1,183 lie between several units on both sides, and 755 reach no unit at all, only ports or partitions.
-Left out of the top level's counts at 7_eco are 382,012 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 442 tie cells count as logic.
+Of the cells not assigned at 7_eco, 1,179 lie between several units on both sides, and 753 reach no unit at all, only ports or partitions.
+Left out of the top level's counts at 7_eco are 389,064 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 444 tie cells count as logic.
 
 .. End of the generated tables.
 
-The partition exceeds the plan by 32% at synthesis and by 63% as routed (P12),
-and the spine by 152% at synthesis and 222% as routed (E18). The table gives
+The partition exceeds the plan by 32% at synthesis and by 56% as routed (P16),
+and the spine by 151% at synthesis and 210% as routed (E22). The table gives
 what the largest units hold, from their registers in the synthesized netlists.
 
 .. list-table:: What the largest units hold, at synthesis

@@ -288,6 +288,86 @@ slow and fast (FF) corners.
      - not read
      - not read
      - 54,745
+   * - P13
+     - partition
+     - b562347 (hold repair pads only missed ends, memories clocked 25 ps ahead)
+     - detailed route and GDS
+     - +5.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 36,032, 5,442
+   * - E19
+     - engine
+     - b562347, on P13, with its ECO
+     - ECO on the routed database, and GDS
+     - +16.8 (against the held view)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 52,062
+   * - P14
+     - partition
+     - 81dd59e (min budgets from the balanced clocks)
+     - detailed route and GDS
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 35,772, 5,426
+   * - E20
+     - engine
+     - 81dd59e (copies balanced to the spine by their mean), on P14, with its ECO
+     - ECO on the routed database, and GDS
+     - +17.1 (against the held view)
+     - 0
+     - +10.1
+     - not kept
+     - not kept
+     - 52,632
+   * - P15
+     - partition
+     - 6572f77 (feedthrough rx min 20 ps), the same DEF as P14
+     - detailed route and GDS
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 35,772, 5,426
+   * - E21
+     - engine
+     - 6572f77 (top tree leaves up to 60 um), on P15, with its ECO
+     - ECO on the routed database, and GDS
+     - +20.4 (against the held view)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 52,831, 8,386
+   * - P16
+     - partition
+     - daaee63, the same DEF as P15
+     - detailed route and GDS
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 35,772, 5,426
+   * - E22
+     - engine
+     - daaee63 (memory moves held to 2 ps on their registers), on P16, with its ECO
+     - ECO on the routed database, and GDS
+     - +19.8 (against the held view)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 52,700, 8,370
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -527,3 +607,7 @@ Records of the runs that decided something:
   unshared part of the top's tree, not its skew or the chain order.
 * *Feedthrough registers between the edges* (P12x, E18x): the
   specification's outer-edge registers tried and not kept.
+* *Hold buffer recovery* (P13 to P16, E19 to E22): hold repair only where
+  the margin is missed, memories clocked ahead of their registers, the
+  copies balanced to the spine by their mean arrival, min budgets set
+  again, and the top tree's leaves, from 13,526 hold buffers to 3,863.
