@@ -29,6 +29,7 @@ help:
 	@echo "make floorplan-images  floorplan pictures of both placed levels (doc/images)"
 	@echo "make size-table  cells per unit at synthesis, placed and routed (size-table-bad: its bad inputs)"
 	@echo "make hold-census hold buffers of both routed levels by cause, margin and clock skew (hold-census-bad: its bad inputs)"
+	@echo "make memory-paths  memory clock leads and the slack of memory paths at both routed levels"
 	@echo "make feedthrough-places  distances of the link feedthrough registers from the partition's edges (feedthrough-places-bad: its bad input)"
 	@echo "make budgets BUDGETS_RUN=NAME  the partition's port budgets against flat timing, into doc/budgets.rst (budgets-bad: its bad input)"
 	@echo "make pair       two-engine testbench"
