@@ -5,19 +5,19 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,8570.2
+engine,cell_area_um2,8370.42
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
 engine,excepted_endpoints,1606
 engine,exceptions,9
-engine,hold_slack_ns,0.010673
+engine,hold_slack_ns,0.007588
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,138.657
-engine,setup_slack_ns,0.033342
-engine,synth_cells,42814
+engine,power_mw,137.721
+engine,setup_slack_ns,0.029007
+engine,synth_cells,42749
 engine,timed_endpoints,56024
-engine,wire_length_um,671409
+engine,wire_length_um,679976
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
