@@ -371,13 +371,13 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E18, stage
-7_eco) and the routed partition (run P12, stage 6_final), both with extracted
-wires, written by ``make flat-timing`` on 2026-12-25 from the build of
-e0b7ae7 (a clean clone rebuilt both layouts to the same DEFs and netlists).
-Slack is the worst of the four copies, in ps, setup at SS and hold at FF in
-functional mode. In scan shift every bus but scan keeps at least 9,104 ps of
-setup and scan keeps 5,536 ps, and hold is the same as in functional mode.
+The figures below come from the routed top after its ECO (run E22, stage
+7_eco) and the routed partition (run P16, stage 6_final), both with extracted
+wires, written by ``make flat-timing`` on 2026-12-25 (a clean clone rebuilt
+both layouts to the same DEFs, netlists and SPEF). Slack is the worst of the
+four copies, in ps, setup at SS and hold at FF in functional mode. In scan
+shift every bus but scan keeps at least 9,086 ps of setup and scan keeps
+5,548 ps, and hold is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -387,101 +387,103 @@ setup and scan keeps 5,536 ps, and hold is the same as in functional mode.
      - hold, FF
      - worst setup path
    * - broadcast
-     - +252.4
-     - +55.2
-     - ``u_midline_station`` to NW's ``g_bcast[4]`` data register
+     - +220.0
+     - +46.6
+     - ``u_midline_station`` valid to SW's ``g_bcast[3]`` clock gate enable
    * - write command
-     - +430.7
-     - +55.6
-     - ``u_midline_station`` to SW's ``in_write_tag[2]``
+     - +446.8
+     - +42.2
+     - ``u_midline_station`` to SW's ``in_write_refs[0]``
    * - read command
-     - +402.2
-     - +57.8
-     - ``u_midline_station`` to SW's ``in_read_slot[3]``
+     - +406.1
+     - +52.6
+     - ``u_midline_station`` to SW's ``in_read_slot[6]``
    * - sum command
-     - +357.0
-     - +63.5
+     - +339.5
+     - +50.7
      - ``u_midline_station`` to SW's ``in_sum_valid``
    * - notice answer
-     - +342.1
-     - +116.2
-     - ``u_midline_station`` to SW's ``in_notice_refuse``
+     - +378.0
+     - +92.7
+     - ``u_midline_station`` to SE's ``in_notice_accept``
    * - notice
-     - +206.4
-     - +47.0
+     - +204.1
+     - +37.5
      - SW's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +273.2
-     - +40.6
-     - SW's ``return_valid[3]`` to the return station's clock gate enable
+     - +255.7
+     - +23.6
+     - SW's ``return_valid[5]`` to the return station's clock gate enable
    * - free slot
-     - +164.8
-     - +54.7
+     - +196.1
+     - +53.4
      - SW's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +213.1
-     - +49.7
+     - +267.0
+     - +40.0
      - SW's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +191.2
-     - +54.5
-     - NW's ``overrun`` to the return station's clock gate enable
+     - +219.2
+     - +40.6
+     - SW's ``lane_done[1]`` to the return station's clock gate enable
    * - control
-     - +329.4
-     - +79.5
-     - ``core_release`` to NE's ``reset`` register
+     - +351.6
+     - +51.0
+     - ``core_release`` to NW's ``reset`` register
    * - feedthrough rx
-     - +334.9
-     - +53.0
-     - ``u_credit_return`` to SW's ``link_rx_credit[0]`` register
+     - +270.1
+     - +27.4
+     - NW's ``ft_rx_valid`` to ingress 1's ``write_urgent``
    * - feedthrough tx
-     - +45.8
-     - +45.8
-     - NE's ``ft_tx_ready`` to the scheduler's ``read_grant[0]``
+     - +27.2
+     - +40.6
+     - SE's ``ft_tx_ready`` to the scheduler's ``command_outputs[8]``
    * - link rx
-     - +242.1
-     - +28.3
-     - ``zp_rx_vc[0]`` to SE's ``ft_rx_vc[0]`` register
+     - +247.1
+     - +16.7
+     - ``xp_rx_valid`` to NE's feedthrough rx clock gate enable
    * - link tx
-     - +235.7
-     - +39.1
-     - ``zp_tx_ready`` to SE's ``ft_tx_ready`` register
+     - +286.3
+     - +18.7
+     - ``xp_tx_credit[1]`` to NE's ``ft_tx_credit[1]`` register
    * - scan
-     - +102.5
-     - +32.9
-     - NW's lane 0 ``notice_valid``, last of its chain, to ``scan_out[3]``
+     - +114.7
+     - +19.1
+     - NW's lane 1 ``live[63]``, last of its chain, to ``scan_out[6]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +21.4 ps at SS, and the worst on a bus +45.8 ps, on the
+the whole engine is +20.7 ps at SS, and the worst on a bus +27.2 ps, on the
 feedthrough tx bus, where ``ft_tx_ready`` passes through the scheduler's
 logic after the pin. The valids of all four copies that are ORed into the
-enable of the return station's clock gate keep 165 to 273 ps. The worst hold
-slack is +6.5 ps at FF, on scan links inside the partitions (``return_data``
-registers of ``u_read_lanes``); the partition's own sign-off gives its
-worst hold as +5.5 ps (S23). The link buses keep 28 to 39 ps of hold at FF, and the buses into
-the return station 41 to 55 ps, since the partition holds its outputs into
-the spine past the clock (see *Partition port budgets*).
+enable of the return station's clock gate keep 196 to 267 ps. The worst hold
+slack is +4.8 ps at FF, inside the partitions; the partition's own sign-off
+gives its worst hold as +2.4 ps (S28). The link buses keep 17 to 19 ps of
+hold at FF, and the buses into the return station 24 to 53 ps. Since the
+spine and the copies see the clock together, the partition holds its
+outputs into the spine for less time than up to P13 (see *Partition port
+budgets*), and the return bus keeps the least of them.
 
-At SS the spine's registers get the clock at 488.1 ps on average and the
-copies' registers at 458.4 to 462.5 ps (E18 and P12). ``clk`` runs up the
-trunk to the midline, and the top's last clock buffer before each copy
-switches at 196.4 to 198.2 ps, the copy's root buffer at 231.6 to 235.5 ps,
-and the copy's own tree takes the rest. The partition's timing views give the
-path from the clock pin to the registers, and the top's tree is balanced
-against them, with registers delayed on purpose where paths gain, within
-the tree builder's limit. On E16, the first top built against the view held
-to the budgets, the spine was 47 to 51 ps later than the copies; on E18 it
-is 26 to 30 ps later, as on E15 (22 to 25). An earlier run (E4) used views
-written without the partition's wires, whose clock-tree path was about 70 ps
-short. The copies' registers then saw the clock 48 ps after the spine's, and
-the valids into the return station's gate and ``ft_tx_ready`` missed setup
-by up to 74.5 ps.
+At SS the spine's registers get the clock at 469.7 ps on average and the
+copies' registers at 460.8 to 461.6 ps (E22 and P16), and at FF at 273.4
+against 272.1 to 272.8 ps. ``clk`` runs up the trunk to the midline, and the
+top's last clock buffer before each copy switches at 197.6 to 198.2 ps, the
+copy's root buffer at 231.4 to 232.1 ps, and the copy's own tree takes the
+rest. The top's tree builder balances the spine's registers against the
+latest of a copy's registers, which the partition's timing view gives, and
+the top's clock stage then delays each copy's pin until the mean of its
+registers meets the spine's, from the tables that the partition's views'
+sessions write. Up to E18, with the view's figure alone, the spine was 26 to
+30 ps later than the copies at SS (47 to 51 ps on E16). An earlier run (E4)
+used views written without the partition's wires, whose clock-tree path was
+about 70 ps short. The copies' registers then saw the clock 48 ps after the
+spine's, and the valids into the return station's gate and ``ft_tx_ready``
+missed setup by up to 74.5 ps.
 
 The clock arrival of every port register of the top lies within the limit
 of 47.1 ps of the mean over both levels at SS (the Y stations' registers at
-+26.2 and +27.8 ps, the spine's scan registers at +28.3 ps), and so does
-that of every register at either end of a partition bus (at worst +29.3 ps,
-on the feedthrough tx bus).
++9.5 ps, the spine's scan registers at +12.9 ps), and so does that of every
+register at either end of a partition bus (at worst +12.2 ps, on the
+control bus).
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have

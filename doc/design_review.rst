@@ -88,14 +88,14 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - The spine starts at about 60 um and is set again from the first global
        route.
      - global and detailed routes of the top with a 60 um spine, without
-       overflow, from E3 to E18 (see ``runs/``)
+       overflow, from E3 to E22 (see ``runs/``)
    * - R11
      - Port budgets did not say what they count from, so a partition's link
        output could not meet them.
      - minor
      - Every budget counts from the mean clock arrival at the port registers,
        at both levels.
-     - ``make flat-timing`` across both levels (E18 and P12: every bus
+     - ``make flat-timing`` across both levels (E22 and P16: every bus
        meets) and ``make budgets`` (84 of 84 margins hold)
    * - L1
      - Only the sending engine is reset, or it leaves reset last: the receiver

@@ -325,7 +325,7 @@ slow and fast (FF) corners.
      - +17.1 (against the held view)
      - 0
      - +10.1
-     - not kept
+     - 0 (the flow stops on any)
      - not kept
      - 52,632
    * - P15

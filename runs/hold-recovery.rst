@@ -143,6 +143,22 @@ of leaf sizes. The top's clock stage now sets that span
 own register paths and behind its link inputs (E21 against E20), and saved
 0.43 mW there at full load.
 
+The top's register paths and scan links
+---------------------------------------
+
+The census now counts the buffers on the top's register paths and on the
+scan links by the skew between launch and capture (see the run record
+*Hold buffers by clock skew* for P12 and E18). On E22 the tree's own skew of
+the top's repaired register pairs averages -0.3 ps, and the skew that the
+hold check sees (+34.3 ps on average at FF) is the 5% derate on the part of
+the tree that the two ends do not share, less the 14.0 ps that the check
+gives back for the shared part. 253 of the 261 buffers lie on paths from
+the ingresses' broadcast gates to the midline station's gate, which part
+at the first levels below the trunk. The scan links across gated branches
+have a tree skew of +0.7 ps, so the chain order adds nothing to fix. A
+line of the spine's own sinks past the partitions' pins, which would share
+more of the tree, was not tried.
+
 Results
 -------
 
