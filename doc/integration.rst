@@ -189,7 +189,7 @@ partition through the partition's model of the same corner.
 Load one corner's models in a session. With several corners read into one
 session of a single corner, a check of the top read hold 145 ps worse than
 it is. The hand-off was built and read back by ``make signoff`` in a clean
-clone at b0024fc, from P12 and E18, and ``make handoff-bad`` refused each of
+clone at 4885cb9, from P16 and E22, and ``make handoff-bad`` refused each of
 its bad cases there.
 
 Scan
@@ -210,21 +210,21 @@ the partition. Memory power is taken as 1.4 mW for each 256 x 64 and 0.9 mW
 for each 128 x 64, as the memory views give no power; neither figure has
 been measured.
 
-Measured on E18 and P12 (``make signoff`` in a clean clone at b0024fc):
+Measured on E22 and P16 (``make signoff`` in a clean clone at 4885cb9):
 
 * Static IR drop, summed over both levels (``make ir-sum`` on the
-  sign-off runs S26 and S27, with ideal supplies on the top's 12 M9 pin
-  shapes of each rail): VDD 1.674% (partition 0.345%, top 1.329%), VSS
-  1.761% (0.348% and 1.413%), against 3% each. The worst points lie at the
-  spine's queue memories and, in the partition, at a clock buffer and a
-  bank's memory.
+  sign-off runs S30 and S31, with ideal supplies on the top's 12 M9 pin
+  shapes of each rail): VDD 1.802% (partition 0.465%, top 1.337%), VSS
+  1.784% (0.370% and 1.414%), against 3% each. The worst points lie at the
+  spine's queue memories and, in the partition, at a repair buffer and a
+  bank memory's clock buffer.
 * Power at the sign-off's workload (the testbench's uniform random unicast
-  run at the signed-off period): 138.7 mW for the engine, each partition
-  copy counting with the 25.18 mW of its own run, memories at the figures
+  run at the signed-off period): 137.7 mW for the engine, each partition
+  copy counting with the 25.0 mW of its own run, memories at the figures
   above. Activity comes from a run without cell delays, so glitch power is
   left out.
-* Standard-cell power at TT (``make own-checks``): 4.02 mW idle against
-  80.9 mW under load (4.97%). Idle is the first quiet stretch of the
+* Standard-cell power at TT (``make own-checks``): 3.91 mW idle against
+  79.3 mW under load (4.93%). Idle is the first quiet stretch of the
   testbench's idle run (302 cycles after 100 to settle), load the 4,000
   cycles of its workload window at 1.387 packets a cycle.
 
@@ -233,7 +233,7 @@ Outline and budgets
 
 The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
 the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
-in *Partition port budgets*; all 84 of their margins hold on E18 and P12,
+in *Partition port budgets*; all 84 of their margins hold on E22 and P16,
 and flat timing meets. What is known to be weak is listed in the
 README's *Known weaknesses*, with figures in the *Release notes*, section
-*Open at release 1.1*.
+*Open at release 1.2*.

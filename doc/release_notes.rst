@@ -1,6 +1,134 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the torus packet engine is commit 4885cb9. It holds the
+same RTL and testbench as release 1.1, and recovers hold buffers at their
+causes in the layout flow of both levels. The figures of S28 and S29 are
+recorded in ``runs/signoff.csv``.
+
+Layouts: ``buffer_partition`` run P16 (35,772 cells, 8 memories, die
+93.744 x 169.02 um) and ``torus_engine`` run E22 (52,700 cells, 6 memories,
+four partition copies, die 255.528 x 352.08 um), both to GDS, the top after
+its scripted ECO.
+
+Changes since release 1.1 (see the run record *Hold buffer recovery*):
+
+* Every hold repair of both levels pads only the ends that miss its
+  margin. The top's ECO on E18 had added 1,623 buffers for 38 ends below
+  the margin; on E22 it adds 64.
+* Each memory is clocked by a buffer of its own, moved up its tree until it
+  leads its registers by about 25 ps at FF. Memory inputs took 5,089 hold
+  buffers in the engine (P12 and E18) and take 77 (P16 and E22), while the
+  read paths of the lanes' memories gained 37 ps of setup.
+* The top's clock stage balances each partition copy's clock pin against
+  the mean arrival at the copy's registers, which the partition's views'
+  sessions now write by the slew at the pin, in place of the latest
+  register that the timing view gives. The spine's registers saw the clock
+  26 to 30 ps after the copies' at SS (E18) and see it 8 to 9 ps after at
+  SS and within 1.3 ps at FF (E22).
+* Min budgets set again from flat timing with the balanced clocks: the
+  spine inputs 35 to 20 ps (the control pins stay at 35), and the outputs
+  into the spine held 0 to 25 ps in place of 20 to 50 ps. The partition's
+  register-to-output hold buffers fell from 710 a copy to none.
+* The top's tree lets a leaf span 60 um, as E18's tree did with fewer free
+  rows, which keeps the tree at about 900 buffers.
+* The link feedthrough's registers are measured on every placed partition
+  (``scripts/feedthrough_places.py``, within 65 um of both edges), and the
+  specification places them between the edges, where the placer puts them,
+  since registers held to the outer edge (P12x) missed the budget of
+  ``ft_tx_ready`` by 20.8 ps.
+* The hold census counts the top's register paths and the scan links by
+  clock skew, and ``make memory-paths`` reports the memories' clock leads
+  and the slack of their paths.
+
+=======================================  ================  ================
+figure                                   1.1 (P12, E18)    1.2 (P16, E22)
+=======================================  ================  ================
+hold buffers, engine (census)            13,526            3,863
+cells, engine                            204,699           195,788
+SLVT share, partition and top            4.72%, 11.76%     3.80%, 9.14%
+power at full load, engine (TT)          80.85 mW          79.34 mW
+idle power, engine (TT)                  4.02 mW           3.91 mW
+flat setup at SS, hold at FF             +21.4, +6.5 ps    +20.7, +4.8 ps
+=======================================  ================  ================
+
+Verification of the release, on 2026-12-25:
+
+* A clean clone rebuilt P16 and E22 by make to the same DEFs, netlists,
+  SPEF and held view as the working build (equal checksums).
+* S28: the partition's whole sign-off with ``--record``: SIGNOFF PASS (28
+  passed, setup +43.7 ps, hold +2.4 ps at FF, 25.0 mW).
+* S29: the top's figures renewed with ``--record`` over the groups that give
+  them (setup +29.0 ps, hold +7.6 ps at FF), and its power again alone with
+  the partition's own run (137.7 mW).
+* ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a clean clone of
+  4885cb9, in one piece: both sign-off runs gave SIGNOFF PASS, the
+  partition in S30 (29 passed, setup +43.7 ps, hold +2.4 ps at FF) and the
+  top in S31 (30 passed, the levels, goals and record checks among them,
+  setup +29.0 ps, hold +7.6 ps at FF, power 137.7 mW), each compared with
+  the record of S28 and S29, and every own check passed: scan shift (8 of 8
+  and 48 of 48 chains), the four-state run, flat timing (setup +20.7 ps at
+  SS, hold +4.8 ps at FF, both modes), ``make budget-windows-bad``, the SLVT
+  share (5.24%), idle power (4.93%), the summed IR drop (VDD 1.802%, VSS
+  1.784%), ``make partition-views-bad``, ``make held-view-bad``, ``make
+  link-pins-check``, ``make handoff`` (every view of both levels read back)
+  and ``make handoff-bad`` (every bad case refused): 0 steps failed.
+
+Open at release 1.2
+-------------------
+
+The README's *Known weaknesses* list these in short.
+
+* ``axi_clk`` has no trunk of its own. Its 132 registers sit at the south
+  end, and a chain of 15 buffers at its root balances it to ``clk`` (within
+  3.2 ps of the core's mean at FF on E22).
+* The engine still holds 3,863 hold buffers (P16 and E22). The spine-edge
+  inputs take 2,020 of them under the 20 ps min budget, the link inputs 792
+  in the partitions and 411 at the top under the interface's min delay of
+  0, and the top's own register paths 261, which pay for the 5% derate on
+  the tree that their ends do not share (see the run record *Hold buffers
+  by clock skew*).
+* The partition's hold slack is thin: +1.0 ps at FF in its own flow and
+  +2.4 ps at sign-off (S28), since its repair stops at its 5 ps margin and
+  routing takes about 4 ps of it. Flat timing reads +4.8 ps.
+* The spine's registers see the clock 8 to 9 ps after the copies' at SS on
+  E22 (within 1.3 ps at FF), since one stage of delay before a copy's pin
+  moves the two corners by different amounts.
+* One queue memory (``g_output[3]``) is clocked 11 ps after its registers,
+  because every move up its tree made them more than 2 ps later, and its
+  inputs take 69 hold buffers.
+* The top's flow is held to the partition's max budgets only, so the min
+  margins (least +4.1 ps on E22 and P16) hold by measurement and not by
+  construction.
+* The flat check of a link input's min delay counts from the mean clock
+  arrival over both levels, and the top alone counts from its own
+  registers' mean, so the two read some link inputs apart. The top keeps a
+  10 ps hold margin for it.
+* Three survivors of the sign-off's mutation check are caught only by unit
+  testbenches, which that check does not run, and seven more are argued to
+  change no output in *Verification*, section *Surviving mutants*, as at
+  release 1.1.
+* The top-level testbench cannot steer writes to one partition, so
+  back-to-back writes into one partition are tested in the partition's unit
+  testbench and only indirectly, at full load, at the top.
+* The equivalence checks of the placed netlists run with glitches on
+  clock-gate enables left unchecked, and at the top with the RTL's unknown
+  values taken as free.
+* The Y link pins are fixed where the pin placer put them in E17, not at a
+  place that the PCS owners asked for. The page *Link pin order* gives
+  E22's positions, the same as E18's.
+* A forwarded sum waits for a credit on VC2 and on the VC that a unicast sum
+  would take, because its notice does not say which kind it is.
+* Two branches of the top's RTL (counter saturation, and a link closing
+  while an ingress holds three packets) are taken and checked only in unit
+  testbenches.
+* The DRC is judged on a sample of windows that the sign-off draws, 188 of
+  the top's 936 and 36 of the partition's 170 (S30 and S31). Windows that
+  the draw did not take were not checked.
+
 Release 1.1
 -----------
 

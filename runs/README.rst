@@ -511,6 +511,28 @@ Whole sign-off runs, each on the named layout:
      - engine, E18 after its ECO, in the same run of ``make signoff``
      - SIGNOFF PASS
      - none: 30 passed, the levels, goals and record checks among them; setup +33.3 ps, hold +10.7 ps at FF, power 138.7 mW
+   * - S28
+     - partition, P15, in the working build at 6572f77, with ``--record``
+     - SIGNOFF PASS
+     - none: 28 passed, setup +43.7 ps, hold +2.4 ps at FF, 25.0 mW
+   * - S29
+     - engine, E22 after its ECO, in the working build at fa34350, with
+       ``--record`` over the groups that give the recorded figures, then at
+       933bc58 ``--record --only power`` with the partition's run of S28
+     - SIGNOFF PARTIAL
+     - none in the groups run: setup +29.0 ps, hold +7.6 ps at FF, power
+       137.7 mW
+   * - S30
+     - partition, P16, in ``make signoff SIGNOFF_ARGS=--release`` in a clean
+       clone at 4885cb9
+     - SIGNOFF PASS
+     - none: 29 passed, the record check among them; setup +43.7 ps, hold
+       +2.4 ps at FF
+   * - S31
+     - engine, E22 after its ECO, in the same run of ``make signoff``
+     - SIGNOFF PASS
+     - none: 30 passed, the levels, goals and record checks among them;
+       setup +29.0 ps, hold +7.6 ps at FF, power 137.7 mW
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
@@ -551,6 +573,20 @@ on the same build (0 of 3 own checks failed; summed IR drop VDD 1.670%, VSS
 ``bash .ci/run`` passed in clean clones at 7e254d0 and at 2e49271 with an
 empty home folder (11 passed, 0 failed, each). The excerpts of S16, S18 and S19 are in
 *Release 1.0 sign-off*.
+
+P15 and P16 have the same DEF, netlist and SPEF, so S28 on P15 stands for
+P16. The first pass of S29 counted the partitions with no power, because
+the working build's partition GDS had been written again after S28 and
+differed from the one that S28 had read in its time stamp alone, and the
+top takes a partition's power from its own run only where its inputs
+match. With S28's GDS in place, the power group was run again and its
+figure recorded. The clean clone for S30 and S31 was made at 933bc58, make
+rebuilt P16 and E22 there to the same DEFs, netlists, SPEF and held view as
+the working build (equal checksums), and the clone was brought to 4885cb9,
+which changed only the record, before ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` ran in one piece on 2026-12-25
+(0 steps failed). The excerpts of S28 to S31 are in *Release 1.2
+sign-off*.
 
 The clone in which S23 to S27 ran was made from 76b88d2 and brought forward
 to each named commit; its build was made by make from files equal to those commits',
@@ -611,3 +647,5 @@ Records of the runs that decided something:
   the margin is missed, memories clocked ahead of their registers, the
   copies balanced to the spine by their mean arrival, min budgets set
   again, and the top tree's leaves, from 13,526 hold buffers to 3,863.
+* *Release 1.2 sign-off* (S28 to S31), with excerpts of the sign-off's
+  reports.
