@@ -125,6 +125,10 @@ The README's *Known weaknesses* list these in short.
 * Two branches of the top's RTL (counter saturation, and a link closing
   while an ingress holds three packets) are taken and checked only in unit
   testbenches.
+* The views of the placed partition, which CI's early check of the top
+  reads, carry a clock insertion table taken before any clock tree (about
+  5.1 ns on the unbuffered clock net), which a top built on those views
+  would misread. Only the routed partition's views feed the top's flow.
 * The DRC is judged on a sample of windows that the sign-off draws, 188 of
   the top's 936 and 36 of the partition's 170 (S30 and S31). Windows that
   the draw did not take were not checked.
