@@ -76,6 +76,8 @@ Verification of the release, on 2026-12-25:
   1.784%), ``make partition-views-bad``, ``make held-view-bad``, ``make
   link-pins-check``, ``make handoff`` (every view of both levels read back)
   and ``make handoff-bad`` (every bad case refused): 0 steps failed.
+* ``bash .ci/run`` in a clean clone of 0ab598b with an empty home folder:
+  12 passed, 0 failed.
 
 Open at release 1.2
 -------------------

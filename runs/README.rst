@@ -585,8 +585,9 @@ rebuilt P16 and E22 there to the same DEFs, netlists, SPEF and held view as
 the working build (equal checksums), and the clone was brought to 4885cb9,
 which changed only the record, before ``make signoff
 SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` ran in one piece on 2026-12-25
-(0 steps failed). The excerpts of S28 to S31 are in *Release 1.2
-sign-off*.
+(0 steps failed). ``bash .ci/run`` passed in a clean clone at 0ab598b
+with an empty home folder (12 passed, 0 failed). The excerpts of S28 to
+S31 are in *Release 1.2 sign-off*.
 
 The clone in which S23 to S27 ran was made from 76b88d2 and brought forward
 to each named commit; its build was made by make from files equal to those commits',
