@@ -26,6 +26,7 @@ module bank_scheduler
   input  logic [LINKS-1:0]                hint_request,
   input  logic [LINKS*2-1:0]              hint_partition,
   input  logic [LINKS-1:0]                head_waiting,
+  input  logic [LINKS-1:0]                link_open,
   output logic [LINKS-1:0]                read_grant,
 
   // Free slots
@@ -397,6 +398,12 @@ module bank_scheduler
     end
   end
 
+  // Start no read on a closed link. A grant that meets one starts nothing on
+  // that output, and a read that other outputs share goes ahead for them.
+  logic [LINKS-1:0] read_start;
+
+  assign read_start = read_grant & link_open;
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_command
     always_ff @(posedge gated_clk) begin
       logic [LINKS-1:0] vcs;
@@ -472,10 +479,10 @@ module bank_scheduler
           output_link = output_link | 3'(o);
         end
       end
-      command_read[p] = |(winner_here & ~read_sum);
-      command_sum[p] = |(winner_here & read_sum);
+      command_read[p] = |(read_start & here & ~read_sum);
+      command_sum[p] = |(read_start & winner_here & read_sum);
       command_read_slot[SLOT_BITS*p +: SLOT_BITS] = slot;
-      command_read_outputs[LINKS*p +: LINKS] = read_grant & here;
+      command_read_outputs[LINKS*p +: LINKS] = read_start & here;
       command_sum_lane[2*p +: 2] = lane;
       command_sum_counter[COUNTER_BITS*p +: COUNTER_BITS] = counter;
       command_sum_output[3*p +: 3] = output_link;

@@ -139,8 +139,8 @@ module link_egress
   end
 
   // Ready is left to the credits, which it clears a cycle later, because it
-  // comes from the partition's edge too late for the request. A read granted
-  // in that cycle is dropped with the rest of the link's traffic.
+  // comes from the partition's edge too late for the request. A grant that
+  // meets a closed link starts no read, and the scheduler sends no command.
   assign allowed = (wait_count == '0) & ~read_grant;
   assign eligible[0] = head_valid[0] & credit_ok[0];
   assign eligible[1] = head_valid[1] & credit_ok[1];
@@ -216,9 +216,12 @@ module link_egress
     end
   end
 
-  assign head_pop[0] = read_grant & choice[0];
-  assign head_pop[1] = read_grant & choice[1];
-  assign sum_pop = read_grant & choice[2];
+  logic read_start;
+
+  assign read_start = read_grant & tx_ready;
+  assign head_pop[0] = read_start & choice[0];
+  assign head_pop[1] = read_start & choice[1];
+  assign sum_pop = read_start & choice[2];
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
@@ -238,8 +241,8 @@ module link_egress
       flight_valid <= '0;
       flight_live <= '0;
     end else begin
-      flight_valid <= {flight_valid[RETURN_DELAY-1:1], read_grant};
-      flight_live <= {flight_live[RETURN_DELAY-1:1], read_grant} & {RETURN_DELAY{tx_ready}};
+      flight_valid <= {flight_valid[RETURN_DELAY-1:1], read_start};
+      flight_live <= {flight_live[RETURN_DELAY-1:1], read_start} & {RETURN_DELAY{tx_ready}};
     end
   end
 
@@ -318,7 +321,7 @@ module link_egress
 
   always_comb begin
     credit_take = '0;
-    if (read_grant) begin
+    if (read_start) begin
       credit_take[0] = choice[0] | (choice[2] & ~sum_vc);
       credit_take[1] = choice[1] | (choice[2] & sum_vc);
       credit_take[2] = choice[2];

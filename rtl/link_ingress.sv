@@ -13,7 +13,7 @@ module link_ingress
   input  logic                     rx_valid,
   input  logic [1:0]               rx_vc,
   input  logic [BEAT_BITS-1:0]     rx_data,
-  input  logic                     link_open,
+  input  logic                     beat_open,
 
   // Configuration
   input  logic [8:0]               node,
@@ -78,6 +78,7 @@ module link_ingress
   } entry_t;
 
   logic                 in_clk;
+  logic                 in_open;
   logic                 in_valid;
   logic [1:0]           in_vc;
   logic [BEAT_BITS-1:0] in_data;
@@ -90,11 +91,14 @@ module link_ingress
     .gated_clk   (in_clk)
   );
 
+  // Keep the link state that each beat arrived in, and judge the beat by it
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      in_open <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      in_valid <= rx_valid & link_open;
+      in_open <= beat_open;
+      in_valid <= rx_valid & beat_open;
     end
   end
 
@@ -109,11 +113,11 @@ module link_ingress
   logic       beat_taken;
   logic       header_taken;
 
-  assign beat_taken = in_valid & link_open;
+  assign beat_taken = in_valid;
   assign header_taken = beat_taken & (frame_count == 2'd0);
 
   always_comb begin
-    if (!link_open) begin
+    if (!in_open) begin
       frame_count_next = 2'd0;
     end else if (beat_taken) begin
       frame_count_next = frame_count + 2'd1;
@@ -276,7 +280,7 @@ module link_ingress
 
   // Discard a packet cut off by a closed link at once. It has never been asked
   // for, so no grant can be on its way.
-  assign remove = arriving & ~link_open;
+  assign remove = arriving & ~in_open;
   assign start_write = write_grant;
   assign start_accum = queue_complete[0] & queue_entry[0].accum & ~send_active;
   assign pop = start_write | start_accum;
@@ -329,7 +333,7 @@ module link_ingress
     end else begin
       queue_complete <= complete_next;
       count <= count_popped + 2'(push);
-      arriving <= push | (arriving & ~last_taken & link_open);
+      arriving <= push | (arriving & ~last_taken & in_open);
       for (int p = 0; p < SLOTS; p++) begin
         queue_age[p] <= age_next[p];
       end
@@ -456,30 +460,27 @@ module link_ingress
 
   // Write request, raised in the cycle that the head's last beat is taken, so
   // that a grant comes no earlier than that beat is stored, and only once the
-  // lane will be free for the broadcast that a grant starts
+  // lane will be free for the broadcast that a grant starts. A last beat seen
+  // at the ingress register is always taken, whatever the link does next.
   logic lane_clear_next;
   logic last_waiting_next;
   logic head_accum_next;
   logic request_next;
-  logic request_held;
 
   assign lane_clear_next = ~start & (~send_active | send_index[1]);
-  assign last_waiting_next = rx_valid & link_open & arriving & (frame_count_next == 2'd3);
+  assign last_waiting_next = rx_valid & beat_open & arriving & (frame_count_next == 2'd3);
   assign head_accum_next = pop ? queue_entry[1].accum : queue_entry[0].accum;
   assign request_next = ~head_accum_next & lane_clear_next & (complete_next[0] | (last_waiting_next & (count_popped == 2'd1)));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      request_held <= 1'b0;
+      write_request <= 1'b0;
       write_urgent <= 1'b0;
     end else begin
-      request_held <= request_next;
+      write_request <= request_next;
       write_urgent <= request_next & (age_next[0] == 2'd3);
     end
   end
-
-  // Withdraw the request in the cycle that the link closes on the head's last beat
-  assign write_request = request_held & (queue_complete[0] | link_open);
 
   assign write_outputs = queue_entry[0].outputs;
   assign write_vcs = queue_entry[0].vcs;

@@ -237,6 +237,25 @@ module torus_engine
   assign rx_ready = {LINKS{ready}};
   assign link_open = rx_ready & tx_ready;
 
+  // Judge each beat by both readies as they stood at the pins in its cycle.
+  // A beat reaches the ingress a cycle after the pins, as tx_ready does, but
+  // the ready reached the pins a cycle after it left here.
+  logic             ready_at_pins;
+  logic             ready_at_beats;
+  logic [LINKS-1:0] beat_open;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_at_pins <= 1'b0;
+      ready_at_beats <= 1'b0;
+    end else begin
+      ready_at_pins <= ready;
+      ready_at_beats <= ready_at_pins;
+    end
+  end
+
+  assign beat_open = {LINKS{ready_at_beats}} & tx_ready;
+
   // Ingresses
   logic [LINKS-1:0]           write_request;
   logic [LINKS-1:0]           write_urgent;
@@ -266,7 +285,7 @@ module torus_engine
       .rx_valid       (rx_valid[l]),
       .rx_vc          (rx_vc[l]),
       .rx_data        (rx_data[l]),
-      .link_open      (link_open[l]),
+      .beat_open      (beat_open[l]),
       .node           (node),
       .mcast          (mcast),
       .tree           (tree),
@@ -353,6 +372,7 @@ module torus_engine
     .hint_request         (hint_request),
     .hint_partition       (hint_partition),
     .head_waiting         (head_waiting),
+    .link_open            (link_open),
     .read_grant           (read_grant),
     .free_valid           (free_valid),
     .free_slot            (free_slot),

@@ -30,6 +30,7 @@ rtl/sync_reset.sv
 rtl/torus_engine.sv
 rtl/write_select.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 tb/bench_pkg.sv
 tb/link_neighbour.sv
 tb/axi_master.sv

@@ -127,6 +127,7 @@ module egress_tb;
   longint sent_pulses;
   longint last_request;
   longint last_grant;
+  longint closed_grants;
 
   // Schedule credit pulses at the far end, keyed by cycle and VC
   task automatic add_credits(input longint when, input int v, input int count);
@@ -265,7 +266,11 @@ module egress_tb;
     // Follow the grant of this cycle
     popped = head_pop;
     sum_popped = sum_pop;
-    if (read_grant) begin
+    if (read_grant && !far_ready) begin
+      check(head_pop == 2'b00 && !sum_pop, $sformatf("cycle %0d: grant on a closed link pops %b%b", cycle, head_pop, sum_pop));
+      last_grant = cycle;
+      closed_grants++;
+    end else if (read_grant) begin
       logic [255:0] packet;
       logic [1:0]   vc;
       check($countones({head_pop, sum_pop}) == 1, $sformatf("cycle %0d: grant pops %b%b", cycle, head_pop, sum_pop));
@@ -390,6 +395,7 @@ module egress_tb;
     far_ready = 1'b0;
     last_request = -10;
     last_grant = -10;
+    closed_grants = 0;
     beats_out = 0;
     sent_pulses = 0;
     for (int v = 0; v < 3; v++) begin
@@ -438,6 +444,17 @@ module egress_tb;
       repeat ($urandom_range(40, 10)) step();
       drop_ready(3 + 4 * k);
     end
+
+    // Far end drops ready in the cycle of a grant, which then starts nothing
+    for (int k = 0; k < 4; k++) begin
+      repeat ($urandom_range(40, 10)) step();
+      while (!grant_next) begin
+        step();
+      end
+      drop_ready(8);
+    end
+    $display("egress: %0d grants met a closed link", closed_grants);
+    check(closed_grants >= 4, "fewer grants met a closed link than were arranged");
     phase("after ready drops", 2000, 80, 80, 40, 8);
 
     // Let everything leave

@@ -15,7 +15,7 @@ module ingress_tb;
   logic                  rx_valid = 1'b0;
   logic [1:0]            rx_vc = 2'd0;
   logic [BEAT_BITS-1:0]  rx_data = '0;
-  logic                  link_open = 1'b0;
+  logic                  beat_open = 1'b0;
   logic [8:0]            node = '0;
   logic [16*6-1:0]       mcast = '0;
   logic [16*27-1:0]      tree = '0;
@@ -46,7 +46,7 @@ module ingress_tb;
       .rx_valid       (rx_valid),
       .rx_vc          (rx_vc),
       .rx_data        (rx_data),
-      .link_open      (link_open),
+      .beat_open      (beat_open),
       .node           (node),
       .mcast          (mcast),
       .tree           (tree),
@@ -481,8 +481,9 @@ module ingress_tb;
     rx_data <= random_beat();
   endtask
 
-  // Close the link in the cycle that beat `taken` of a packet waits in the
-  // ingress register, so that exactly `taken` beats of it are taken
+  // Close the link in the cycle that beat `taken` of a packet arrives, while
+  // the beat before it waits in the ingress register, so that exactly `taken`
+  // beats of it are taken
   task automatic send_closing(input logic [1:0] vc, input logic [3:0][BEAT_BITS-1:0] beats, input int taken);
     packet_t p;
     for (int k = 0; k <= taken; k++) begin
@@ -498,9 +499,34 @@ module ingress_tb;
       rx_valid <= 1'b1;
       rx_vc <= vc;
       rx_data <= beats[k];
+      if (k == taken) begin
+        beat_open <= 1'b0;
+      end
     end
     @(negedge clk);
-    link_open <= 1'b0;
+    rx_data <= random_beat();
+    @(negedge clk);
+    rx_valid <= 1'b0;
+  endtask
+
+  // Close the link in the cycle after a whole packet's last beat arrived,
+  // with that beat still in the ingress register
+  task automatic send_then_close(input logic [1:0] vc, input logic [3:0][BEAT_BITS-1:0] beats);
+    packet_t p;
+    for (int k = 0; k < 4; k++) begin
+      @(negedge clk);
+      if (k == 0) begin
+        for (int l = 0; l < LINKS; l++) begin
+          p = expect_packet(l, vc, beats);
+          push_decode(l, p);
+        end
+      end
+      rx_valid <= 1'b1;
+      rx_vc <= vc;
+      rx_data <= beats[k];
+    end
+    @(negedge clk);
+    beat_open <= 1'b0;
     rx_data <= random_beat();
     @(negedge clk);
     rx_valid <= 1'b0;
@@ -514,7 +540,7 @@ module ingress_tb;
 
   task automatic close_link();
     @(negedge clk);
-    link_open <= 1'b0;
+    beat_open <= 1'b0;
   endtask
 
   task automatic drain();
@@ -600,7 +626,7 @@ module ingress_tb;
     idle(4);
     @(negedge clk);
     core_reset <= 1'b0;
-    link_open <= 1'b1;
+    beat_open <= 1'b1;
     idle(2);
     for (int l = 0; l < LINKS; l++) begin
       if ($isunknown({write_request[l], write_urgent[l], write_outputs[l], write_vcs[l], write_refs[l], write_vc[l],
@@ -719,7 +745,7 @@ module ingress_tb;
                          cut, hold ? "held" : "open", removals - removals_before, LINKS));
         end
         grant_enable = '1;
-        link_open <= 1'b1;
+        beat_open <= 1'b1;
         idle(1);
         send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o070, 4'd0, 2'd0)));
         drain();
@@ -742,11 +768,30 @@ module ingress_tb;
           fail($sformatf("%0s cut after %0d beats: %0d removals, expected %0d",
                          kind ? "contribution" : "write", taken, removals - removals_before, LINKS));
         end
-        link_open <= 1'b1;
+        beat_open <= 1'b1;
         idle(1);
         send(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o070, 4'd0, 2'd0)));
         drain();
       end
+    end
+
+    // A packet whose last beat arrived in the last open cycle is kept
+    $display("ingress: link closed in the cycle after a whole packet");
+    for (int kind = 0; kind < 2; kind++) begin
+      removals_before = removals;
+      if (kind == 0) begin
+        send_then_close(2'd1, packet_beats(make_header(TYPE_UNICAST, 9'o001, 4'd0, 2'd0)));
+      end else begin
+        send_then_close(2'd2, packet_beats(make_header(TYPE_ACCUMULATE, 9'd0, 4'd6, 2'd0)));
+      end
+      idle(4);
+      if (removals != removals_before) begin
+        fail($sformatf("%0s whole before the close: %0d removals, expected none",
+                       kind ? "contribution" : "write", removals - removals_before));
+      end
+      beat_open <= 1'b1;
+      idle(1);
+      drain();
     end
 
     // The same behind a whole packet that waits for its grant
@@ -761,7 +806,7 @@ module ingress_tb;
       if (removals != removals_before + LINKS) begin
         fail($sformatf("cut after %0d beats behind a waiting packet: %0d removals, expected %0d", taken, removals - removals_before, LINKS));
       end
-      link_open <= 1'b1;
+      beat_open <= 1'b1;
       drain();
     end
 
@@ -799,7 +844,7 @@ module ingress_tb;
           fail($sformatf("cut after %0d beats behind two waiting packets: %0d removals, %0d from three held, expected %0d",
                          taken, removals - removals_before, full_removals - full_removals_before, LINKS));
         end
-        link_open <= 1'b1;
+        beat_open <= 1'b1;
         drain();
       end
     end
@@ -812,7 +857,7 @@ module ingress_tb;
     close_link();
     idle(3);
     grant_enable = '1;
-    link_open <= 1'b1;
+    beat_open <= 1'b1;
     drain();
 
     // A cut-off contribution that finds the lane busy
@@ -820,7 +865,7 @@ module ingress_tb;
     send(2'd2, packet_beats(make_header(TYPE_ACCUMULATE, 9'd0, 4'd6, 2'd0)), 1);
     close_link();
     idle(3);
-    link_open <= 1'b1;
+    beat_open <= 1'b1;
     drain();
     if (partial_starts != 0) begin
       fail($sformatf("%0d cut-off packets sent on with stale beats", partial_starts));

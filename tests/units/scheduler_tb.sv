@@ -30,6 +30,7 @@ module scheduler_tb;
   logic [LINKS-1:0]                hint_request;
   logic [LINKS*2-1:0]              hint_partition;
   logic [LINKS-1:0]                head_waiting;
+  logic [LINKS-1:0]                link_open;
   logic [LINKS-1:0]                read_grant;
   logic [PARTITIONS-1:0]           free_valid;
   logic [PARTITIONS*SLOT_BITS-1:0] free_slot;
@@ -68,6 +69,7 @@ module scheduler_tb;
     .hint_request         (hint_request),
     .hint_partition       (hint_partition),
     .head_waiting         (head_waiting),
+    .link_open            (link_open),
     .read_grant           (read_grant),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
@@ -112,6 +114,8 @@ module scheduler_tb;
   int hint_percent;
   int publish_percent;
   int partition_mask;
+  int close_percent;
+  longint closed_grants;
 
   // Ingress and egress state
   int          write_wait [LINKS];
@@ -136,6 +140,7 @@ module scheduler_tb;
 
   // Sum starts of each partition, and the sum grants of each output
   longint last_sum_start [PARTITIONS];
+  longint last_sum_grant [PARTITIONS];
   longint sum_grant_cycle [LINKS];
   bit     inject_sum [LINKS];
   int     inject_partition [LINKS];
@@ -204,7 +209,7 @@ module scheduler_tb;
     for (int o = 0; o < LINKS; o++) begin
       int p;
       p = last_read_partition[2*o +: 2];
-      if (last_read_request[o] && !(last_read_sum[o] && cycle - last_sum_start[p] < 4)) begin
+      if (last_read_request[o] && !(last_read_sum[o] && cycle - last_sum_grant[p] < 4)) begin
         asked[p] = 1'b1;
       end
     end
@@ -215,9 +220,21 @@ module scheduler_tb;
         last_sum_start[p] = cycle;
       end
     end
+
+    // A sum granted on a closed link starts nothing but still spaces the next
+    for (int o = 0; o < LINKS; o++) begin
+      if (read_grant[o] && last_read_sum[o]) begin
+        last_sum_grant[last_read_partition[2*o +: 2]] = cycle;
+      end
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       bit reading;
       reading = command_read[p] | command_sum[p];
+      for (int o = 0; o < LINKS; o++) begin
+        if (read_grant[o] && !link_open[o] && last_read_partition[2*o +: 2] == 2'(p)) begin
+          reading = 1'b1;
+        end
+      end
       if (asked[p] && !urgent_taken[p]) begin
         check(reading, $sformatf("cycle %0d: partition %0d has read requests and no read", cycle, p));
       end
@@ -232,7 +249,12 @@ module scheduler_tb;
     for (int o = 0; o < LINKS; o++) begin
       int p;
       p = last_read_partition[2*o +: 2];
-      if (read_grant[o]) begin
+      if (read_grant[o] && !link_open[o]) begin
+        check(last_read_request[o], $sformatf("cycle %0d: output %0d granted without a request", cycle, o));
+        check(!command_read_outputs[LINKS*p + o] && !(command_sum[p] && command_sum_output[3*p +: 3] == 3'(o)),
+              $sformatf("cycle %0d: output %0d starts a read on a closed link", cycle, o));
+        closed_grants++;
+      end else if (read_grant[o]) begin
         check(last_read_request[o], $sformatf("cycle %0d: output %0d granted without a request", cycle, o));
         if (last_read_sum[o]) begin
           check(command_sum[p] && command_sum_output[3*p +: 3] == 3'(o)
@@ -271,6 +293,11 @@ module scheduler_tb;
   task automatic step();
     @(negedge clk);
     cycle++;
+
+    // Close links at random for this cycle
+    for (int o = 0; o < LINKS; o++) begin
+      link_open[o] = $urandom_range(99) >= close_percent;
+    end
     #1;
     check_grants();
 
@@ -444,6 +471,9 @@ module scheduler_tb;
     hint_request = '0;
     hint_partition = '0;
     head_waiting = '0;
+    link_open = '1;
+    close_percent = 0;
+    closed_grants = 0;
     free_valid = '0;
     free_slot = '0;
     last_write_request = '0;
@@ -468,6 +498,7 @@ module scheduler_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       next_slot[p] = SLOT_BITS'(p * 64);
       last_sum_start[p] = -100;
+      last_sum_grant[p] = -100;
     end
     for (int o = 0; o < LINKS; o++) begin
       sum_grant_cycle[o] = -1;
@@ -489,6 +520,13 @@ module scheduler_tb;
     phase("slow publishing", 3000, 50, 50, 10, 10, 50, 30, 15);
     phase("hints off", 3000, 40, 60, 10, 20, 0, 100, 15);
     phase("crowded sums", 3000, 30, 70, 60, 0, 50, 100, 15);
+    close_percent = 20;
+    phase("links closing", 3000, 40, 70, 20, 60, 50, 100, 15);
+    close_percent = 0;
+    $display("scheduler: %0d grants met a closed link", closed_grants);
+    if (closed_grants == 0) begin
+      check(1'b0, "no grant met a closed link");
+    end
 
     $display("scheduler: two outputs ask for sums in one partition together");
     sum_pair(1, 4, 2);
