@@ -17,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "FOLDER", "COPIES"),
                         help="a level's power reports, FOLDER/COPY_WINDOW.json, for copies named with commas")
     parser.add_argument("--activity", required=True, help="folder of the windows' activity summaries, WINDOW.json")
+    parser.add_argument("--corner", required=True, help="library corner that every level's reports must be taken at (SS, TT)")
     parser.add_argument("--limit", type=float, default=0.15, help="highest idle share of full-load power")
     parser.add_argument("--out", required=True, help="result file")
     return parser.parse_args()
@@ -43,6 +44,19 @@ def standard_power(path):
         fail(f"{path} is not a power report with the groups {', '.join(STANDARD_GROUPS)} ({error})")
 
 
+def report_corner(folder, corner):
+    """Check that a level's power run read the corner's libraries, as its corner file says."""
+    path = pathlib.Path(folder) / "corner"
+    if not path.is_file():
+        fail(f"{path} does not exist, so the corner of the reports in {folder} is unknown")
+    words = path.read_text().split()
+    if len(words) != 2:
+        fail(f"{path} does not hold a corner and a library file")
+    if words[0] != corner or f"_{corner}_" not in pathlib.Path(words[1]).name:
+        fail(f"the reports in {folder} were taken at corner {words[0]} ({pathlib.Path(words[1]).name}), not at {corner}")
+    return pathlib.Path(words[1]).name
+
+
 def annotated_pins(path):
     """Pins that the power run took from the activity file, as its annotation report counts them."""
     if not pathlib.Path(path).is_file():
@@ -66,7 +80,9 @@ def main():
         summaries[window] = json.loads(path.read_text())
     rows = []
     totals = {window: 0.0 for window in windows}
+    libraries = {}
     for level, folder, copies in arguments.level:
+        libraries[level] = report_corner(folder, arguments.corner)
         for copy in copies.split(","):
             powers = {}
             for window in windows:
@@ -86,10 +102,11 @@ def main():
     if totals[LOAD_WINDOW] <= 0.0:
         fail("the full-load power is zero")
 
-    lines = ["Idle standard-cell power of the engine", "",
-             "Power is report_power at the typical corner (TT) on each routed level with its SPEF, from the",
+    lines = [f"Idle standard-cell power of the engine at corner {arguments.corner}", "",
+             f"Power is report_power at corner {arguments.corner} on each routed level with its SPEF, from the",
              "testbench's activity mapped onto the level's netlist. Memories and the partition blocks",
-             "(group Macro) are left out; the groups Sequential, Combinational and Clock are added.", ""]
+             "(group Macro) are left out; the groups Sequential, Combinational and Clock are added.",
+             "Libraries: " + ", ".join(f"{level} {name} and the rest of its corner" for level, name in libraries.items()), ""]
     for window, summary in summaries.items():
         shares = ", ".join(f"{name} {entry['share'] * 100:.1f} %" for name, entry in summary["maps"].items())
         lines.append(f"window {window}: {summary['window_ns'][0]:.1f} to {summary['window_ns'][1]:.1f} ns "
@@ -106,9 +123,9 @@ def main():
     worst = max(ratios, key=ratios.get)
     verdict = "PASS" if ratios[worst] <= arguments.limit else "FAIL"
     lines += ["", f"{verdict} idle_power {ratios[worst] * 100:.2f} % of full load in the window {worst} "
-              f"(at most {arguments.limit * 100:.0f} %)"]
+              f"at corner {arguments.corner} (at most {arguments.limit * 100:.0f} %)"]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[6:]), flush=True)
+    print("\n".join(lines[7:]), flush=True)
     if verdict != "PASS":
         sys.exit(1)
 

@@ -6,12 +6,18 @@ set design $::env(DESIGN)
 set out $::env(OUT)
 file mkdir $out
 
-# Views at the typical corner
+# Views at the corner asked for
+set corner $::env(CORNER)
 read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
   read_lef $file
 }
-read_libraries TT $::env(BLOCK_LIBS)
+read_libraries $corner $::env(BLOCK_LIBS)
+
+# Record the corner and its first cell library beside the reports
+set channel [open $out/corner w]
+puts $channel "$corner [lindex $lib_files($corner) 0]"
+close $channel
 
 # Routed netlist with its parasitics
 read_verilog $::env(NETLIST)
