@@ -16,9 +16,12 @@ ENGINE_SIGNOFF_REPORT ?= $(SIGNOFF_BUILD)/engine/report.json
 # Partition copies by their instance in the top, and the activity windows
 PARTITION_COPIES := nw ne sw se
 POWER_WINDOWS := idle quiet load
+
+# The idle target is judged at SS; the typical figures are kept beside it
+POWER_CORNER := SS
 BENCH_FILES := tb/bench.f $(wildcard tb/*.sv) $(ENGINE_RTL) $(SRAM_MODELS)
 
-.PHONY: own-checks own-checks-bad slvt-share idle-power ir-sum
+.PHONY: own-checks own-checks-bad slvt-share idle-power idle-power-typical ir-sum
 
 # Each check removes its old result first and makes its steps in a make of
 # its own, so that a failure before the check leaves no result behind
@@ -35,7 +38,7 @@ own-checks:
 # never start the flow: they fail on a file that it has not made.
 PARTITION_INPUTS := $(PARTITION_BUILD)/$(PARTITION_FINAL).v=partition.v $(PARTITION_BUILD)/$(PARTITION_FINAL).spef=partition.spef
 ENGINE_INPUTS := $(ENGINE_BUILD)/$(ENGINE_FINAL).v=engine.v $(ENGINE_BUILD)/$(ENGINE_FINAL).spef=engine.spef \
-  $(PARTITION_LEF)=buffer_partition.lef $(PARTITION_LIB_TT)=buffer_partition_TT.lib
+  $(PARTITION_LEF)=buffer_partition.lef $(PARTITION_LIB_SS)=buffer_partition_SS.lib $(PARTITION_LIB_TT)=buffer_partition_TT.lib
 
 define copy_inputs
 	@mkdir -p $(CHECK_INPUTS)
@@ -88,34 +91,43 @@ $(ACTIVITY_BUILD)/load.json: $(CHECKS_BUILD)/sim/workload.vcd $(CHECK_INPUTS)/pa
 
 ACTIVITY_SUMMARIES := $(addprefix $(ACTIVITY_BUILD)/,$(addsuffix .json,$(POWER_WINDOWS)))
 
-# Power of each copy and window at the typical corner, one router session a level
+# Power of each copy and window at one corner, one router session a level
 saif_list = $(foreach copy,$(1),$(foreach window,$(POWER_WINDOWS),$(copy)_$(window) $(ACTIVITY_BUILD)/$(copy)_$(window).saif))
 
-$(POWER_BUILD)/partition/done: $(ACTIVITY_SUMMARIES) $(CHECK_INPUTS)/partition.v $(CHECK_INPUTS)/partition.spef flow/power/power.tcl
+$(POWER_BUILD)/%/partition/done: $(ACTIVITY_SUMMARIES) $(CHECK_INPUTS)/partition.v $(CHECK_INPUTS)/partition.spef flow/power/power.tcl
 	@mkdir -p $(@D)
-	@echo "power: partition, $(words $(PARTITION_COPIES)) copies, log in $(@D)/power.log"
-	@DESIGN=buffer_partition OUT=$(@D) NETLIST=$(CHECK_INPUTS)/partition.v SPEF=$(CHECK_INPUTS)/partition.spef \
+	@echo "power: partition at $*, $(words $(PARTITION_COPIES)) copies, log in $(@D)/power.log"
+	@DESIGN=buffer_partition CORNER=$* OUT=$(@D) NETLIST=$(CHECK_INPUTS)/partition.v SPEF=$(CHECK_INPUTS)/partition.spef \
 	  SDC=$(PARTITION_SDC) BLOCK_LEFS= BLOCK_LIBS= SAIFS="$(call saif_list,$(PARTITION_COPIES))" \
 	  $(LAYPNR) -log $(@D)/power.log -exit flow/power/power.tcl > /dev/null || { tail -n 20 $(@D)/power.log; exit 1; }
 	@touch $@
 
-$(POWER_BUILD)/top/done: $(ACTIVITY_SUMMARIES) $(CHECK_INPUTS)/engine.v $(CHECK_INPUTS)/engine.spef \
-    $(CHECK_INPUTS)/buffer_partition.lef $(CHECK_INPUTS)/buffer_partition_TT.lib flow/power/power.tcl
+$(POWER_BUILD)/%/top/done: $(ACTIVITY_SUMMARIES) $(CHECK_INPUTS)/engine.v $(CHECK_INPUTS)/engine.spef \
+    $(CHECK_INPUTS)/buffer_partition.lef $(CHECK_INPUTS)/buffer_partition_%.lib flow/power/power.tcl
 	@mkdir -p $(@D)
-	@echo "power: top, log in $(@D)/power.log"
-	@DESIGN=torus_engine OUT=$(@D) NETLIST=$(CHECK_INPUTS)/engine.v SPEF=$(CHECK_INPUTS)/engine.spef \
-	  SDC=$(ENGINE_SDC) BLOCK_LEFS=$(CHECK_INPUTS)/buffer_partition.lef BLOCK_LIBS=$(CHECK_INPUTS)/buffer_partition_TT.lib \
+	@echo "power: top at $*, log in $(@D)/power.log"
+	@DESIGN=torus_engine CORNER=$* OUT=$(@D) NETLIST=$(CHECK_INPUTS)/engine.v SPEF=$(CHECK_INPUTS)/engine.spef \
+	  SDC=$(ENGINE_SDC) BLOCK_LEFS=$(CHECK_INPUTS)/buffer_partition.lef BLOCK_LIBS=$(CHECK_INPUTS)/buffer_partition_$*.lib \
 	  SAIFS="$(call saif_list,top)" \
 	  $(LAYPNR) -log $(@D)/power.log -exit flow/power/power.tcl > /dev/null || { tail -n 20 $(@D)/power.log; exit 1; }
 	@touch $@
 
-idle-power:
-	@rm -f $(CHECKS_BUILD)/idle_power.txt
+# Idle against full load at one corner, into idle_power_CORNER.txt
+define idle_power_at
+	@rm -f $(CHECKS_BUILD)/idle_power_$(1).txt
 	$(call copy_inputs,$(PARTITION_INPUTS) $(ENGINE_INPUTS))
-	@$(SUBMAKE) $(POWER_BUILD)/partition/done $(POWER_BUILD)/top/done
-	@echo "idle power: adding the copies' standard-cell power"
-	@$(PYTHON) scripts/idle_power.py --level partition $(POWER_BUILD)/partition $(shell echo $(PARTITION_COPIES) | tr ' ' ,) \
-	  --level top $(POWER_BUILD)/top top --activity $(ACTIVITY_BUILD) --out $(CHECKS_BUILD)/idle_power.txt
+	@$(SUBMAKE) $(POWER_BUILD)/$(1)/partition/done $(POWER_BUILD)/$(1)/top/done
+	@echo "idle power: adding the copies' standard-cell power at $(1)"
+	@$(PYTHON) scripts/idle_power.py --corner $(1) \
+	  --level partition $(POWER_BUILD)/$(1)/partition $(shell echo $(PARTITION_COPIES) | tr ' ' ,) \
+	  --level top $(POWER_BUILD)/$(1)/top top --activity $(ACTIVITY_BUILD) --out $(CHECKS_BUILD)/idle_power_$(1).txt
+endef
+
+idle-power:
+	$(call idle_power_at,$(POWER_CORNER))
+
+idle-power-typical:
+	$(call idle_power_at,TT)
 
 # IR drop of both levels from their whole sign-off runs
 ir-sum:
@@ -143,8 +155,10 @@ own-checks-bad:
 	  --vcd tests/cases/activity_unmatched.vcd --log tests/cases/activity_unmatched.log --figures load_start_ns load_end_ns \
 	  --map fragment tb.dut tests/cases/activity_unmatched.v $(BAD_BUILD)/activity_unmatched.saif \
 	  --summary $(BAD_BUILD)/activity_unmatched.json)
-	$(call expect_failure,idle_power_high,FAIL idle_power,$(PYTHON) scripts/idle_power.py \
+	$(call expect_failure,idle_power_high,FAIL idle_power,$(PYTHON) scripts/idle_power.py --corner SS \
 	  --level top tests/cases/idle_power_high top --activity tests/cases/idle_power_high --out $(BAD_BUILD)/idle_power_high.txt)
+	$(call expect_failure,idle_power_corner,were taken at corner SS,$(PYTHON) scripts/idle_power.py --corner TT \
+	  --level top tests/cases/idle_power_high top --activity tests/cases/idle_power_high --out $(BAD_BUILD)/idle_power_corner.txt)
 	$(call expect_failure,ir_missing_rail,no drop figure for VSS,$(PYTHON) scripts/ir_sum.py \
 	  --report partition tests/cases/ir_partition_report.json --report top tests/cases/ir_top_missing_vss.json \
 	  --out $(BAD_BUILD)/ir_missing_rail.txt)
