@@ -54,7 +54,7 @@ SHARED_UNIT = "(not assigned)"
 # Names that the layout flow gives the cells it adds
 ADDED_CELLS = [
     (re.compile(r"hold\d+$"), "hold"),
-    (re.compile(r"(clkbuf_.*|clkload\d+|clk_trunk_buffer_\d+|axi_clk_delay\d+)$"), "clock tree"),
+    (re.compile(r"(clkbuf_.*|clkload\d+|clk_trunk_buffer_\d+|axi_clk_delay\d+|u_part_\w+_clk_delay_\d+)$"), "clock tree"),
     (re.compile(r"(input\d+|output\d+|port_\w*\d)$"), "port buffers"),
     (re.compile(r"(rebuffer|remap|load_slew|split|wire|max_length|max_cap|clone)\d+$"), "repair"),
 ]
