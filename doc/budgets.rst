@@ -118,7 +118,7 @@ Results
 
 .. Begin of the table that scripts/budgets.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budgets.py`` from flat timing of E22 and P16 (top at 7_eco, extracted wires), run on 2026-12-25 and read at commit daaee63 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
+These tables were written by ``scripts/budgets.py`` from flat timing of E23 and P16 (top at 7_eco, extracted wires), run on 2026-12-25 and read at commit 47e8364 with uncommitted changes, against ``flow/constraints/partition_func.sdc`` and ``flow/constraints/partition_shift.sdc``. Times are in ps, max at SS and min at FF, and each row names the copy and the pin with the least margin.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -139,213 +139,213 @@ Functional mode
    * - broadcast
      - in
      - 640.0
-     - 510.0
-     - SW ``bcast_data[180]``
-     - +130.0
+     - 521.5
+     - SE ``bcast_accum[1]``
+     - +118.5
      - 20.0
-     - 33.9
-     - SE ``bcast_data[193]``
-     - +13.9
+     - 37.2
+     - SW ``bcast_data[328]``
+     - +17.2
    * - write command
      - in
      - 500.0
-     - 269.3
-     - NW ``write_valid``
-     - +230.7
+     - 346.7
+     - SE ``write_valid``
+     - +153.3
      - 20.0
-     - 28.0
-     - SE ``write_slot[0]``
-     - +8.0
+     - 27.1
+     - NE ``write_link[2]``
+     - +7.1
    * - read command
      - in
      - 500.0
-     - 335.5
-     - SW ``read_slot[6]``
-     - +164.5
+     - 267.9
+     - SE ``read_outputs[3]``
+     - +232.1
      - 20.0
-     - 33.9
-     - SE ``read_outputs[2]``
-     - +13.9
+     - 33.0
+     - NE ``read_outputs[0]``
+     - +13.0
    * - sum command
      - in
      - 500.0
-     - 373.8
-     - SW ``sum_valid``
-     - +126.2
+     - 287.8
+     - SW ``sum_counter[6]``
+     - +212.2
      - 20.0
-     - 33.1
-     - SE ``sum_counter[2]``
-     - +13.1
+     - 31.0
+     - NE ``sum_output[2]``
+     - +11.0
    * - notice answer
      - in
      - 500.0
-     - 353.0
-     - SE ``notice_accept``
-     - +147.0
+     - 339.9
+     - SW ``notice_accept``
+     - +160.1
      - 20.0
-     - 52.9
-     - NW ``notice_refuse``
-     - +32.9
+     - 55.6
+     - NW ``notice_accept``
+     - +35.6
    * - notice
      - out
      - 590.0
-     - 455.3
+     - 381.8
      - SW ``notice_valid``
-     - +134.7
+     - +208.2
      - -25.0
-     - -13.8
-     - NE ``notice_counter[2]``
-     - +11.2
+     - -9.4
+     - NW ``notice_output[1]``
+     - +15.6
    * - return
      - out
      - 590.0
-     - 447.5
-     - SW ``return_valid[1]``
-     - +142.5
+     - 497.7
+     - NE ``return_valid[5]``
+     - +92.3
      - -5.0
-     - 1.2
-     - NE ``return_data[55]``
-     - +6.2
+     - 7.0
+     - SE ``return_data[262]``
+     - +12.0
    * - free slot
      - out
      - 565.0
-     - 464.6
-     - SW ``free_valid``
-     - +100.4
+     - 496.8
+     - SE ``free_valid``
+     - +68.2
      - -25.0
-     - -17.2
-     - NE ``free_slot[7]``
-     - +7.8
+     - -11.0
+     - SE ``free_slot[7]``
+     - +14.0
    * - freed tag
      - out
      - 620.0
-     - 434.5
-     - SW ``freed_valid``
-     - +185.5
+     - 524.8
+     - NE ``freed_valid``
+     - +95.2
      - -15.0
-     - -10.9
+     - 6.8
      - NE ``freed_tag[0]``
-     - +4.1
+     - +21.8
    * - lane done
      - out
      - 685.0
-     - 550.8
-     - SW ``lane_done[1]``
-     - +134.2
+     - 550.1
+     - SE ``lane_done[3]``
+     - +134.9
      - 0.0
-     - 7.7
-     - NE ``overrun``
-     - +7.7
+     - 22.1
+     - NW ``overrun``
+     - +22.1
    * - feedthrough rx
      - in
      - 580.0
-     - 411.0
-     - SW ``ft_rx_credit[1]``
-     - +169.0
+     - 402.1
+     - SE ``ft_rx_credit[0]``
+     - +177.9
      - 20.0
-     - 43.6
-     - SW ``ft_rx_credit[2]``
-     - +23.6
+     - 52.5
+     - NE ``ft_rx_credit[0]``
+     - +32.5
    * - feedthrough rx
      - out
      - 565.0
-     - 466.0
-     - NW ``ft_rx_valid``
-     - +99.0
+     - 455.4
+     - SE ``ft_rx_valid``
+     - +109.6
      - -20.0
-     - -13.6
-     - NE ``ft_rx_data[19]``
-     - +6.4
+     - -15.1
+     - SW ``ft_rx_data[56]``
+     - +4.9
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 754.0
+     - 740.9
      - SE ``ft_tx_ready``
-     - +18.0
+     - +31.1
      - 0.0
-     - 19.0
+     - 31.7
      - NE ``ft_tx_ready``
-     - +19.0
+     - +31.7
    * - feedthrough tx
      - in
      - 580.0
-     - 430.6
-     - NW ``ft_tx_data[36]``
-     - +149.4
+     - 415.7
+     - SW ``ft_tx_data[3]``
+     - +164.3
      - 20.0
-     - 34.2
-     - SW ``ft_tx_data[23]``
-     - +14.2
+     - 31.4
+     - NW ``ft_tx_data[52]``
+     - +11.4
    * - link rx
      - out
      - 560.0
-     - 431.3
+     - 433.8
      - SW ``link_rx_credit[2]``
-     - +128.7
+     - +126.2
      - -15.0
-     - 8.0
-     - NE ``link_rx_credit[1]``
-     - +23.0
+     - 8.2
+     - SW ``link_rx_credit[1]``
+     - +23.2
    * - link rx
      - in
      - 560.0
-     - 460.6
-     - NE ``link_rx_data[2]``
-     - +99.4
+     - 456.3
+     - SE ``link_rx_data[2]``
+     - +103.7
      - -15.0
-     - -8.1
-     - SW ``link_rx_data[53]``
-     - +6.9
+     - -8.2
+     - NE ``link_rx_valid``
+     - +6.8
    * - link tx
      - in
      - 560.0
-     - 437.6
-     - NE ``link_tx_credit[0]``
-     - +122.4
+     - 440.1
+     - SE ``link_tx_credit[1]``
+     - +119.9
      - -20.0
-     - -8.1
-     - SW ``link_tx_ready``
-     - +11.9
+     - -8.2
+     - NE ``link_tx_ready``
+     - +11.8
    * - link tx
      - out
      - 560.0
-     - 431.7
-     - SW ``link_tx_data[3]``
-     - +128.3
+     - 434.3
+     - SW ``link_tx_vc[0]``
+     - +125.7
      - -15.0
-     - 7.7
-     - NE ``link_tx_data[29]``
-     - +22.7
+     - 8.1
+     - SW ``link_tx_data[47]``
+     - +23.1
    * - control
      - in
      - 640.0
-     - 470.3
+     - 467.4
      - NW ``core_reset``
-     - +169.7
+     - +172.6
      - 35.0
-     - 52.9
-     - NW ``clock_enable``
-     - +17.9
+     - 67.7
+     - NE ``clock_enable``
+     - +32.7
    * - scan
      - in
      - 620.0
-     - 566.2
-     - NW ``scan_in[6]``
-     - +53.8
+     - 563.2
+     - NE ``scan_in[5]``
+     - +56.8
      - -10.0
-     - -3.2
+     - -2.8
      - SW ``scan_in[7]``
-     - +6.8
+     - +7.2
    * - scan
      - out
      - 695.0
-     - 618.5
-     - NW ``scan_out[2]``
-     - +76.5
+     - 634.6
+     - NE ``scan_out[7]``
+     - +60.4
      - -20.0
-     - 17.0
-     - SE ``scan_out[7]``
-     - +37.0
+     - 11.7
+     - SW ``scan_out[7]``
+     - +31.7
    * - partition id
      - in
      - constant
@@ -376,213 +376,213 @@ Scan shift mode
    * - broadcast
      - in
      - 640.0
-     - 510.0
-     - SW ``bcast_data[180]``
-     - +130.0
+     - 521.5
+     - SE ``bcast_accum[1]``
+     - +118.5
      - 20.0
-     - 33.9
-     - SE ``bcast_data[193]``
-     - +13.9
+     - 37.2
+     - SW ``bcast_data[328]``
+     - +17.2
    * - write command
      - in
      - 500.0
-     - 269.3
-     - NW ``write_valid``
-     - +230.7
+     - 346.7
+     - SE ``write_valid``
+     - +153.3
      - 20.0
-     - 28.0
-     - SE ``write_slot[0]``
-     - +8.0
+     - 27.1
+     - NE ``write_link[2]``
+     - +7.1
    * - read command
      - in
      - 500.0
-     - 335.5
-     - SW ``read_slot[6]``
-     - +164.5
+     - 267.9
+     - SE ``read_outputs[3]``
+     - +232.1
      - 20.0
-     - 33.9
-     - SE ``read_outputs[2]``
-     - +13.9
+     - 33.0
+     - NE ``read_outputs[0]``
+     - +13.0
    * - sum command
      - in
      - 500.0
-     - 373.8
-     - SW ``sum_valid``
-     - +126.2
+     - 287.8
+     - SW ``sum_counter[6]``
+     - +212.2
      - 20.0
-     - 33.1
-     - SE ``sum_counter[2]``
-     - +13.1
+     - 31.0
+     - NE ``sum_output[2]``
+     - +11.0
    * - notice answer
      - in
      - 500.0
-     - 353.0
-     - SE ``notice_accept``
-     - +147.0
+     - 339.9
+     - SW ``notice_accept``
+     - +160.1
      - 20.0
-     - 52.9
-     - NW ``notice_refuse``
-     - +32.9
+     - 55.6
+     - NW ``notice_accept``
+     - +35.6
    * - notice
      - out
      - 590.0
-     - 455.3
+     - 381.8
      - SW ``notice_valid``
-     - +134.7
+     - +208.2
      - -25.0
-     - -13.8
-     - NE ``notice_counter[2]``
-     - +11.2
+     - -9.4
+     - NW ``notice_output[1]``
+     - +15.6
    * - return
      - out
      - 590.0
-     - 447.5
-     - SW ``return_valid[1]``
-     - +142.5
+     - 497.7
+     - NE ``return_valid[5]``
+     - +92.3
      - -5.0
-     - 1.2
-     - NE ``return_data[55]``
-     - +6.2
+     - 7.0
+     - SE ``return_data[262]``
+     - +12.0
    * - free slot
      - out
      - 565.0
-     - 464.6
-     - SW ``free_valid``
-     - +100.4
+     - 496.8
+     - SE ``free_valid``
+     - +68.2
      - -25.0
-     - -17.2
-     - NE ``free_slot[7]``
-     - +7.8
+     - -11.0
+     - SE ``free_slot[7]``
+     - +14.0
    * - freed tag
      - out
      - 620.0
-     - 434.5
-     - SW ``freed_valid``
-     - +185.5
+     - 524.8
+     - NE ``freed_valid``
+     - +95.2
      - -15.0
-     - -10.9
+     - 6.8
      - NE ``freed_tag[0]``
-     - +4.1
+     - +21.8
    * - lane done
      - out
      - 685.0
-     - 550.8
-     - SW ``lane_done[1]``
-     - +134.2
+     - 550.1
+     - SE ``lane_done[3]``
+     - +134.9
      - 0.0
-     - 7.7
-     - NE ``overrun``
-     - +7.7
+     - 22.1
+     - NW ``overrun``
+     - +22.1
    * - feedthrough rx
      - in
      - 580.0
-     - 411.0
-     - SW ``ft_rx_credit[1]``
-     - +169.0
+     - 402.1
+     - SE ``ft_rx_credit[0]``
+     - +177.9
      - 20.0
-     - 43.6
-     - SW ``ft_rx_credit[2]``
-     - +23.6
+     - 52.5
+     - NE ``ft_rx_credit[0]``
+     - +32.5
    * - feedthrough rx
      - out
      - 565.0
-     - 466.0
-     - NW ``ft_rx_valid``
-     - +99.0
+     - 455.4
+     - SE ``ft_rx_valid``
+     - +109.6
      - -20.0
-     - -13.6
-     - NE ``ft_rx_data[19]``
-     - +6.4
+     - -15.1
+     - SW ``ft_rx_data[56]``
+     - +4.9
    * - feedthrough tx
      - out
      - 640.0 to 772.0
-     - 754.0
+     - 740.9
      - SE ``ft_tx_ready``
-     - +18.0
+     - +31.1
      - 0.0
-     - 19.0
+     - 31.7
      - NE ``ft_tx_ready``
-     - +19.0
+     - +31.7
    * - feedthrough tx
      - in
      - 580.0
-     - 430.6
-     - NW ``ft_tx_data[36]``
-     - +149.4
+     - 415.7
+     - SW ``ft_tx_data[3]``
+     - +164.3
      - 20.0
-     - 34.2
-     - SW ``ft_tx_data[23]``
-     - +14.2
+     - 31.4
+     - NW ``ft_tx_data[52]``
+     - +11.4
    * - link rx
      - out
      - 560.0
-     - 431.3
+     - 433.8
      - SW ``link_rx_credit[2]``
-     - +128.7
+     - +126.2
      - -15.0
-     - 8.0
-     - NE ``link_rx_credit[1]``
-     - +23.0
+     - 8.2
+     - SW ``link_rx_credit[1]``
+     - +23.2
    * - link rx
      - in
      - 560.0
-     - 460.6
-     - NE ``link_rx_data[2]``
-     - +99.4
+     - 456.3
+     - SE ``link_rx_data[2]``
+     - +103.7
      - -15.0
-     - -8.1
-     - SW ``link_rx_data[53]``
-     - +6.9
+     - -8.2
+     - NE ``link_rx_valid``
+     - +6.8
    * - link tx
      - in
      - 560.0
-     - 437.6
-     - NE ``link_tx_credit[0]``
-     - +122.4
+     - 440.1
+     - SE ``link_tx_credit[1]``
+     - +119.9
      - -20.0
-     - -8.1
-     - SW ``link_tx_ready``
-     - +11.9
+     - -8.2
+     - NE ``link_tx_ready``
+     - +11.8
    * - link tx
      - out
      - 560.0
-     - 431.7
-     - SW ``link_tx_data[3]``
-     - +128.3
+     - 434.3
+     - SW ``link_tx_vc[0]``
+     - +125.7
      - -15.0
-     - 7.7
-     - NE ``link_tx_data[29]``
-     - +22.7
+     - 8.1
+     - SW ``link_tx_data[47]``
+     - +23.1
    * - control
      - in
      - 640.0
-     - 470.3
+     - 467.4
      - NW ``core_reset``
-     - +169.7
+     - +172.6
      - 35.0
-     - 52.9
-     - NW ``clock_enable``
-     - +17.9
+     - 67.7
+     - NE ``clock_enable``
+     - +32.7
    * - scan
      - in
      - 4300.0
-     - 4191.2
-     - NW ``scan_in[6]``
-     - +108.8
+     - 4188.2
+     - NE ``scan_in[5]``
+     - +111.8
      - -10.0
-     - -3.2
+     - -2.8
      - SW ``scan_in[7]``
-     - +6.8
+     - +7.2
    * - scan
      - out
      - 4350.0
-     - 4243.5
-     - NW ``scan_out[2]``
-     - +106.5
+     - 4259.6
+     - NE ``scan_out[7]``
+     - +90.4
      - -20.0
-     - 17.0
-     - SE ``scan_out[7]``
-     - +37.0
+     - 11.7
+     - SW ``scan_out[7]``
+     - +31.7
    * - partition id
      - in
      - constant
@@ -600,33 +600,22 @@ All 84 margins are zero or more.
 
 .. End of the table that scripts/budgets.py writes.
 
-On E22 and P16 all 84 margins hold, the least being +4.1 ps (min of the
-freed tags) and +18.0 ps on the max side (``ft_tx_ready``). On E18 and P12,
-with the earlier min budgets, the least were +7.9 ps (min of the write
-command inputs) and +32.7 ps. On E15
-and P10, three did not: the max budget of ``overrun`` (661.1 ps against 645)
-and of ``scan_out[7]`` in functional mode (676.9 against 675). The cause was
-that the top's flow timed the partition through its real views: where the
-top takes a partition output through logic before its register, its repair
-stopped once the path met against the view, so the top's use grew as the
-partition got faster. ``ft_tx_ready``, which feeds the top's bank scheduler
-through about 770 ps of logic, went from 671.8 ps (E11) to 708.4 (E12),
-738.8 (E13) and 758.0 (E14), while its budget was raised from 565 to 772 ps.
-Since P11 and E16 the top's flow reads the held view of the next section,
-and the max budgets of the lane done group (685 ps) and of the scan outputs
-in functional mode (695 ps) lie near the middle of the room that E15 and
-P10 showed. On E22 the top's use of ``ft_tx_ready`` is 754.0 ps, of the
-lane done group 550.8 ps and of the scan outputs 618.5 ps.
+On E23 and P16 all 84 margins hold, the least being +4.9 ps (min of the
+feedthrough rx data) and +31.1 ps on the max side (``ft_tx_ready``). The
+top's use of ``ft_tx_ready`` is 740.9 ps, of the lane done group 550.1 ps
+and of the scan outputs in functional mode 634.6 ps. ``ft_tx_ready`` feeds
+the pops of the descriptor queues and the read commands of the bank
+scheduler, which start no read on a closed link. The max budgets of the lane
+done group (685 ps) and of the scan outputs in functional mode (695 ps) lie
+near the middle of the room that E15 and P10 showed, when the top's flow
+still timed the partition through its real views and its use of a
+partition output grew as the partition got faster. Since P11 and E16 the
+top's flow reads the held view of the next section.
 
-On E16 and P11 the min margins of the outputs into the spine were thinner
-than on E15 (+4.4 to +10.2 ps against about +23), and the spine's registers
-saw the clock 47 to 51 ps after the copies', as the top's tree builder
-delayed them on purpose for paths from the held partition outputs. On E18
-and P12 they were +18.5 ps or more with the spine 26 to 30 ps later than
-the copies. On E22 and P16, with the clocks balanced and the min budgets
-nearer the top's use, they are +4.1 to +11.2 ps. The top's hold repair
-reads the partition's real fast view, not its min budgets, so those margins
-are not held by construction; flat timing and this page show them.
+On E23 and P16 the min margins of the outputs into the spine are +4.9 ps or
+more. The top's hold repair reads the partition's real fast view, not its
+min budgets, so those margins are not held by construction; flat timing and
+this page show them.
 
 
 Holding the top to the budgets
@@ -679,7 +668,7 @@ it must refuse.
 
 .. Begin of the table that scripts/budget_windows.py writes. Edit the script, not the table.
 
-These tables were written by ``scripts/budget_windows.py`` from E22 and P16, on 2026-12-25 at commit fa34350 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
+These tables were written by ``scripts/budget_windows.py`` from E23 and P16, on 2026-12-25 at commit 47e8364 with uncommitted changes. Times are in ps. *Top* is the worst figure of the four copies, *partition* the furthest the budget could move before the partition's own paths behind the pins would miss, and each room is the least, pin by pin, between a pin's own budget and the top's figure or the partition's limit, negative where the budget lies outside. Where a group's pins have two budgets, the two columns of figures belong to different pins.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -700,422 +689,422 @@ Functional mode
    * - broadcast
      - in
      - max
-     - 510.0
-     - SW ``bcast_data[180]``
+     - 521.5
+     - SE ``bcast_accum[1]``
      - 640.0
      - 694.2
      - ``bcast_valid[4]``
-     - +130.0
+     - +118.5
      - +54.2
    * - broadcast
      - in
      - min
-     - 33.9
-     - SE ``bcast_data[193]``
+     - 37.2
+     - SW ``bcast_data[328]``
      - 20.0
      - 12.7
      - ``bcast_data[67]``
-     - +13.9
+     - +17.2
      - +7.3
    * - write command
      - in
      - max
-     - 269.3
-     - NW ``write_valid``
+     - 346.7
+     - SE ``write_valid``
      - 500.0
      - 731.9
      - ``write_slot[5]``
-     - +230.7
+     - +153.3
      - +231.9
    * - write command
      - in
      - min
-     - 28.0
-     - SE ``write_slot[0]``
+     - 27.1
+     - NE ``write_link[2]``
      - 20.0
      - 7.9
      - ``write_link[1]``
-     - +8.0
+     - +7.1
      - +12.1
    * - read command
      - in
      - max
-     - 335.5
-     - SW ``read_slot[6]``
+     - 267.9
+     - SE ``read_outputs[3]``
      - 500.0
      - 740.0
      - ``read_slot[3]``
-     - +164.5
+     - +232.1
      - +240.0
    * - read command
      - in
      - min
-     - 33.9
-     - SE ``read_outputs[2]``
+     - 33.0
+     - NE ``read_outputs[0]``
      - 20.0
      - 8.7
      - ``read_outputs[0]``
-     - +13.9
+     - +13.0
      - +11.3
    * - sum command
      - in
      - max
-     - 373.8
-     - SW ``sum_valid``
+     - 287.8
+     - SW ``sum_counter[6]``
      - 500.0
      - 710.5
      - ``sum_valid``
-     - +126.2
+     - +212.2
      - +210.5
    * - sum command
      - in
      - min
-     - 33.1
-     - SE ``sum_counter[2]``
+     - 31.0
+     - NE ``sum_output[2]``
      - 20.0
      - 8.5
      - ``sum_output[1]``
-     - +13.1
+     - +11.0
      - +11.5
    * - notice answer
      - in
      - max
-     - 353.0
-     - SE ``notice_accept``
+     - 339.9
+     - SW ``notice_accept``
      - 500.0
      - 711.6
      - ``notice_refuse``
-     - +147.0
+     - +160.1
      - +211.6
    * - notice answer
      - in
      - min
-     - 52.9
-     - NW ``notice_refuse``
+     - 55.6
+     - NW ``notice_accept``
      - 20.0
      - -17.2
      - ``notice_accept``
-     - +32.9
+     - +35.6
      - +37.2
    * - notice
      - out
      - max
-     - 455.3
+     - 381.8
      - SW ``notice_valid``
      - 590.0
      - 674.4
      - ``notice_counter[1]``
-     - +134.7
+     - +208.2
      - +84.4
    * - notice
      - out
      - min
-     - -13.8
-     - NE ``notice_counter[2]``
+     - -9.4
+     - NW ``notice_output[1]``
      - -25.0
      - -52.7
      - ``notice_output[0]``
-     - +11.2
+     - +15.6
      - +27.7
    * - return
      - out
      - max
-     - 447.5
-     - SW ``return_valid[1]``
+     - 497.7
+     - NE ``return_valid[5]``
      - 590.0
      - 711.8
      - ``return_data[371]``
-     - +142.5
+     - +92.3
      - +121.8
    * - return
      - out
      - min
-     - 1.2
-     - NE ``return_data[55]``
+     - 7.0
+     - SE ``return_data[262]``
      - -5.0
      - -28.1
      - ``return_data[2]``
-     - +6.2
+     - +12.0
      - +23.1
    * - free slot
      - out
      - max
-     - 464.6
-     - SW ``free_valid``
+     - 496.8
+     - SE ``free_valid``
      - 565.0
      - 661.8
      - ``free_slot[0]``
-     - +100.4
+     - +68.2
      - +96.8
    * - free slot
      - out
      - min
-     - -17.2
-     - NE ``free_slot[7]``
+     - -11.0
+     - SE ``free_slot[7]``
      - -25.0
      - -70.8
      - ``free_slot[5]``
-     - +7.8
+     - +14.0
      - +45.8
    * - freed tag
      - out
      - max
-     - 434.5
-     - SW ``freed_valid``
+     - 524.8
+     - NE ``freed_valid``
      - 620.0
      - 702.9
      - ``freed_valid``
-     - +185.5
+     - +95.2
      - +82.9
    * - freed tag
      - out
      - min
-     - -10.9
+     - 6.8
      - NE ``freed_tag[0]``
      - -15.0
      - -50.5
      - ``freed_tag[2]``
-     - +4.1
+     - +21.8
      - +35.5
    * - lane done
      - out
      - max
-     - 550.8
-     - SW ``lane_done[1]``
+     - 550.1
+     - SE ``lane_done[3]``
      - 685.0
      - 785.4
      - ``overrun``
-     - +134.2
+     - +134.9
      - +100.4
    * - lane done
      - out
      - min
-     - 7.7
-     - NE ``overrun``
+     - 22.1
+     - NW ``overrun``
      - 0.0
      - -27.2
      - ``lane_done[4]``
-     - +7.7
+     - +22.1
      - +27.2
    * - feedthrough rx
      - in
      - max
-     - 411.0
-     - SW ``ft_rx_credit[1]``
+     - 402.1
+     - SE ``ft_rx_credit[0]``
      - 580.0
      - 754.7
      - ``ft_rx_credit[1]``
-     - +169.0
+     - +177.9
      - +174.7
    * - feedthrough rx
      - in
      - min
-     - 43.6
-     - SW ``ft_rx_credit[2]``
+     - 52.5
+     - NE ``ft_rx_credit[0]``
      - 20.0
      - -5.0
      - ``ft_rx_ready``
-     - +23.6
+     - +32.5
      - +25.0
    * - feedthrough rx
      - out
      - max
-     - 466.0
-     - NW ``ft_rx_valid``
+     - 455.4
+     - SE ``ft_rx_valid``
      - 565.0
      - 686.7
      - ``ft_rx_data[33]``
-     - +99.0
+     - +109.6
      - +121.7
    * - feedthrough rx
      - out
      - min
-     - -13.6
-     - NE ``ft_rx_data[19]``
+     - -15.1
+     - SW ``ft_rx_data[56]``
      - -20.0
      - -40.9
      - ``ft_rx_vc[1]``
-     - +6.4
+     - +4.9
      - +20.9
    * - feedthrough tx
      - out
      - max
-     - 754.0
+     - 740.9
      - SE ``ft_tx_ready``
      - 640.0 to 772.0
      - 719.1
      - ``ft_tx_credit[0]``
-     - +18.0
+     - +31.1
      - +6.7
    * - feedthrough tx
      - out
      - min
-     - 19.0
+     - 31.7
      - NE ``ft_tx_ready``
      - 0.0
      - -24.6
      - ``ft_tx_ready``
-     - +19.0
+     - +31.7
      - +24.6
    * - feedthrough tx
      - in
      - max
-     - 430.6
-     - NW ``ft_tx_data[36]``
+     - 415.7
+     - SW ``ft_tx_data[3]``
      - 580.0
      - 683.3
      - ``ft_tx_valid``
-     - +149.4
+     - +164.3
      - +103.3
    * - feedthrough tx
      - in
      - min
-     - 34.2
-     - SW ``ft_tx_data[23]``
+     - 31.4
+     - NW ``ft_tx_data[52]``
      - 20.0
      - 15.2
      - ``ft_tx_vc[0]``
-     - +14.2
+     - +11.4
      - +4.8
    * - link rx
      - out
      - max
-     - 431.3
+     - 433.8
      - SW ``link_rx_credit[2]``
      - 560.0
      - 717.7
      - ``link_rx_credit[2]``
-     - +128.7
+     - +126.2
      - +157.7
    * - link rx
      - out
      - min
-     - 8.0
-     - NE ``link_rx_credit[1]``
+     - 8.2
+     - SW ``link_rx_credit[1]``
      - -15.0
      - -41.7
      - ``link_rx_credit[1]``
-     - +23.0
+     - +23.2
      - +26.7
    * - link rx
      - in
      - max
-     - 460.6
-     - NE ``link_rx_data[2]``
+     - 456.3
+     - SE ``link_rx_data[2]``
      - 560.0
      - 669.5
      - ``link_rx_valid``
-     - +99.4
+     - +103.7
      - +109.5
    * - link rx
      - in
      - min
-     - -8.1
-     - SW ``link_rx_data[53]``
+     - -8.2
+     - NE ``link_rx_valid``
      - -15.0
      - -16.1
      - ``link_rx_data[54]``
-     - +6.9
+     - +6.8
      - +1.1
    * - link tx
      - in
      - max
-     - 437.6
-     - NE ``link_tx_credit[0]``
+     - 440.1
+     - SE ``link_tx_credit[1]``
      - 560.0
      - 710.0
      - ``link_tx_credit[1]``
-     - +122.4
+     - +119.9
      - +150.0
    * - link tx
      - in
      - min
-     - -8.1
-     - SW ``link_tx_ready``
+     - -8.2
+     - NE ``link_tx_ready``
      - -20.0
      - -22.9
      - ``link_tx_ready``
-     - +11.9
+     - +11.8
      - +2.9
    * - link tx
      - out
      - max
-     - 431.7
-     - SW ``link_tx_data[3]``
+     - 434.3
+     - SW ``link_tx_vc[0]``
      - 560.0
      - 703.1
      - ``link_tx_data[46]``
-     - +128.3
+     - +125.7
      - +143.1
    * - link tx
      - out
      - min
-     - 7.7
-     - NE ``link_tx_data[29]``
+     - 8.1
+     - SW ``link_tx_data[47]``
      - -15.0
      - -38.4
      - ``link_tx_data[59]``
-     - +22.7
+     - +23.1
      - +23.4
    * - control
      - in
      - max
-     - 470.3
+     - 467.4
      - NW ``core_reset``
      - 640.0
      - 812.8
      - ``clock_enable``
-     - +169.7
+     - +172.6
      - +172.8
    * - control
      - in
      - min
-     - 52.9
-     - NW ``clock_enable``
+     - 67.7
+     - NE ``clock_enable``
      - 35.0
      - 24.8
      - ``core_reset``
-     - +17.9
+     - +32.7
      - +10.2
    * - scan
      - in
      - max
-     - 566.2
-     - NW ``scan_in[6]``
+     - 563.2
+     - NE ``scan_in[5]``
      - 620.0
      - 685.5
      - ``scan_in[1]``
-     - +53.8
+     - +56.8
      - +65.5
    * - scan
      - in
      - min
-     - -3.2
+     - -2.8
      - SW ``scan_in[7]``
      - -10.0
      - -16.9
      - ``scan_in[3]``
-     - +6.8
+     - +7.2
      - +6.9
    * - scan
      - out
      - max
-     - 618.5
-     - NW ``scan_out[2]``
+     - 634.6
+     - NE ``scan_out[7]``
      - 695.0
      - 733.5
      - ``scan_out[1]``
-     - +76.5
+     - +60.4
      - +38.5
    * - scan
      - out
      - min
-     - 17.0
-     - SE ``scan_out[7]``
+     - 11.7
+     - SW ``scan_out[7]``
      - -20.0
      - -30.1
      - ``scan_out[4]``
-     - +37.0
+     - +31.7
      - +10.1
 
 Scan shift mode
@@ -1137,422 +1126,422 @@ Scan shift mode
    * - broadcast
      - in
      - max
-     - 510.0
-     - SW ``bcast_data[180]``
+     - 521.5
+     - SE ``bcast_accum[1]``
      - 640.0
      - 9753.2
      - ``bcast_valid[4]``
-     - +130.0
+     - +118.5
      - +9113.2
    * - broadcast
      - in
      - min
-     - 33.9
-     - SE ``bcast_data[193]``
+     - 37.2
+     - SW ``bcast_data[328]``
      - 20.0
      - 12.7
      - ``bcast_data[67]``
-     - +13.9
+     - +17.2
      - +7.3
    * - write command
      - in
      - max
-     - 269.3
-     - NW ``write_valid``
+     - 346.7
+     - SE ``write_valid``
      - 500.0
      - 9790.9
      - ``write_slot[5]``
-     - +230.7
+     - +153.3
      - +9290.9
    * - write command
      - in
      - min
-     - 28.0
-     - SE ``write_slot[0]``
+     - 27.1
+     - NE ``write_link[2]``
      - 20.0
      - 7.9
      - ``write_link[1]``
-     - +8.0
+     - +7.1
      - +12.1
    * - read command
      - in
      - max
-     - 335.5
-     - SW ``read_slot[6]``
+     - 267.9
+     - SE ``read_outputs[3]``
      - 500.0
      - 9799.0
      - ``read_slot[3]``
-     - +164.5
+     - +232.1
      - +9299.0
    * - read command
      - in
      - min
-     - 33.9
-     - SE ``read_outputs[2]``
+     - 33.0
+     - NE ``read_outputs[0]``
      - 20.0
      - 8.7
      - ``read_outputs[0]``
-     - +13.9
+     - +13.0
      - +11.3
    * - sum command
      - in
      - max
-     - 373.8
-     - SW ``sum_valid``
+     - 287.8
+     - SW ``sum_counter[6]``
      - 500.0
      - 9769.5
      - ``sum_valid``
-     - +126.2
+     - +212.2
      - +9269.5
    * - sum command
      - in
      - min
-     - 33.1
-     - SE ``sum_counter[2]``
+     - 31.0
+     - NE ``sum_output[2]``
      - 20.0
      - 8.5
      - ``sum_output[1]``
-     - +13.1
+     - +11.0
      - +11.5
    * - notice answer
      - in
      - max
-     - 353.0
-     - SE ``notice_accept``
+     - 339.9
+     - SW ``notice_accept``
      - 500.0
      - 9770.6
      - ``notice_refuse``
-     - +147.0
+     - +160.1
      - +9270.6
    * - notice answer
      - in
      - min
-     - 52.9
-     - NW ``notice_refuse``
+     - 55.6
+     - NW ``notice_accept``
      - 20.0
      - -17.2
      - ``notice_accept``
-     - +32.9
+     - +35.6
      - +37.2
    * - notice
      - out
      - max
-     - 455.3
+     - 381.8
      - SW ``notice_valid``
      - 590.0
      - 9733.4
      - ``notice_counter[1]``
-     - +134.7
+     - +208.2
      - +9143.4
    * - notice
      - out
      - min
-     - -13.8
-     - NE ``notice_counter[2]``
+     - -9.4
+     - NW ``notice_output[1]``
      - -25.0
      - -52.7
      - ``notice_output[0]``
-     - +11.2
+     - +15.6
      - +27.7
    * - return
      - out
      - max
-     - 447.5
-     - SW ``return_valid[1]``
+     - 497.7
+     - NE ``return_valid[5]``
      - 590.0
      - 9770.8
      - ``return_data[371]``
-     - +142.5
+     - +92.3
      - +9180.8
    * - return
      - out
      - min
-     - 1.2
-     - NE ``return_data[55]``
+     - 7.0
+     - SE ``return_data[262]``
      - -5.0
      - -28.1
      - ``return_data[2]``
-     - +6.2
+     - +12.0
      - +23.1
    * - free slot
      - out
      - max
-     - 464.6
-     - SW ``free_valid``
+     - 496.8
+     - SE ``free_valid``
      - 565.0
      - 9720.8
      - ``free_slot[0]``
-     - +100.4
+     - +68.2
      - +9155.8
    * - free slot
      - out
      - min
-     - -17.2
-     - NE ``free_slot[7]``
+     - -11.0
+     - SE ``free_slot[7]``
      - -25.0
      - -70.8
      - ``free_slot[5]``
-     - +7.8
+     - +14.0
      - +45.8
    * - freed tag
      - out
      - max
-     - 434.5
-     - SW ``freed_valid``
+     - 524.8
+     - NE ``freed_valid``
      - 620.0
      - 9761.9
      - ``freed_valid``
-     - +185.5
+     - +95.2
      - +9141.9
    * - freed tag
      - out
      - min
-     - -10.9
+     - 6.8
      - NE ``freed_tag[0]``
      - -15.0
      - -50.5
      - ``freed_tag[2]``
-     - +4.1
+     - +21.8
      - +35.5
    * - lane done
      - out
      - max
-     - 550.8
-     - SW ``lane_done[1]``
+     - 550.1
+     - SE ``lane_done[3]``
      - 685.0
      - 9844.4
      - ``overrun``
-     - +134.2
+     - +134.9
      - +9159.4
    * - lane done
      - out
      - min
-     - 7.7
-     - NE ``overrun``
+     - 22.1
+     - NW ``overrun``
      - 0.0
      - -27.2
      - ``lane_done[4]``
-     - +7.7
+     - +22.1
      - +27.2
    * - feedthrough rx
      - in
      - max
-     - 411.0
-     - SW ``ft_rx_credit[1]``
+     - 402.1
+     - SE ``ft_rx_credit[0]``
      - 580.0
      - 9813.7
      - ``ft_rx_credit[1]``
-     - +169.0
+     - +177.9
      - +9233.7
    * - feedthrough rx
      - in
      - min
-     - 43.6
-     - SW ``ft_rx_credit[2]``
+     - 52.5
+     - NE ``ft_rx_credit[0]``
      - 20.0
      - -5.0
      - ``ft_rx_ready``
-     - +23.6
+     - +32.5
      - +25.0
    * - feedthrough rx
      - out
      - max
-     - 466.0
-     - NW ``ft_rx_valid``
+     - 455.4
+     - SE ``ft_rx_valid``
      - 565.0
      - 9745.7
      - ``ft_rx_data[33]``
-     - +99.0
+     - +109.6
      - +9180.7
    * - feedthrough rx
      - out
      - min
-     - -13.6
-     - NE ``ft_rx_data[19]``
+     - -15.1
+     - SW ``ft_rx_data[56]``
      - -20.0
      - -40.9
      - ``ft_rx_vc[1]``
-     - +6.4
+     - +4.9
      - +20.9
    * - feedthrough tx
      - out
      - max
-     - 754.0
+     - 740.9
      - SE ``ft_tx_ready``
      - 640.0 to 772.0
      - 9778.1
      - ``ft_tx_credit[0]``
-     - +18.0
+     - +31.1
      - +9065.7
    * - feedthrough tx
      - out
      - min
-     - 19.0
+     - 31.7
      - NE ``ft_tx_ready``
      - 0.0
      - -24.6
      - ``ft_tx_ready``
-     - +19.0
+     - +31.7
      - +24.6
    * - feedthrough tx
      - in
      - max
-     - 430.6
-     - NW ``ft_tx_data[36]``
+     - 415.7
+     - SW ``ft_tx_data[3]``
      - 580.0
      - 9742.3
      - ``ft_tx_valid``
-     - +149.4
+     - +164.3
      - +9162.3
    * - feedthrough tx
      - in
      - min
-     - 34.2
-     - SW ``ft_tx_data[23]``
+     - 31.4
+     - NW ``ft_tx_data[52]``
      - 20.0
      - 15.2
      - ``ft_tx_vc[0]``
-     - +14.2
+     - +11.4
      - +4.8
    * - link rx
      - out
      - max
-     - 431.3
+     - 433.8
      - SW ``link_rx_credit[2]``
      - 560.0
      - 9776.7
      - ``link_rx_credit[2]``
-     - +128.7
+     - +126.2
      - +9216.7
    * - link rx
      - out
      - min
-     - 8.0
-     - NE ``link_rx_credit[1]``
+     - 8.2
+     - SW ``link_rx_credit[1]``
      - -15.0
      - -41.7
      - ``link_rx_credit[1]``
-     - +23.0
+     - +23.2
      - +26.7
    * - link rx
      - in
      - max
-     - 460.6
-     - NE ``link_rx_data[2]``
+     - 456.3
+     - SE ``link_rx_data[2]``
      - 560.0
      - 9728.5
      - ``link_rx_valid``
-     - +99.4
+     - +103.7
      - +9168.5
    * - link rx
      - in
      - min
-     - -8.1
-     - SW ``link_rx_data[53]``
+     - -8.2
+     - NE ``link_rx_valid``
      - -15.0
      - -16.1
      - ``link_rx_data[54]``
-     - +6.9
+     - +6.8
      - +1.1
    * - link tx
      - in
      - max
-     - 437.6
-     - NE ``link_tx_credit[0]``
+     - 440.1
+     - SE ``link_tx_credit[1]``
      - 560.0
      - 9769.0
      - ``link_tx_credit[1]``
-     - +122.4
+     - +119.9
      - +9209.0
    * - link tx
      - in
      - min
-     - -8.1
-     - SW ``link_tx_ready``
+     - -8.2
+     - NE ``link_tx_ready``
      - -20.0
      - -22.9
      - ``link_tx_ready``
-     - +11.9
+     - +11.8
      - +2.9
    * - link tx
      - out
      - max
-     - 431.7
-     - SW ``link_tx_data[3]``
+     - 434.3
+     - SW ``link_tx_vc[0]``
      - 560.0
      - 9762.1
      - ``link_tx_data[46]``
-     - +128.3
+     - +125.7
      - +9202.1
    * - link tx
      - out
      - min
-     - 7.7
-     - NE ``link_tx_data[29]``
+     - 8.1
+     - SW ``link_tx_data[47]``
      - -15.0
      - -38.4
      - ``link_tx_data[59]``
-     - +22.7
+     - +23.1
      - +23.4
    * - control
      - in
      - max
-     - 470.3
+     - 467.4
      - NW ``core_reset``
      - 640.0
      - 9871.8
      - ``clock_enable``
-     - +169.7
+     - +172.6
      - +9231.8
    * - control
      - in
      - min
-     - 52.9
-     - NW ``clock_enable``
+     - 67.7
+     - NE ``clock_enable``
      - 35.0
      - 24.8
      - ``core_reset``
-     - +17.9
+     - +32.7
      - +10.2
    * - scan
      - in
      - max
-     - 4191.2
-     - NW ``scan_in[6]``
+     - 4188.2
+     - NE ``scan_in[5]``
      - 4300.0
      - 9744.5
      - ``scan_in[1]``
-     - +108.8
+     - +111.8
      - +5444.5
    * - scan
      - in
      - min
-     - -3.2
+     - -2.8
      - SW ``scan_in[7]``
      - -10.0
      - -16.9
      - ``scan_in[3]``
-     - +6.8
+     - +7.2
      - +6.9
    * - scan
      - out
      - max
-     - 4243.5
-     - NW ``scan_out[2]``
+     - 4259.6
+     - NE ``scan_out[7]``
      - 4350.0
      - 9792.5
      - ``scan_out[1]``
-     - +106.5
+     - +90.4
      - +5442.5
    * - scan
      - out
      - min
-     - 17.0
-     - SE ``scan_out[7]``
+     - 11.7
+     - SW ``scan_out[7]``
      - -20.0
      - -30.1
      - ``scan_out[4]``
-     - +37.0
+     - +31.7
      - +10.1
 
 Every room is zero or more.

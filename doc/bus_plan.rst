@@ -371,13 +371,12 @@ wire file.
 Results
 -------
 
-The figures below come from the routed top after its ECO (run E22, stage
+The figures below come from the routed top after its ECO (run E23, stage
 7_eco) and the routed partition (run P16, stage 6_final), both with extracted
-wires, written by ``make flat-timing`` on 2026-12-25 (a clean clone rebuilt
-both layouts to the same DEFs, netlists and SPEF). Slack is the worst of the
-four copies, in ps, setup at SS and hold at FF in functional mode. In scan
-shift every bus but scan keeps at least 9,086 ps of setup and scan keeps
-5,548 ps, and hold is the same as in functional mode.
+wires, written by ``make flat-timing`` on 2026-12-25. Slack is the worst of
+the four copies, in ps, setup at SS and hold at FF in functional mode. In
+scan shift every bus but scan keeps at least 9,097 ps of setup and scan
+keeps 5,545 ps, and hold is the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -387,103 +386,96 @@ shift every bus but scan keeps at least 9,086 ps of setup and scan keeps
      - hold, FF
      - worst setup path
    * - broadcast
-     - +220.0
-     - +46.6
-     - ``u_midline_station`` valid to SW's ``g_bcast[3]`` clock gate enable
+     - +227.8
+     - +46.2
+     - ``u_midline_station`` to SE's ``in_bcast_accum[1]``
    * - write command
-     - +446.8
-     - +42.2
-     - ``u_midline_station`` to SW's ``in_write_refs[0]``
+     - +420.3
+     - +39.3
+     - ``u_midline_station`` to SE's ``in_write_valid``
    * - read command
-     - +406.1
-     - +52.6
-     - ``u_midline_station`` to SW's ``in_read_slot[6]``
+     - +464.8
+     - +42.7
+     - ``u_midline_station`` to SE's ``in_read_valid``
    * - sum command
-     - +339.5
-     - +50.7
-     - ``u_midline_station`` to SW's ``in_sum_valid``
+     - +421.9
+     - +41.0
+     - ``u_midline_station`` to SE's ``in_sum_valid``
    * - notice answer
-     - +378.0
-     - +92.7
-     - ``u_midline_station`` to SE's ``in_notice_accept``
+     - +392.8
+     - +96.5
+     - ``u_midline_station`` to SW's ``in_notice_accept``
    * - notice
-     - +204.1
-     - +37.5
+     - +277.7
+     - +40.3
      - SW's ``notice_valid`` to the return station's clock gate enable
    * - return
-     - +255.7
-     - +23.6
-     - SW's ``return_valid[5]`` to the return station's clock gate enable
+     - +195.0
+     - +29.9
+     - NE's ``return_valid[5]`` to the return station's clock gate enable
    * - free slot
-     - +196.1
-     - +53.4
-     - SW's ``free_valid`` to the return station's clock gate enable
+     - +176.4
+     - +59.1
+     - SE's ``free_valid`` to the return station's clock gate enable
    * - freed tag
-     - +267.0
-     - +40.0
-     - SW's ``freed_valid`` to the return station's clock gate enable
+     - +153.2
+     - +61.7
+     - NE's ``freed_valid`` to the return station's clock gate enable
    * - lane done
-     - +219.2
-     - +40.6
-     - SW's ``lane_done[1]`` to the return station's clock gate enable
+     - +199.5
+     - +56.5
+     - SE's ``lane_done[3]`` to the return station's clock gate enable
    * - control
-     - +351.6
-     - +51.0
+     - +350.7
+     - +66.7
      - ``core_release`` to NW's ``reset`` register
    * - feedthrough rx
-     - +270.1
-     - +27.4
-     - NW's ``ft_rx_valid`` to ingress 1's ``write_urgent``
+     - +275.7
+     - +22.8
+     - SE's ``ft_rx_valid`` to ingress 4's ``write_urgent``
    * - feedthrough tx
-     - +27.2
-     - +40.6
-     - SE's ``ft_tx_ready`` to the scheduler's ``command_outputs[8]``
+     - +38.6
+     - +40.9
+     - SE's ``ft_tx_ready`` to output 4's VC0 queue (``next_in_tail``)
    * - link rx
-     - +247.1
-     - +16.7
-     - ``xp_rx_valid`` to NE's feedthrough rx clock gate enable
+     - +242.4
+     - +13.7
+     - ``zp_rx_valid`` to SE's feedthrough rx clock gate enable
    * - link tx
-     - +286.3
-     - +18.7
-     - ``xp_tx_credit[1]`` to NE's ``ft_tx_credit[1]`` register
+     - +280.4
+     - +17.7
+     - ``zp_tx_credit[1]`` to SE's ``ft_tx_credit[1]`` register
    * - scan
-     - +114.7
-     - +19.1
-     - NW's lane 1 ``live[63]``, last of its chain, to ``scan_out[6]``
+     - +111.5
+     - +18.6
+     - NE's lane 1 ``row_output[90][1]``, last of its chain, to ``scan_out[15]``
 
 Every bus meets in both modes at both corners. The worst setup slack over
-the whole engine is +20.7 ps at SS, and the worst on a bus +27.2 ps, on the
-feedthrough tx bus, where ``ft_tx_ready`` passes through the scheduler's
-logic after the pin. The valids of all four copies that are ORed into the
-enable of the return station's clock gate keep 196 to 267 ps. The worst hold
-slack is +4.8 ps at FF, inside the partitions; the partition's own sign-off
-gives its worst hold as +2.4 ps (S28). The link buses keep 17 to 19 ps of
-hold at FF, and the buses into the return station 24 to 53 ps. Since the
-spine and the copies see the clock together, the partition holds its
-outputs into the spine for less time than up to P13 (see *Partition port
-budgets*), and the return bus keeps the least of them.
+the whole engine is +20.1 ps at SS, and the worst on a bus +38.6 ps, on the
+feedthrough tx bus, where ``ft_tx_ready`` decides whether a granted read
+starts, and so reaches the pops of the descriptor queues and the read
+commands of the bank scheduler. The valids of all four copies that are ORed
+into the enable of the return station's clock gate keep 153 to 278 ps. The
+worst hold slack is +4.8 ps at FF, inside the partitions; the partition's
+own sign-off gives its worst hold as +2.4 ps (S32). The link buses keep 14
+to 18 ps of hold at FF, and the buses into the return station 30 to 62 ps.
 
-At SS the spine's registers get the clock at 469.7 ps on average and the
-copies' registers at 460.8 to 461.6 ps (E22 and P16), and at FF at 273.4
-against 272.1 to 272.8 ps. ``clk`` runs up the trunk to the midline, and the
-top's last clock buffer before each copy switches at 197.6 to 198.2 ps, the
-copy's root buffer at 231.4 to 232.1 ps, and the copy's own tree takes the
+At SS the spine's registers get the clock at 501.3 ps on average and the
+copies' registers at 502.0 to 506.3 ps (E23 and P16), and at FF at 293.1
+against 294.3 to 296.3 ps. ``clk`` runs up the trunk to the midline, and the
+top's last clock buffer before each copy switches at 241.3 to 243.4 ps, the
+copy's root buffer at 272.6 to 276.6 ps, and the copy's own tree takes the
 rest. The top's tree builder balances the spine's registers against the
 latest of a copy's registers, which the partition's timing view gives, and
 the top's clock stage then delays each copy's pin until the mean of its
 registers meets the spine's, from the tables that the partition's views'
-sessions write. Up to E18, with the view's figure alone, the spine was 26 to
-30 ps later than the copies at SS (47 to 51 ps on E16). An earlier run (E4)
-used views written without the partition's wires, whose clock-tree path was
-about 70 ps short. The copies' registers then saw the clock 48 ps after the
-spine's, and the valids into the return station's gate and ``ft_tx_ready``
-missed setup by up to 74.5 ps.
+sessions write.
 
 The clock arrival of every port register of the top lies within the limit
 of 47.1 ps of the mean over both levels at SS (the Y stations' registers at
-+9.5 ps, the spine's scan registers at +12.9 ps), and so does that of every
-register at either end of a partition bus (at worst +12.2 ps, on the
-control bus).
+-15.0 ps, the spine's scan registers at -9.5 ps), and so does that of every
+register at either end of a partition bus (at worst -12.9 ps, on the
+feedthrough buses' credit registers).
 
 The 15 AXI4-Lite inputs that the register map never reads
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and 11 bits of ``axi_wdata``) have

@@ -77,7 +77,7 @@ views). Each memory is clocked by a buffer of its own, moved up its tree
 until it leads its registers by about 25 ps at FF. ``axi_clk`` has a small
 tree of its own, delayed at its root by a chain of buffers until the mean
 arrival at its registers meets that at the core's. Flat timing of the routed
-levels (E22 and P16, extracted wires, with the 5% derate) gives these
+levels (E23 and P16, extracted wires, with the 5% derate) gives these
 arrivals:
 
 .. list-table::
@@ -87,55 +87,74 @@ arrivals:
      - SS (ps)
      - FF (ps)
    * - output of the top's last clock buffer before each partition
-     - 197.6 to 198.2
-     - 120.7 to 121.3
+     - 241.3 to 243.4
+     - 144.8 to 148.3
    * - first cell of each partition's own tree, behind its clock pin
-     - 231.4 to 232.1
-     - 143.1 to 143.8
+     - 272.6 to 276.6
+     - 165.2 to 167.4
    * - mean arrival at the partitions' registers, by copy
-     - 460.8 to 461.6
-     - 272.1 to 272.8
+     - 502.0 to 506.3
+     - 294.3 to 296.3
    * - mean arrival at the spine's ``clk`` registers
-     - 469.7
-     - 273.4
+     - 501.3
+     - 293.1
    * - mean arrival at the ``axi_clk`` registers, and at all ``clk``
        registers of both levels
-     - 464.2 and 463.7
-     - 269.9 and 272.7
+     - 495.3 and 503.2
+     - 288.5 and 294.6
 
-The spine's registers see the clock 8 to 9 ps after the copies' at SS and
-within 1.3 ps of them at FF. Up to E18 they saw it 26 to 30 ps after the
-copies' at SS (10 to 12 ps at FF), and the partition held its outputs into
-the spine 30 to 50 ps past its clock. The port budgets now take the
-balanced clocks (see *Partition port budgets*).
+The spine's registers see the clock 0.7 to 5.0 ps before the copies' at SS
+and 1.2 to 3.2 ps before them at FF. The port budgets take these balanced
+clocks (see *Partition port budgets*).
 
-``axi_clk`` keeps its chain of 15 delay buffers at the root. Its 132
-registers sit together at the south end, so a tree built to an insertion
-target from the core's mean arrival would also spend almost all of that
-insertion in series buffers before it fans out, and ``clk`` and ``axi_clk``
-enter at separate ports, so no part of either path is shared and no
-pessimism is removed either way. The 5% derate then acts on the same
-insertion, chain or tree. Flat timing of E22 and P16
-gives what it costs on the paths between the clocks, functional mode, in
-ps:
+``axi_clk`` keeps its chain of delay buffers at the root. Its 132 registers
+sit together at the south end, so a tree built to an insertion target from
+the core's mean arrival would also spend almost all of that insertion in
+series buffers before it fans out, and ``clk`` and ``axi_clk`` enter at
+separate ports, so no part of either path is shared and no pessimism is
+removed either way. The 5% derate then acts on the same insertion, chain or
+tree. Flat timing of E23 and P16 gives the worst slack of the paths between
+the clocks, functional mode, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - paths
      - setup, SS
+     - hold, SS
+     - setup, FF
      - hold, FF
    * - ``clk`` to ``axi_clk`` (configuration answers into the AXI4-Lite
        read data)
-     - +296.1
-     - +35.0
+     - +193.4
+     - +83.5
+     - +559.3
+     - +33.6
    * - ``axi_clk`` to ``clk`` (requests into the configuration registers)
-     - +48.0
-     - +36.4
-   * - mean arrival at the ``axi_clk`` registers, against ``clk``'s over
-       both levels
-     - 464.2 against 463.7
-     - 269.9 against 272.7
+     - +68.1
+     - +79.9
+     - +434.6
+     - +25.0
+
+The hand-off's timing models leave out these paths, so a chip-level run
+cannot see them, and the arrival of ``axi_clk`` against ``clk`` at the ports
+must stay within the tolerance that these slacks give, less a margin of
+10 ps. ``axi_clk`` arriving late takes from the hold of ``clk`` to
+``axi_clk`` and the setup of ``axi_clk`` to ``clk``, and arriving early from
+the other two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``axi_clk`` after ``clk``, at most (ps)
+     - ``axi_clk`` before ``clk``, at most (ps)
+   * - SS
+     - 58
+     - 69
+   * - FF
+     - 23
+     - 15
 
 Hand-off views
 --------------

@@ -170,7 +170,7 @@ Values are after a core reset.
      - ``CREDIT``
      - RW
      - 3:0 ``vc0``, 7:4 ``vc1``: initial grant on VC0 and VC1, 1 to 8; a value
-       of 0 or above 8 is taken as 8
+       of 0 or above 8 is taken as 8, and reads back as written
      - 0x88
    * - 0x014
      - ``STATUS``
@@ -221,16 +221,22 @@ Values are after a core reset.
    * - 0x118
      - ``PACKETS_IN``
      - RO, write clears
-     - 31:0 packets taken by all ingresses, dropped ones included
+     - 31:0 packets taken by all ingresses, dropped ones included. A packet
+       cut short by a close counts, and counts in the drop counter that its
+       header selects, if its header arrived while the link was open
      - 0
    * - 0x11C
      - ``PACKETS_OUT``
      - RO, write clears
-     - 31:0 packets sent by all egresses, sums included
+     - 31:0 packets sent by all egresses, sums included. A packet counts once
+       its header has been sent, even if a close then cuts it
      - 0
 
 ``CREDIT`` takes effect at the next grant of each link, when ``CONTROL.enable``
 or ``L_tx_ready`` rises. Change it only while ``CONTROL.enable`` is clear.
+
+Any write to a counter from ``DROP_SELF`` to ``PACKETS_OUT`` clears the whole
+counter, whatever ``axi_wstrb`` holds.
 
 
 Requests that meet
@@ -276,9 +282,11 @@ Requests that meet
        in the cycle of counted events leaves the count at that cycle's number
        of events
    * - ``CONTROL.enable`` cleared during traffic
-     - ``L_rx_ready`` falls and every link closes: each ingress discards a
-       partial packet and ignores beats, each egress stops a packet in progress
-       and sends nothing; packets in the buffer wait until the links open again
+     - ``L_rx_ready`` falls and every link closes: each ingress keeps every
+       packet whose four beats were at the pins before ``L_rx_ready`` fell,
+       discards a partial packet and ignores beats, each egress stops a packet
+       in progress and sends nothing; packets in the buffer wait until the
+       links open again
    * - ``L_tx_ready`` falls during a packet on the egress
      - the link closes; the egress stops the packet and the rest of its beats
        are not sent
@@ -286,4 +294,6 @@ Requests that meet
      - see the specification (*Clocks and resets*); every packet sent after the
        new grant arrives once
    * - AXI reset inside a transfer
-     - the transfer is abandoned and its write not performed; traffic goes on
+     - the transfer is abandoned without a response. A write whose address and
+       data had both been taken is performed, and one that lacked either is
+       not. Traffic goes on

@@ -68,9 +68,9 @@ Core reset alone (``rst_n``)
 
 AXI reset alone (``axi_rst_n``)
   Clears the AXI4-Lite slave and the AXI side of the register bridge. A
-  transfer in progress is abandoned, a write that has not reached the core
-  domain is not performed, and the core side of the bridge discards any request
-  it has not finished. Configuration, counters and traffic are not affected.
+  transfer in progress is abandoned without a response. A write whose address
+  and data had both been taken is performed, and one that lacked either is
+  not. Configuration, counters and traffic are not affected otherwise.
 
 Both resets
   Every register of the engine is cleared. The two may be asserted and released
@@ -121,20 +121,28 @@ same condition:
 
 * While the link is closed, the egress holds its credit counts at zero, ignores
   credit pulses, starts no packet, and stops a packet in progress (its
-  remaining beats are not sent and the packet is lost). Packets whose reads
-  had already started when the link closed are lost too, so a close loses at
-  most 3 packets of each output. The ingress ignores
-  ``L_rx_valid``, discards any partial packet, and cancels the credits that the
-  far engine held and those it was still owed, because a far engine that has
-  been reset has lost them. A packet that holds its credit and leaves while the
+  remaining beats are not sent and the packet is lost). No read of a packet or
+  a sum starts while the link is closed, but packets whose reads had already
+  started when it closed are lost too, so a close loses at most 3 packets of
+  each output. The others stay in the buffer and leave once the link opens
+  again.
+* The ingress judges each beat by the state of the link at the pins in the
+  cycle that the beat is there. It ignores ``L_rx_valid`` while the link is
+  closed and discards a partial packet, so every packet whose four beats were
+  at the pins while the link was open is kept, however soon after its last
+  beat the link closes. The ingress also cancels the credits that the far
+  engine held and those it was still owed, because a far engine that has been
+  reset has lost them. A packet that holds its credit and leaves while the
   link is closed returns nothing.
 * When the link opens, the ingress owes the initial grant less the credits
   still held by packets in the buffer and by packets still in its staging, and
-  sends them one pulse per VC per cycle, the first in the cycle after the link
-  opens. The held credits are sent
-  as their packets leave. The egress counts every pulse that arrives while the
-  link is open. A pulse in the cycle that the link closes is dropped at both
-  ends.
+  sends them one pulse per VC per cycle. The first pulse reaches the pins 1
+  cycle after ``L_rx_ready`` rises or 3 cycles after ``L_tx_ready`` rises,
+  whichever is later. The held credits are sent as their packets leave. If
+  packets in the buffer hold more credits than the grant, because ``CREDIT``
+  was lowered, the surplus is not returned, and the sender ends with exactly
+  the grant. The egress counts every pulse that arrives while the link is
+  open. A pulse in the cycle that the link closes is dropped at both ends.
 * Framing starts at the first beat with ``L_rx_valid`` high after the link
   opens, which is always a header because the far egress holds no credit
   before the grant.
@@ -242,10 +250,11 @@ inconsistent node coordinates can cause, is sent there.
 
 A packet that is kept is written once into one slot of the buffer, whatever its
 number of outputs, and a descriptor of the slot is queued on the VC queue of
-each output. Order is kept for each pair of input VC and output: two packets
-that arrive on one link and VC and leave by one output leave in the order they
-arrived. Packets from different inputs to one output leave in an order that is
-free.
+each output. Order is kept for each input link and VC, output and output VC:
+two packets that arrive on one link and VC and leave by one output on one VC
+leave in the order they arrived. After a ``NODE`` write that moves a link's
+packets to the other VC of an output, a later packet can pass an earlier one.
+Packets from different inputs to one output leave in an order that is free.
 
 
 Accumulation
@@ -254,7 +263,9 @@ Accumulation
 A lane has 128 counters. A counter row holds ``x``, ``y`` and ``z`` (32 bits
 each, wrapping), a 6-bit count, the tree number, and the flags live, ready and
 queued. A contribution to a row that is not live starts the row from zero.
-Every contribution adds its three components and raises the count by 1.
+Every contribution adds its three components, raises the count by 1 and
+writes its tree number into the row, so the row keeps the tree of its latest
+contribution and the sum names the tree of the completing one.
 Updates to one counter may arrive on consecutive cycles. When the count reaches
 the tree's expected count the row is complete, and its sum is forwarded once.
 
@@ -274,9 +285,9 @@ A row completes when its count equals the expected count of the tree that the
 completing contribution names. Every contribution to one counter must name
 trees with the same expected count, or the row can miss it and wait until the
 6-bit count wraps. The sum's output is fixed when the completing
-contribution is decoded, and its type and destination are taken from ``TREE``
-when it leaves, so you must not change a tree's entry while its sums are
-pending. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
+contribution is decoded, its VC is taken from ``NODE`` when it is read out,
+and its type and destination from ``TREE`` when it leaves, so you must not
+change ``NODE``, or a tree's entry, while its sums are pending. The sum packet's payload is the row's ``x``, ``y`` and ``z`` in the contribution
 layout, with the count in beat 2 bits 37:32. The rest of beats 2 and 3 is zero. A forwarded sum is read out when its
 output holds a credit on VC2 and on the VC0 or VC1 that a unicast sum would
 take, because the notice that offers it does not say which kind it is; the
@@ -432,13 +443,13 @@ Memories, clock gates and reset synchronizers sit behind the wrappers
 Size
 ----
 
-As routed, the engine holds 195,788 standard cells and 38 memories: four
-partitions of 35,772 cells (run P16, stage 6_final) and a top level of 52,700
-(run E22, stage 7_eco). That is 1.80 times the plan's estimate of 109,000, which
+As routed, the engine holds 195,858 standard cells and 38 memories: four
+partitions of 35,772 cells (run P16, stage 6_final) and a top level of 52,770
+(run E23, stage 7_eco). That is 1.80 times the plan's estimate of 109,000, which
 gave each partition about 23,000 cells and the spine about 17,000. Every cell
 that is placed is counted, and nothing is padded or cut for the count. The
-registers are the same at every stage (7,215 in the partition in P16 and 12,167
-in the top in E22), and the only cells left out are taps, fill cells, the
+registers are the same at every stage (7,215 in the partition in P16 and 12,175
+in the top in E23), and the only cells left out are taps, fill cells, the
 memories and, at the top, the four partitions, which are counted in their own
 table.
 
@@ -461,7 +472,7 @@ mostly the trees of reset, scan enable and clock that reach many units, the
 decoders of input registers that several units share, and at the top the port
 buffers between a partition's link pins and the engine's ports. Their share is
 0.2% of the partition at synthesis and 1.9% at 6_final (P16), and 0.9% of the
-top at synthesis and 3.7% at 7_eco (E22). The kinds of
+top at synthesis and 3.9% at 7_eco (E23). The kinds of
 cell are told apart by their library cell (registers and clock gates) and by
 the names that the layout flow gives the cells it adds: repair buffers,
 inverters and remapped gates, port buffers, hold buffers and clock-tree
@@ -488,19 +499,19 @@ over the one below.
      - 33,196 (1.44)
      - 35,772 (1.56)
    * - top level (spine)
-     - E22 (3_place, 7_eco)
+     - E23 (3_place, 7_eco)
      - 1
      - 17,000
-     - 42,749 (2.51)
-     - 50,453 (2.97)
-     - 52,700 (3.10)
+     - 42,914 (2.52)
+     - 50,285 (2.96)
+     - 52,770 (3.10)
    * - engine
-     - P16 and E22
+     - P16 and E23
      -
      - 109,000
-     - 164,029 (1.50)
-     - 183,237 (1.68)
-     - 195,788 (1.80)
+     - 164,194 (1.51)
+     - 183,069 (1.68)
+     - 195,858 (1.80)
 
 .. list-table:: Cells of the partition by unit, run P16
    :header-rows: 1
@@ -679,7 +690,7 @@ over the one below.
 Of the cells not assigned at 6_final, 662 lie between several units on both sides, and 9 reach no unit at all, only ports.
 Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps and 8 memories (in their own column). Its 301 tie cells count as logic.
 
-.. list-table:: Cells of the top level by unit, run E22
+.. list-table:: Cells of the top level by unit, run E23
    :header-rows: 1
 
    * - unit
@@ -694,82 +705,82 @@ Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps
    * - ``g_ingress[*].u_ingress``
      - link_ingress
      - 6
-     - 13,285
-     - 6,162
-     - 14,335
-     - 14,925
-     - 6,162
+     - 13,336
+     - 6,168
+     - 14,322
+     - 14,968
+     - 6,168
      -
    * - ``g_output[*].u_queue``
      - descriptor_queue
      - 6
-     - 12,755
+     - 12,789
      - 2,088
-     - 13,907
-     - 14,134
+     - 13,910
+     - 14,163
      - 2,088
      - 6
    * - ``g_output[*].u_egress``
      - link_egress
      - 6
-     - 3,595
+     - 3,586
      - 714
-     - 4,199
-     - 4,244
+     - 4,156
+     - 4,188
      - 714
      -
    * - ``u_scheduler``
      - bank_scheduler
      - 1
-     - 2,773
+     - 2,769
      - 362
-     - 3,562
-     - 3,507
+     - 3,356
+     - 3,385
      - 362
      -
    * - ``u_credit_return``
      - credit_return
      - 1
-     - 1,704
+     - 1,735
      - 222
-     - 1,825
-     - 1,856
+     - 1,860
+     - 1,891
      - 222
      -
    * - ``u_notice_router``
      - notice_router
      - 1
-     - 474
+     - 488
      - 102
-     - 559
-     - 556
+     - 534
+     - 533
      - 102
      -
    * - ``u_partition_enable``
      - partition_enable
      - 1
-     - 117
+     - 122
      - 22
-     - 129
-     - 129
+     - 131
+     - 131
      - 22
      -
    * - ``u_ready_hold``
      - ready_hold
      - 1
-     - 34
+     - 35
      - 9
-     - 41
-     - 41
+     - 38
+     - 39
      - 9
      -
    * - ``u_command_station``
      - bus_station
      - 1
-     - 589
+     - 558
      - 172
-     - 630
-     - 646
+     - 608
+     - 599
      - 172
      -
    * - ``u_midline_station``
@@ -777,44 +788,44 @@ Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps
      - 1
      - 1,878
      - 650
-     - 3,154
-     - 3,405
+     - 3,217
+     - 3,783
      - 650
      -
    * - ``u_return_station``
      - bus_station
      - 1
-     - 957
+     - 962
      - 512
-     - 1,353
-     - 1,556
+     - 1,371
+     - 1,412
      - 512
      -
    * - ``g_y_station[*].u_station``
      - link_feedthrough
      - 2
-     - 482
+     - 480
      - 284
-     - 779
-     - 1,224
+     - 776
+     - 1,188
      - 284
      -
    * - ``u_config``
      - config_regs
      - 1
-     - 3,242
+     - 3,307
      - 732
-     - 3,688
-     - 3,846
+     - 3,713
+     - 3,764
      - 732
      -
    * - ``u_axi``
      - axi_lite_slave
      - 1
-     - 448
+     - 447
      - 130
-     - 571
-     - 669
+     - 565
+     - 641
      - 130
      -
    * - ``u_core_reset``
@@ -822,8 +833,8 @@ Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps
      - 1
      - 5
      - 2
-     - 6
-     - 10
+     - 8
+     - 8
      - 2
      -
    * - ``u_axi_reset``
@@ -838,32 +849,32 @@ Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps
    * - (own logic)
      - torus_engine
      -
-     - 3
-     - 2
-     - 14
-     - 14
-     - 2
+     - 9
+     - 4
+     - 24
+     - 26
+     - 4
      -
    * - (not assigned)
      -
      -
      - 403
      - 0
-     - 1,695
-     - 1,932
+     - 1,690
+     - 2,045
      - 0
      -
    * - total
      -
      -
-     - 42,749
-     - 12,167
-     - 50,453
-     - 52,700
-     - 12,167
+     - 42,914
+     - 12,175
+     - 50,285
+     - 52,770
+     - 12,175
      - 6
 
-.. list-table:: Cells of the top level by kind, run E22
+.. list-table:: Cells of the top level by kind, run E23
    :header-rows: 1
 
    * - stage
@@ -877,43 +888,43 @@ Left out of the partition's counts at 6_final are 163,582 fill cells, 4,167 taps
      - total
      - not assigned
    * - synthesis
-     - 30,470
-     - 12,167
+     - 30,627
+     - 12,175
      - 112
      - 0
      - 0
      - 0
      - 0
-     - 42,749
+     - 42,914
      - 403
    * - placed (3_place)
-     - 29,750
-     - 12,167
+     - 30,515
+     - 12,175
      - 112
-     - 7,428
-     - 996
+     - 6,489
+     - 994
      - 0
      - 0
-     - 50,453
-     - 1,695
+     - 50,285
+     - 1,690
    * - routed (7_eco)
-     - 29,652
-     - 12,167
+     - 30,254
+     - 12,175
      - 112
-     - 7,838
-     - 1,004
-     - 979
-     - 948
-     - 52,700
-     - 1,932
+     - 6,791
+     - 1,009
+     - 1,368
+     - 1,061
+     - 52,770
+     - 2,045
 
-Of the cells not assigned at 7_eco, 1,179 lie between several units on both sides, and 753 reach no unit at all, only ports or partitions.
-Left out of the top level's counts at 7_eco are 389,064 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 444 tie cells count as logic.
+Of the cells not assigned at 7_eco, 1,287 lie between several units on both sides, and 758 reach no unit at all, only ports or partitions.
+Left out of the top level's counts at 7_eco are 388,719 fill cells, 9,288 taps, 6 memories (in their own column) and 4 partitions (in their own table). Its 444 tie cells count as logic.
 
 .. End of the generated tables.
 
 The partition exceeds the plan by 32% at synthesis and by 56% as routed (P16),
-and the spine by 151% at synthesis and 210% as routed (E22). The table gives
+and the spine by 152% at synthesis and 210% as routed (E23). The table gives
 what the largest units hold, from their registers in the synthesized netlists.
 
 .. list-table:: What the largest units hold, at synthesis
@@ -1249,7 +1260,8 @@ link pins, where the placer balances the paths on both sides. Each register
 therefore splits the 93.7 um crossing between the cycle that brings a signal
 to it and the cycle that takes it on, so neither the link's budget nor the
 spine's carries the whole crossing. This matters most for ``ft_tx_ready``,
-which feeds the top's bank scheduler through about 770 ps of logic. With every
+which decides at the top whether a granted read starts, and reaches the
+descriptor queues' pops through about 740 ps of logic. With every
 feedthrough register held to the outer edge (run P12x), the whole crossing
 fell into that cycle, and the partition missed the budget of ``ft_tx_ready``
 by 20.8 ps at SS after repair, where P12 meets it by 5.5 ps. Every

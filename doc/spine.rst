@@ -50,10 +50,17 @@ ingress and egress.
 
 A link is open (``link_open``) while the ready from ``ready_hold`` and the
 link's ``L_tx_ready``, as registered by its feedthrough or station, are both
-high. The ingress, the egress and credit return of a link all use this one
-signal. Note that both terms are taken on the spine side of the feedthrough
-registers. The ``L_rx_ready`` pin follows the ready one cycle later, and
-``L_tx_ready`` reaches ``link_open`` one cycle after the pin.
+high. The egress, the scheduler's read commands and credit return of a link
+use this signal. Note that both terms are taken on the spine side of the
+feedthrough registers. The ``L_rx_ready`` pin follows the ready one cycle
+later, and ``L_tx_ready`` reaches ``link_open`` one cycle after the pin.
+
+The ingress judges each beat by the link's state at the pins in the cycle
+that the beat was there (``beat_open``). A beat reaches the ingress one cycle
+after the pins, in step with ``L_tx_ready``, but the ready reached the pins
+one cycle after it left ``ready_hold``, so the top delays the ready by two
+registers (``ready_at_pins``, ``ready_at_beats``) and ANDs it with each
+link's registered ``L_tx_ready``.
 
 The core reset passes the synchronizer ``u_core_reset`` and then two registers
 in the top. ``core_reset`` rises two cycles after the synchronizer's output
@@ -88,17 +95,21 @@ the specification (Virtual channels). The drop checks run in the order of the
 specification (Packet handling), and the first that fails sets one bit of
 ``drop_reason``.
 
+The ingress register takes a beat only while ``beat_open`` is high, and
+registers ``beat_open`` beside it (``in_open``). Framing and the removal of a
+partial packet go by ``in_open``, the state that the beat in the register
+arrived in, so a beat in the register is always taken into staging, whatever
+the link does in the next cycle.
+
 The ingress asks for a write only for a packet whose four beats have all been
 taken. ``write_request`` rises in the cycle in which the last beat is taken
 from the ingress register into staging. Because the grant is registered, it
 arrives in the next cycle at the earliest, when all four beats are in staging.
-If the link closes
-in that cycle the beat is not taken, and the request is withdrawn in the same
-cycle. A packet cut short by a closing link is removed from staging at once.
-It has not been asked for, so no grant can be on its way. ``drop_valid``
-pulses for it with ``drop_reason`` zero and ``arrival_vc`` set to its VC, so
-that credit return stops counting it. Complete packets in staging stay and are
-written after the link has closed.
+A packet cut short by a closing link (``in_open`` low while it is arriving) is
+removed from staging at once. It has not been asked for, so no grant can be
+on its way. ``drop_valid`` pulses for it with ``drop_reason`` zero and
+``arrival_vc`` set to its VC, so that credit return stops counting it.
+Complete packets in staging stay and are written after the link has closed.
 
 Each staged packet counts its wait from the cycle in which its last beat is
 taken, also while it waits behind the head. ``write_urgent`` is raised with the
@@ -123,11 +134,13 @@ writes follow each other on the lane with no gap. ``bcast_expected`` and
      - in
      - 1, 2, 64
      - the link's beats from the spine edge of its feedthrough or station
-   * - ``link_open``
+   * - ``beat_open``
      - in
      - 1
-     - the link is open. While it is low, beats are ignored, framing restarts
-       and a partial packet is removed
+     - the link was open at the pins in the cycle that the beat on ``rx_valid``
+       was there. While it is low, beats are ignored; once the last beat taken
+       is out of the ingress register, framing restarts and a partial packet
+       is removed
    * - ``node``, ``mcast``, ``tree``
      - in
      - 9, 16 x 6, 16 x 27
@@ -259,6 +272,13 @@ fields are read back in the grant cycle from the ingress and the egress, which
 still hold the granted packet then. ``command_outputs`` is zero in a cycle with
 no write start, because the descriptor queues take it as it stands.
 
+A read is started only for the granted outputs whose link is open in the
+grant cycle (``read_start``). ``command_read``, ``command_sum`` and
+``command_read_outputs`` leave out an output whose link is closed, so its
+slot's reference count is not lowered and its sum's row is not freed. A slot
+read shared with open outputs still starts for them. A sum granted on a
+closed link still holds back the partition's next sum for three cycles.
+
 .. list-table::
    :header-rows: 1
 
@@ -295,6 +315,10 @@ no write start, because the descriptor queues take it as it stands.
      - in
      - 6
      - the egress holds a head or a sum
+   * - ``link_open``
+     - in
+     - 6
+     - each output's link is open
    * - ``read_grant``
      - out
      - 6
@@ -433,7 +457,8 @@ one output can be in flight.
 In the grant cycle the egress lowers ``read_request`` and shows the granted
 candidate's fields on ``read_partition``, ``read_slot``, ``read_sum``,
 ``read_lane`` and ``read_counter``, because the scheduler reads them back to
-build the command. The head or sum is popped in the same cycle. One cycle ahead
+build the command. The head or sum is popped in the same cycle, if the link
+is open in it. One cycle ahead
 of each request the egress registers a hint of it, made from the held heads
 (``stored_valid``, ``stored_partition``) and the ready sum. A descriptor that
 passes through an empty queue is not hinted.
@@ -448,10 +473,14 @@ the VC2 credit. Otherwise the header leaves as the lane made it, on VC2, and
 the unicast VC's credit is given back.
 
 If the link closes, the packet in progress is cut off at once and its remaining
-beats are not sent. The credits are cleared one cycle after the link closes,
-because the ready arrives too late in the cycle to stop a request. A request
-made in the cycle in which the link closes can therefore still be granted, and
-its read is dropped in the same way. ``packet_sent`` pulses with each first
+beats are not sent, and so are the beats of reads in flight. The credits are
+cleared one cycle after the link closes, because the ready arrives too late in
+the cycle to stop a request. A request made in the cycle in which the link
+closes can therefore still be granted. A grant that meets a closed link starts
+no read (``read_start`` low): the egress pops nothing and takes no credit, and
+the scheduler sends no command for that output. The head or sum stays and is
+read once the link opens again. A close therefore loses at most the packet in
+progress and the two reads in flight. ``packet_sent`` pulses with each first
 beat that is sent.
 
 .. list-table::
@@ -472,7 +501,7 @@ beat that is sent.
    * - ``head_pop``
      - out
      - 2
-     - pop the granted head, in the grant cycle
+     - pop the granted head, in the grant cycle if the link is open
    * - ``sum_valid``, ``sum_partition``, ``sum_lane``, ``sum_counter``
      - in
      - 1, 2, 2, 7
@@ -480,7 +509,7 @@ beat that is sent.
    * - ``sum_pop``
      - out
      - 1
-     - pop the granted sum, in the grant cycle
+     - pop the granted sum, in the grant cycle if the link is open
    * - ``read_request``
      - out
      - 1
