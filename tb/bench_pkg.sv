@@ -76,6 +76,7 @@ package bench_pkg;
     int row_counter;
     logic [ENGINES-1:0] touches;
     bit at_risk;
+    bit risk_limited;
   } sum_t;
 
   // Contribution taken by a neighbour, added to its row at the next cycle
@@ -94,6 +95,23 @@ package bench_pkg;
     logic [31:0] y;
     logic [31:0] z;
   } row_t;
+
+  // Ready drop that a test places on a neighbour: against a header of the engine's that follows
+  // a last beat in the cycle before, or after the neighbour's own last beat
+  localparam int DROP_AT_HEADER = 1;
+  localparam int DROP_AFTER_PACKET = 2;
+
+  typedef struct {
+    int mode;
+    int offset;
+    int skip;
+    logic [2:0] vcs;
+    int length;
+    longint mark;
+    longint follow;
+    longint low;
+    bit done;
+  } ready_drop_t;
 
   typedef fifo #(int) id_fifo;
   typedef fifo #(sum_t) sum_fifo;
@@ -135,6 +153,7 @@ package bench_pkg;
   contribution_t arrivals[$];
   int loss_allowance[ENGINES][LINKS];
   longint lost_packets;
+  longint lost_at[ENGINES][LINKS];
   longint delivered[ENGINES][LINKS];
   longint delivered_total;
 
@@ -151,6 +170,9 @@ package bench_pkg;
   bit sender_busy[ENDS];
   int sender_beat[ENDS];
   longint sent_packets[ENDS];
+  longint sent_end[ENDS][2];
+  longint closed_cycle[ENDS];
+  ready_drop_t ready_drop[ENDS];
 
   // Neighbour receivers
   int rx_cap[ENDS][3];
@@ -243,6 +265,7 @@ package bench_pkg;
         for (int l = 0; l < LINKS; l++) begin
           peer_engine[e][l] = NEIGHBOUR;
           peer_link[e][l] = 0;
+          lost_at[e][l] = 0;
         end
       end
       for (int m = 0; m < ENGINES * 2; m++) begin
@@ -268,6 +291,10 @@ package bench_pkg;
         sender_beat[n] = -1;
         receiver_beat[n] = -1;
         sent_packets[n] = 0;
+        sent_end[n][0] = -1;
+        sent_end[n][1] = -1;
+        closed_cycle[n] = -1;
+        ready_drop[n] = '{mode: 0, offset: 0, skip: 0, vcs: 3'b000, length: 0, mark: -1, follow: -1, low: -1, done: 0};
         received_packets[n] = 0;
         rx_delay[n] = 4;
         rx_jitter[n] = 0;
@@ -347,6 +374,7 @@ package bench_pkg;
               sum_t s_item;
               s_item = sums[f][o].at(s);
               s_item.at_risk = 1;
+              s_item.risk_limited = 0;
               sums[f][o].put(s, s_item);
             end
       for (int p = 0; p < PARTITIONS; p++)
@@ -634,6 +662,7 @@ package bench_pkg;
         s.touches = '0;
         s.touches[e] = 1;
         s.at_risk = 0;
+        s.risk_limited = 0;
         sums[e][o].push(s);
       end
     endfunction
@@ -716,6 +745,7 @@ package bench_pkg;
           s.touches = '0;
           s.touches[e] = 1;
           s.at_risk = 0;
+          s.risk_limited = 0;
           sums[e][o].push(s);
         end
       end
@@ -840,6 +870,7 @@ package bench_pkg;
           loss_allowance[e][o]--;
       end
       lost_packets++;
+      lost_at[e][o]++;
       remove_from_order(e, o, r.src_end, r.src_vc, id);
       r.dest[e][o] = 0;
       r.pending--;
@@ -855,25 +886,53 @@ package bench_pkg;
           sum_t found;
           found = sums[e][o].at(s);
           sums[e][o].remove(s);
-          if (found.row_engine >= 0) begin
-            rows[found.row_engine][found.row_partition][found.row_lane][found.row_counter] = '{default: 0};
-            key_busy[found.row_engine][found.row_partition][found.row_lane][found.row_counter] = 0;
-          end
+          free_row(found);
           return 1;
         end
       return 0;
     endfunction
 
-    // The link of output o closed while the engine may have been sending. Reads already
-    // started are lost with the packet on the wire. A read reaches the pins 8 cycles after
-    // its grant, the egress starts one every 4 cycles and sees the close up to 3 cycles late,
-    // so up to 3 packets that never showed a beat may be lost.
-    static function void output_closed(int e, int o);
+    static function void free_row(sum_t found);
+      if (found.row_engine >= 0) begin
+        rows[found.row_engine][found.row_partition][found.row_lane][found.row_counter] = '{default: 0};
+        key_busy[found.row_engine][found.row_partition][found.row_lane][found.row_counter] = 0;
+      end
+    endfunction
+
+    // Give up a sum that a close on output o may have lost. Its row was read out, so it is free.
+    static function void lose_sum(int e, int o, sum_t found);
+      if (trace)
+        $display("cycle %0d: engine %0d output %0d gives up a sum (header %h)", cycle, e, o, found.beats[0]);
+      if (loss_allowance[e][o] == 0)
+        fail($sformatf("engine %0d output %0d: sum lost, more than the link closes explain (header %h)",
+                       e, o, found.beats[0]));
+      else
+        loss_allowance[e][o]--;
+      lost_packets++;
+      lost_at[e][o]++;
+      free_row(found);
+    endfunction
+
+    // The link of output o closed. Reads already started are lost with the packet on the wire. A
+    // read reaches the pins 8 cycles after its grant, the egress starts one every 4 cycles and sees
+    // the close up to 3 cycles late, so up to 3 packets that never showed a beat may be lost. An
+    // egress that held no VC0 or VC1 credit and had nothing on the wire can have started no read.
+    static function void output_closed(int e, int o, bit reads_possible);
+      if (!reads_possible)
+        return;
       loss_allowance[e][o] += 3;
       foreach (records[id])
         if (records[id].dest[e][o] && !records[id].at_risk) begin
           records[id].at_risk = 1;
           records[id].risk_limited = 1;
+        end
+      for (int s = 0; s < sums[e][o].size(); s++)
+        if (!sums[e][o].at(s).at_risk) begin
+          sum_t s_item;
+          s_item = sums[e][o].at(s);
+          s_item.at_risk = 1;
+          s_item.risk_limited = 1;
+          sums[e][o].put(s, s_item);
         end
     endfunction
 
@@ -918,6 +977,27 @@ package bench_pkg;
       return count;
     endfunction
 
+    // Drop every expectation on output o, once a test has reported their loss itself. The
+    // counters of lost sums stay busy, because the engine's rows may still hold a count.
+    static function void forget_output(int e, int o);
+      int keys[$];
+      foreach (records[id])
+        if (records[id].dest[e][o])
+          keys.push_back(id);
+      foreach (keys[k]) begin
+        record_t r;
+        r = records[keys[k]];
+        remove_from_order(e, o, r.src_end, r.src_vc, keys[k]);
+        r.dest[e][o] = 0;
+        r.pending--;
+        if (r.pending == 0)
+          records.delete(keys[k]);
+        else
+          records[keys[k]] = r;
+      end
+      sums[e][o].clear();
+    endfunction
+
     // Report what never arrived and give up the possibly lost packets
     static function void settle(string where);
       int keys[$];
@@ -954,6 +1034,8 @@ package bench_pkg;
             if (!sums[e][o].at(s).at_risk)
               fail($sformatf("%s: sum never left engine %0d output %0d (header %h beat1 %h)",
                              where, e, o, sums[e][o].at(s).beats[0], sums[e][o].at(s).beats[1]));
+            else if (sums[e][o].at(s).risk_limited)
+              lose_sum(e, o, sums[e][o].at(s));
           sums[e][o].clear();
         end
     endfunction
@@ -1181,8 +1263,8 @@ package bench_pkg;
     bench_model::packet_received(e, o, vc, beats, header_cycle);
   endfunction
 
-  function automatic void output_closed(int e, int o);
-    bench_model::output_closed(e, o);
+  function automatic void output_closed(int e, int o, bit reads_possible);
+    bench_model::output_closed(e, o, reads_possible);
   endfunction
 
   function automatic void output_cut(int e, int o, logic [63:0] header);
@@ -1191,6 +1273,10 @@ package bench_pkg;
 
   function automatic int outstanding();
     return bench_model::outstanding();
+  endfunction
+
+  function automatic void forget_output(int e, int o);
+    bench_model::forget_output(e, o);
   endfunction
 
   function automatic void settle(string where);
@@ -1216,6 +1302,10 @@ package bench_pkg;
 
   function automatic logic [31:0] force_value(int stream);
     return bench_model::force_value(stream);
+  endfunction
+
+  function automatic bit unicast_between(int stream, int n, int target, output beats_t beats);
+    return bench_model::unicast_between(stream, n, target, beats);
   endfunction
 
   function automatic bit generate_packet(int n, int vc, output beats_t beats);

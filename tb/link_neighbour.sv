@@ -47,9 +47,16 @@ module link_neighbour
   beats_t receive_beats;
   longint receive_header_cycle;
 
+  longint receive_end_cycle;
+
   bit open_now;
+  bit reads_possible;
   longint closed_at;
   logic [2:0] pulses;
+
+  // Ready drop placed by a test
+  longint drop_at;
+  longint raise_at;
 
   // Values for the engine's inputs, applied at the falling edge
   logic        rx_valid_next;
@@ -80,8 +87,12 @@ module link_neighbour
     receive_vc = 0;
     receive_beats = '0;
     receive_header_cycle = 0;
+    receive_end_cycle = -1;
     open_now = 0;
+    reads_possible = 0;
     closed_at = 0;
+    drop_at = -1;
+    raise_at = -1;
   end
 
   // Drive the engine away from the rising edge, which its gated clocks see a little later
@@ -91,7 +102,44 @@ module link_neighbour
     rx_data <= rx_data_next;
     tx_credit <= tx_credit_next;
     tx_ready <= tx_ready_next;
+    if (judge && ready_drop[N].mode != 0)
+      drop_step();
   end
+
+  // Place a ready drop against the engine's pins of the coming cycle, which its registered
+  // outputs already show. The cycle count already names that cycle here.
+  task automatic drop_step();
+    if (ready_drop[N].mark < 0) begin
+      if (ready_drop[N].mode == DROP_AT_HEADER && tx_valid === 1'b1 && !receiving && tx_vc !== 2'd3
+          && receive_end_cycle == cycle - 1 && ready_drop[N].vcs[tx_vc]) begin
+        if (ready_drop[N].skip > 0)
+          ready_drop[N].skip--;
+        else begin
+          ready_drop[N].mark = cycle;
+          drop_at = cycle + ready_drop[N].offset;
+        end
+      end
+      if (ready_drop[N].mode == DROP_AFTER_PACKET && sender_busy[N] && send_beat == 3) begin
+        ready_drop[N].mark = cycle;
+        drop_at = cycle + 1 + ready_drop[N].offset;
+      end
+    end
+
+    // Pull the ready down, then raise it again after the set length
+    if (cycle == drop_at) begin
+      tx_ready <= 1'b0;
+      nb_ready[N] = 0;
+      ready_drop[N].low = cycle;
+      raise_at = cycle + ready_drop[N].length - 1;
+      drop_at = -1;
+    end
+    else if (cycle == raise_at) begin
+      nb_ready[N] = 1;
+      ready_drop[N].done = 1;
+      ready_drop[N].mode = 0;
+      raise_at = -1;
+    end
+  endtask
 
   always @(posedge clk) begin
     if (!judge) begin
@@ -102,6 +150,9 @@ module link_neighbour
       sender_beat[N] = -1;
       link_open[N] = 0;
       receiving = 0;
+      receive_end_cycle = -1;
+      drop_at = -1;
+      raise_at = -1;
     end
     else begin
       step();
@@ -118,8 +169,8 @@ module link_neighbour
       fail($sformatf("engine %0d link %0d: unknown control output (ready %b credit %b valid %b)",
                      e, LINK, rx_ready, rx_credit, tx_valid));
 
-    // Open or close the link
-    open_now = nb_ready[N] && rx_ready === 1'b1;
+    // Open or close the link, by both readies at the pins in this cycle
+    open_now = tx_ready === 1'b1 && rx_ready === 1'b1;
     if (open_now != link_open[N] && trace)
       $display("cycle %0d: engine %0d link %0d %s", cycle, e, LINK, open_now ? "opens" : "closes");
     if (open_now && !link_open[N]) begin
@@ -132,6 +183,7 @@ module link_neighbour
       end
     end
     if (!open_now && link_open[N]) begin
+      reads_possible = receiving || rx_held[N][0] > 0 || rx_held[N][1] > 0;
       for (int v = 0; v < 3; v++) begin
         tx_credits[N][v] = 0;
         rx_held[N][v] = 0;
@@ -140,7 +192,8 @@ module link_neighbour
       if (!nb_ready[N])
         for (int v = 0; v < 3; v++)
           rx_due[N][v].clear();
-      output_closed(e, LINK);
+      closed_cycle[N] = cycle;
+      output_closed(e, LINK, reads_possible);
       if (sender_busy[N])
         packet_cut(e, LINK, send_vc, send_beats[0]);
       sender_busy[N] = 0;
@@ -171,26 +224,29 @@ module link_neighbour
     tx_ready_next = nb_ready[N];
   endtask
 
-  // Drive the next beat, or start a packet on a VC that holds a credit
+  // Drive the next beat, or start a packet on a VC that holds a credit. A packet counts as
+  // sent once its last beat has been on the pins in an open cycle.
   task automatic send_step();
     int chosen;
     beats_t beats;
-    if (sender_busy[N]) begin
+    if (sender_busy[N] && send_beat < 3) begin
       send_beat++;
       rx_valid_next = 1;
       rx_vc_next = 2'(send_vc);
       rx_data_next = send_beats[send_beat];
       sender_beat[N] = send_beat;
-      if (send_beat == 3) begin
-        sender_busy[N] = 0;
-        sender_beat[N] = -1;
-        sent_packets[N]++;
-        packet_sent(ENGINE, LINK, send_vc, send_beats, send_header_cycle);
-      end
       return;
     end
+    if (sender_busy[N]) begin
+      sender_busy[N] = 0;
+      sender_beat[N] = -1;
+      sent_packets[N]++;
+      sent_end[N][1] = sent_end[N][0];
+      sent_end[N][0] = cycle;
+      packet_sent(ENGINE, LINK, send_vc, send_beats, send_header_cycle);
+    end
     rx_valid_next = 0;
-    if (!open_now)
+    if (!open_now || !nb_ready[N])
       return;
     if (gen_gap[N] > 0 && draw_range(ENDS + N, 0, 99) < gen_gap[N])
       return;
@@ -241,6 +297,8 @@ module link_neighbour
       receive_beats[0] = tx_data;
       receive_header_cycle = cycle;
       receive_cut = !open_now;
+      if (ready_drop[N].mark >= 0 && ready_drop[N].follow < 0 && cycle > ready_drop[N].mark)
+        ready_drop[N].follow = cycle;
       if (!open_now && engine_rst_n && cycle - closed_at > CLOSE_LAG)
         fail($sformatf("engine %0d output %0d: packet started %0d cycles after the link closed (header %h)",
                        ENGINE, LINK, cycle - closed_at, tx_data));
@@ -265,6 +323,7 @@ module link_neighbour
       receiving = 0;
       receiver_beat[N] = -1;
       if (!receive_cut) begin
+        receive_end_cycle = cycle;
         received_packets[N]++;
         packet_received(ENGINE, LINK, receive_vc, receive_beats, receive_header_cycle);
         rx_due[N][receive_vc].push(cycle + rx_delay[N] + draw_range(2 * ENDS + N, 0, rx_jitter[N]));
