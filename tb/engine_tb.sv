@@ -1747,7 +1747,13 @@ module engine_tb;
     drain(8000);
     check_credits_home();
     $display("link reset: enable cleared and set again, %0d packets lost in all", lost_packets);
-    // A packet cut by a close may or may not count
+    check_counters_after_closes(closes);
+  endtask
+
+  // Compare the counters after link closes, where a packet cut by a close may or may not count
+  task automatic check_counters_after_closes(int closes);
+    logic [31:0] status;
+    int response;
     reg_check(REG_ACCUM_OVERRUN);
     for (int r = 0; r < 5; r++) begin
       u_axi.read(REG_DROP_SELF + 12'(4 * r), status, response);
@@ -1763,6 +1769,110 @@ module engine_tb;
     if (status < packets_out[E] || status > packets_out[E] + 2 * closes)
       fail($sformatf("PACKETS_OUT reads %0d, bench saw %0d whole packets and closed links %0d times", status,
                      packets_out[E], closes));
+  endtask
+
+  // Wait until a neighbour's ready drop has ended
+  task automatic wait_drop(int n, int limit, string where);
+    int waited;
+    waited = 0;
+    while (!ready_drop[n].done && waited < limit) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!ready_drop[n].done) begin
+      fail($sformatf("%s: the ready drop on link %0d was never placed", where, n));
+      ready_drop[n].mode = 0;
+      nb_ready[n] = 1;
+      wait_cycles(2);
+      wait_quiet_point();
+    end
+  endtask
+
+  // Streams and the phases of a packet in them at which a far end drops its ready
+  string kind_names[3] = '{"VC0 stream", "VC1 stream", "VC0 stream with sums"};
+  string phase_names[5] = '{"beat 0", "beat 1", "beat 2", "beat 3", "the next header"};
+
+  // Every output in turn streams packets back to back, and its far end drops its ready with the
+  // first low cycle at each beat of one packet and at the header after it
+  task automatic test_close_phase();
+    int closes;
+    int worst;
+    closes = 0;
+    worst = 0;
+    for (int t = 0; t < LINKS; t++)
+      tree[E][t] = tree_entry(1, t, 0, 0, 0, 0);
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int o = 0; o < LINKS; o++) begin
+      string misses;
+      misses = "";
+      for (int kind = 0; kind < 3; kind++)
+        for (int phase = 0; phase <= 4; phase++) begin
+          int lost;
+          close_in_stream(o, kind, phase, lost);
+          closes++;
+          if (lost > worst)
+            worst = lost;
+          if (lost > 3)
+            misses = {misses, $sformatf(" %s at %s lost %0d;", kind_names[kind], phase_names[phase], lost)};
+        end
+      if (misses != "")
+        fail($sformatf("close phase: output %0d lost more than 3 packets in a close, ready first low:%s", o, misses));
+      $display("close phase: output %0d done, worst loss so far %0d packets in a close", o, worst);
+    end
+    drain(20000);
+    check_credits_home();
+    check_counters_after_closes(closes);
+  endtask
+
+  // Queue a stream for output o behind credits that its far end holds back, release them, and
+  // drop the far end's ready at one phase of a packet in the stream. Kind 0 streams VC0, kind 1
+  // VC1, and kind 2 VC0 with sums on VC2 among them, the drop placed against a sum.
+  task automatic close_in_stream(int o, int kind, int phase, output int lost);
+    int source;
+    int vc;
+    int waited;
+    longint lost_before;
+    source = (kind == 1) ? o ^ 1 : (o + 2) % LINKS;
+    vc = (kind == 1) ? 1 : 0;
+
+    // Queue the stream behind withheld credits
+    rx_stall[o] = 3'b111;
+    wait_quiet_point();
+    for (int k = 0; k < 30 + grant_of(E, vc); k++)
+      send_q[source][vc].push(unicast_to(80, E, o));
+    if (kind == 2)
+      for (int k = 0; k < 4; k++)
+        if (!start_round(o, 80, 6'(1 << source)))
+          fail("close phase: no free counter for a sum");
+    waited = 0;
+    while (!senders_idle() && waited < 1000) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!senders_idle())
+      fail($sformatf("close phase: link %0d still sending the stream for output %0d after 1000 cycles", source, o));
+    wait_cycles(40);
+    wait_quiet_point();
+
+    // Release the credits with the drop armed
+    lost_before = lost_at[E][o];
+    ready_drop[o] = '{mode: DROP_AT_HEADER, offset: phase, skip: (kind == 2) ? 0 : 4,
+                      vcs: (kind == 2) ? 3'b100 : 3'(1 << vc), length: 300, mark: -1, follow: -1, low: -1, done: 0};
+    rx_stall[o] = 3'b000;
+    wait_drop(o, 2000, "close phase");
+    drain(8000);
+    lost = int'(lost_at[E][o] - lost_before);
+    $display("close phase: output %0d, %s, ready low from %s (header in cycle %0d, the next in %0d), %0d packets lost",
+             o, kind_names[kind], phase_names[phase], ready_drop[o].mark, ready_drop[o].follow, lost);
+
+    // A close at the next header needs the stream to go on without a gap
+    if (phase == 4 && ready_drop[o].follow != ready_drop[o].mark + 4)
+      fail($sformatf("close phase: output %0d, %s: no header in the cycle after the packet (cycle %0d)",
+                     o, kind_names[kind], ready_drop[o].mark + 4));
   endtask
 
   // Everything at once, with random gaps and credit delays
@@ -1826,6 +1936,7 @@ module engine_tb;
       "reset_axi":   test_reset_axi();
       "link_reset":  test_link_reset();
       "mixed":       test_mixed();
+      "close_phase": test_close_phase();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles",
