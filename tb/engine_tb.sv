@@ -1789,6 +1789,22 @@ module engine_tb;
     end
   endtask
 
+  // Wait until nothing more is expected, or nothing has left for 100 cycles
+  task automatic wait_left(int limit);
+    int quiet;
+    int waited;
+    longint seen;
+    quiet = 0;
+    waited = 0;
+    while ((outstanding() > 0 || !senders_idle()) && quiet < 100 && waited < limit) begin
+      seen = delivered_total;
+      wait_cycles(10);
+      wait_quiet_point();
+      waited += 10;
+      quiet = (delivered_total == seen) ? quiet + 10 : 0;
+    end
+  endtask
+
   // Streams and the phases of a packet in them at which a far end drops its ready
   string kind_names[3] = '{"VC0 stream", "VC1 stream", "VC0 stream with sums"};
   string phase_names[5] = '{"beat 0", "beat 1", "beat 2", "beat 3", "the next header"};
@@ -1875,6 +1891,69 @@ module engine_tb;
                      o, kind_names[kind], ready_drop[o].mark + 4));
   endtask
 
+  // Every link in turn sends one packet whose far end drops its ready in the cycle after the
+  // last beat, or one or two cycles later. The packet must leave once.
+  task automatic test_close_after_packet();
+    for (int t = 0; t < LINKS; t++)
+      tree[E][8 + t] = tree_entry(2, t, 0, 0, 0, 0);
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int vc = 0; vc < 3; vc++)
+        for (int delay = 0; delay < 3; delay++)
+          close_after_packet(l, vc, delay);
+      $display("close after packet: link %0d done", l);
+    end
+    finish_checks();
+  endtask
+
+  task automatic close_after_packet(int l, int vc, int delay);
+    int o;
+    int p;
+    int lane;
+    int c;
+    int got;
+    longint start_count;
+    beats_t beats;
+    o = (l + 1 + 2 * vc) % LINKS;
+    start_count = delivered[E][o];
+
+    // A contribution completes a row that another link's contribution started
+    if (vc == 2) begin
+      do begin
+        p = draw_range(81, 0, PARTITIONS - 1);
+        lane = draw_range(81, 0, LANES - 1);
+        c = draw_range(81, 0, COUNTERS - 1);
+      end while (key_busy[E][p][lane][c]);
+      key_busy[E][p][lane][c] = 1;
+      wait_quiet_point();
+      send_q[(l + 3) % LINKS][2].push(make_contribution(81, 8 + o, p, lane, c,
+                                                        force_value(81), force_value(81), force_value(81)));
+      wait_cycles(20);
+      beats = make_contribution(81, 8 + o, p, lane, c, force_value(81), force_value(81), force_value(81));
+    end
+    else
+      beats = unicast_to(81, E, o);
+
+    // Send it with the drop armed against its last beat
+    wait_quiet_point();
+    ready_drop[l] = '{mode: DROP_AFTER_PACKET, offset: delay, skip: 0, vcs: 3'b000, length: 300,
+                      mark: -1, follow: -1, low: -1, done: 0};
+    send_q[l][vc].push(beats);
+    wait_drop(l, 1000, "close after packet");
+    wait_left(1000);
+    got = int'(delivered[E][o] - start_count);
+    $display("close after packet: link %0d VC%0d, last beat in cycle %0d, ready low from cycle %0d, %0d of 1 %s left",
+             l, vc, ready_drop[l].mark, ready_drop[l].low, got, (vc == 2) ? "sum" : "packet");
+    if (got != 1) begin
+      fail($sformatf("close after packet: link %0d VC%0d, last beat in cycle %0d, ready first low in cycle %0d: %0d %s left, expected 1",
+                     l, vc, ready_drop[l].mark, ready_drop[l].low, got, (vc == 2) ? "sums" : "packets"));
+      forget_output(E, o);
+    end
+    drain(4000);
+  endtask
+
   // Everything at once, with random gaps and credit delays
   task automatic test_mixed();
     int trees[$];
@@ -1937,6 +2016,7 @@ module engine_tb;
       "link_reset":  test_link_reset();
       "mixed":       test_mixed();
       "close_phase": test_close_phase();
+      "close_after_packet": test_close_after_packet();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles",
