@@ -15,6 +15,9 @@ module engine_tb;
   // Descriptors in one word of a VC queue's memory
   localparam int DESCRIPTORS_PER_WORD = 6;
 
+  // Cycles from the start of the streams to the write that clears the enable
+  localparam int ENABLE_LEAD = 20;
+
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -60,6 +63,7 @@ module engine_tb;
   int seed;
   string test;
   longint cycle_limit;
+  int total_errors;
 
   // Design under test
   torus_engine dut (
@@ -1954,6 +1958,122 @@ module engine_tb;
     drain(4000);
   endtask
 
+  // Cycles from a last beat to the ready's fall seen on each link
+  bit offset_hit[LINKS][6];
+
+  // Clear CONTROL.enable while every link streams into an output that holds no credit, four
+  // times, with each link's stream a cycle later than the last link's in an order that turns
+  task automatic test_enable_after_packet();
+    int closes;
+    closes = 0;
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 6; k++)
+        offset_hit[l][k] = 0;
+    for (int round = 0; round < 4; round++) begin
+      enable_round(round);
+      closes += LINKS;
+    end
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 1; k <= 5; k++)
+        if (!offset_hit[l][k])
+          fail($sformatf("enable after packet: link %0d never had a last beat %0d cycles before its ready fell", l, k));
+    drain(20000);
+    check_credits_home();
+    check_counters_after_closes(closes);
+  endtask
+
+  task automatic enable_round(int round);
+    longint sent_before[LINKS];
+    longint delivered_before[LINKS];
+    int waited;
+
+    // Use up each output's grant behind withheld credits, so that nothing can be read out
+    for (int o = 0; o < LINKS; o++)
+      rx_stall[o] = 3'b111;
+    wait_quiet_point();
+    for (int l = 0; l < LINKS; l++)
+      for (int v = 0; v < 2; v++)
+        for (int k = 0; k < grant_of(E, v); k++)
+          send_q[l][v].push(unicast_to(82, E, l ^ 1));
+    wait_delivered(1000);
+    wait_cycles(20);
+    wait_quiet_point();
+    for (int o = 0; o < LINKS; o++)
+      if (rx_held[o][0] != 0 || rx_held[o][1] != 0)
+        fail($sformatf("enable after packet: output %0d still holds %0d/%0d credits", o, rx_held[o][0], rx_held[o][1]));
+    for (int l = 0; l < LINKS; l++) begin
+      sent_before[l] = sent_packets[l];
+      delivered_before[l] = delivered[E][l ^ 1];
+    end
+
+    // Start the streams a cycle apart from an axi_clk edge, then clear the enable
+    @(posedge axi_clk);
+    for (int s = 0; s < 4; s++) begin
+      wait_quiet_point();
+      for (int l = 0; l < LINKS; l++)
+        if ((l + round) % 4 == s)
+          for (int k = 0; k < 20; k++)
+            send_q[l][k % 2].push(unicast_to(82, E, l ^ 1));
+    end
+    wait_cycles(ENABLE_LEAD);
+    reg_write(REG_CONTROL, 32'd0);
+    waited = 0;
+    while (!all_closed() && waited < 100) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!all_closed())
+      fail("enable after packet: links still open 100 cycles after the enable was cleared");
+
+    // Find each link's last whole packets against its ready's fall
+    for (int l = 0; l < LINKS; l++) begin
+      longint last;
+      longint previous;
+      last = closed_cycle[l] - sent_end[l][0];
+      previous = closed_cycle[l] - sent_end[l][1];
+      if (last >= 1 && last <= 5)
+        offset_hit[l][last] = 1;
+      if (previous >= 1 && previous <= 5)
+        offset_hit[l][previous] = 1;
+      $display("enable after packet: round %0d link %0d ready low from cycle %0d, last beats %0d and %0d cycles before",
+               round, l, closed_cycle[l], last, previous);
+    end
+
+    // Forget the packets not started, then open the links and let everything leave
+    for (int l = 0; l < LINKS; l++)
+      for (int v = 0; v < 3; v++)
+        send_q[l][v].clear();
+    for (int o = 0; o < LINKS; o++)
+      rx_stall[o] = 3'b000;
+    wait_cycles(50);
+    enable_links();
+    wait_left(3000);
+    for (int l = 0; l < LINKS; l++) begin
+      longint sent;
+      longint left;
+      sent = sent_packets[l] - sent_before[l];
+      left = delivered[E][l ^ 1] - delivered_before[l];
+      if (left != sent) begin
+        fail($sformatf("enable after packet: round %0d link %0d, last beats %0d and %0d cycles before the ready fell in cycle %0d: %0d of %0d whole packets left",
+                       round, l, closed_cycle[l] - sent_end[l][0], closed_cycle[l] - sent_end[l][1], closed_cycle[l],
+                       left, sent));
+        forget_output(E, l ^ 1);
+      end
+    end
+    drain(8000);
+  endtask
+
+  function automatic bit all_closed();
+    for (int l = 0; l < LINKS; l++)
+      if (link_open[l])
+        return 0;
+    return 1;
+  endfunction
+
   // Everything at once, with random gaps and credit delays
   task automatic test_mixed();
     int trees[$];
@@ -1980,10 +2100,43 @@ module engine_tb;
     finish_checks();
   endtask
 
-  // Run the test named by +test=
+  // Run one test from power-up with a fresh bench
+  task automatic run_test(string name);
+    longint start;
+    init_bench(seed);
+    trace = $test$plusargs("trace");
+    round_keys.delete();
+    power_up();
+    start = cycle;
+    $display("test %s, seed %0d, clk period %0d ps", name, seed, period_ps);
+    case (name)
+      "latency":     test_latency();
+      "workload":    test_workload();
+      "multicast":   test_multicast();
+      "accumulate":  test_accumulate();
+      "drops":       test_drops();
+      "stall":       test_stall();
+      "idle":        test_idle();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "link_reset":  test_link_reset();
+      "mixed":       test_mixed();
+      "close_phase": test_close_phase();
+      "close_after_packet": test_close_after_packet();
+      "enable_after_packet": test_enable_after_packet();
+      default:       fail($sformatf("no test named %s", name));
+    endcase
+    $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles, %0d errors",
+             name, total_sent(), delivered_total, lost_packets, cycle - start, errors);
+    total_errors += errors;
+  endtask
+
+  // Run the test named by +test=. The link close tests also run together as link_close, to
+  // keep the sign-off's count of runs.
   initial begin
     cycle = 0;
     cycle_limit = 400000;
+    total_errors = 0;
     core_low_cycles = 0;
     for (int l = 0; l < LINKS; l++) begin
       ready_fell[l] = -1;
@@ -1998,33 +2151,17 @@ module engine_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    init_bench(seed);
-    trace = $test$plusargs("trace");
-    round_keys.delete();
-    power_up();
-    $display("test %s, seed %0d, clk period %0d ps", test, seed, period_ps);
-    case (test)
-      "latency":     test_latency();
-      "workload":    test_workload();
-      "multicast":   test_multicast();
-      "accumulate":  test_accumulate();
-      "drops":       test_drops();
-      "stall":       test_stall();
-      "idle":        test_idle();
-      "reset_core":  test_reset_core();
-      "reset_axi":   test_reset_axi();
-      "link_reset":  test_link_reset();
-      "mixed":       test_mixed();
-      "close_phase": test_close_phase();
-      "close_after_packet": test_close_after_packet();
-      default:       fail($sformatf("no test named %s", test));
-    endcase
-    $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles",
-             test, total_sent(), delivered_total, lost_packets, cycle);
-    if (errors == 0)
+    if (test == "link_close") begin
+      run_test("close_phase");
+      run_test("close_after_packet");
+      run_test("enable_after_packet");
+    end
+    else
+      run_test(test);
+    if (total_errors == 0)
       $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("BENCH FAIL %0d errors", total_errors);
       $fatal(1, "test failed");
     end
     $finish;
