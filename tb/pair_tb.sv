@@ -51,6 +51,12 @@ module pair_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   wire  [SCAN_CHAINS-1:0] scan_out[ENGINES];
 
+  // Pins of each engine's side of the joined link
+  int joined_beat[ENGINES];
+  longint joined_end[ENGINES];
+  longint joined_low[ENGINES];
+  logic joined_ready[ENGINES];
+
   int paused_kind[ENDS];
   int total_errors;
   logic [5:0] saved_mcast[ENGINES][GROUPS];
@@ -331,6 +337,23 @@ module pair_tb;
       $fatal(1, "watchdog");
     end
 
+  // Follow each engine's beats onto the joined link and its own ready there
+  always @(posedge clk)
+    for (int e = 0; e < ENGINES; e++) begin
+      int l;
+      l = (e == A) ? LINK_XP : LINK_XM;
+      if (tx_valid[e][l] === 1'b1) begin
+        joined_beat[e] = (joined_beat[e] >= 0 && joined_beat[e] < 3) ? joined_beat[e] + 1 : 0;
+        if (joined_beat[e] == 3)
+          joined_end[e] = cycle;
+      end
+      else
+        joined_beat[e] = -1;
+      if (joined_ready[e] === 1'b1 && rx_ready[e][l] !== 1'b1)
+        joined_low[e] = cycle;
+      joined_ready[e] = rx_ready[e][l];
+    end
+
   // Helpers
 
   task automatic wait_cycles(int count);
@@ -519,7 +542,11 @@ module pair_tb;
     offset = draw_range(40, 1, 2 * period_ps - 1);
     if (offset == period_ps)
       offset++;
-    #(offset * 1ps);
+    reset_engine_at(e, offset);
+  endtask
+
+  task automatic reset_engine_at(int e, int offset_ps);
+    #(offset_ps * 1ps);
     rst_n[e] = 0;
 
     // Start no packet until the engine is configured again, so that none is predicted from a passing state
@@ -592,6 +619,90 @@ module pair_tb;
     wait_cycles(1000);
     drain(20000);
     $display("pair reset: %0d packets from before the resets lost", lost_packets);
+  endtask
+
+  // Each engine reset so that its ready on the joined link falls right after the last beat of a
+  // packet it sent across, and one and two cycles later. The packet must arrive once.
+  task automatic test_pair_packet_reset();
+    int lead[ENGINES];
+    configure(A, 3'd3, 3'd3, 3'd3);
+    configure(B, 3'd4, 3'd3, 3'd3);
+    saved_mcast = mcast;
+    wait_grants(A);
+    wait_grants(B);
+    for (int n = 0; n < ENDS; n++)
+      rx_delay[n] = 3;
+
+    // Move the reset by the offset seen until it lands where wanted
+    lead[A] = 14;
+    lead[B] = 14;
+    for (int e = 0; e < ENGINES; e++)
+      for (int wanted = 1; wanted <= 3; wanted++) begin
+        int offset;
+        int tries;
+        tries = 0;
+        do begin
+          packet_reset(e, lead[e] + wanted - 1, wanted % 2, offset);
+          if (offset > -100)
+            lead[e] -= offset - wanted;
+          else
+            lead[e] += 3;
+          tries++;
+        end while (offset != wanted && tries < 4);
+        if (offset != wanted)
+          fail($sformatf("pair packet reset: engine %0d's ready never fell %0d cycles after the last beat", e, wanted));
+      end
+    drain(20000);
+  endtask
+
+  // Send one packet from a neighbour of engine e across the joined link and out of the other
+  // engine, and reset e lead cycles after the packet was queued
+  task automatic packet_reset(int e, int lead, int vc, output int offset);
+    int p;
+    int source;
+    int target;
+    int got;
+    longint queued;
+    longint start_count;
+    beats_t beats;
+    p = 1 - e;
+    source = e * LINKS + ((e == A) ? LINK_XM : LINK_XP);
+    target = p * LINKS + ((p == B) ? LINK_XP : LINK_XM);
+    if (!unicast_between(74, source, target, beats))
+      fail($sformatf("pair packet reset: no packet found from end %0d to end %0d", source, target));
+    start_count = delivered[p][target % LINKS];
+
+    // Queue the packet, then start the reset just after a falling edge
+    wait_quiet_point();
+    queued = cycle;
+    joined_end[e] = -1;
+    joined_low[e] = -1;
+    send_q[source][vc].push(beats);
+    while (cycle < queued + lead)
+      wait_quiet_point();
+    reset_engine_at(e, 1);
+    mcast[e] = saved_mcast[e];
+    configure(e, (e == A) ? 3'd3 : 3'd4, 3'd3, 3'd3);
+    wait_grants(e);
+    for (int n = 0; n < ENDS; n++)
+      gen_kind[n] = paused_kind[n];
+    wait_cycles(50);
+    wait_quiet_point();
+
+    // Judge by the pins: a packet whose last beat came before the ready fell must arrive once
+    got = int'(delivered[p][target % LINKS] - start_count);
+    offset = (joined_end[e] >= queued && joined_low[e] >= queued) ? int'(joined_low[e] - joined_end[e]) : -100;
+    if (offset > -100)
+      $display("pair packet reset: engine %0d reset, its ready first low in cycle %0d, %0d after the last beat of a VC%0d packet to engine %0d, %0d of 1 arrived",
+               e, joined_low[e], offset, vc, p, got);
+    else
+      $display("pair packet reset: engine %0d reset before a VC%0d packet to engine %0d had left whole, %0d of 1 arrived",
+               e, vc, p, got);
+    if (offset >= 1 && got != 1)
+      fail($sformatf("pair packet reset: engine %0d's ready first low %0d cycles after the last beat (cycle %0d) of a packet to engine %0d: %0d of 1 arrived",
+                     e, offset, joined_end[e], p, got));
+    else if (got > 1)
+      fail($sformatf("pair packet reset: a packet from engine %0d arrived %0d times", e, got));
   endtask
 
   // Sums forwarded both ways across the joined link at full rate
@@ -745,17 +856,24 @@ module pair_tb;
       "pair_reset": test_pair_reset();
       "pair_sums":  test_pair_sums();
       "pair_stall": test_pair_stall();
+      "pair_packet_reset": test_pair_packet_reset();
       default:      fail($sformatf("no test named %s", name));
     endcase
     $display("test %s: %0d delivered, %0d lost to resets, %0d errors", name, delivered_total, lost_packets, errors);
     total_errors += errors;
   endtask
 
-  // Run the test named by +test=, or all three
+  // Run the test named by +test=, or all four
   initial begin
     cycle = 0;
     cycle_limit = 200000;
     total_errors = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      joined_beat[e] = -1;
+      joined_end[e] = -1;
+      joined_low[e] = -1;
+      joined_ready[e] = 1'b0;
+    end
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
@@ -772,6 +890,7 @@ module pair_tb;
       run_test("pair_reset");
       run_test("pair_sums");
       run_test("pair_stall");
+      run_test("pair_packet_reset");
     end
     if (total_errors == 0)
       $display("BENCH PASS");
