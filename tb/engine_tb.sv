@@ -1919,8 +1919,12 @@ module engine_tb;
     int c;
     int got;
     longint start_count;
+    string kind;
     beats_t beats;
     o = (l + 1 + 2 * vc) % LINKS;
+    kind = "packet";
+    if (vc == 2)
+      kind = "sum";
     start_count = delivered[E][o];
 
     // A contribution completes a row that another link's contribution started
@@ -1949,10 +1953,10 @@ module engine_tb;
     wait_left(1000);
     got = int'(delivered[E][o] - start_count);
     $display("close after packet: link %0d VC%0d, last beat in cycle %0d, ready low from cycle %0d, %0d of 1 %s left",
-             l, vc, ready_drop[l].mark, ready_drop[l].low, got, (vc == 2) ? "sum" : "packet");
+             l, vc, ready_drop[l].mark, ready_drop[l].low, got, kind);
     if (got != 1) begin
-      fail($sformatf("close after packet: link %0d VC%0d, last beat in cycle %0d, ready first low in cycle %0d: %0d %s left, expected 1",
-                     l, vc, ready_drop[l].mark, ready_drop[l].low, got, (vc == 2) ? "sums" : "packets"));
+      fail($sformatf("close after packet: link %0d VC%0d, last beat in cycle %0d, ready first low in cycle %0d: %0d of 1 %s left",
+                     l, vc, ready_drop[l].mark, ready_drop[l].low, got, kind));
       forget_output(E, o);
     end
     drain(4000);

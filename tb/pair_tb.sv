@@ -699,8 +699,8 @@ module pair_tb;
       $display("pair packet reset: engine %0d reset before a VC%0d packet to engine %0d had left whole, %0d of 1 arrived",
                e, vc, p, got);
     if (offset >= 1 && got != 1)
-      fail($sformatf("pair packet reset: engine %0d's ready first low %0d cycles after the last beat (cycle %0d) of a packet to engine %0d: %0d of 1 arrived",
-                     e, offset, joined_end[e], p, got));
+      fail($sformatf("pair packet reset: engine %0d's ready first low in cycle %0d, the last beat of a packet to engine %0d in cycle %0d: %0d of 1 arrived",
+                     e, joined_low[e], p, joined_end[e], got));
     else if (got > 1)
       fail($sformatf("pair packet reset: a packet from engine %0d arrived %0d times", e, got));
   endtask
