@@ -15,6 +15,9 @@ module engine_tb;
   // Descriptors in one word of a VC queue's memory
   localparam int DESCRIPTORS_PER_WORD = 6;
 
+  // Cycles from the start of the streams to the write that clears the enable
+  localparam int ENABLE_LEAD = 20;
+
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -60,6 +63,7 @@ module engine_tb;
   int seed;
   string test;
   longint cycle_limit;
+  int total_errors;
 
   // Design under test
   torus_engine dut (
@@ -1747,7 +1751,13 @@ module engine_tb;
     drain(8000);
     check_credits_home();
     $display("link reset: enable cleared and set again, %0d packets lost in all", lost_packets);
-    // A packet cut by a close may or may not count
+    check_counters_after_closes(closes);
+  endtask
+
+  // Compare the counters after link closes, where a packet cut by a close may or may not count
+  task automatic check_counters_after_closes(int closes);
+    logic [31:0] status;
+    int response;
     reg_check(REG_ACCUM_OVERRUN);
     for (int r = 0; r < 5; r++) begin
       u_axi.read(REG_DROP_SELF + 12'(4 * r), status, response);
@@ -1764,6 +1774,309 @@ module engine_tb;
       fail($sformatf("PACKETS_OUT reads %0d, bench saw %0d whole packets and closed links %0d times", status,
                      packets_out[E], closes));
   endtask
+
+  // Wait until a neighbour's ready drop has ended
+  task automatic wait_drop(int n, int limit, string where);
+    int waited;
+    waited = 0;
+    while (!ready_drop[n].done && waited < limit) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!ready_drop[n].done) begin
+      fail($sformatf("%s: the ready drop on link %0d was never placed", where, n));
+      ready_drop[n].mode = 0;
+      nb_ready[n] = 1;
+      wait_cycles(2);
+      wait_quiet_point();
+    end
+  endtask
+
+  // Wait until nothing more is expected, or nothing has left for 100 cycles
+  task automatic wait_left(int limit);
+    int quiet;
+    int waited;
+    longint seen;
+    quiet = 0;
+    waited = 0;
+    while ((outstanding() > 0 || !senders_idle()) && quiet < 100 && waited < limit) begin
+      seen = delivered_total;
+      wait_cycles(10);
+      wait_quiet_point();
+      waited += 10;
+      quiet = (delivered_total == seen) ? quiet + 10 : 0;
+    end
+  endtask
+
+  // Streams and the phases of a packet in them at which a far end drops its ready
+  string kind_names[3] = '{"VC0 stream", "VC1 stream", "VC0 stream with sums"};
+  string phase_names[5] = '{"beat 0", "beat 1", "beat 2", "beat 3", "the next header"};
+
+  // Every output in turn streams packets back to back, and its far end drops its ready with the
+  // first low cycle at each beat of one packet and at the header after it
+  task automatic test_close_phase();
+    int closes;
+    int worst;
+    closes = 0;
+    worst = 0;
+    for (int t = 0; t < LINKS; t++)
+      tree[E][t] = tree_entry(1, t, 0, 0, 0, 0);
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int o = 0; o < LINKS; o++) begin
+      string misses;
+      misses = "";
+      for (int kind = 0; kind < 3; kind++)
+        for (int phase = 0; phase <= 4; phase++) begin
+          int lost;
+          close_in_stream(o, kind, phase, lost);
+          closes++;
+          if (lost > worst)
+            worst = lost;
+          if (lost > 3)
+            misses = {misses, $sformatf(" %s at %s lost %0d;", kind_names[kind], phase_names[phase], lost)};
+        end
+      if (misses != "")
+        fail($sformatf("close phase: output %0d lost more than 3 packets in a close, ready first low:%s", o, misses));
+      $display("close phase: output %0d done, worst loss so far %0d packets in a close", o, worst);
+    end
+    drain(20000);
+    check_credits_home();
+    check_counters_after_closes(closes);
+  endtask
+
+  // Queue a stream for output o behind credits that its far end holds back, release them, and
+  // drop the far end's ready at one phase of a packet in the stream. Kind 0 streams VC0, kind 1
+  // VC1, and kind 2 VC0 with sums on VC2 among them, the drop placed against a sum.
+  task automatic close_in_stream(int o, int kind, int phase, output int lost);
+    int source;
+    int vc;
+    int waited;
+    longint lost_before;
+    source = (kind == 1) ? o ^ 1 : (o + 2) % LINKS;
+    vc = (kind == 1) ? 1 : 0;
+
+    // Queue the stream behind withheld credits
+    rx_stall[o] = 3'b111;
+    wait_quiet_point();
+    for (int k = 0; k < 30 + grant_of(E, vc); k++)
+      send_q[source][vc].push(unicast_to(80, E, o));
+    if (kind == 2)
+      for (int k = 0; k < 4; k++)
+        if (!start_round(o, 80, 6'(1 << source)))
+          fail("close phase: no free counter for a sum");
+    waited = 0;
+    while (!senders_idle() && waited < 1000) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!senders_idle())
+      fail($sformatf("close phase: link %0d still sending the stream for output %0d after 1000 cycles", source, o));
+    wait_cycles(40);
+    wait_quiet_point();
+
+    // Release the credits with the drop armed
+    lost_before = lost_at[E][o];
+    ready_drop[o] = '{mode: DROP_AT_HEADER, offset: phase, skip: (kind == 2) ? 0 : 4,
+                      vcs: (kind == 2) ? 3'b100 : 3'(1 << vc), length: 300, mark: -1, follow: -1, low: -1, done: 0};
+    rx_stall[o] = 3'b000;
+    wait_drop(o, 2000, "close phase");
+    drain(8000);
+    lost = int'(lost_at[E][o] - lost_before);
+    $display("close phase: output %0d, %s, ready low from %s (header in cycle %0d, the next in %0d), %0d packets lost",
+             o, kind_names[kind], phase_names[phase], ready_drop[o].mark, ready_drop[o].follow, lost);
+
+    // A close at the next header needs the stream to go on without a gap
+    if (phase == 4 && ready_drop[o].follow != ready_drop[o].mark + 4)
+      fail($sformatf("close phase: output %0d, %s: no header in the cycle after the packet (cycle %0d)",
+                     o, kind_names[kind], ready_drop[o].mark + 4));
+  endtask
+
+  // Every link in turn sends one packet whose far end drops its ready in the cycle after the
+  // last beat, or one or two cycles later. The packet must leave once.
+  task automatic test_close_after_packet();
+    for (int t = 0; t < LINKS; t++)
+      tree[E][8 + t] = tree_entry(2, t, 0, 0, 0, 0);
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int vc = 0; vc < 3; vc++)
+        for (int delay = 0; delay < 3; delay++)
+          close_after_packet(l, vc, delay);
+      $display("close after packet: link %0d done", l);
+    end
+    finish_checks();
+  endtask
+
+  task automatic close_after_packet(int l, int vc, int delay);
+    int o;
+    int p;
+    int lane;
+    int c;
+    int got;
+    longint start_count;
+    string kind;
+    beats_t beats;
+    o = (l + 1 + 2 * vc) % LINKS;
+    kind = "packet";
+    if (vc == 2)
+      kind = "sum";
+    start_count = delivered[E][o];
+
+    // A contribution completes a row that another link's contribution started
+    if (vc == 2) begin
+      do begin
+        p = draw_range(81, 0, PARTITIONS - 1);
+        lane = draw_range(81, 0, LANES - 1);
+        c = draw_range(81, 0, COUNTERS - 1);
+      end while (key_busy[E][p][lane][c]);
+      key_busy[E][p][lane][c] = 1;
+      wait_quiet_point();
+      send_q[(l + 3) % LINKS][2].push(make_contribution(81, 8 + o, p, lane, c,
+                                                        force_value(81), force_value(81), force_value(81)));
+      wait_cycles(20);
+      beats = make_contribution(81, 8 + o, p, lane, c, force_value(81), force_value(81), force_value(81));
+    end
+    else
+      beats = unicast_to(81, E, o);
+
+    // Send it with the drop armed against its last beat
+    wait_quiet_point();
+    ready_drop[l] = '{mode: DROP_AFTER_PACKET, offset: delay, skip: 0, vcs: 3'b000, length: 300,
+                      mark: -1, follow: -1, low: -1, done: 0};
+    send_q[l][vc].push(beats);
+    wait_drop(l, 1000, "close after packet");
+    wait_left(1000);
+    got = int'(delivered[E][o] - start_count);
+    $display("close after packet: link %0d VC%0d, last beat in cycle %0d, ready low from cycle %0d, %0d of 1 %s left",
+             l, vc, ready_drop[l].mark, ready_drop[l].low, got, kind);
+    if (got != 1) begin
+      fail($sformatf("close after packet: link %0d VC%0d, last beat in cycle %0d, ready first low in cycle %0d: %0d of 1 %s left",
+                     l, vc, ready_drop[l].mark, ready_drop[l].low, got, kind));
+      forget_output(E, o);
+    end
+    drain(4000);
+  endtask
+
+  // Cycles from a last beat to the ready's fall seen on each link
+  bit offset_hit[LINKS][6];
+
+  // Clear CONTROL.enable while every link streams into an output that holds no credit, four
+  // times, with each link's stream a cycle later than the last link's in an order that turns
+  task automatic test_enable_after_packet();
+    int closes;
+    closes = 0;
+    configure(3'd3, 3'd3, 3'd3);
+    enable_links();
+    set_receivers(3, 0);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 6; k++)
+        offset_hit[l][k] = 0;
+    for (int round = 0; round < 4; round++) begin
+      enable_round(round);
+      closes += LINKS;
+    end
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 1; k <= 5; k++)
+        if (!offset_hit[l][k])
+          fail($sformatf("enable after packet: link %0d never had a last beat %0d cycles before its ready fell", l, k));
+    drain(20000);
+    check_credits_home();
+    check_counters_after_closes(closes);
+  endtask
+
+  task automatic enable_round(int round);
+    longint sent_before[LINKS];
+    longint delivered_before[LINKS];
+    int waited;
+
+    // Use up each output's grant behind withheld credits, so that nothing can be read out
+    for (int o = 0; o < LINKS; o++)
+      rx_stall[o] = 3'b111;
+    wait_quiet_point();
+    for (int l = 0; l < LINKS; l++)
+      for (int v = 0; v < 2; v++)
+        for (int k = 0; k < grant_of(E, v); k++)
+          send_q[l][v].push(unicast_to(82, E, l ^ 1));
+    wait_delivered(1000);
+    wait_cycles(20);
+    wait_quiet_point();
+    for (int o = 0; o < LINKS; o++)
+      if (rx_held[o][0] != 0 || rx_held[o][1] != 0)
+        fail($sformatf("enable after packet: output %0d still holds %0d/%0d credits", o, rx_held[o][0], rx_held[o][1]));
+    for (int l = 0; l < LINKS; l++) begin
+      sent_before[l] = sent_packets[l];
+      delivered_before[l] = delivered[E][l ^ 1];
+    end
+
+    // Start the streams a cycle apart from an axi_clk edge, then clear the enable
+    @(posedge axi_clk);
+    for (int s = 0; s < 4; s++) begin
+      wait_quiet_point();
+      for (int l = 0; l < LINKS; l++)
+        if ((l + round) % 4 == s)
+          for (int k = 0; k < 20; k++)
+            send_q[l][k % 2].push(unicast_to(82, E, l ^ 1));
+    end
+    wait_cycles(ENABLE_LEAD);
+    reg_write(REG_CONTROL, 32'd0);
+    waited = 0;
+    while (!all_closed() && waited < 100) begin
+      wait_cycles(1);
+      wait_quiet_point();
+      waited++;
+    end
+    if (!all_closed())
+      fail("enable after packet: links still open 100 cycles after the enable was cleared");
+
+    // Find each link's last whole packets against its ready's fall
+    for (int l = 0; l < LINKS; l++) begin
+      longint last;
+      longint previous;
+      last = closed_cycle[l] - sent_end[l][0];
+      previous = closed_cycle[l] - sent_end[l][1];
+      if (last >= 1 && last <= 5)
+        offset_hit[l][last] = 1;
+      if (previous >= 1 && previous <= 5)
+        offset_hit[l][previous] = 1;
+      $display("enable after packet: round %0d link %0d ready low from cycle %0d, last beats %0d and %0d cycles before",
+               round, l, closed_cycle[l], last, previous);
+    end
+
+    // Forget the packets not started, then open the links and let everything leave
+    for (int l = 0; l < LINKS; l++)
+      for (int v = 0; v < 3; v++)
+        send_q[l][v].clear();
+    for (int o = 0; o < LINKS; o++)
+      rx_stall[o] = 3'b000;
+    wait_cycles(50);
+    enable_links();
+    wait_left(3000);
+    for (int l = 0; l < LINKS; l++) begin
+      longint sent;
+      longint left;
+      sent = sent_packets[l] - sent_before[l];
+      left = delivered[E][l ^ 1] - delivered_before[l];
+      if (left != sent) begin
+        fail($sformatf("enable after packet: round %0d link %0d, last beats %0d and %0d cycles before the ready fell in cycle %0d: %0d of %0d whole packets left",
+                       round, l, closed_cycle[l] - sent_end[l][0], closed_cycle[l] - sent_end[l][1], closed_cycle[l],
+                       left, sent));
+        forget_output(E, l ^ 1);
+      end
+    end
+    drain(8000);
+  endtask
+
+  function automatic bit all_closed();
+    for (int l = 0; l < LINKS; l++)
+      if (link_open[l])
+        return 0;
+    return 1;
+  endfunction
 
   // Everything at once, with random gaps and credit delays
   task automatic test_mixed();
@@ -1791,10 +2104,43 @@ module engine_tb;
     finish_checks();
   endtask
 
-  // Run the test named by +test=
+  // Run one test from power-up with a fresh bench
+  task automatic run_test(string name);
+    longint start;
+    init_bench(seed);
+    trace = $test$plusargs("trace");
+    round_keys.delete();
+    power_up();
+    start = cycle;
+    $display("test %s, seed %0d, clk period %0d ps", name, seed, period_ps);
+    case (name)
+      "latency":     test_latency();
+      "workload":    test_workload();
+      "multicast":   test_multicast();
+      "accumulate":  test_accumulate();
+      "drops":       test_drops();
+      "stall":       test_stall();
+      "idle":        test_idle();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "link_reset":  test_link_reset();
+      "mixed":       test_mixed();
+      "close_phase": test_close_phase();
+      "close_after_packet": test_close_after_packet();
+      "enable_after_packet": test_enable_after_packet();
+      default:       fail($sformatf("no test named %s", name));
+    endcase
+    $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles, %0d errors",
+             name, total_sent(), delivered_total, lost_packets, cycle - start, errors);
+    total_errors += errors;
+  endtask
+
+  // Run the test named by +test=. The link close tests also run together as link_close, to
+  // keep the sign-off's count of runs.
   initial begin
     cycle = 0;
     cycle_limit = 400000;
+    total_errors = 0;
     core_low_cycles = 0;
     for (int l = 0; l < LINKS; l++) begin
       ready_fell[l] = -1;
@@ -1809,31 +2155,17 @@ module engine_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    init_bench(seed);
-    trace = $test$plusargs("trace");
-    round_keys.delete();
-    power_up();
-    $display("test %s, seed %0d, clk period %0d ps", test, seed, period_ps);
-    case (test)
-      "latency":     test_latency();
-      "workload":    test_workload();
-      "multicast":   test_multicast();
-      "accumulate":  test_accumulate();
-      "drops":       test_drops();
-      "stall":       test_stall();
-      "idle":        test_idle();
-      "reset_core":  test_reset_core();
-      "reset_axi":   test_reset_axi();
-      "link_reset":  test_link_reset();
-      "mixed":       test_mixed();
-      default:       fail($sformatf("no test named %s", test));
-    endcase
-    $display("test %s: %0d packets sent, %0d delivered, %0d lost to resets or closes, %0d cycles",
-             test, total_sent(), delivered_total, lost_packets, cycle);
-    if (errors == 0)
+    if (test == "link_close") begin
+      run_test("close_phase");
+      run_test("close_after_packet");
+      run_test("enable_after_packet");
+    end
+    else
+      run_test(test);
+    if (total_errors == 0)
       $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("BENCH FAIL %0d errors", total_errors);
       $fatal(1, "test failed");
     end
     $finish;
