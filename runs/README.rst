@@ -368,6 +368,16 @@ slow and fast (FF) corners.
      - 0
      - 0
      - 52,700, 8,370
+   * - E23
+     - engine
+     - 47e8364 (link closes mended at 7a2b7eb), on P16, with its ECO
+     - ECO on the routed database, and GDS
+     - +20.1 (against the held view)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 52,770, 8,380
 
 P3 was rebuilt by make at d1e63c6 to the same netlist and DEF, since the
 scan change leaves the partition's chain order as it was.
@@ -533,6 +543,17 @@ Whole sign-off runs, each on the named layout:
      - SIGNOFF PASS
      - none: 30 passed, the levels, goals and record checks among them;
        setup +29.0 ps, hold +7.6 ps at FF, power 137.7 mW
+   * - S32
+     - partition, P16, in the working build at 47e8364, with ``--record``
+     - SIGNOFF PASS
+     - none: 28 passed, setup +43.7 ps, hold +2.4 ps at FF, 25.0 mW
+   * - S33
+     - engine, E23 after its ECO, in the working build at 04ace69, with
+       ``--record`` over the groups that give the recorded figures, and the
+       partition's run of S32
+     - SIGNOFF PARTIAL
+     - none in the 10 groups run: setup +30.1 ps, hold +9.4 ps at FF, power
+       138.1 mW
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as

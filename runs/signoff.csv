@@ -5,19 +5,19 @@ engine,bench_load_end_ns,6426.09
 engine,bench_load_start_ns,2662.09
 engine,bench_unicast_packets_per_cycle,1.387
 engine,bench_worst_latency_cycles,15
-engine,cell_area_um2,8370.42
+engine,cell_area_um2,8380.12
 engine,core_area_um2,89966.3
 engine,die_area_um2,89966.3
 engine,excepted_endpoints,1606
 engine,exceptions,9
-engine,hold_slack_ns,0.007588
+engine,hold_slack_ns,0.009432
 engine,max_delays_ns,12.823
 engine,period_ns,0.941
-engine,power_mw,137.721
-engine,setup_slack_ns,0.029007
-engine,synth_cells,42749
-engine,timed_endpoints,56024
-engine,wire_length_um,679976
+engine,power_mw,138.067
+engine,setup_slack_ns,0.030132
+engine,synth_cells,42914
+engine,timed_endpoints,56056
+engine,wire_length_um,689497
 partition,bench_idle_end_ns,2191.12
 partition,bench_idle_start_ns,779.619
 partition,bench_load_end_ns,6426.09
