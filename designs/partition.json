@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=link_reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=link_close"
     ]
   },
   "spec": "doc/spec.rst",
