@@ -88,14 +88,14 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
      - The spine starts at about 60 um and is set again from the first global
        route.
      - global and detailed routes of the top with a 60 um spine, without
-       overflow, from E3 to E22 (see ``runs/``)
+       overflow, from E3 to E23 (see ``runs/``)
    * - R11
      - Port budgets did not say what they count from, so a partition's link
        output could not meet them.
      - minor
      - Every budget counts from the mean clock arrival at the port registers,
        at both levels.
-     - ``make flat-timing`` across both levels (E22 and P16: every bus
+     - ``make flat-timing`` across both levels (E23 and P16: every bus
        meets) and ``make budgets`` (84 of 84 margins hold)
    * - L1
      - Only the sending engine is reset, or it leaves reset last: the receiver
@@ -106,8 +106,10 @@ the top-level testbench (``+test=NAME``) or of the two-engine testbench
        is never written because a write is asked for only once all four beats
        have arrived; when it opens, the initial grant less the credits held by
        buffered and staged packets is sent again. Ready stays low 256 cycles
-       after it falls.
-     - ``+test=link_reset``, ``pair:pair_reset``, the link's model
+       after it falls. Each beat is judged by both readies at the pins in its
+       cycle, and no read starts while the link is closed.
+     - ``+test=link_reset``, ``+test=link_close``, ``pair:pair_reset``,
+       ``pair:pair_packet_reset``, the link's model
    * - L2
      - A write that lags its link never catches up, and with free slots in only
        one partition the staging overflows.

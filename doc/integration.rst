@@ -30,7 +30,7 @@ Floorplan
        partition, six 128 x 64 descriptor-queue memories in the spine
 
 ``make floorplan-images`` draws both placed levels into ``doc/images``. The
-routed levels of P16 and E22 are drawn by ``make doc-images`` in
+routed levels of P16 and E23 are drawn by ``make doc-images`` in
 ``doc/images/partition_route.png`` and ``doc/images/engine_route.png``.
 
 Pins
@@ -208,7 +208,7 @@ partition through the partition's model of the same corner.
 Load one corner's models in a session. With several corners read into one
 session of a single corner, a check of the top read hold 145 ps worse than
 it is. The hand-off was built and read back by ``make signoff`` in a clean
-clone at 4885cb9, from P16 and E22, and ``make handoff-bad`` refused each of
+clone at 0932ba9, from P16 and E23, and ``make handoff-bad`` refused each of
 its bad cases there.
 
 Scan
@@ -229,30 +229,32 @@ the partition. Memory power is taken as 1.4 mW for each 256 x 64 and 0.9 mW
 for each 128 x 64, as the memory views give no power; neither figure has
 been measured.
 
-Measured on E22 and P16 (``make signoff`` in a clean clone at 4885cb9):
+Measured on E23 and P16 (``make signoff`` in a clean clone at 0932ba9):
 
 * Static IR drop, summed over both levels (``make ir-sum`` on the
-  sign-off runs S30 and S31, with ideal supplies on the top's 12 M9 pin
-  shapes of each rail): VDD 1.802% (partition 0.465%, top 1.337%), VSS
-  1.784% (0.370% and 1.414%), against 3% each. The worst points lie at the
+  sign-off runs S34 and S35, with ideal supplies on the top's 12 M9 pin
+  shapes of each rail): VDD 1.777% (partition 0.465%, top 1.313%), VSS
+  1.783% (0.370% and 1.414%), against 3% each. The worst points lie at the
   spine's queue memories and, in the partition, at a repair buffer and a
   bank memory's clock buffer.
 * Power at the sign-off's workload (the testbench's uniform random unicast
-  run at the signed-off period): 137.7 mW for the engine, each partition
+  run at the signed-off period): 138.1 mW for the engine, each partition
   copy counting with the 25.0 mW of its own run, memories at the figures
   above. Activity comes from a run without cell delays, so glitch power is
   left out.
-* Standard-cell power at TT (``make own-checks``): 3.91 mW idle against
-  79.3 mW under load (4.93%). Idle is the first quiet stretch of the
-  testbench's idle run (302 cycles after 100 to settle), load the 4,000
-  cycles of its workload window at 1.387 packets a cycle.
+* Standard-cell power at SS, 0.63 V, 100 C (``make own-checks``): 4.70 mW
+  idle against 65.31 mW under load (7.20%, limit 15%). At TT (``make
+  idle-power-typical``) the same activity gives 4.13 mW against 79.59 mW
+  (5.18%). Idle is the first quiet stretch of the testbench's idle run (302
+  cycles after 100 to settle), load the 4,000 cycles of its workload window
+  at 1.387 packets a cycle.
 
 Outline and budgets
 -------------------
 
 The outlines are frozen: the partition 93.744 x 169.02 um (15,845 um2) and
 the top 255.528 x 352.08 um (89,966 um2). The partition's port budgets are
-in *Partition port budgets*; all 84 of their margins hold on E22 and P16,
+in *Partition port budgets*; all 84 of their margins hold on E23 and P16,
 and flat timing meets. What is known to be weak is listed in the
 README's *Known weaknesses*, with figures in the *Release notes*, section
-*Open at release 1.2*.
+*Open at release 1.3*.

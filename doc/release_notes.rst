@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of the torus packet engine is commit 0932ba9. It mends three
+ways in which a link close lost packets, judges idle power at SS, and is
+laid out again at the top. The figures of S32 and S33 are recorded in
+``runs/signoff.csv``.
+
+Layouts: ``buffer_partition`` run P16 (unchanged, since its netlist did not
+change) and ``torus_engine`` run E23 (52,770 cells, 6 memories, four
+partition copies), both to GDS, the top after its scripted ECO. No ECO or
+metal change of an earlier layout was needed, so none is kept.
+
+Changes since release 1.2 (see the run records *Link closes mended* and
+*Link close tests*):
+
+* No read of a packet or a sum starts in a cycle in which its link is
+  closed. A grant that meets a closed link pops nothing, takes no credit and
+  sends no command for that output, so its head stays in the buffer. A far
+  end that dropped its ready at the third or fourth beat of a streaming
+  output lost 4 packets, and now loses 3 at any phase.
+* The ingress judges each beat by both readies as they stood at the pins in
+  the beat's cycle, and a beat taken into its register is always framed.
+  A whole packet was discarded when the far end's ready fell in the cycle
+  after its last beat, or when the engine's own ready fell 1 to 3 cycles
+  after it. Both are kept now, on all six links, VC0 to VC2.
+* The testbench's neighbours judge the link at the pins, and the run
+  ``link_close`` (both levels' sign-off) and the two-engine case
+  ``pair_packet_reset`` check both bounds exactly. Each failed on the RTL of
+  release 1.2.
+* Idle power is judged at SS, 0.63 V, 100 C, where the target is set:
+  7.20% of full load (4.70 against 65.31 mW). The TT figure, 5.18%, is kept
+  beside it.
+* The integration notes give how far ``axi_clk`` may arrive before or after
+  ``clk`` at the ports, and the specification and interface state eleven
+  rules at the ports and registers that a reader had to guess before.
+
+=======================================  ================  ================
+figure                                   1.2 (P16, E22)    1.3 (P16, E23)
+=======================================  ================  ================
+top setup, hold (sign-off)               +29.0, +7.6 ps    +30.1, +9.4 ps
+flat setup at SS, hold at FF             +20.7, +4.8 ps    +20.1, +4.8 ps
+hold buffers, engine (census)            3,863             4,252
+cells, engine                            195,788           195,858
+SLVT share, partition and top            3.80%, 9.14%      3.80%, 8.66%
+idle against full load                   4.93% (TT)        7.20% (SS), 5.18% (TT)
+power at the sign-off's workload         137.7 mW          138.1 mW
+=======================================  ================  ================
+
+Verification of the release, on 2026-12-25:
+
+* A clean clone rebuilt P16 and E23 by make to the same DEFs, netlists,
+  SPEF, held view and clock insertion tables as the working build (equal
+  checksums), and P16's DEF equals release 1.2's.
+* S32: the partition's whole sign-off with ``--record``: SIGNOFF PASS (28
+  passed, setup +43.7 ps, hold +2.4 ps at FF, 25.0 mW).
+* S33: the top's figures renewed with ``--record`` over the groups that give
+  them, with the partition's run of S32 (setup +30.1 ps, hold +9.4 ps at FF,
+  power 138.1 mW).
+* ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a clean clone of
+  0932ba9, in one piece: both sign-off runs gave SIGNOFF PASS, the
+  partition in S34 (29 passed, setup +43.7 ps, hold +2.4 ps at FF) and the
+  top in S35 (30 passed, the levels, goals and record checks among them,
+  setup +30.1 ps, hold +9.4 ps at FF, power 138.1 mW), each compared with
+  the record of S32 and S33, and every own check passed: scan shift (8 of 8
+  and 48 of 48 chains), the four-state run, flat timing (setup +20.1 ps at
+  SS, hold +4.8 ps at FF, both modes), ``make budget-windows-bad``, the SLVT
+  share (5.11%), idle power at SS (7.20%), the summed IR drop (VDD 1.777%,
+  VSS 1.783%), ``make partition-views-bad``, ``make held-view-bad``, ``make
+  link-pins-check``, ``make handoff`` (every view of both levels read back)
+  and ``make handoff-bad`` (every bad case refused): 0 steps failed.
+* The DRC deck ran on 188 of the top's 936 windows and 36 of the
+  partition's 170 (S34 and S35).
+* ``bash .ci/run`` in a clean clone: CI_RESULT
+
+Open at release 1.3
+-------------------
+
+The README's *Known weaknesses* list these in short.
+
+* ``axi_clk`` has no trunk of its own. Its 132 registers sit at the south
+  end, and a chain of buffers at its root balances it to ``clk`` (within
+  6.1 ps of the core's mean at FF on E23). The hand-off's timing models
+  leave out the paths between the two clocks, so the integration notes
+  give the tolerance of ``axi_clk``'s arrival that flat timing allows.
+* The engine holds 4,252 hold buffers (P16 and E23). The spine-edge inputs
+  take 2,020 of them under the 20 ps min budget, the link inputs 792 in the
+  partitions and 379 at the top, and the top's own register paths 575,
+  which pay for the 5% derate on the tree that their ends do not share. The
+  top's tree builder gave E23 one level more than E22 (15 against 14), so
+  the clock arrives about 32 ps later at SS, and those paths took 314 more
+  buffers. The cause of the extra level was not looked into.
+* The partition's hold slack is thin: +1.0 ps at FF in its own flow and
+  +2.4 ps at sign-off (S32), since its repair stops at its 5 ps margin.
+  Flat timing reads +4.8 ps.
+* One queue memory (``g_output[2]``) is clocked 13.8 ps after its
+  registers at FF (24.3 ps at SS), because no move up its tree kept them
+  within 2 ps, and its worst input hold is +15.7 ps.
+* The top's flow is held to the partition's max budgets only, so the min
+  margins (least +4.9 ps on E23 and P16) hold by measurement and not by
+  construction.
+* The flat check of a link input's min delay counts from the mean clock
+  arrival over both levels, and the top alone counts from its own
+  registers' mean, so the two read some link inputs apart. The top keeps a
+  10 ps hold margin for it.
+* The close tests send no multicast, so a slot read that a closing output
+  shares with an open one is checked only in the scheduler's unit
+  testbench, which closes links at random under multicast heads. They run
+  at one node position and seed, so no packet takes VC1 at a wrap link
+  while a link closes.
+* Three survivors of the sign-off's mutation check are caught only by unit
+  testbenches, which that check does not run, and seven more are argued to
+  change no output in *Verification*, section *Surviving mutants*.
+* The top-level testbench cannot steer writes to one partition, so
+  back-to-back writes into one partition are tested in the partition's unit
+  testbench and only indirectly, at full load, at the top.
+* The equivalence checks of the placed netlists run with glitches on
+  clock-gate enables left unchecked, and at the top with the RTL's unknown
+  values taken as free.
+* The Y link pins are fixed where the pin placer put them in E17, not at a
+  place that the PCS owners asked for. The page *Link pin order* gives
+  E23's positions, the same as E18's.
+* A forwarded sum waits for a credit on VC2 and on the VC that a unicast sum
+  would take, because its notice does not say which kind it is.
+* Two branches of the top's RTL (counter saturation, and a link closing
+  while an ingress holds three packets) are taken and checked only in unit
+  testbenches.
+* The views of the placed partition, which CI's early check of the top
+  reads, carry a clock insertion table taken before any clock tree, which a
+  top built on those views would misread. Only the routed partition's views
+  feed the top's flow.
+* The DRC is judged on a sample of windows that the sign-off draws. Windows
+  that the draw did not take were not checked.
+
 Release 1.2
 -----------
 

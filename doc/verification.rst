@@ -13,7 +13,7 @@ Runs
 ----
 
 The sign-off runs each of these in Verilator with ``+period_ns=0.941``. All
-eleven take about 8 s together.
+twelve take about 10 s together.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +60,26 @@ eleven take about 8 s together.
        grant is checked, and no credit is lost or doubled
    * - ``mixed``
      - unicast, multicast and accumulate traffic together
+   * - ``link_close``
+     - three close tests in turn, each from power-up, and each also a run of
+       its own: the far end's ready first low at each beat of a packet of a
+       back-to-back stream and at the next header, on every output, in VC0
+       and VC1 streams and against a sum, at most 3 packets lost in each
+       close (``close_phase``); the far end's ready low 1 to 3 cycles after
+       a whole packet's last beat on every link and VC, which must leave once
+       (``close_after_packet``); and ``CONTROL.enable`` cleared 1 to 5 cycles
+       after a packet's last beat on every link, every packet whose beats all
+       came before ``L_rx_ready`` fell kept (``enable_after_packet``)
 
 The two-engine testbench (``tb/pair_tb.sv``, ``make pair``) joins two engines
 on one link. It resets each engine alone four times at the minimum length,
-crosses about 165 sums each way in 5,000 cycles, and stalls both Y outputs
-while the joined link keeps flowing. The unit testbenches in ``tests/units``
+crosses about 165 sums each way in 5,000 cycles, stalls both Y outputs
+while the joined link keeps flowing, and resets each engine so that its
+ready falls 1 to 3 cycles after the last beat of a packet it sent across,
+which must arrive once. The close tests do not send multicast packets, so a
+read that a closing output shares with an open one is checked only in the
+scheduler's unit testbench, which closes links at random under multicast
+heads. The unit testbenches in ``tests/units``
 (``make units``) cover each unit on its own, each in under 2 s (``make
 units`` at the frozen RTL, 46a88a2, about 6 s for all nine with their
 compiles). ``make units-bad`` runs them on copies of the RTL with the faults
@@ -194,21 +209,23 @@ Each is seen to fail on a bad input (``make own-checks-bad``, also in CI,
 
    * - check
      - limit
-     - result, on E9 after its ECO and P5
+     - result, on E23 after its ECO and P16
    * - SLVT share of the whole engine (``make slvt-share``)
      - at most 32%
-     - 3.25% of 206,539 cells
-   * - standard-cell power with the links quiet against full load, TT, from
-       the testbench's activity (``make idle-power``)
+     - 5.11% of 195,858 cells
+   * - standard-cell power with the links quiet against full load, at SS
+       (0.63 V, 100 C), from the testbench's activity (``make idle-power``)
      - at most 15%
-     - 4.91% (3.90 mW against 79.3 mW)
+     - 7.20% (4.70 mW against 65.31 mW); at TT (``make
+       idle-power-typical``) 5.18% (4.13 mW against 79.59 mW)
    * - static IR drop of both levels added (``make ir-sum``)
      - at most 3% per rail
-     - VDD 1.76% (0.43% partition, 1.33% top), VSS 1.87% (0.46%, 1.41%), from S8 and S11
+     - VDD 1.777% (0.465% partition, 1.313% top), VSS 1.783% (0.370%, 1.414%),
+       from S34 and S35
    * - flat timing across both levels, both modes, SS and FF
        (``make flat-timing``)
      - no negative slack
-     - met: setup +17.7 ps at SS, hold +7.2 ps at FF; see the bus plan
+     - met: setup +20.1 ps at SS, hold +4.8 ps at FF; see the bus plan
 
 Memories are left out of the idle ratio and their power in the IR drop is
 the specification's fixed figure, so both rest on typical-only memory models

@@ -554,6 +554,17 @@ Whole sign-off runs, each on the named layout:
      - SIGNOFF PARTIAL
      - none in the 10 groups run: setup +30.1 ps, hold +9.4 ps at FF, power
        138.1 mW
+   * - S34
+     - partition, P16, in ``make signoff SIGNOFF_ARGS=--release`` in a clean
+       clone at 0932ba9
+     - SIGNOFF PASS
+     - none: 29 passed, the record check among them; setup +43.7 ps, hold
+       +2.4 ps at FF
+   * - S35
+     - engine, E23 after its ECO, in the same run of ``make signoff``
+     - SIGNOFF PASS
+     - none: 30 passed, the levels, goals and record checks among them;
+       setup +30.1 ps, hold +9.4 ps at FF, power 138.1 mW
 
 ``make signoff`` was then run once from a clean clone at ecb7046, with an
 empty build folder, on 2026-12-24. It rebuilt both levels to the same DEFs as
@@ -671,3 +682,7 @@ Records of the runs that decided something:
   again, and the top tree's leaves, from 13,526 hold buffers to 3,863.
 * *Release 1.2 sign-off* (S28 to S31), with excerpts of the sign-off's
   reports.
+* *Link close tests*: the testbench's close tests, each failing on the RTL
+  of release 1.2.
+* *Link closes mended, idle power judged at SS* (E23, S32 to S35), with
+  excerpts of the sign-off's reports.
