@@ -74,7 +74,8 @@ Verification of the release, on 2026-12-25:
   and ``make handoff-bad`` (every bad case refused): 0 steps failed.
 * The DRC deck ran on 188 of the top's 936 windows and 36 of the
   partition's 170 (S34 and S35).
-* ``bash .ci/run`` in a clean clone: CI_RESULT
+* ``bash .ci/run`` in a clean clone of f83a9db with an empty home folder:
+  12 passed, 0 failed.
 
 Open at release 1.3
 -------------------

@@ -621,6 +621,16 @@ SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` ran in one piece on 2026-12-25
 with an empty home folder (12 passed, 0 failed). The excerpts of S28 to
 S31 are in *Release 1.2 sign-off*.
 
+P16 is the partition of release 1.2, since the mend left the partition's
+netlist as it was, so S32 and S34 judge the same DEF as S28 and S30. The
+clean clone for S34 and S35 was made at 0932ba9, make rebuilt P16 and E23
+there to the same DEFs, netlists, SPEF, held view and clock insertion tables
+as the working build (equal checksums), and ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` ran in one piece on 2026-12-25
+(0 steps failed). ``bash .ci/run`` passed in a clean clone at f83a9db with
+an empty home folder (12 passed, 0 failed). The excerpts of S34 and S35 are
+in *Link closes mended, idle power judged at SS*.
+
 The clone in which S23 to S27 ran was made from 76b88d2 and brought forward
 to each named commit; its build was made by make from files equal to those commits',
 and its DEFs, netlists, SPEF and held view equal those of the working build
